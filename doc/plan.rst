@@ -1,0 +1,224 @@
+Jaluit-MIE design plan
+======================
+
+The engine is hardened in two levels. The slice partition ``mie_slice`` holds a MAC unit, a
+leaf-counter cache and a commit buffer, and is placed four times. The top ``mie_top`` holds the port
+registers, the address distributor, the response merge, the clk_mc crossing, the upper-tree node cache
+and the config decoder. Each slice owns the data lines whose address bits 1:0 equal its number, their
+leaf lines and the upper-tree lines above them.
+
+Units
+-----
+
+============================ ======== ==============================================================
+Unit                         Level    Files
+============================ ======== ==============================================================
+MAC unit                     slice    ``mie_mac.sv`` and its stage modules
+commit buffer                slice    ``mie_commit_buffer.sv``
+leaf-counter cache           slice    ``mie_leaf_cache.sv``
+slice control                slice    ``mie_slice.sv``, ``mie_slice_*.sv``
+address distributor          top      ``mie_distributor.sv``
+response merge               top      ``mie_response_merge.sv``
+clk_mc crossing              top      ``mie_crossing.sv``, ``mie_async_fifo*.sv``, ``mie_dn_port.sv``
+node cache                   top      ``mie_node_cache*.sv``
+config decoder, side band    top      ``mie_config.sv``, ``mie_sideband.sv``
+slice input bus              top      ``mie_slice_bus.sv``
+downstream request queue     top      ``mie_dn_queue.sv``
+wrappers                     both     ``mie_sram_*.sv``, ``mie_regfile_64x64.sv``,
+                                      ``mie_clock_gate.sv``, ``mie_sync.sv``, ``mie_reset_sync.sv``
+============================ ======== ==============================================================
+
+Memories
+--------
+
+=================== ===== ============================================================================
+Macro               Count Use
+=================== ===== ============================================================================
+fakeram_256x128     8     leaf-counter cache data, two per slice (line i in rows 2i and 2i+1 of both)
+fakeram7_128x64     4     leaf-counter cache tag and state, one word per line, one per slice
+fakeram_256x128     2     node cache data at the top
+fakeram7_256x32     1     node cache tag and state, two words per line
+fakeregfile_64x64   10    crossing FIFOs, five for requests and five for responses (320 bits)
+=================== ===== ============================================================================
+
+All SRAMs are single-port with a registered read. A read issued in cycle t returns data in cycle t+1,
+and the RTL uses read data only in that cycle. The register files write on clk_mc or clk_core and read
+on the other clock.
+
+Clocking and reset
+------------------
+
+- ``clk_core`` clocks the slices, the node cache, the distributor, the merge and the core side of the
+  crossing. ``clk_mc`` clocks the downstream port registers, the write side of the response FIFO and
+  the read side of the request FIFO.
+- Each reset pin passes a two-flop synchronizer (``mie_reset_sync``) in its own domain. All other
+  registers use a synchronous reset or none. The slices receive the synchronized core reset through one
+  more register at the slice boundary, so a slice leaves reset one cycle after the top.
+- Clock gates (``mie_clock_gate``, one ICG cell) have their test enable on ``scan_en``. Each commit
+  buffer entry's line register, the MAC unit's message registers and each idle unit are gated. Synthesis
+  adds fine-grained gates on enabled registers by script.
+
+Slice interface
+---------------
+
+Every slice input is registered at the slice boundary and every slice output comes from a register, so
+the wires between the top and a slice have a whole cycle. ``CB_DEPTH`` (8 to 16, default 12) is the only
+parameter.
+
+==================== ===== ====== ===================================================================
+Port                 Dir   Width  Description
+==================== ===== ====== ===================================================================
+clk                  in    1      clk_core
+rst_n                in    1      Synchronous reset, active low
+scan_en, test_mode   in    1      Test controls
+scan_in, scan_out    in/out 2     Scan chains
+slice_id             in    2      Slice number, tied at the top
+in_valid             in    1      Input bus beat valid
+in_kind              in    3      Message kind, see below
+in_write             in    1      REQUEST: write
+in_tag               in    8      REQUEST: upstream tag. DATA: engine tag. NODE: node tag. JOB: job id
+in_addr              in    30     Line address (CONFIG: register number in bits 3:0)
+in_aux               in    64     DATA: MAC in bits 27:0. NODE: counter. JOB: counter
+in_level             in    3      JOB: flags word (tree level)
+in_data              in    256    Beat data
+in_last              in    1      Last beat of the message
+req_credit           out   1      One REQUEST buffer freed (pulse)
+job_credit           out   1      The JOB buffer freed (pulse)
+dn_valid, dn_ready   out/in 1     Downstream request transfer
+dn_write             out   1      Write
+dn_tag               out   8      Engine tag
+dn_addr              out   30     Line address
+dn_mac               out   28     MAC (writes)
+dn_data              out   128    Quarter line, bits 127:0 first
+dn_last              out   1      Last transfer of the request
+dn_forward           out   1      Read data also goes upstream
+dn_up_tag            out   8      Upstream tag for forwarded read data
+dn_accept            in    1      Oldest unacknowledged line of this slice accepted at dn_req_ (pulse)
+mc_restart           in    1      The channel side was reset (pulse)
+rsp_valid, rsp_ready out/in 1     Upstream response
+rsp_kind             out   2      1 read status, 2 write done
+rsp_tag              out   8      Upstream tag
+rsp_status           out   2      0 ok, 1 poison, 2 error
+node_valid,          out/in 1     Node request
+node_ready
+node_op              out   2      0 GET, 1 INC, 2 DONE
+node_index           out   20     Slice-local leaf index
+node_tag             out   8      Returned with the NODE answer
+job_done             out   1      Upper-tree job result valid (pulse, no back-pressure)
+job_id               out   8      Job id
+job_mac              out   28     MAC of the job's line
+event_valid,         out/in 1     Side-band event
+event_ready
+event_kind           out   2      1 mac_fail, 2 tree_fail, 3 rebase_fail
+event_addr           out   30     Line address
+idle                 out   1      No entry in use, no buffered message, no job
+==================== ===== ====== ===================================================================
+
+Input bus
+~~~~~~~~~
+
+The input bus is driven from one register in the top and broadcast to all four slices, each with its
+own ``in_valid``. A two-beat message is sent on two consecutive cycles. The slice accepts every beat
+that arrives, and the top sends only what the slice has room for:
+
+===== ========= ====== ==============================================================================
+Kind  Name      Beats  Rule
+===== ========= ====== ==============================================================================
+0     REQUEST   1 or 2 Upstream read (one beat) or write (two). Sent only against a credit. The top
+                       holds two credits per slice after reset and regains one per ``req_credit``.
+1     DATA      2      Read response for an engine tag of this slice, MAC in ``in_aux``. Always taken.
+2     NODE      1      Answer to a GET or INC, ``in_data[1:0]`` is 0 ok or 1 tree failure. Always
+                       taken.
+3     JOB       2      Upper-tree MAC job. Sent only against the one JOB credit.
+4     CONFIG    2      KEY or RANGE register, broadcast. Sent only while every slice is idle.
+===== ========= ====== ==============================================================================
+
+Downstream request bus
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has its own 128-bit bus to the downstream request queue. A read is one transfer and a write
+four, sent back to back. The top acknowledges lines in the order the slice sent them, with one
+``dn_accept`` pulse per line once that line's last beat has been accepted at ``dn_req_``. After a clk_mc
+reset the top pulses ``mc_restart`` once the crossing is usable again. The slice then sends again every
+line that it has not seen acknowledged, in its original order, and every read whose DATA has not
+arrived. A replayed read is sent with ``dn_forward`` low.
+
+Engine tags
+~~~~~~~~~~~
+
+=========== ===================================================================================
+Tag bits    Meaning
+=========== ===================================================================================
+7           0 slice request, 1 node cache request
+6:5         slice (slice requests)
+4:0         commit buffer entry (slice requests)
+6:0         node cache request number (node cache requests)
+=========== ===================================================================================
+
+The top keeps the upstream tag and forward bit of each slice read in a table indexed by engine tag,
+written when the read passes the downstream request queue.
+
+Node requests
+~~~~~~~~~~~~~
+
+The node cache serves each slice's node requests in order.
+
+== ===== ================================================================================================
+Op Name  Meaning
+== ===== ================================================================================================
+0  GET   Return the parent counter of leaf ``node_index`` (a NODE answer). The node cache fetches and checks
+         the upper-tree lines on the way as needed.
+1  INC   Raise the parent counter of leaf ``node_index`` by one and return the new value.
+2  DONE  The fill or evict that was given a counter of leaf ``node_index`` has finished (fill checked,
+         or evict write accepted). No answer.
+== ===== ================================================================================================
+
+Before the node cache re-signs the children of an overflowing upper-tree line it waits until every GET
+and INC already answered from that line has been followed by its DONE, and it answers no new GET or INC
+from that line until the re-sign has finished.
+
+Upper-tree jobs
+~~~~~~~~~~~~~~~
+
+The node cache sends MAC work as JOB messages to any slice holding a JOB credit, so a walk up the tree
+runs its compressions side by side. Inside the slice, jobs take the MAC unit first, then metadata lines,
+then data lines. The MAC comes back on ``job_done`` with the job's id.
+
+MAC unit
+--------
+
+One half-round unit of four G functions alternates column and diagonal steps. Each G is cut into three
+pipeline stages, so a compression takes 42 cycles and three compressions are interleaved, one per
+stage. A new compression can start every 14 cycles on average. The next job is staged while the current
+ones run, and a compression starts on the line's first beat, because the first column step reads only
+message words 0 to 7.
+
+Latency budget
+--------------
+
+The status path is counted from the cycle in which the last beat of a read response is accepted at
+``dn_rsp_``.
+
+=============================================== ======
+Step                                            Cycles
+=============================================== ======
+crossing (port register, FIFO write, pointer
+synchronizer, FIFO read)                        5
+input bus register and slice input register     2
+wait for the MAC slot phase                     2
+compression                                     42
+MAC compare                                     1
+retire                                          1
+status path to the top                          2
+merge and output register                       2
+first beat leads the last by one clk_mc cycle   -1
+total                                           56
+=============================================== ======
+
+Throughput
+----------
+
+Each slice starts one compression every 14 cycles, so the block sustains four lines per 14 cycles, 285.7
+lines per 1000 cycles. A read entry lives about 62 cycles plus the memory latency L, so one line per 14
+cycles needs ``CB_DEPTH`` of at least (62 + L) / 14. The channel model's 60 ns needs 9 entries, and 12
+entries cover L up to 106 ns.

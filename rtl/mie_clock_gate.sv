@@ -1,0 +1,16 @@
+// Integrated clock gate, one library cell.
+module mie_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,   // scan_en, so shift clocks every register
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
