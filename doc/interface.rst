@@ -126,8 +126,9 @@ sb_lost      out   1     At least one event from the same source was dropped bef
 
 The side band has no back-pressure. Each slice and the node cache queue up to four events. An event
 that finds its queue full is dropped, and the next event reported from that source carries sb_lost.
-For mac_fail and rebase_fail sb_addr is the data line address, and for tree_fail it is the address of
-the tree line that failed.
+For mac_fail sb_addr is the data line address. For rebase_fail it is the address of the line whose
+counter overflowed (a data line, or a child tree line for an upper-tree overflow). For tree_fail it is
+the address of the tree line that failed.
 
 Configuration
 -------------
@@ -143,13 +144,16 @@ Register Name       Contents
                     region * 2^28), bits 60:32 range size in lines (0 to 2^28, 0 disables
                     protection), bits 102:96 tree base (the tree region starts at line address
                     tree base * 2^23). Beat 1 is ignored.
-2        ROOTS_LO   Root counters 0 to 7, 64 bits each, root 0 in beat 0 bits 63:0
+2        ROOTS_LO   Root counters 0 to 7. Root k is in bits 64k+63 to 64k of the 512-bit
+                    request data, so roots 0 to 3 are in beat 0 and roots 4 to 7 in beat 1.
 3        ROOTS_HI   Root counters 8 to 15, in the same layout
 ======== ========== =======================================================================
 
 Any other register number is answered with config done and status error, and changes nothing. A
-reserved request (opcode 3) is answered the same way. Software must place the tree region outside the
-protected range.
+reserved request (opcode 3) is answered the same way. A size above 2^28 lines is taken as 2^28. Any KEY
+write counts as a loaded key, including an all-zero one. Software must place the tree region outside the
+protected range and must not access it upstream. An upstream access to it is handled as an unprotected
+line, with no order against the engine's own tree traffic.
 
 A config request waits until every older request in every slice has received its last response, and
 younger requests wait until its config done has been sent. Loading KEY or RANGE invalidates every cached
@@ -212,7 +216,7 @@ Case                                     Read status and events
 ======================================== ===============================================
 MAC matches, or counter zero             ok
 MAC does not match                       poison, mac_fail
-a tree line on its path fails its check  poison, tree_fail (once, for the tree line)
+a tree line on its path fails its check  poison, tree_fail for the tree line
 ======================================== ===============================================
 
 Writes
@@ -220,8 +224,9 @@ Writes
 
 A write outside the protected range is sent downstream unchanged and answered with write done ok. A
 write inside it raises its counter by one, signs the line with the new counter and sends it downstream,
-then answers write done ok. A write whose leaf line fails its check is not sent and is answered with
-status error, with a tree_fail event.
+then answers write done ok. A write under a tree line that fails its check, at any level of its path, is
+not sent and is answered with status error. Each failed check of a fetched tree line raises one tree_fail
+event, and the line is not installed, so a later request fetches and checks it again.
 
 When a delta would pass 127 its leaf line is rebased. The base rises by the smallest delta and every
 delta falls by it, so no counter changes and no other request sees the rebase. When the smallest delta
@@ -229,8 +234,15 @@ is zero the rebase is impossible. The slice then raises rebase_fail for the writ
 re-signs the group. The new base is the largest counter of the line plus one and every delta is cleared.
 Each of the 64 data lines of the group is read, checked with its old counter, signed with its new
 counter and written back. A line that fails its check raises mac_fail and is not written back, so it
-stays poisoned. The write that overflowed waits until the re-sign has finished. Upper-tree lines
-overflow the same way, and their children are re-signed by the top.
+stays poisoned. A line whose old counter is zero is read without a check and signed. Lines of the group
+that lie beyond the protected range are skipped. The write that overflowed waits until the re-sign has
+finished.
+
+Upper-tree lines overflow the same way when one of their counters is raised by an evict. The event is
+rebase_fail with the address of the child tree line whose counter overflowed, and the node cache
+re-signs every child of the line. A child tree line that fails its check raises tree_fail and is not
+written back. A child under a zero old counter is taken as all zeros, signed and written. A victim
+whose parent line fails its check is dropped without a write, with a tree_fail event.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,8 +279,9 @@ Channel model
 ~~~~~~~~~~~~~
 
 The testbench's channel model answers a read 60 ns after its request is accepted and takes a write when
-it is accepted. The controller is reset by rst_mc_n together with the engine's channel side. A read that
-it accepted before such a reset is never answered after it, and a write that it accepted is kept.
+its last beat is accepted. The controller is reset by rst_mc_n together with the engine's channel side.
+It keeps every write that it accepted, and drops a write of which it took only beat 0. It may still
+answer a read that it accepted before the reset, and the engine then discards that answer.
 
 Resets
 ------

@@ -151,8 +151,10 @@ Tag bits    Meaning
 =========== ===================================================================================
 7           0 slice request, 1 node cache request
 6:5         slice (slice requests)
-4:0         commit buffer entry (slice requests)
-6:0         node cache request number (node cache requests)
+4           reset epoch (slice requests), set by the top
+3:0         commit buffer entry (slice requests)
+6           reset epoch (node cache requests), set by the top
+5:0         node cache request number (node cache requests)
 =========== ===================================================================================
 
 The top keeps the upstream tag and forward bit of each slice read in a table indexed by engine tag,
@@ -175,7 +177,29 @@ Op Name  Meaning
 
 Before the node cache re-signs the children of an overflowing upper-tree line it waits until every GET
 and INC already answered from that line has been followed by its DONE, and it answers no new GET or INC
-from that line until the re-sign has finished.
+from that line until the re-sign has finished. DONE is taken on arrival and never queues behind a GET
+or INC, because an INC that waits at the head of the queue for a DONE behind it would never proceed.
+The node cache also holds a slice's GET or INC while ``CB_DEPTH`` counters granted to that slice are
+not yet done, which keeps the bounded lag.
+
+Re-sign and replay
+~~~~~~~~~~~~~~~~~~
+
+The protocol models showed that replaying stale-counter users after a leaf re-sign goes wrong in
+three ways (see the protocol models note). A re-sign therefore starts only when no entry that took a
+counter from the leaf line is left in the commit buffer. The overflowing write waits at lookup, no
+younger request on that leaf line is looked up meanwhile, and the re-sign entries are allocated ahead of
+the write. No entry can then hold a counter that the re-sign changed, so a stale-counter use cannot
+occur and the commit buffer has no replay path. The cost is one drain of the line's users per impossible
+rebase, which is rare.
+
+Reset epoch
+~~~~~~~~~~~
+
+A controller may still answer a read that it accepted before a clk_mc reset, after the engine has sent
+the read again. The top keeps a one-bit reset epoch in the core domain, steps it at each clk_mc reset,
+and carries it in engine tag bit 4 (slice reads) or bit 6 (node cache reads). A response whose epoch bit
+differs from the current one is dropped.
 
 Upper-tree jobs
 ~~~~~~~~~~~~~~~
