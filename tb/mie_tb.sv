@@ -1,0 +1,1283 @@
+module mie_tb;
+
+  import mie_tb_pkg::*;
+  import mie_tb_blake3_pkg::*;
+
+  localparam logic [6:0] TREE_BASE = 7'd40;
+  localparam logic [28:0] FULL_RANGE = 29'h1000_0000;
+  localparam realtime MC_HALF_PERIOD = 0.625ns;
+  localparam realtime RESET_SKEW = 0.2ns;         // keeps reset edges off both clocks' edges
+  localparam realtime SILENCE_LIMIT = 10us;
+  localparam int WINDOW_CYCLES = 14000;
+
+  // PORTS
+  logic         clk_core;
+  logic         clk_mc;
+  logic         rst_core_n;
+  logic         rst_mc_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic [9:0]   scan_in;
+  logic [9:0]   scan_out;
+  logic         up_req_valid;
+  logic         up_req_ready;
+  logic [1:0]   up_req_opcode;
+  logic [7:0]   up_req_tag;
+  logic [29:0]  up_req_addr;
+  logic [255:0] up_req_data;
+  logic         up_req_last;
+  logic         up_rsp_valid;
+  logic         up_rsp_ready;
+  logic [1:0]   up_rsp_kind;
+  logic [7:0]   up_rsp_tag;
+  logic [1:0]   up_rsp_status;
+  logic [255:0] up_rsp_data;
+  logic         up_rsp_last;
+  logic         dn_req_valid;
+  logic         dn_req_ready;
+  logic         dn_req_write;
+  logic [7:0]   dn_req_tag;
+  logic [29:0]  dn_req_addr;
+  logic [255:0] dn_req_data;
+  logic [13:0]  dn_req_mac;
+  logic         dn_req_last;
+  logic         dn_rsp_valid;
+  logic         dn_rsp_ready;
+  logic [7:0]   dn_rsp_tag;
+  logic [255:0] dn_rsp_data;
+  logic [13:0]  dn_rsp_mac;
+  logic         dn_rsp_last;
+  logic         sb_valid;
+  logic [1:0]   sb_event;
+  logic [29:0]  sb_addr;
+  logic         sb_lost;
+  logic         core_armed;
+
+  real period_ns;
+  realtime reset_length;
+  realtime deadline;
+  realtime idle_since;
+  string test;
+  bit finishing;
+  logic [255:0] run_key;
+  int run_cycles;
+
+  // Traffic feeder for the rate measurements
+  bit feed_on;
+  int feed_mode;
+  int feed_count;
+  bit measuring;
+  int stalled_cycles;
+  int idle_cycles;
+
+  mie_top dut (
+    .clk_core      (clk_core),
+    .clk_mc        (clk_mc),
+    .rst_core_n    (rst_core_n),
+    .rst_mc_n      (rst_mc_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .up_req_valid  (up_req_valid),
+    .up_req_ready  (up_req_ready),
+    .up_req_opcode (up_req_opcode),
+    .up_req_tag    (up_req_tag),
+    .up_req_addr   (up_req_addr),
+    .up_req_data   (up_req_data),
+    .up_req_last   (up_req_last),
+    .up_rsp_valid  (up_rsp_valid),
+    .up_rsp_ready  (up_rsp_ready),
+    .up_rsp_kind   (up_rsp_kind),
+    .up_rsp_tag    (up_rsp_tag),
+    .up_rsp_status (up_rsp_status),
+    .up_rsp_data   (up_rsp_data),
+    .up_rsp_last   (up_rsp_last),
+    .dn_req_valid  (dn_req_valid),
+    .dn_req_ready  (dn_req_ready),
+    .dn_req_write  (dn_req_write),
+    .dn_req_tag    (dn_req_tag),
+    .dn_req_addr   (dn_req_addr),
+    .dn_req_data   (dn_req_data),
+    .dn_req_mac    (dn_req_mac),
+    .dn_req_last   (dn_req_last),
+    .dn_rsp_valid  (dn_rsp_valid),
+    .dn_rsp_ready  (dn_rsp_ready),
+    .dn_rsp_tag    (dn_rsp_tag),
+    .dn_rsp_data   (dn_rsp_data),
+    .dn_rsp_mac    (dn_rsp_mac),
+    .dn_rsp_last   (dn_rsp_last),
+    .sb_valid      (sb_valid),
+    .sb_event      (sb_event),
+    .sb_addr       (sb_addr),
+    .sb_lost       (sb_lost)
+  );
+
+  mie_tb_home home (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .up_req_valid  (up_req_valid),
+    .up_req_ready  (up_req_ready),
+    .up_req_opcode (up_req_opcode),
+    .up_req_tag    (up_req_tag),
+    .up_req_addr   (up_req_addr),
+    .up_req_data   (up_req_data),
+    .up_req_last   (up_req_last)
+  );
+
+  mie_tb_scoreboard scoreboard (
+    .clk_core      (clk_core),
+    .armed         (core_armed),
+    .up_rsp_valid  (up_rsp_valid),
+    .up_rsp_ready  (up_rsp_ready),
+    .up_rsp_kind   (up_rsp_kind),
+    .up_rsp_tag    (up_rsp_tag),
+    .up_rsp_status (up_rsp_status),
+    .up_rsp_data   (up_rsp_data),
+    .up_rsp_last   (up_rsp_last)
+  );
+
+  mie_tb_channel channel (
+    .clk_mc        (clk_mc),
+    .rst_mc_n      (rst_mc_n),
+    .rst_core_n    (rst_core_n),
+    .dn_req_valid  (dn_req_valid),
+    .dn_req_ready  (dn_req_ready),
+    .dn_req_write  (dn_req_write),
+    .dn_req_tag    (dn_req_tag),
+    .dn_req_addr   (dn_req_addr),
+    .dn_req_data   (dn_req_data),
+    .dn_req_mac    (dn_req_mac),
+    .dn_req_last   (dn_req_last),
+    .dn_rsp_valid  (dn_rsp_valid),
+    .dn_rsp_ready  (dn_rsp_ready),
+    .dn_rsp_tag    (dn_rsp_tag),
+    .dn_rsp_data   (dn_rsp_data),
+    .dn_rsp_mac    (dn_rsp_mac),
+    .dn_rsp_last   (dn_rsp_last)
+  );
+
+  mie_tb_sideband sideband (
+    .clk_core      (clk_core),
+    .armed         (core_armed),
+    .sb_valid      (sb_valid),
+    .sb_event      (sb_event),
+    .sb_addr       (sb_addr),
+    .sb_lost       (sb_lost)
+  );
+
+  mie_tb_protocol protocol (
+    .clk_core      (clk_core),
+    .clk_mc        (clk_mc),
+    .rst_core_n    (rst_core_n),
+    .rst_mc_n      (rst_mc_n),
+    .up_req_valid  (up_req_valid),
+    .up_req_ready  (up_req_ready),
+    .up_rsp_valid  (up_rsp_valid),
+    .up_rsp_ready  (up_rsp_ready),
+    .up_rsp_kind   (up_rsp_kind),
+    .up_rsp_tag    (up_rsp_tag),
+    .up_rsp_status (up_rsp_status),
+    .up_rsp_data   (up_rsp_data),
+    .up_rsp_last   (up_rsp_last),
+    .dn_req_valid  (dn_req_valid),
+    .dn_req_ready  (dn_req_ready),
+    .dn_req_write  (dn_req_write),
+    .dn_req_tag    (dn_req_tag),
+    .dn_req_addr   (dn_req_addr),
+    .dn_req_data   (dn_req_data),
+    .dn_req_mac    (dn_req_mac),
+    .dn_req_last   (dn_req_last),
+    .dn_rsp_valid  (dn_rsp_valid),
+    .dn_rsp_ready  (dn_rsp_ready),
+    .sb_valid      (sb_valid),
+    .core_armed    (core_armed)
+  );
+
+  // ADDRESSES
+  function automatic address_t line_at(input int slice, input int index);
+    return {2'b00, 26'(index), 2'(slice)};
+  endfunction
+
+  function automatic address_t leaf_line(input int slice, input int leaf, input int slot);
+    return line_at(slice, leaf * 64 + slot);
+  endfunction
+
+  function automatic address_t region_line(input logic [1:0] region, input int slice, input int index);
+    return {region, 26'(index), 2'(slice)};
+  endfunction
+
+  function automatic address_t open_line(input int index);
+    return {2'b10, 28'(index)};
+  endfunction
+
+  function automatic address_t leaf_tree_line(input int slice, input int leaf);
+    return {TREE_BASE, 23'd0} + {8'd0, 20'(leaf), 2'(slice)};
+  endfunction
+
+  function automatic int writes_of(input address_t tree_line);
+    return model.tree_line_writes.exists(tree_line) ? model.tree_line_writes[tree_line] : 0;
+  endfunction
+
+  // REQUESTS
+  function automatic int read_line(input address_t address);
+    request_t request;
+    request = model.make_request(OP_READ, address, '0);
+    model.queue_request(request);
+    return request.id;
+  endfunction
+
+  function automatic int read_expecting(input address_t address, input logic [1:0] status);
+    request_t request;
+    request = model.make_request(OP_READ, address, '0);
+    request.expect_status = int'(status);
+    model.queue_request(request);
+    return request.id;
+  endfunction
+
+  function automatic int write_line(input address_t address, input line_t data);
+    request_t request;
+    request = model.make_request(OP_WRITE, address, data);
+    model.queue_request(request);
+    return request.id;
+  endfunction
+
+  function automatic int write_refused(input address_t address, input line_t data);
+    request_t request;
+    request = model.make_request(OP_WRITE, address, data);
+    request.expect_failure = 1;
+    model.queue_request(request);
+    return request.id;
+  endfunction
+
+  function automatic void config_write(input int register, input line_t data);
+    model.queue_request(model.make_request(OP_CONFIG, 30'(register), data));
+  endfunction
+
+  function automatic void reserved_request(input address_t address);
+    model.queue_request(model.make_request(OP_RESERVED, address, '0));
+  endfunction
+
+  function automatic void queue_configuration(input logic [255:0] key, input logic [1:0] region = 2'd0,
+                                              input logic [28:0] size = FULL_RANGE,
+                                              input logic [6:0] tree_base = TREE_BASE);
+    line_t range;
+    range = '0;
+    range[1:0] = region;
+    range[60:32] = size;
+    range[102:96] = tree_base;
+    config_write(REGISTER_KEY, {256'd0, key});
+    config_write(REGISTER_RANGE, range);
+    config_write(REGISTER_ROOTS_LO, '0);
+    config_write(REGISTER_ROOTS_HI, '0);
+  endfunction
+
+  function automatic void random_traffic(input int count, input address_t lines [$], input int write_percent);
+    for (int n = 0; n < count; n++) begin
+      address_t address;
+      address = lines[$urandom_range(lines.size() - 1)];
+      if ($urandom_range(99) < write_percent) begin
+        void'(write_line(address, random_line()));
+      end else begin
+        void'(read_line(address));
+      end
+    end
+  endfunction
+
+  // WAITING
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_idle();
+    while (!model.bench_idle() && !failed) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_settled();
+    int waited;
+    wait_idle();
+    waited = 0;
+    while ((model.writes_expected > 0 || channel_reads_outstanding > 0) && !failed) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited == 20000) begin
+        fail($sformatf("%0d downstream writes still missing 20000 cycles after the last response", model.writes_expected));
+      end
+    end
+    cycles(20);
+  endtask
+
+  task automatic wait_accepted(input int id);
+    while (!model.accept_time_by_id.exists(id) && !failed) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  task automatic wait_tree_write(input address_t tree_line, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (writes_of(tree_line) < count && waited < limit && !failed) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  endtask
+
+  // RESETS
+  task automatic assert_core_reset();
+    note("core reset");
+    rst_core_n = 1'b0;
+    model.core_reset_asserted();
+  endtask
+
+  task automatic release_core_reset();
+    rst_core_n = 1'b1;
+    model.core_reset_released();
+  endtask
+
+  task automatic pulse_mc_reset();
+    note("clk_mc reset");
+    rst_mc_n = 1'b0;
+    channel_hold_tree_writes = 0;
+    #(reset_length);
+    rst_mc_n = 1'b1;
+  endtask
+
+  task automatic configure(input logic [255:0] key);
+    queue_configuration(key);
+    wait_idle();
+  endtask
+
+  task automatic start_engine();
+    rst_core_n = 1'b0;
+    rst_mc_n = 1'b0;
+    model.core_reset_asserted();
+    #(reset_length + $urandom_range(10) * 1ns);
+    if ($urandom_range(1)) begin
+      rst_mc_n = 1'b1;
+      #($urandom_range(5) * 1ns);
+      release_core_reset();
+    end else begin
+      release_core_reset();
+      #($urandom_range(5) * 1ns);
+      rst_mc_n = 1'b1;
+    end
+    run_key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    configure(run_key);
+  endtask
+
+  // Holds the reset at its minimum length and shows a request in the first cycle after it
+  task automatic pulse_reset(input int which, input address_t access);
+    realtime skew;
+    int spread;
+    spread = $urandom_range(6);
+    skew = spread * 0.45ns - 1.35ns;
+    case (which)
+      0: begin
+        assert_core_reset();
+        #(reset_length / 2);
+        void'(read_line(access));
+        #(reset_length / 2);
+        release_core_reset();
+      end
+      1: begin
+        pulse_mc_reset();
+        void'(read_line(access));
+      end
+      default: begin
+        note("both resets");
+        if (skew >= 0) begin
+          assert_core_reset();
+          #(skew);
+          rst_mc_n = 1'b0;
+          #(reset_length / 2);
+          void'(read_line(access));
+          #(reset_length / 2);
+          release_core_reset();
+          #(skew);
+          rst_mc_n = 1'b1;
+        end else begin
+          rst_mc_n = 1'b0;
+          #(-skew);
+          assert_core_reset();
+          #(reset_length / 2);
+          void'(read_line(access));
+          #(reset_length / 2);
+          rst_mc_n = 1'b1;
+          #(-skew);
+          release_core_reset();
+        end
+      end
+    endcase
+  endtask
+
+  task automatic recover(input int which);
+    wait_idle();
+    if (which != 1) begin
+      configure(run_key);
+    end
+  endtask
+
+  // Fills conflicting leaf lines until the leaf line is written back
+  task automatic evict_leaf(input int slice, input int leaf);
+    address_t tree_line;
+    int earlier;
+    tree_line = leaf_tree_line(slice, leaf);
+    earlier = writes_of(tree_line);
+    for (int k = 1; k <= 8; k++) begin
+      void'(read_line(leaf_line(slice, leaf + 32 * k, 0)));
+    end
+    wait_idle();
+    wait_tree_write(tree_line, earlier + 1, 400);
+    if (writes_of(tree_line) > earlier) begin
+      return;
+    end
+    // Any other set mapping: touch more leaf lines than the cache holds
+    for (int k = 1; k <= 160; k++) begin
+      void'(read_line(leaf_line(slice, leaf + 4096 + 3 * k, 0)));
+    end
+    wait_idle();
+    wait_tree_write(tree_line, earlier + 1, 400);
+    if (writes_of(tree_line) == earlier) begin
+      fail($sformatf("leaf line %h not written back after 168 conflicting fills", tree_line));
+    end
+  endtask
+
+  // WATCHDOG AND VERDICT
+  task automatic end_run();
+    finishing = 1;
+    run_cycles = cycles_between(0, $realtime);
+    $display("[%0t] %s: %0d reads (%0d poisoned), %0d writes (%0d refused), %0d configs, %0d downstream writes,",
+             $realtime, test, model.completed_reads, model.poisoned_reads, model.completed_writes, model.error_responses,
+             model.completed_configs, model.writes_seen);
+    $display("[%0t] %s: %0d tree writes, %0d tree reads, %0d side-band events", $realtime, test, model.tree_writes_seen,
+             model.tree_reads_seen, model.events_total);
+    $display("FIGURE cycles %0d", run_cycles);
+    if (failed) begin
+      $display("BENCH FAIL %s", first_failure);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk_core) begin
+    realtime quiet_from;
+    if (model.bench_idle() || model.core_in_reset) begin
+      idle_since = $realtime;
+    end
+    quiet_from = idle_since;
+    if (model.last_response_time > quiet_from) begin
+      quiet_from = model.last_response_time;
+    end
+    if (model.last_accept_time > quiet_from) begin
+      quiet_from = model.last_accept_time;
+    end
+    if (!finishing && !model.bench_idle() && $realtime - quiet_from > SILENCE_LIMIT) begin
+      fail($sformatf("no request taken and no response for 10 us, %0d requests outstanding and %0d waiting",
+                     model.pending_count, model.request_queue.size()));
+    end
+    if (!finishing && deadline > 0 && $realtime > deadline) begin
+      fail("watchdog: the run is over its time limit");
+    end
+    if (failed && !finishing) begin
+      end_run();
+    end
+  end
+
+  // FEEDER
+  always @(posedge clk_core) begin
+    if (measuring && up_req_valid && !up_req_ready) begin
+      stalled_cycles++;
+    end
+    if (measuring && !up_req_valid) begin
+      idle_cycles++;
+    end
+    while (feed_on && model.request_queue.size() < 16) begin
+      int slice;
+      int index;
+      bit write;
+      address_t address;
+      case (feed_mode)
+        0: begin
+          slice = feed_count % 4;
+          write = (feed_count / 4) % 2;
+          index = (feed_count / 4) % 128;
+          address = line_at(slice, index);
+        end
+        1: begin
+          slice = $urandom_range(3);
+          write = feed_count % 2;
+          index = $urandom_range(127);
+          address = line_at(slice, index);
+        end
+        default: begin
+          // Stream writes through new memory and read lines written 256 requests earlier
+          int pair;
+          pair = feed_count / 2;
+          write = feed_count % 2 == 0;
+          if (!write) begin
+            pair = pair >= 128 ? pair - 128 : pair;
+          end
+          address = line_at(pair % 4, 200000 + pair / 4);
+        end
+      endcase
+      if (write) begin
+        void'(write_line(address, random_line()));
+      end else begin
+        void'(read_line(address));
+      end
+      feed_count++;
+    end
+  end
+
+  function automatic real measured_rate(input int lines, input int window);
+    return real'(lines) * 1000.0 / real'(window);
+  endfunction
+
+  task automatic measure_window(input int warm, input int window, output real rate);
+    int start_lines;
+    cycles(warm);
+    start_lines = model.completed_lines;
+    stalled_cycles = 0;
+    idle_cycles = 0;
+    measuring = 1;
+    $display("FIGURE window_start_ns %0.1f", $realtime / 1ns);
+    cycles(window);
+    measuring = 0;
+    $display("FIGURE window_end_ns %0.1f", $realtime / 1ns);
+    rate = measured_rate(model.completed_lines - start_lines, window);
+    note($sformatf("%0d lines in %0d cycles, up_req_ held by the engine in %0d cycles and idle in %0d", 
+                   model.completed_lines - start_lines, window, stalled_cycles, idle_cycles));
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real rate;
+    for (int index = 0; index < 128; index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        void'(write_line(line_at(slice, index), random_line()));
+      end
+    end
+    wait_idle();
+    feed_mode = 0;
+    feed_count = 0;
+    feed_on = 1;
+    measure_window(1500, WINDOW_CYCLES, rate);
+    feed_on = 0;
+    $display("FIGURE lines_per_kcycle %0.1f", rate);
+    if (rate < 285.0) begin
+      note($sformatf("sustained rate %0.1f lines per 1000 cycles is under the specification's 285", rate));
+    end
+    wait_settled();
+  endtask
+
+  task automatic test_latency();
+    address_t target;
+    address_t other;
+    address_t other_parent;
+    line_t saved;
+    address_t parents [4];
+    int reads_before [5];
+    int sweep;
+    int worst_data;
+    int worst_status;
+    worst_data = 0;
+    worst_status = 0;
+
+    // Resident verified leaf lines, one read at a time
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int index = 5; index < 8; index++) begin
+        void'(write_line(line_at(slice, index), random_line()));
+      end
+    end
+    wait_settled();
+    for (int round = 0; round < 3; round++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        void'(read_line(line_at(slice, 5 + round)));
+        wait_idle();
+        cycles(30);
+        note($sformatf("read in slice %0d: data %0d cycles, status %0d cycles after the last dn_rsp_ beat", slice,
+                       model.last_data_latency, model.last_status_latency));
+        worst_data = model.last_data_latency > worst_data ? model.last_data_latency : worst_data;
+        worst_status = model.last_status_latency > worst_status ? model.last_status_latency : worst_status;
+      end
+    end
+    $display("FIGURE data_latency_cycles %0d", worst_data);
+    $display("FIGURE status_latency_cycles %0d", worst_status);
+
+    // Cold walk: a fresh tree, data written and its tree lines evicted from both caches
+    run_key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    configure(run_key);
+    target = leaf_line(0, 200, 3);
+    other = leaf_line(0, 265, 5);
+    parents[0] = leaf_tree_line(0, 200);
+    parents[1] = {TREE_BASE, 23'd0} + L1_OFFSET + {16'd3, 2'd0};
+    parents[2] = {TREE_BASE, 23'd0} + L2_OFFSET + {8'd0, 2'd0};
+    parents[3] = {TREE_BASE, 23'd0} + L3_OFFSET + {2'd0, 2'd0};
+    other_parent = {TREE_BASE, 23'd0} + L1_OFFSET + {16'd4, 2'd0};
+    void'(write_line(target, random_line()));
+    void'(write_line(other, random_line()));
+    wait_settled();
+    evict_leaf(0, 200);
+    evict_leaf(0, 265);
+    sweep = 0;
+    while ((writes_of(parents[2]) == 0 || writes_of(other_parent) == 0) && sweep < 768 && !failed) begin
+      for (int n = 0; n < 64; n++) begin
+        int slice;
+        int level3;
+        int level1;
+        slice = sweep % 4;
+        level3 = 1 + (sweep / 4) % 3;
+        level1 = sweep / 12;
+        void'(read_line(line_at(slice, (level3 << 24) | (level1 << 12))));
+        sweep++;
+      end
+      wait_settled();
+    end
+    note($sformatf("cold walk set up with %0d reads: writes of leaf %0d, L1 %0d, L2 %0d, L3 %0d", sweep,
+                   writes_of(parents[0]), writes_of(parents[1]), writes_of(parents[2]), writes_of(parents[3])));
+    for (int level = 0; level < 5; level++) begin
+      reads_before[level] = model.tree_level_reads[level];
+    end
+    void'(read_line(target));
+    wait_idle();
+    $display("FIGURE cold_data_latency_cycles %0d", model.last_data_latency);
+    $display("FIGURE cold_status_latency_cycles %0d", model.last_status_latency);
+    $display("FIGURE cold_request_to_status_cycles %0d", model.last_accept_to_status);
+    note($sformatf("cold walk read leaf %0d, L1 %0d, L2 %0d, L3 %0d tree lines",
+                   model.tree_level_reads[LEVEL_LEAF] - reads_before[LEVEL_LEAF],
+                   model.tree_level_reads[LEVEL_L1] - reads_before[LEVEL_L1],
+                   model.tree_level_reads[LEVEL_L2] - reads_before[LEVEL_L2],
+                   model.tree_level_reads[LEVEL_L3] - reads_before[LEVEL_L3]));
+    if (model.tree_level_reads[LEVEL_LEAF] == reads_before[LEVEL_LEAF]) begin
+      fail("the cold read fetched no leaf line");
+    end
+    wait_settled();
+
+    // A failed L1 line poisons the read and refuses the write under it, then checks again once restored
+    if (writes_of(other_parent) == 0) begin
+      fail("the second L1 line was never written back");
+      return;
+    end
+    saved = model.dram_data[other_parent];
+    model.dram_data[other_parent] = saved ^ (line_t'(1) << 300);
+    model.require_event(EVENT_TREE_FAIL, other_parent);
+    void'(read_expecting(other, STATUS_POISON));
+    void'(write_refused(leaf_line(0, 265, 6), random_line()));
+    wait_settled();
+    model.check_events();
+    model.dram_data[other_parent] = saved;
+    void'(read_line(other));
+    void'(read_line(leaf_line(0, 265, 6)));
+    wait_settled();
+  endtask
+
+  task automatic test_rates();
+    real rate;
+    for (int index = 0; index < 128; index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        void'(write_line(line_at(slice, index), random_line()));
+      end
+    end
+    wait_idle();
+    feed_mode = 1;
+    feed_count = 0;
+    feed_on = 1;
+    measure_window(1000, 5000, rate);
+    feed_on = 0;
+    $display("FIGURE random_lines_per_kcycle %0.1f", rate);
+    wait_settled();
+
+    // Dirty leaf lines fill the caches, so streaming evicts one for every new leaf line
+    for (int n = 0; n < 128; n++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        void'(write_line(leaf_line(slice, 1000 + n, 0), random_line()));
+      end
+    end
+    wait_idle();
+    feed_mode = 2;
+    feed_count = 0;
+    feed_on = 1;
+    measure_window(1000, 5000, rate);
+    feed_on = 0;
+    $display("FIGURE stream_lines_per_kcycle %0.1f", rate);
+    wait_settled();
+  endtask
+
+  task automatic test_ordering();
+    address_t target;
+    address_t lines [$];
+    line_t first;
+
+    // Read after write and write after write on an idle engine
+    target = line_at(1, 77);
+    void'(write_line(target, random_line()));
+    void'(read_line(target));
+    wait_idle();
+    $display("FIGURE raw_status_latency_cycles %0d", model.last_status_latency);
+    first = random_line();
+    void'(write_line(target, first));
+    void'(write_line(target, random_line()));
+    void'(read_line(target));
+    void'(write_line(target, random_line()));
+    void'(write_line(target, random_line()));
+    void'(read_line(target));
+    wait_settled();
+
+    // Same-line traffic with config requests in the middle
+    for (int slice = 0; slice < 4; slice++) begin
+      lines.push_back(line_at(slice, 10));
+      lines.push_back(line_at(slice, 11));
+      lines.push_back(line_at(slice, 74));
+      lines.push_back(line_at(slice, 4106));
+    end
+    for (int n = 0; n < 4; n++) begin
+      lines.push_back(open_line(n));
+    end
+    random_traffic(200, lines, 50);
+    config_write(9, random_line());
+    random_traffic(50, lines, 50);
+    reserved_request(30'h155);
+    random_traffic(150, lines, 50);
+    run_key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    queue_configuration(run_key);
+    random_traffic(200, lines, 50);
+    wait_idle();
+    foreach (lines[i]) begin
+      void'(read_line(lines[i]));
+    end
+    wait_settled();
+  endtask
+
+  task automatic test_rebase();
+    address_t hot_a;
+    address_t hot_b;
+    int rounds;
+    address_t leaf_x;
+    address_t leaf_y;
+
+    // Group A is written once everywhere, so its first overflow rebases and its second re-signs
+    for (int slot = 0; slot < 64; slot++) begin
+      void'(write_line(leaf_line(1, 5, slot), random_line()));
+    end
+    wait_idle();
+    hot_a = leaf_line(1, 5, 3);
+    hot_b = leaf_line(2, 9, 7);
+    for (int n = 0; n < 260; n++) begin
+      void'(write_line(hot_a, random_line()));
+      void'(write_line(hot_b, random_line()));
+      if (n % 16 == 15) begin
+        void'(read_line(hot_a));
+        void'(read_line(hot_b));
+        void'(read_line(leaf_line(1, 5, $urandom_range(63))));
+        void'(read_line(leaf_line(2, 9, $urandom_range(63))));
+      end
+      if (n % 32 == 31) begin
+        wait_idle();
+      end
+    end
+    wait_settled();
+    note($sformatf("data groups: %0d re-signs, %0d re-sign writes", model.resign_count, model.resign_writes_seen));
+    if (model.resign_count < 3) begin
+      fail($sformatf("only %0d impossible rebases in the hot groups", model.resign_count));
+    end
+    for (int slot = 0; slot < 64; slot++) begin
+      void'(read_line(leaf_line(1, 5, slot)));
+      void'(read_line(leaf_line(2, 9, slot)));
+    end
+    wait_settled();
+    model.check_events();
+
+    // Two leaf lines of one L1 line evicted until its counter overflows
+    leaf_x = leaf_tree_line(3, 70);
+    leaf_y = leaf_tree_line(3, 71);
+    rounds = 0;
+    while (writes_of(leaf_x) < 132 && rounds < 400 && !failed) begin
+      void'(write_line(leaf_line(3, 70, rounds % 64), random_line()));
+      void'(write_line(leaf_line(3, 71, rounds % 64), random_line()));
+      for (int k = 1; k <= 4; k++) begin
+        void'(read_line(leaf_line(3, 70 + 32 * k, 0)));
+        void'(read_line(leaf_line(3, 71 + 32 * k, 0)));
+      end
+      rounds++;
+      if (rounds % 16 == 0) begin
+        wait_idle();
+      end
+    end
+    wait_settled();
+    note($sformatf("leaf line evicted %0d and %0d times in %0d rounds, %0d upper-tree re-signs", writes_of(leaf_x),
+                   writes_of(leaf_y), rounds, model.upper_resign_count));
+    if (model.upper_resign_count == 0) begin
+      fail($sformatf("no upper-tree re-sign after %0d write-backs of one leaf line", writes_of(leaf_x)));
+    end
+    for (int slot = 0; slot < 64; slot += 7) begin
+      void'(read_line(leaf_line(3, 70, slot)));
+      void'(read_line(leaf_line(3, 71, slot)));
+      void'(read_line(leaf_line(3, 72, slot)));
+    end
+    wait_settled();
+  endtask
+
+  task automatic test_integrity();
+    address_t data_line;
+    address_t mac_line;
+    address_t plain;
+    address_t leaf;
+    line_t saved;
+    address_t tampered;
+    int earlier;
+
+    // Failed MAC on data
+    data_line = line_at(0, 300);
+    mac_line = line_at(0, 301);
+    plain = open_line(5);
+    void'(write_line(data_line, random_line()));
+    void'(write_line(mac_line, random_line()));
+    void'(write_line(plain, random_line()));
+    wait_settled();
+    model.tamper_data(data_line, 17);
+    model.tamper_mac(mac_line, 3);
+    model.tamper_mac(plain, 0);
+    void'(read_line(data_line));
+    void'(read_line(mac_line));
+    void'(read_line(plain));
+    void'(read_line(data_line));
+    wait_settled();
+    model.check_events();
+    if (model.poisoned_reads != 3) begin
+      fail($sformatf("%0d poisoned reads after three reads of tampered lines", model.poisoned_reads));
+    end
+    void'(write_line(data_line, random_line()));
+    void'(read_line(data_line));
+    wait_settled();
+
+    // Failed leaf line: reads poison, a write is refused and never reaches memory
+    for (int slot = 0; slot < 4; slot++) begin
+      void'(write_line(leaf_line(1, 12, slot), random_line()));
+    end
+    wait_settled();
+    evict_leaf(1, 12);
+    wait_settled();
+    leaf = leaf_tree_line(1, 12);
+    saved = model.dram_data[leaf];
+    model.dram_data[leaf] = saved ^ (line_t'(1) << 100);
+    model.require_event(EVENT_TREE_FAIL, leaf);
+    void'(read_expecting(leaf_line(1, 12, 0), STATUS_POISON));
+    void'(write_refused(leaf_line(1, 12, 1), random_line()));
+    void'(read_expecting(leaf_line(1, 12, 2), STATUS_POISON));
+    wait_settled();
+    model.check_events();
+    void'(write_refused(leaf_line(1, 12, 3), random_line()));
+    wait_settled();
+    model.check_events();
+    model.dram_data[leaf] = saved;
+    for (int slot = 0; slot < 4; slot++) begin
+      void'(read_line(leaf_line(1, 12, slot)));
+    end
+    wait_settled();
+
+    // A tampered line in a group that is then re-signed stays poisoned
+    for (int slot = 0; slot < 32; slot++) begin
+      void'(write_line(leaf_line(2, 20, slot), random_line()));
+    end
+    wait_settled();
+    tampered = leaf_line(2, 20, 5);
+    model.tamper_data(tampered, 300);
+    earlier = model.resign_count;
+    for (int n = 0; n < 140; n++) begin
+      void'(write_line(leaf_line(2, 20, 0), random_line()));
+      if (n % 32 == 31) begin
+        wait_idle();
+      end
+    end
+    wait_settled();
+    if (model.resign_count == earlier) begin
+      fail("the hot line never overflowed its group");
+    end
+    void'(read_line(tampered));
+    for (int slot = 0; slot < 64; slot += 3) begin
+      void'(read_line(leaf_line(2, 20, slot)));
+    end
+    wait_settled();
+  endtask
+
+  task automatic test_backpressure();
+    address_t lines [$];
+    response_ready_percent = 50;
+    channel_ready_percent = 60;
+    home_gap_percent = 30;
+    channel_gap_percent = 30;
+    channel_reorder = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int index = 0; index < 12; index++) begin
+        lines.push_back(line_at(slice, index * 37));
+      end
+    end
+    for (int n = 0; n < 6; n++) begin
+      lines.push_back(open_line(100 + n));
+    end
+    for (int block = 0; block < 6; block++) begin
+      random_traffic(250, lines, 50);
+      for (int n = 0; n < 8; n++) begin
+        void'(read_line(line_at($urandom_range(3), 65536 + block * 512 + n * 64)));
+      end
+      wait_idle();
+    end
+    foreach (lines[i]) begin
+      void'(read_line(lines[i]));
+    end
+    wait_settled();
+  endtask
+
+  // Calibrated sweep of a reset over a write crossing to dn_req_, then over a read burst to up_rsp_
+  task automatic reset_sweep(input int which);
+    address_t lines [$];
+    address_t target;
+    realtime to_first;
+    realtime to_last;
+    realtime moment;
+    int id;
+    int steps;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int index = 0; index < 6; index++) begin
+        lines.push_back(line_at(slice, 600 + index));
+      end
+    end
+    lines.push_back(open_line(40));
+    lines.push_back(open_line(41));
+
+    // Calibration on an idle engine, with the leaf line resident as in every step
+    target = line_at(0, 900);
+    void'(write_line(target, random_line()));
+    wait_settled();
+    id = write_line(target, random_line());
+    wait_settled();
+    to_first = last_write_beat0_time - model.accept_time_by_id[id];
+    to_last = last_write_end_time - model.accept_time_by_id[id];
+    note($sformatf("write reaches dn_req_ %0.2f ns after up_req_, last beat at %0.2f ns", to_first / 1ns, to_last / 1ns));
+    steps = int'((to_last - to_first) / 1ns) + 10;
+
+    for (int step = 0; step < steps && !failed; step++) begin
+      response_ready_percent = 100;
+      channel_ready_percent = 100;
+      channel_write_stall = step % 3 == 2 ? 6 : 0;
+      random_traffic(16 + $urandom_range(32), lines, 50);
+      target = line_at(step % 4, 900 + step);
+      void'(write_line(target, random_line()));
+      wait_settled();
+      id = write_line(target, random_line());
+      wait_accepted(id);
+      moment = model.accept_time_by_id[id] + to_first - 6ns + step * 1ns + RESET_SKEW;
+      wait_until(moment);
+      pulse_reset(which, target);
+      channel_write_stall = 0;
+      recover(which);
+      void'(read_line(target));
+      wait_settled();
+    end
+
+    response_ready_percent = 60;
+    for (int step = 0; step < 10 && !failed; step++) begin
+      realtime issued;
+      target = line_at(step % 4, 950 + step);
+      void'(write_line(target, random_line()));
+      wait_settled();
+      issued = $realtime;
+      void'(read_line(target));
+      while (!(last_read_address == target && last_read_accept_time > issued && last_response_start_time > last_read_accept_time)
+             && !failed) begin
+        @(posedge clk_mc);
+      end
+      wait_until(last_response_start_time + step * 1.5ns + RESET_SKEW);
+      pulse_reset(which, target);
+      recover(which);
+      void'(read_line(target));
+      wait_settled();
+    end
+    response_ready_percent = 100;
+
+    // Resets at random moments of random traffic
+    for (int step = 0; step < 4 && !failed; step++) begin
+      response_ready_percent = 70 + $urandom_range(30);
+      channel_ready_percent = 70 + $urandom_range(30);
+      random_traffic(64, lines, 50);
+      cycles(20 + $urandom_range(280));
+      #(RESET_SKEW);
+      pulse_reset(which, lines[step]);
+      response_ready_percent = 100;
+      channel_ready_percent = 100;
+      recover(which);
+      foreach (lines[i]) begin
+        void'(read_line(lines[i]));
+      end
+      wait_settled();
+    end
+  endtask
+
+  task automatic test_reset(input int which);
+    reset_sweep(which);
+    if (which == 1 && !failed) begin
+      address_t target;
+      address_t leaf;
+      int earlier;
+
+      // R7: an evict waiting at dn_req_ when the channel side resets is sent again
+      void'(write_line(leaf_line(2, 40, 1), random_line()));
+      wait_settled();
+      leaf = leaf_tree_line(2, 40);
+      earlier = writes_of(leaf);
+      channel_hold_tree_writes = 1;
+      for (int k = 1; k <= 8; k++) begin
+        void'(read_line(leaf_line(2, 40 + 32 * k, 0)));
+      end
+      for (int waited = 0; waited < 20000 && !channel_tree_write_waiting && !failed; waited++) begin
+        @(posedge clk_core);
+      end
+      if (!channel_tree_write_waiting) begin
+        fail("no tree line write came to dn_req_ after eight conflicting fills");
+      end
+      #(RESET_SKEW);
+      pulse_mc_reset();
+      wait_settled();
+      if (writes_of(leaf) == earlier) begin
+        fail("the held leaf line write was lost with the clk_mc reset");
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        void'(read_line(leaf_line(2, 40, slot)));
+      end
+      wait_settled();
+
+      // A read lost with the channel reset is sent again and returns the data of its time
+      target = line_at(3, 777);
+      void'(write_line(target, random_line()));
+      wait_settled();
+      void'(read_line(target));
+      void'(write_line(target, random_line()));
+      while (!(last_read_address == target && channel_reads_outstanding > 0) && !failed) begin
+        @(posedge clk_mc);
+      end
+      #(20ns + RESET_SKEW);
+      pulse_mc_reset();
+      void'(read_line(target));
+      wait_settled();
+    end
+  endtask
+
+  task automatic test_power_up();
+    address_t lines [$];
+    address_t last;
+    int earlier;
+
+    // An all-zero key still counts as loaded, and a size over 2^28 lines covers the whole region
+    queue_configuration('0, 2'd1, 29'h1FFF_FFFF, 7'd8);
+    wait_idle();
+    for (int slice = 0; slice < 4; slice++) begin
+      lines.push_back(region_line(2'd1, slice, 3));
+      lines.push_back(region_line(2'd1, slice, 70000));
+      lines.push_back(region_line(2'd1, slice, 1 << 25));
+    end
+    last = region_line(2'd1, 3, (1 << 26) - 1);
+    lines.push_back(last);
+    foreach (lines[i]) begin
+      void'(read_line(lines[i]));
+    end
+    wait_idle();
+    foreach (lines[i]) begin
+      void'(write_line(lines[i], random_line()));
+      void'(read_line(lines[i]));
+    end
+    wait_idle();
+    foreach (lines[i]) begin
+      void'(read_line(lines[i]));
+      void'(read_line(lines[i] + 30'd4));
+    end
+    wait_settled();
+    if (model.tree_reads_seen != 0) begin
+      fail($sformatf("%0d tree lines read on an empty tree", model.tree_reads_seen));
+    end
+
+    // A range of size zero protects nothing
+    earlier = model.writes_seen;
+    queue_configuration(run_key, 2'd1, 29'd0, 7'd8);
+    foreach (lines[i]) begin
+      void'(write_line(lines[i], random_line()));
+      void'(read_line(lines[i]));
+    end
+    wait_settled();
+    if (model.writes_seen - earlier != lines.size()) begin
+      fail("writes under an empty range did not all reach memory");
+    end
+  endtask
+
+  task automatic test_review();
+    address_t target;
+    address_t hot;
+    address_t leaf;
+    line_t saved;
+    int earlier;
+
+    // R3: read after write on one line, forwarded counter, status within its bound
+    target = line_at(2, 4000);
+    void'(write_line(target, random_line()));
+    void'(read_line(target));
+    wait_settled();
+    note($sformatf("REVIEW R3 pass: read after write status %0d cycles after the last dn_rsp_ beat", model.last_status_latency));
+
+    // R8: a write under a leaf line whose check is slow and then fails never reaches memory
+    for (int slot = 0; slot < 2; slot++) begin
+      void'(write_line(leaf_line(0, 44, slot), random_line()));
+    end
+    wait_settled();
+    evict_leaf(0, 44);
+    wait_settled();
+    leaf = leaf_tree_line(0, 44);
+    saved = model.dram_data[leaf];
+    model.dram_data[leaf] = saved ^ (line_t'(1) << 7);
+    channel_tree_delay = 400ns;
+    model.require_event(EVENT_TREE_FAIL, leaf);
+    void'(write_refused(leaf_line(0, 44, 0), random_line()));
+    void'(read_expecting(leaf_line(0, 44, 1), STATUS_POISON));
+    wait_settled();
+    model.check_events();
+    channel_tree_delay = 0;
+    model.dram_data[leaf] = saved;
+    void'(read_line(leaf_line(0, 44, 0)));
+    wait_settled();
+    note("REVIEW R8 pass: the refused write never reached dn_req_");
+
+    // C4: write and read of one line queued around the write that re-signs its group
+    hot = leaf_line(1, 50, 9);
+    for (int n = 0; n < 127; n++) begin
+      void'(write_line(hot, random_line()));
+      if (n % 32 == 31) begin
+        wait_idle();
+      end
+    end
+    wait_settled();
+    earlier = model.resign_count;
+    void'(write_line(hot, random_line()));
+    void'(read_line(hot));
+    void'(write_line(leaf_line(1, 50, 10), random_line()));
+    void'(read_line(leaf_line(1, 50, 10)));
+    void'(write_line(hot, random_line()));
+    void'(read_line(hot));
+    wait_settled();
+    model.check_events();
+    if (model.resign_count == earlier) begin
+      fail("C4 case did not re-sign its group");
+    end
+    note("REVIEW C4 pass: reads around a re-sign return their data with status ok");
+
+    // C5: resets of either side between the two beats of a read response
+    channel_beat_gap = 12;
+    for (int which = 0; which < 2; which++) begin
+      target = line_at(3, 4100 + which);
+      void'(write_line(target, random_line()));
+      wait_settled();
+      void'(read_line(target));
+      while (!(last_read_address == target && last_response_start_time > last_read_accept_time) && !failed) begin
+        @(posedge clk_mc);
+      end
+      cycles(4);
+      #(RESET_SKEW);
+      pulse_reset(which, target);
+      recover(which);
+      void'(read_line(target));
+      wait_settled();
+    end
+    channel_beat_gap = 0;
+    note("REVIEW C5 pass: resets between response beats leave no cut or repeated beat");
+
+    // C6: R(A) then W(A), with the read's response lost to a channel reset
+    target = line_at(0, 4200);
+    void'(write_line(target, random_line()));
+    wait_settled();
+    void'(read_line(target));
+    void'(write_line(target, random_line()));
+    while (!(last_read_address == target && channel_reads_outstanding > 0) && !failed) begin
+      @(posedge clk_mc);
+    end
+    #(30ns + RESET_SKEW);
+    pulse_mc_reset();
+    void'(read_line(target));
+    wait_settled();
+    note("REVIEW C6 pass: the read sent again returned the data of its time");
+  endtask
+
+  // MAIN
+  initial begin
+    bench_init();
+    clk_core = 1'b0;
+    clk_mc = 1'b0;
+    rst_core_n = 1'b0;
+    rst_mc_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    finishing = 0;
+    deadline = 0;
+    idle_since = 0;
+    feed_on = 0;
+    feed_mode = 0;
+    feed_count = 0;
+    measuring = 0;
+    stalled_cycles = 0;
+    idle_cycles = 0;
+    run_cycles = 0;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_period = period_ns * 1ns;
+    reset_length = 16.0 * period_ns * 1ns > 32 * MC_HALF_PERIOD ? 16.0 * period_ns * 1ns : 32 * MC_HALF_PERIOD;
+    reset_length = reset_length + 0.01ns;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    fork
+      forever #(period_ns * 0.5ns) clk_core = ~clk_core;
+      begin
+        #(0.37ns);
+        forever #(MC_HALF_PERIOD) clk_mc = ~clk_mc;
+      end
+    join_none
+
+    if (!empty_hash_matches()) begin
+      fail("the BLAKE3 compression does not give the hash of the empty input");
+    end
+    case (test)
+      "rebase": deadline = 160us;
+      "workload", "rates", "reset_core", "reset_mc", "reset_both": deadline = 80us;
+      default: deadline = 30us;
+    endcase
+    start_engine();
+
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "rates": test_rates();
+      "ordering": test_ordering();
+      "rebase": test_rebase();
+      "integrity": test_integrity();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset(0);
+      "reset_mc": test_reset(1);
+      "reset_both": test_reset(2);
+      "power_up": test_power_up();
+      "review": test_review();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_settled();
+    model.check_events();
+    end_run();
+  end
+
+endmodule
