@@ -41,6 +41,13 @@ module mie_tb_channel (
 
   // WRITE IN PROGRESS
   bit write_open;
+  // The controller takes and offers no beat while rst_mc_n is low
+  logic ready_reg;
+  logic response_valid_reg;
+
+  assign dn_req_ready = ready_reg & rst_mc_n;
+  assign dn_rsp_valid = response_valid_reg & rst_mc_n;
+
   logic [7:0] write_tag;
   address_t write_address;
   logic [255:0] write_low;
@@ -62,8 +69,8 @@ module mie_tb_channel (
   bit armed;
 
   initial begin
-    dn_req_ready = 1'b0;
-    dn_rsp_valid = 1'b0;
+    ready_reg = 1'b0;
+    response_valid_reg = 1'b0;
     dn_rsp_tag = '0;
     dn_rsp_data = '0;
     dn_rsp_mac = '0;
@@ -261,9 +268,9 @@ module mie_tb_channel (
       presented = 0;
       stall_left = 0;
       response_stall = 0;
-      dn_rsp_valid <= 1'b0;
+      response_valid_reg <= 1'b0;
       dn_rsp_last <= 1'b0;
-      dn_req_ready <= $urandom_range(99) < channel_ready_percent;
+      ready_reg <= $urandom_range(99) < channel_ready_percent;
     end else if (armed) begin
       reset_edges = 0;
 
@@ -311,7 +318,7 @@ module mie_tb_channel (
 
       if (!holding) begin
         if (sending && gap_left == 0) begin
-          dn_rsp_valid <= 1'b1;
+          response_valid_reg <= 1'b1;
           dn_rsp_tag <= response.tag;
           dn_rsp_data <= response.data[256*beat +: 256];
           dn_rsp_mac <= response.mac[14*beat +: 14];
@@ -320,7 +327,7 @@ module mie_tb_channel (
           if (gap_left > 0) begin
             gap_left--;
           end
-          dn_rsp_valid <= 1'b0;
+          response_valid_reg <= 1'b0;
           dn_rsp_last <= 1'b0;
         end
       end
@@ -336,7 +343,7 @@ module mie_tb_channel (
       end else begin
         ready = $urandom_range(99) < channel_ready_percent;
       end
-      dn_req_ready <= ready;
+      ready_reg <= ready;
     end
   end
 

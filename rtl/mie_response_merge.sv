@@ -1,0 +1,182 @@
+// Response merge: read data, slice responses and config done into the up_rsp_ output register.
+module mie_response_merge (
+  input  logic         clk,
+  input  logic         reset_n,
+
+  output logic         up_rsp_valid,
+  input  logic         up_rsp_ready,
+  output logic [1:0]   up_rsp_kind,
+  output logic [7:0]   up_rsp_tag,
+  output logic [1:0]   up_rsp_status,
+  output logic [255:0] up_rsp_data,
+  output logic         up_rsp_last,
+
+  input  logic [3:0]   slice_valid,
+  output logic [3:0]   slice_ready,
+  input  logic [7:0]   slice_kind,
+  input  logic [31:0]  slice_tag,
+  input  logic [7:0]   slice_status,
+
+  input  logic         response_valid,
+  input  logic         response_index,
+  input  logic [255:0] response_data,
+  input  logic         table_forward,       // looked up with response_tag
+  input  logic [7:0]   table_up_tag,
+  output logic         merge_room,          // a line started now will find room for both beats
+
+  input  logic         done_valid,
+  output logic         done_ready,
+  input  logic [7:0]   done_tag,
+  input  logic [1:0]   done_status,
+
+  output logic         empty
+);
+
+  localparam logic [1:0] KIND_READ_DATA = 2'd0;
+  localparam logic [1:0] KIND_CONFIG_DONE = 2'd3;
+
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [7:0]   tag;
+    logic [1:0]   status;
+    logic         last;
+    logic [255:0] data;
+  } entry_t;
+
+  // SLICE RESPONSE REGISTERS
+  logic [3:0] held_valid_q;
+  logic [1:0] held_kind_q [4];
+  logic [7:0] held_tag_q [4];
+  logic [1:0] held_status_q [4];
+  logic [3:0] held_take;
+  logic [3:0] arrive;
+
+  assign arrive = slice_valid & slice_ready;
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!reset_n) begin
+        held_valid_q[slice] <= 1'b0;
+        slice_ready[slice] <= 1'b0;
+      end else begin
+        held_valid_q[slice] <= arrive[slice] || (held_valid_q[slice] && !held_take[slice]);
+        slice_ready[slice] <= !(arrive[slice] || (held_valid_q[slice] && !held_take[slice]));
+      end
+      if (arrive[slice]) begin
+        held_kind_q[slice] <= slice_kind[2*slice +: 2];
+        held_tag_q[slice] <= slice_tag[8*slice +: 8];
+        held_status_q[slice] <= slice_status[2*slice +: 2];
+      end
+    end
+  end
+
+  // OUTPUT QUEUE
+  // Three entries, the first being the up_rsp_ register. A read line is started only when the
+  // queue can take both beats with no entry leaving, so read data never waits.
+  entry_t [2:0] entry_q;
+  logic [2:0] used_q;                       // thermometer, entry 0 first
+  logic       pop;
+  logic       forward_q;
+  logic [7:0] up_tag_q;
+  logic       read_push;
+  logic       other_push;
+  logic       push;
+  entry_t     read_entry;
+  entry_t     other_entry;
+  entry_t     new_entry;
+  logic [2:0] last_source_q;
+  logic [2:0] winner;
+  logic [4:0] candidate;
+  logic [1:0] insert;
+
+  assign up_rsp_valid = used_q[0] && reset_n;
+  assign pop = up_rsp_valid && up_rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (response_valid && !response_index) begin
+      forward_q <= table_forward;
+      up_tag_q <= table_up_tag;
+    end
+  end
+
+  assign read_push = response_valid && (response_index ? forward_q : table_forward);
+  always_comb begin
+    read_entry.kind = KIND_READ_DATA;
+    read_entry.tag = response_index ? up_tag_q : table_up_tag;
+    read_entry.status = 2'd0;
+    read_entry.last = response_index;
+    read_entry.data = response_data;
+  end
+
+  assign candidate = {done_valid, held_valid_q};
+
+  always_comb begin
+    winner = last_source_q;
+    for (int step = 5; step >= 1; step--) begin
+      if (candidate[(32'(last_source_q) + step) % 5])
+        winner = 3'((32'(last_source_q) + step) % 5);
+    end
+  end
+
+  assign other_push = !response_valid && |candidate && !used_q[2];
+
+  always_comb begin
+    held_take = '0;
+    if (other_push && winner != 3'd4)
+      held_take[winner[1:0]] = 1'b1;
+  end
+
+  assign done_ready = other_push && winner == 3'd4;
+
+  always_comb begin
+    other_entry.kind = KIND_CONFIG_DONE;
+    other_entry.tag = done_tag;
+    other_entry.status = done_status;
+    other_entry.last = 1'b1;
+    other_entry.data = '0;
+    if (winner != 3'd4) begin
+      other_entry.kind = held_kind_q[winner[1:0]];
+      other_entry.tag = held_tag_q[winner[1:0]];
+      other_entry.status = held_status_q[winner[1:0]];
+    end
+  end
+
+  assign push = read_push || other_push;
+  assign new_entry = read_push ? read_entry : other_entry;
+
+  always_comb begin
+    insert = 2'(used_q[0]) + 2'(used_q[1]) + 2'(used_q[2]) - 2'(pop);
+  end
+
+  // A read line may start if at most one entry is in use once this cycle's push is in.
+  assign merge_room = !used_q[1] && !(used_q[0] && (response_valid || |candidate));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      used_q <= '0;
+      last_source_q <= '0;
+    end else begin
+      if (pop && !push)
+        used_q <= {1'b0, used_q[2:1]};
+      else if (push && !pop)
+        used_q <= {used_q[1:0], 1'b1};
+      if (other_push)
+        last_source_q <= winner;
+    end
+    for (int index = 0; index < 3; index++) begin
+      if (pop && index < 2 && used_q[index+1])
+        entry_q[index] <= entry_q[index+1];
+      if (push && insert == 2'(index))
+        entry_q[index] <= new_entry;
+    end
+  end
+
+  assign up_rsp_kind = entry_q[0].kind;
+  assign up_rsp_tag = entry_q[0].tag;
+  assign up_rsp_status = entry_q[0].status;
+  assign up_rsp_data = entry_q[0].data;
+  assign up_rsp_last = entry_q[0].last;
+
+  assign empty = !used_q[0] && !(|held_valid_q) && !(|slice_valid);
+
+endmodule
