@@ -1,6 +1,6 @@
-// Commit buffer: in-order entries that carry each line through check, signing, downstream and retire.
+// In-order entries that carry each line through its check, signature, downstream transfer and retire.
 module mie_commit_buffer #(
-  parameter int CB_DEPTH = 12
+  parameter int CB_DEPTH = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -214,11 +214,12 @@ module mie_commit_buffer #(
   vector_t                            unchecked;
   vector_t                            signed_line;      // mac holds the signature
   vector_t                            fill_link;        // counter from a fill not yet checked
-  logic [CB_DEPTH-1:0][INDEX_BITS-1:0] fill_index;
+  logic [CB_DEPTH-1:0][CB_DEPTH-1:0]  fill_vector;      // the fill the counter came from
   vector_t                            tree_poisoned;
   vector_t                            mac_failed;
   vector_t                            superseded;       // a younger write to the line exists
-  logic [CB_DEPTH-1:0][1:0]           half_present;
+  vector_t                            low_present;      // line bits 255:0 written
+  vector_t                            high_present;
   vector_t                            mac_busy;
   vector_t                            checked;
   vector_t                            node_asked;
@@ -274,7 +275,7 @@ module mie_commit_buffer #(
       is_fill[entry] = kind[entry] == KIND_FILL;
       is_evict[entry] = kind[entry] == KIND_EVICT;
       is_resign[entry] = kind[entry] == KIND_RESIGN;
-      data_full[entry] = &half_present[entry];
+      data_full[entry] = low_present[entry] & high_present[entry];
     end
   end
 
@@ -368,6 +369,7 @@ module mie_commit_buffer #(
   logic [1:0]              next_quarter;
 
   vector_t choice;
+  vector_t accepted_last;          // entries started in the last cycle
   logic    choice_valid;
   logic    choice_meta;
   logic    choice_live;
@@ -404,13 +406,10 @@ module mie_commit_buffer #(
     end
   end
 
-  always_comb begin
-    port_data = '0;
-    for (int entry = 0; entry < CB_DEPTH; entry++) begin
-      if (port_vector[entry])
-        port_data |= port_half ? line[entry][511:256] : line[entry][255:0];
-    end
-  end
+  logic [CB_DEPTH:0][255:0] port_chain;    // OR of the selected halves of entries below
+
+  assign port_chain[0] = '0;
+  assign port_data = port_chain[CB_DEPTH];
 
   assign install_port_grant = port_for_install;
   assign install_data = port_data;
@@ -443,6 +442,10 @@ module mie_commit_buffer #(
       .write_data (bus_data),
       .line       (line[entry])
     );
+
+    assign port_chain[entry+1] = port_chain[entry]
+                               | ({256{port_vector[entry] & !port_half}} & line[entry][255:0])
+                               | ({256{port_vector[entry] & port_half}} & line[entry][511:256]);
   end
 
   // MAC FEED
@@ -459,7 +462,7 @@ module mie_commit_buffer #(
 
   assign direct_data = data_beat & first_beat & direct_ok[data_entry];
   assign direct_meta = direct_data & is_fill[data_entry];
-  assign choice_live = choice_valid & |(choice & mac_want);
+  assign choice_live = choice_valid & !(|(choice & accepted_last));
   assign choice_port_free = !tail_from_port & !burst_needs_port;
 
   // Priority is upper-tree jobs, then metadata lines, then data lines, older before newer.
@@ -506,12 +509,13 @@ module mie_commit_buffer #(
       mac_job_id = in_tag;
     end else begin
       for (int entry = 0; entry < CB_DEPTH; entry++) begin
-        if (mac_entry_vector[entry]) begin
-          mac_job_counter |= counter[entry];
-          mac_job_length |= {2'b00, address[entry]};
-          mac_job_flags |= {31'd0, is_fill[entry] | is_evict[entry]};
-        end
+        mac_job_counter |= {64{mac_entry_vector[entry]}} & counter[entry];
+        mac_job_length |= {2'b00, {30{mac_entry_vector[entry]}} & address[entry]};
       end
+      // A re-sign entry past its check signs with the group's new base.
+      if (|(mac_entry_vector & is_resign & writing))
+        mac_job_counter = resign_base;
+      mac_job_flags = {31'd0, |(mac_entry_vector & (is_fill | is_evict))};
       mac_job_id = 8'(to_index(mac_entry_vector));
       if (select_choice)
         mac_job_data = port_data;
@@ -553,9 +557,17 @@ module mie_commit_buffer #(
   assign job_taken = mac_accept & (select_buffer_job | select_direct_job);
   assign job_direct = mac_accept & select_direct_job;
 
-  // Next buffered candidate, chosen a cycle ahead so the port select comes from a register. An
-  // entry just started still shows here for a cycle, and choice_live drops it.
+  // Next buffered candidate, chosen a cycle ahead so the port select comes from registers. An
+  // entry leaves mac_want only by being started, so the entry started in the cycle the choice
+  // was made is the only one that can be stale.
   vector_t meta_candidates;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      accepted_last <= '0;
+    else
+      accepted_last <= accept_vector;
+  end
 
   assign meta_candidates = mac_want & (is_fill | is_evict);
 
@@ -603,8 +615,7 @@ module mie_commit_buffer #(
   always_comb begin
     done_expected = '0;
     for (int entry = 0; entry < CB_DEPTH; entry++) begin
-      if (done_entry == index_t'(entry))
-        done_expected = mac[entry];
+      done_expected |= {28{done_entry == index_t'(entry)}} & mac[entry];
     end
   end
 
@@ -642,7 +653,9 @@ module mie_commit_buffer #(
   logic    dn_advance;
 
   assign restart_apply = mc_restart;
-  assign dn_choice_live = |(dn_choice & dn_want);
+  // An entry leaves dn_want only by starting, and dn_valid holds off the next start until the
+  // choice has been made again.
+  assign dn_choice_live = |dn_choice;
   assign dn_choice_index = to_index(dn_choice);
   assign dn_choice_write = |(dn_choice & write_phase);
   assign can_start = !dn_valid & dn_choice_live & !mc_restart;
@@ -661,36 +674,54 @@ module mie_commit_buffer #(
       dn_choice <= oldest(dn_want, at_or_after_head);
   end
 
+  logic [29:0] choice_address;
+  logic [27:0] choice_mac;
+  logic [7:0]  choice_up_tag;
+
+  // Unprotected writes carry a MAC of zero.
+  always_comb begin
+    choice_address = '0;
+    choice_mac = '0;
+    choice_up_tag = '0;
+    for (int entry = 0; entry < CB_DEPTH; entry++) begin
+      choice_address |= {30{dn_choice[entry]}} & address[entry];
+      choice_mac |= {28{dn_choice[entry] & (protected_line[entry] | !is_write[entry])}} & mac[entry];
+      choice_up_tag |= {8{dn_choice[entry]}} & up_tag[entry];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dn_valid <= 1'b0;
+      dn_write <= 1'b0;
+      dn_last <= 1'b0;
+      dn_forward <= 1'b0;
     end else begin
       if (start_any)
         dn_valid <= 1'b1;
       else if (dn_valid && dn_ready && dn_last)
         dn_valid <= 1'b0;
+      if (start_any) begin
+        dn_write <= start_write;
+        dn_last <= start_read;
+        dn_forward <= |(dn_choice & is_read);
+      end else if (dn_advance) begin
+        dn_last <= next_quarter == 2'd3;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_any) begin
       dn_entry <= dn_choice_index;
-      dn_write <= start_write;
       dn_quarter <= 2'd0;
-      dn_last <= start_read;
       dn_tag <= {1'b0, slice_id, 5'(dn_choice_index)};
       dn_data <= start_write ? port_data[127:0] : '0;
-      for (int entry = 0; entry < CB_DEPTH; entry++) begin
-        if (dn_choice[entry]) begin
-          dn_addr <= address[entry];
-          dn_mac <= (start_write && (protected_line[entry] || !is_write[entry])) ? mac[entry] : '0;
-          dn_forward <= is_read[entry];
-          dn_up_tag <= up_tag[entry];
-        end
-      end
+      dn_addr <= choice_address;
+      dn_mac <= start_write ? choice_mac : '0;
+      dn_up_tag <= choice_up_tag;
     end else if (dn_advance) begin
       dn_quarter <= next_quarter;
-      dn_last <= next_quarter == 2'd3;
       dn_data <= next_quarter[0] ? port_data[255:128] : port_data[127:0];
     end
   end
@@ -725,6 +756,17 @@ module mie_commit_buffer #(
   assign node_load_vector = node_choice & {CB_DEPTH{node_load}};
   assign node_load_finish = |(node_choice & node_finish);
 
+  logic [19:0] node_choice_index;
+
+  always_comb begin
+    logic [29:0] chosen;
+    chosen = '0;
+    for (int entry = 0; entry < CB_DEPTH; entry++) begin
+      chosen |= {30{node_choice[entry]}} & address[entry];
+    end
+    node_choice_index = chosen[21:2];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       node_choice <= '0;
@@ -733,27 +775,27 @@ module mie_commit_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       node_valid <= 1'b0;
-    else if (node_load)
-      node_valid <= 1'b1;
-    else if (node_ready)
-      node_valid <= 1'b0;
+      node_op <= NODE_GET;
+    end else begin
+      if (node_load)
+        node_valid <= 1'b1;
+      else if (node_ready)
+        node_valid <= 1'b0;
+      if (node_load && node_load_finish)
+        node_op <= NODE_DONE;
+      else if (node_load && |(node_choice & is_evict))
+        node_op <= NODE_INC;
+      else if (node_load)
+        node_op <= NODE_GET;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (node_load) begin
       node_tag <= 8'(to_index(node_choice));
-      if (node_load_finish)
-        node_op <= NODE_DONE;
-      else if (|(node_choice & is_evict))
-        node_op <= NODE_INC;
-      else
-        node_op <= NODE_GET;
-      for (int entry = 0; entry < CB_DEPTH; entry++) begin
-        if (node_choice[entry])
-          node_index <= address[entry][21:2];
-      end
+      node_index <= node_choice_index;
     end
   end
 
@@ -780,10 +822,8 @@ module mie_commit_buffer #(
     install_slot = '0;
     install_zero = 1'b0;
     for (int entry = 0; entry < CB_DEPTH; entry++) begin
-      if (install_entry_index == index_t'(entry)) begin
-        install_slot = slot[entry];
-        install_zero = unchecked[entry];
-      end
+      install_slot |= {7{install_entry_index == index_t'(entry)}} & slot[entry];
+      install_zero |= (install_entry_index == index_t'(entry)) & unchecked[entry];
     end
   end
 
@@ -801,11 +841,18 @@ module mie_commit_buffer #(
       fill_failed_valid <= |report_vector;
   end
 
-  always_ff @(posedge clk) begin
+  logic [6:0] report_slot;
+
+  always_comb begin
+    report_slot = '0;
     for (int entry = 0; entry < CB_DEPTH; entry++) begin
-      if (report_vector[entry])
-        fill_failed_slot <= slot[entry];
+      report_slot |= {7{report_vector[entry]}} & slot[entry];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|report_vector)
+      fill_failed_slot <= report_slot;
   end
 
   // QUERIES
@@ -827,13 +874,18 @@ module mie_commit_buffer #(
 
   assign forward_vector = match & live & is_write & protected_line & ~tree_poisoned & ~superseded;
 
+  logic [7:0] forward_value;
+
+  always_comb begin
+    forward_value = '0;
+    for (int entry = 0; entry < CB_DEPTH; entry++) begin
+      forward_value |= {8{forward_vector[entry]}} & 8'(counter[entry]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     forward_valid <= |forward_vector;
-    forward_low <= '0;
-    for (int entry = 0; entry < CB_DEPTH; entry++) begin
-      if (forward_vector[entry])
-        forward_low <= counter[entry][7:0];
-    end
+    forward_low <= forward_value;
   end
 
   // The entry allocated this cycle counts already, so a slot is never unpinned for a cycle
@@ -867,8 +919,11 @@ module mie_commit_buffer #(
   logic [1:0] head_kind_code;
   index_t     head_index;
 
+  logic [29:0] head_address;
+
   assign head_index = head;
   assign head_live = live[head_index];
+  assign head_address = address[head_index];
 
   always_comb begin
     head_ready = 1'b0;
@@ -887,7 +942,7 @@ module mie_commit_buffer #(
   assign head_needs_commit = is_write[head_index] & protected_line[head_index] & !tree_poisoned[head_index];
   assign commit_request = head_live & head_ready & head_needs_commit & rsp_space;
   assign commit_slot = slot[head_index];
-  assign commit_index = address[head_index][7:2];
+  assign commit_index = head_address[7:2];
   assign retire = head_live & head_ready & (!head_needs_response | rsp_space) & (!head_needs_commit | commit_grant);
 
   always_comb begin
@@ -916,7 +971,7 @@ module mie_commit_buffer #(
   always_comb begin
     event_push = 1'b0;
     event_push_kind = EVENT_MAC_FAIL;
-    event_push_addr = address[head_index];
+    event_push_addr = head_address;
     if (retire && mac_failed[head_index]) begin
       if (is_read[head_index] && !tree_poisoned[head_index])
         event_push = 1'b1;
@@ -934,7 +989,11 @@ module mie_commit_buffer #(
   vector_t link_vector;
   logic    link_kind;
 
-  assign alloc_ready = (count < (INDEX_BITS+1)'(CB_DEPTH)) & !copy_active;
+  // A NODE answer writes a counter through the same port as an allocation, which then waits a cycle.
+  logic [63:0] counter_value;
+
+  assign counter_value = node_answer ? in_aux : alloc_counter;
+  assign alloc_ready = (count < (INDEX_BITS+1)'(CB_DEPTH)) & !copy_active & !node_answer;
   assign allocate = alloc_valid & alloc_ready;
   assign free_entries = 5'((INDEX_BITS+1)'(CB_DEPTH) - count);
   assign retire_vector = head_vector & {CB_DEPTH{retire}};
@@ -1010,15 +1069,16 @@ module mie_commit_buffer #(
         address[entry] <= alloc_address;
         up_tag[entry] <= alloc_up_tag;
         slot[entry] <= alloc_slot;
-        counter[entry] <= alloc_counter;
+        counter[entry] <= counter_value;
         unchecked[entry] <= alloc_unchecked;
         signed_line[entry] <= 1'b0;
         fill_link[entry] <= link_kind && (|link_vector);
-        fill_index[entry] <= to_index(first_one(link_vector));
+        fill_vector[entry] <= first_one(link_vector);
         tree_poisoned[entry] <= alloc_poisoned;
         mac_failed[entry] <= 1'b0;
         superseded[entry] <= 1'b0;
-        half_present[entry] <= 2'b00;
+        low_present[entry] <= 1'b0;
+        high_present[entry] <= 1'b0;
         mac_busy[entry] <= 1'b0;
         checked[entry] <= 1'b0;
         node_asked[entry] <= 1'b0;
@@ -1034,17 +1094,24 @@ module mie_commit_buffer #(
       end else begin
         // line data
         if (data_vector[entry]) begin
-          half_present[entry][first_beat ? 0 : 1] <= 1'b1;
+          if (first_beat)
+            low_present[entry] <= 1'b1;
+          else
+            high_present[entry] <= 1'b1;
           if (in_last)
             mac[entry] <= in_aux[27:0];
         end
-        if (copy_write && copy_entry == index_t'(entry))
-          half_present[entry][copy_half] <= 1'b1;
+        if (copy_write && copy_entry == index_t'(entry)) begin
+          if (copy_half)
+            high_present[entry] <= 1'b1;
+          else
+            low_present[entry] <= 1'b1;
+        end
 
         // parent counter
         if (node_answer && node_entry == index_t'(entry)) begin
           parent_known[entry] <= 1'b1;
-          counter[entry] <= in_aux;
+          counter[entry] <= counter_value;
           if (node_failure) begin
             parent_failed[entry] <= 1'b1;
             checked[entry] <= 1'b1;
@@ -1066,7 +1133,6 @@ module mie_commit_buffer #(
             mac_failed[entry] <= done_mismatch;
             if (is_resign[entry] && !done_mismatch) begin
               writing[entry] <= 1'b1;
-              counter[entry] <= resign_base;
               dn_sent[entry] <= 1'b0;
             end
           end
@@ -1075,21 +1141,16 @@ module mie_commit_buffer #(
           checked[entry] <= 1'b1;
           if (is_resign[entry]) begin
             writing[entry] <= 1'b1;
-            counter[entry] <= resign_base;
             dn_sent[entry] <= 1'b0;
           end
         end
 
         // fill outcome
         if (fill_link[entry]) begin
-          for (int fill = 0; fill < CB_DEPTH; fill++) begin
-            if (fill_index[entry] == index_t'(fill)) begin
-              if (!live[fill] || !is_fill[fill] || checked[fill])
-                fill_link[entry] <= 1'b0;
-              if (live[fill] && fill_failed[fill])
-                tree_poisoned[entry] <= 1'b1;
-            end
-          end
+          if (|(fill_vector[entry] & (~live | ~is_fill | checked)))
+            fill_link[entry] <= 1'b0;
+          if (|(fill_vector[entry] & live & fill_failed))
+            tree_poisoned[entry] <= 1'b1;
         end
         if (install_done && install_entry_index == index_t'(entry))
           installed[entry] <= 1'b1;
@@ -1102,7 +1163,7 @@ module mie_commit_buffer #(
         if (ack_pop && ack_write && ack_entry == index_t'(entry))
           dn_done[entry] <= 1'b1;
         if (restart_apply && dn_sent[entry] && !(dn_valid && dn_entry == index_t'(entry))) begin
-          if (write_phase[entry] ? !dn_done[entry] : !half_present[entry][0])
+          if (write_phase[entry] ? !dn_done[entry] : !low_present[entry])
             dn_sent[entry] <= 1'b0;
         end
 
@@ -1121,7 +1182,7 @@ module mie_commit_buffer #(
         if (retire && head == index_t'(entry))
           live[entry] <= 1'b0;
         if (retire)
-          dependency[entry][head] <= 1'b0;
+          dependency[entry] <= dependency[entry] & ~head_vector;
       end
     end
   end

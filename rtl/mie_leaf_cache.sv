@@ -1,4 +1,4 @@
-// Leaf-counter cache: tag lookup, counter lookup, rebase and re-sign, over three SRAMs.
+// Leaf-counter cache with its tag and counter lookups, rebase and re-sign over three SRAMs.
 module mie_leaf_cache (
   input  logic         clk,
   input  logic         rst_n,
@@ -86,6 +86,34 @@ module mie_leaf_cache (
   localparam logic [1:0] COPY_LEAF = 2'd2;
 
   // COUNTER STAGE STATE SEEN BY OTHER STEPS
+  typedef enum logic [4:0] {
+    COUNTER_IDLE,
+    COUNTER_FILL_WAIT,
+    COUNTER_PORT,
+    COUNTER_LOOKUP,
+    COUNTER_EXTRACT,
+    COUNTER_DIFF,
+    COUNTER_ADD,
+    COUNTER_ALLOC,
+    COUNTER_SCAN,
+    COUNTER_SCAN_END,
+    COUNTER_SCAN_DECIDE,
+    COUNTER_REBASE,
+    COUNTER_REBASE_BASE,
+    COUNTER_WRITEBACK,
+    COUNTER_DRAIN,
+    COUNTER_RESIGN_BASE,
+    COUNTER_RESIGN_WAIT,
+    COUNTER_RESIGN_LOOKUP,
+    COUNTER_RESIGN_EXTRACT,
+    COUNTER_RESIGN_ADD,
+    COUNTER_RESIGN_ALLOC,
+    COUNTER_RESIGN_FINAL,
+    COUNTER_FINAL_WRITEBACK
+  } counter_state_t;
+
+  counter_state_t counter_state;
+
   logic       c_active;
   logic [6:0] c_slot;
   logic       c_protected;
@@ -289,12 +317,22 @@ module mie_leaf_cache (
           engine_slot <= engine_start_slot;
           engine_index <= commit_index;
         end
-        ENGINE_READ_HIGH:  engine <= ENGINE_CAPTURE;
-        ENGINE_CAPTURE:    engine <= (engine_user == USER_COMMIT) ? ENGINE_EXTRACT : ENGINE_HOLD;
-        ENGINE_EXTRACT:    engine <= ENGINE_UPDATE;
-        ENGINE_UPDATE:     engine <= ENGINE_WRITE_LOW;
-        ENGINE_WRITE_LOW:  engine <= ENGINE_WRITE_HIGH;
-        ENGINE_WRITE_HIGH: engine <= (engine_user == USER_COMMIT) ? ENGINE_IDLE : ENGINE_HOLD;
+        ENGINE_READ_HIGH: engine <= ENGINE_CAPTURE;
+        ENGINE_CAPTURE: begin
+          if (engine_user == USER_COMMIT)
+            engine <= ENGINE_EXTRACT;
+          else
+            engine <= ENGINE_HOLD;
+        end
+        ENGINE_EXTRACT: engine <= ENGINE_UPDATE;
+        ENGINE_UPDATE: engine <= ENGINE_WRITE_LOW;
+        ENGINE_WRITE_LOW: engine <= ENGINE_WRITE_HIGH;
+        ENGINE_WRITE_HIGH: begin
+          if (engine_user == USER_COMMIT)
+            engine <= ENGINE_IDLE;
+          else
+            engine <= ENGINE_HOLD;
+        end
         ENGINE_HOLD: begin
           if (held_by_counter && counter_writeback)
             engine <= ENGINE_WRITE_LOW;
@@ -421,6 +459,7 @@ module mie_leaf_cache (
   logic            t_poison;
   logic [1:0]      t_way;
   logic            t_capture;
+  logic            t_hold_settled;       // held a cycle with the counter stage idle
   logic [1:0]      t_capture_way;
   logic [3:0][14:0] t_tag;
   logic [3:0]      t_valid;
@@ -547,7 +586,10 @@ module mie_leaf_cache (
               t_protected <= request_protected;
               t_poison <= 1'b0;
               t_way <= 2'd1;
-              tag_state <= request_protected ? TAG_READ : TAG_HOLD;
+              if (request_protected)
+                tag_state <= TAG_READ;
+              else
+                tag_state <= TAG_HOLD;
             end
           end
           TAG_INVALIDATE: begin
@@ -586,7 +628,9 @@ module mie_leaf_cache (
           end
           TAG_PORT: begin
             if (grant_tag)
-              tag_state <= t_evict ? TAG_EVICT_READ : TAG_FILL_FIELDS;
+              tag_state <= TAG_FILL_FIELDS;
+            if (grant_tag && t_evict)
+              tag_state <= TAG_EVICT_READ;
           end
           TAG_EVICT_READ: begin
             if (held_by_tag)
@@ -692,33 +736,6 @@ module mie_leaf_cache (
   end
 
   // COUNTER STAGE
-  typedef enum logic [4:0] {
-    COUNTER_IDLE,
-    COUNTER_FILL_WAIT,
-    COUNTER_PORT,
-    COUNTER_LOOKUP,
-    COUNTER_EXTRACT,
-    COUNTER_DIFF,
-    COUNTER_ADD,
-    COUNTER_ALLOC,
-    COUNTER_SCAN,
-    COUNTER_SCAN_END,
-    COUNTER_SCAN_DECIDE,
-    COUNTER_REBASE,
-    COUNTER_REBASE_BASE,
-    COUNTER_WRITEBACK,
-    COUNTER_DRAIN,
-    COUNTER_RESIGN_BASE,
-    COUNTER_RESIGN_WAIT,
-    COUNTER_RESIGN_LOOKUP,
-    COUNTER_RESIGN_EXTRACT,
-    COUNTER_RESIGN_ADD,
-    COUNTER_RESIGN_ALLOC,
-    COUNTER_RESIGN_FINAL,
-    COUNTER_FINAL_WRITEBACK
-  } counter_state_t;
-
-  counter_state_t counter_state;
   logic [29:0] c_addr;
   logic        c_write;
   logic [7:0]  c_up_tag;
@@ -740,7 +757,6 @@ module mie_leaf_cache (
   logic [5:0]  c_line_index;
   logic        c_rebasing;           // the scan pipeline rewrites deltas
   logic        c_fast;
-  logic        t_hold_settled;
   logic        c_release_engine;
   logic        c_release_port;
 
@@ -784,12 +800,12 @@ module mie_leaf_cache (
     line_delta_write_value = engine_delta + 7'd1;
     if (engine == ENGINE_UPDATE) begin
       line_delta_write = 1'b1;
-    end else if (c_pipe_valid && counter_state inside {COUNTER_REBASE, COUNTER_SCAN_END} && c_rebasing) begin
+    end else if (c_pipe_valid && c_rebasing) begin
       line_delta_write = 1'b1;
       line_delta_write_index = c_pipe_index;
       line_delta_write_value = c_pipe_delta - c_min;
     end
-    line_base_write = counter_state inside {COUNTER_REBASE_BASE, COUNTER_RESIGN_FINAL};
+    line_base_write = (counter_state == COUNTER_REBASE_BASE) || (counter_state == COUNTER_RESIGN_FINAL);
     line_base_value = (counter_state == COUNTER_RESIGN_FINAL) ? resign_base : adder_sum;
     line_deltas_clear = counter_state == COUNTER_RESIGN_FINAL;
   end
@@ -918,7 +934,10 @@ module mie_leaf_cache (
               fields_write <= 1'b1;
               counter_state <= COUNTER_LOOKUP;
             end else begin
-              counter_state <= (t_protected && !t_poison) ? COUNTER_FILL_WAIT : COUNTER_PORT;
+              if (t_protected && !t_poison)
+                counter_state <= COUNTER_FILL_WAIT;
+              else
+                counter_state <= COUNTER_PORT;
             end
           end
         end
@@ -997,7 +1016,10 @@ module mie_leaf_cache (
         end
         COUNTER_SCAN_END: begin
           c_rebasing <= 1'b0;
-          counter_state <= c_rebasing ? COUNTER_REBASE_BASE : COUNTER_SCAN_DECIDE;
+          if (c_rebasing)
+            counter_state <= COUNTER_REBASE_BASE;
+          else
+            counter_state <= COUNTER_SCAN_DECIDE;
         end
         COUNTER_SCAN_DECIDE: begin
           if (c_min != 7'd0) begin

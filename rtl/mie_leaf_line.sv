@@ -30,33 +30,24 @@ module mie_leaf_line (
   );
 
   // BASE
-  always_comb begin
-    if (load_half[0])
-      next_line[63:0] = load_data[63:0];
-    else if (base_write)
-      next_line[63:0] = base_value;
-    else
-      next_line[63:0] = line[63:0];
-  end
+  assign next_line[63:0] = load_half[0] ? load_data[63:0] : (base_write ? base_value : line[63:0]);
 
   // DELTAS
   for (genvar index = 0; index < 64; index++) begin : g_delta
     localparam int LOW = 64 + 7 * index;
 
+    logic field_write;
+
+    assign field_write = delta_write && delta_write_index == 6'(index);
+
     for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_bit
       localparam int POSITION = LOW + bit_index;
       localparam int HALF = POSITION / 256;
 
-      always_comb begin
-        if (load_half[HALF])
-          next_line[POSITION] = load_data[POSITION % 256];
-        else if (deltas_clear)
-          next_line[POSITION] = 1'b0;
-        else if (delta_write && delta_write_index == 6'(index))
-          next_line[POSITION] = delta_write_value[bit_index];
-        else
-          next_line[POSITION] = line[POSITION];
-      end
+      assign next_line[POSITION] = load_half[HALF] ? load_data[POSITION % 256]
+                                 : deltas_clear ? 1'b0
+                                 : field_write ? delta_write_value[bit_index]
+                                 : line[POSITION];
     end
   end
 

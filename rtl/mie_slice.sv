@@ -1,6 +1,6 @@
 // One slice of the integrity engine: MAC unit, leaf-counter cache and commit buffer.
 module mie_slice #(
-  parameter int CB_DEPTH = 12
+  parameter int CB_DEPTH = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -182,6 +182,7 @@ module mie_slice #(
   logic                   copy_request_slot;
   logic [1:0]             place_free;
   logic [1:0]             credits_owed;
+  logic [255:0]           copy_data;
   logic [2:0]             credits_now;
 
   assign arrival_place = place_used[0];
@@ -242,6 +243,9 @@ module mie_slice #(
     end
   end
 
+  assign copy_data = copy_slot ? (copy_half ? place_data[1][1] : place_data[1][0])
+                              : (copy_half ? place_data[0][1] : place_data[0][0]);
+
   // One credit pulse per cycle, so two places freed together are returned over two cycles.
   assign credits_now = {1'b0, credits_owed} + 3'(place_free[0]) + 3'(place_free[1]);
 
@@ -265,7 +269,6 @@ module mie_slice #(
   logic         job_taken;
   logic         job_direct;
   logic         job_started;         // the JOB on the input bus started on its first beat
-  logic [1:0]   clk_job;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -293,14 +296,19 @@ module mie_slice #(
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_job
+    logic load;
+    logic clk_half;
+
+    assign load = job_beat && (half == 0 ? first_beat : !first_beat);
+
     mie_clock_gate u_gate (
       .clk         (clk),
-      .enable      (job_beat && (half == 0 ? first_beat : !first_beat)),
+      .enable      (load),
       .test_enable (scan_en),
-      .gated_clk   (clk_job[half])
+      .gated_clk   (clk_half)
     );
 
-    always_ff @(posedge clk_job[half]) begin
+    always_ff @(posedge clk_half) begin
       job_buffer_data[256*half +: 256] <= in_data_q;
     end
   end
@@ -488,7 +496,7 @@ module mie_slice #(
     .free_entries         (free_entries),
     .copy_half            (copy_half),
     .copy_slot            (copy_slot),
-    .request_half_data    (place_data[copy_slot][copy_half]),
+    .request_half_data    (copy_data),
     .leaf_half_data       (leaf_half_data),
     .copy_request_done    (copy_request_done),
     .copy_request_slot    (copy_request_slot),

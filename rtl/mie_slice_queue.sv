@@ -22,23 +22,28 @@ module mie_slice_queue #(
   logic [COUNT_BITS-1:0]       remaining;
 
   assign space = count < COUNT_BITS'(DEPTH);
-  assign valid = count != '0;
   assign data = places[0];
   assign pop = valid & ready;
   assign take = push & space;
   assign remaining = count - COUNT_BITS'(pop);
 
+  // The output valid has its own register, so the port sees no gate after the flop.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       count <= '0;
-    else
+      valid <= 1'b0;
+    end else begin
       count <= remaining + COUNT_BITS'(take);
+      valid <= (remaining != '0) | take;
+    end
   end
 
   // A push lands behind whatever stays after the pop.
   always_ff @(posedge clk) begin
     for (int place = 0; place < DEPTH; place++) begin
-      if (take && remaining == COUNT_BITS'(place))
+      if (!rst_n)
+        places[place] <= '0;
+      else if (take && remaining == COUNT_BITS'(place))
         places[place] <= push_data;
       else if (pop && place + 1 < DEPTH)
         places[place] <= places[(place + 1) % DEPTH];

@@ -1,6 +1,6 @@
 // Jaluit-MIE top level: four slices, the node cache, and the shared units between them and the ports.
 module mie_top #(
-  parameter int CB_DEPTH = 12
+  parameter int CB_DEPTH = 11
 ) (
   input  logic         clk_core,
   input  logic         clk_mc,
