@@ -62,7 +62,8 @@ Slice interface
 ---------------
 
 Every slice input is registered at the slice boundary and every slice output comes from a register, so
-the wires between the top and a slice have a whole cycle. ``CB_DEPTH`` (8 to 16, default 12) is the only
+the wires between the top and a slice have a whole cycle. The ready inputs are the exception. They
+drive only the enables of the output registers, so each handshake is an ordinary valid and ready pair. ``CB_DEPTH`` (8 to 16, default 12) is the only
 parameter.
 
 ==================== ===== ====== ===================================================================
@@ -126,7 +127,8 @@ Kind  Name      Beats  Rule
 ===== ========= ====== ==============================================================================
 0     REQUEST   1 or 2 Upstream read (one beat) or write (two). Sent only against a credit. The top
                        holds two credits per slice after reset and regains one per ``req_credit``.
-1     DATA      2      Read response for an engine tag of this slice, MAC in ``in_aux``. Always taken.
+1     DATA      2      Read response for an engine tag of this slice. The whole MAC is in
+                       ``in_aux[27:0]`` of beat 1. Always taken.
 2     NODE      1      Answer to a GET or INC, ``in_data[1:0]`` is 0 ok or 1 tree failure. Always
                        taken.
 3     JOB       2      Upper-tree MAC job. Sent only against the one JOB credit.
@@ -220,24 +222,39 @@ message words 0 to 7.
 Latency budget
 --------------
 
-The status path is counted from the cycle in which the last beat of a read response is accepted at
-``dn_rsp_``.
+Both latency paths are counted from the clk_mc edge that accepts the last beat of a read response at
+``dn_rsp_``. The crossing publishes a line only when both beats are in the FIFO, so the plan's credit of
+one clk_mc cycle for the first beat does not apply.
 
-=============================================== ======
-Step                                            Cycles
-=============================================== ======
-crossing (port register, FIFO write, pointer
-synchronizer, FIFO read)                        5
-input bus register and slice input register     2
-wait for the MAC slot phase                     2
-compression                                     42
-MAC compare                                     1
-retire                                          1
-status path to the top                          2
-merge and output register                       2
-first beat leads the last by one clk_mc cycle   -1
-total                                           56
-=============================================== ======
+=============================================== =========== =====================================
+Step                                            Registers   Time
+=============================================== =========== =====================================
+``dn_rsp_`` port register                       1           1.25 ns (clk_mc)
+FIFO write and pointer publish                  1           1.25 ns (clk_mc)
+pointer synchronizer                            2           2 to 3 cycles with the clock phase
+register-file read                              1           1 cycle
+merge capture, ``up_rsp_`` output register      2           2 cycles
+data path total                                             at most 8 cycles, 7 measured
+=============================================== =========== =====================================
+
+The status path shares the first four steps, then runs through the slice:
+
+=============================================== =========== =====================================
+Step                                            Registers   Cycles
+=============================================== =========== =====================================
+crossing, as above, to the register-file read   5           6 to 7
+input bus register                              1           1
+slice input register                            1           1
+wait for the MAC slot phase                                 0 to 2
+MAC staging, 14 half-rounds of 3 stages, result 44          44
+compare and retire                              2           2
+slice response register, merge, output          3           3
+status path total                                           at most 58, 56 measured
+=============================================== =========== =====================================
+
+The MAC unit registers its stage-1 inputs ahead of the first stage, which costs one cycle over the
+plan's 42 and leaves no slack beyond the two cycles of the slot phase. A fourth pipeline stage per G
+would break the bound.
 
 Throughput
 ----------

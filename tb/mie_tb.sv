@@ -450,6 +450,43 @@ module mie_tb;
     end
   endtask
 
+  // Puts a signed path from one root down to one leaf line into memory, each line with its own base and
+  // one delta in every slot, and signs the 64 data lines of the leaf under their counters
+  function automatic void plant_path(input int slice, input logic [25:0] index, input logic [63:0] root,
+                                     input logic [63:0] bases [4], input logic [6:0] delta);
+    address_t lines [4];
+    line_t content [4];
+    logic [63:0] counter;
+    address_t data_address;
+    lines[0] = {TREE_BASE, 23'd0} + L3_OFFSET + {26'(index[25:24]), 2'(slice)};
+    lines[1] = {TREE_BASE, 23'd0} + L2_OFFSET + {20'(index[25:18]), 2'(slice)};
+    lines[2] = {TREE_BASE, 23'd0} + L1_OFFSET + {14'(index[25:12]), 2'(slice)};
+    lines[3] = leaf_tree_line(slice, int'(index[25:6]));
+    counter = root;
+    for (int level = 0; level < 4; level++) begin
+      content[level] = '0;
+      content[level][63:0] = bases[level];
+      for (int k = 0; k < 64; k++) begin
+        content[level][64 + 7*k +: 7] = delta;
+      end
+      model.dram_data[lines[level]] = content[level];
+      model.dram_mac[lines[level]] = line_mac(run_key, content[level], counter, lines[level], 3'(LEVEL_L3 - level));
+      model.current.written[lines[level]] = 1;
+      if (level < 3) begin
+        model.current.upper[lines[level]] = content[level];
+      end
+      counter = counter_of(content[level], 0);
+    end
+    model.current.leaf[lines[3]] = content[3];
+    for (int slot = 0; slot < 64; slot++) begin
+      line_t data;
+      data_address = line_at(slice, {index[25:6], 6'(slot)});
+      data = model.dram_line(data_address);
+      model.dram_data[data_address] = data;
+      model.dram_mac[data_address] = line_mac(run_key, data, counter_of(content[3], slot), data_address, 3'(LEVEL_DATA));
+    end
+  endfunction
+
   // WATCHDOG AND VERDICT
   task automatic end_run();
     finishing = 1;
@@ -763,6 +800,7 @@ module mie_tb;
     int rounds;
     address_t leaf_x;
     address_t leaf_y;
+    address_t leaf_z;
 
     // Group A is written once everywhere, so its first overflow rebases and its second re-signs
     for (int slot = 0; slot < 64; slot++) begin
@@ -796,16 +834,38 @@ module mie_tb;
     wait_settled();
     model.check_events();
 
-    // Two leaf lines of one L1 line evicted until its counter overflows
+    // Every leaf line under L1 line 2 of slice 2 written back once, so no delta of that line is zero
+    for (int leaf = 128; leaf < 192; leaf++) begin
+      void'(write_line(leaf_line(2, leaf, leaf % 64), random_line()));
+    end
+    for (int leaf = 256; leaf < 384; leaf++) begin
+      void'(read_line(leaf_line(2, leaf, 0)));
+    end
+    wait_settled();
+    for (int leaf = 128; leaf < 192; leaf++) begin
+      if (writes_of(leaf_tree_line(2, leaf)) == 0) begin
+        fail($sformatf("leaf line %h not written back after four conflicting fills", leaf_tree_line(2, leaf)));
+      end
+    end
+
+    // Two leaf lines of one L1 line evicted until its counter overflows, where the minimum delta is zero
+    // in slice 3 and one in slice 2, so slice 3 re-signs and slice 2 rebases
     leaf_x = leaf_tree_line(3, 70);
     leaf_y = leaf_tree_line(3, 71);
+    leaf_z = leaf_tree_line(2, 128);
     rounds = 0;
-    while (writes_of(leaf_x) < 132 && rounds < 400 && !failed) begin
+    while ((writes_of(leaf_x) < 132 || rounds < 127) && rounds < 400 && !failed) begin
       void'(write_line(leaf_line(3, 70, rounds % 64), random_line()));
       void'(write_line(leaf_line(3, 71, rounds % 64), random_line()));
       for (int k = 1; k <= 4; k++) begin
         void'(read_line(leaf_line(3, 70 + 32 * k, 0)));
         void'(read_line(leaf_line(3, 71 + 32 * k, 0)));
+      end
+      if (rounds < 127) begin
+        void'(write_line(leaf_line(2, 128, rounds % 64), random_line()));
+        for (int k = 2; k <= 5; k++) begin
+          void'(read_line(leaf_line(2, 128 + 32 * k, 0)));
+        end
       end
       rounds++;
       if (rounds % 16 == 0) begin
@@ -815,13 +875,22 @@ module mie_tb;
     wait_settled();
     note($sformatf("leaf line evicted %0d and %0d times in %0d rounds, %0d upper-tree re-signs", writes_of(leaf_x),
                    writes_of(leaf_y), rounds, model.upper_resign_count));
+    note($sformatf("leaf line %h evicted %0d times under a line that rebases", leaf_z, writes_of(leaf_z)));
     if (model.upper_resign_count == 0) begin
       fail($sformatf("no upper-tree re-sign after %0d write-backs of one leaf line", writes_of(leaf_x)));
+    end
+    if (writes_of(leaf_z) < 128) begin
+      fail($sformatf("leaf line %h written back only %0d times", leaf_z, writes_of(leaf_z)));
     end
     for (int slot = 0; slot < 64; slot += 7) begin
       void'(read_line(leaf_line(3, 70, slot)));
       void'(read_line(leaf_line(3, 71, slot)));
       void'(read_line(leaf_line(3, 72, slot)));
+    end
+
+    // Each leaf line of the rebased L1 line is fetched and checked against its counter
+    for (int leaf = 129; leaf < 192; leaf++) begin
+      void'(read_line(leaf_line(2, leaf, leaf % 64)));
     end
     wait_settled();
   endtask
@@ -833,6 +902,10 @@ module mie_tb;
     address_t leaf;
     line_t saved;
     address_t tampered;
+    address_t pattern_lines [8];
+    int events_before;
+    line_t roots;
+    logic [63:0] bases [2][4];
     int earlier;
 
     // Failed MAC on data
@@ -858,6 +931,42 @@ module mie_tb;
     void'(write_line(data_line, random_line()));
     void'(read_line(data_line));
     wait_settled();
+
+    // mac_fail from every slice, with each address bit both high and low
+    events_before = model.events_total;
+    for (int slice = 0; slice < 4; slice++) begin
+      pattern_lines[2 * slice] = line_at(slice, 26'h2AA_AAAA ^ (slice << 6));
+      pattern_lines[2 * slice + 1] = line_at(slice, 26'h155_5555 ^ (slice << 6));
+    end
+    foreach (pattern_lines[i]) begin
+      void'(write_line(pattern_lines[i], random_line()));
+    end
+    wait_settled();
+    foreach (pattern_lines[i]) begin
+      model.tamper_data(pattern_lines[i], 3 + 61 * i);
+    end
+    for (int round = 0; round < 2; round++) begin
+      foreach (pattern_lines[i]) begin
+        void'(read_line(pattern_lines[i]));
+      end
+    end
+    wait_settled();
+    model.check_events();
+    if (model.events_total - events_before != 16) begin
+      fail($sformatf("%0d side-band events for 16 reads of tampered lines", model.events_total - events_before));
+    end
+    foreach (pattern_lines[i]) begin
+      logic [31:0] key;
+      key = {EVENT_MAC_FAIL, pattern_lines[i]};
+      if (!model.events_seen.exists(key) || model.events_seen[key] != 2) begin
+        fail($sformatf("mac_fail at %h not reported once for each of two reads", pattern_lines[i]));
+      end
+    end
+
+    // Events this sparse never fill a queue
+    if (model.events_lost) begin
+      fail("sb_lost set although no event could have been dropped");
+    end
 
     // Failed leaf line: reads poison, a write is refused and never reaches memory
     for (int slot = 0; slot < 4; slot++) begin
@@ -905,6 +1014,68 @@ module mie_tb;
     void'(read_line(tampered));
     for (int slot = 0; slot < 64; slot += 3) begin
       void'(read_line(leaf_line(2, 20, slot)));
+    end
+    wait_settled();
+
+    // Writes that wait for the fill of their leaf line, from every slice and in every buffer entry
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int leaf = 400; leaf < 404; leaf++) begin
+        void'(write_line(leaf_line(slice, leaf, 0), random_line()));
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int leaf = 400; leaf < 404; leaf++) begin
+        for (int k = 1; k <= 4; k++) begin
+          void'(read_line(leaf_line(slice, leaf + 32 * k, 0)));
+        end
+      end
+    end
+    wait_settled();
+    channel_tree_delay = 200ns;
+    for (int leaf = 400; leaf < 404; leaf++) begin
+      for (int n = 1; n <= 7; n++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          if (n % 3 == 0) begin
+            void'(read_line(leaf_line(slice, leaf, n - 1)));
+          end else begin
+            void'(write_line(leaf_line(slice, leaf, n), random_line()));
+          end
+        end
+      end
+      wait_settled();
+    end
+    channel_tree_delay = 0;
+
+    // Restored tree with counters above 2^57, whose sums carry through the high bits
+    queue_configuration(run_key);
+    roots = '0;
+    roots[63:0] = 64'h7FFF_FFFF_FFFF_FF11;
+    roots[319:256] = 64'hC3FF_FFFF_FFFF_FF2E;
+    config_write(REGISTER_ROOTS_LO, roots);
+    wait_idle();
+    bases[0] = '{64'h02FF_FFFF_FFFF_FFC0, 64'h0DFF_FFFF_FFFF_FF90, 64'h7BFF_FFFF_FFFF_FFA5, 64'h02FF_FFFF_FFFF_FFB3};
+    bases[1] = '{64'hFDFF_FFFF_FFFF_FFE1, 64'h0BFF_FFFF_FFFF_FFF7, 64'h3A7F_FFFF_FFFF_FFE9, 64'hFE7F_FFFF_FFFF_FFF0};
+    for (int slice = 0; slice < 2; slice++) begin
+      for (int k = 0; k <= 8; k++) begin
+        plant_path(slice, 26'((5 + 32 * k) * 64), roots[256 * slice +: 64], bases[slice], slice == 0 ? 7'h5D : 7'h22);
+      end
+    end
+    for (int slice = 0; slice < 2; slice++) begin
+      void'(read_line(leaf_line(slice, 5, 3)));
+      void'(read_line(leaf_line(slice, 5, 9)));
+      void'(write_line(leaf_line(slice, 5, 3), random_line()));
+      void'(read_line(leaf_line(slice, 5, 3)));
+      void'(write_line(leaf_line(slice, 5, 9), random_line()));
+      void'(write_line(leaf_line(slice, 5, 9), random_line()));
+      void'(read_line(leaf_line(slice, 5, 10)));
+    end
+    wait_settled();
+    evict_leaf(0, 5);
+    evict_leaf(1, 5);
+    wait_settled();
+    for (int slice = 0; slice < 2; slice++) begin
+      void'(read_line(leaf_line(slice, 5, 3)));
+      void'(read_line(leaf_line(slice, 5, 9)));
     end
     wait_settled();
   endtask
@@ -1153,6 +1324,22 @@ module mie_tb;
     void'(read_line(leaf_line(0, 44, 0)));
     wait_settled();
     note("REVIEW R8 pass: the refused write never reached dn_req_");
+
+    // A new key drops the cached L1 line that counts leaf 44, so the tree starts empty again
+    void'(write_line(leaf_line(0, 44, 2), random_line()));
+    wait_settled();
+    earlier = model.tree_reads_seen;
+    run_key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    queue_configuration(run_key);
+    for (int slot = 0; slot < 3; slot++) begin
+      void'(read_line(leaf_line(0, 44, slot)));
+    end
+    void'(write_line(leaf_line(0, 44, 3), random_line()));
+    void'(read_line(leaf_line(0, 44, 3)));
+    wait_settled();
+    if (model.tree_reads_seen != earlier) begin
+      fail($sformatf("%0d tree lines read after a KEY load emptied the tree", model.tree_reads_seen - earlier));
+    end
 
     // C4: write and read of one line queued around the write that re-signs its group
     hot = leaf_line(1, 50, 9);
