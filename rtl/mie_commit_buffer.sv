@@ -238,10 +238,8 @@ module mie_commit_buffer #(
   index_t               head;
   index_t               tail;
   logic [INDEX_BITS:0]  count;
-  vector_t              head_vector;
+  vector_t              head_vector;       // head as a one-hot register
   vector_t              at_or_after_head;
-
-  assign head_vector = to_vector(head);
 
   always_comb begin
     for (int entry = 0; entry < CB_DEPTH; entry++) begin
@@ -350,69 +348,72 @@ module mie_commit_buffer #(
 
   logic    install_pending;
   index_t  install_entry_index;
+  vector_t install_entry_vector;
 
-  // READ PORT
-  // One 256-bit port reads a half line from any entry. The MAC tail has the port in the
-  // cycle after a buffered start, a write burst keeps it until its last quarter is loaded,
-  // and install takes what is left.
+  // READ PORTS
+  // The MAC port reads the low half of the buffered candidate, and the high half of the entry
+  // started in the last cycle. Its selects are registered one-hot vectors. The downstream port
+  // serves a write burst until its last quarter is loaded, then a write start, then install.
   logic                    tail_from_port;
-  index_t                  tail_entry;
+  vector_t                 mac_low_select;
+  vector_t                 mac_high_select;
+  logic [255:0]            mac_port_data;
   logic                    burst_needs_port;
   index_t                  dn_entry;
+  vector_t                 dn_entry_vector;
   logic [1:0]              dn_quarter;
   logic                    port_for_start;
   logic                    port_for_install;
-  vector_t                 port_vector;
-  logic                    port_half;
-  logic [255:0]            port_data;
+  vector_t                 dn_port_vector;
+  logic                    dn_port_half;
+  logic [255:0]            dn_port_data;
   logic [CB_DEPTH-1:0][511:0] line;
   logic [1:0]              next_quarter;
 
   vector_t choice;
+  vector_t choice_next;
   vector_t accepted_last;          // entries started in the last cycle
   logic    choice_valid;
   logic    choice_meta;
   logic    choice_live;
   logic    select_choice;
   vector_t dn_choice;
+  vector_t dn_choice_next;
   logic    dn_choice_live;
   logic    dn_choice_write;
   logic    start_write_wanted;
 
   assign next_quarter = dn_quarter + 2'd1;
 
+  // The install entry is read whenever the port is otherwise free, so the select does not wait
+  // for the install request.
   always_comb begin
-    port_vector = '0;
-    port_half = 1'b0;
+    dn_port_vector = install_entry_vector;
+    dn_port_half = install_port_half;
     port_for_start = 1'b0;
     port_for_install = 1'b0;
-    if (tail_from_port) begin
-      port_vector = to_vector(tail_entry);
-      port_half = 1'b1;
-    end else if (burst_needs_port) begin
-      port_vector = to_vector(dn_entry);
-      port_half = next_quarter[1];
-    end else if (select_choice && mac_job_ready) begin
-      port_vector = choice;
-      port_half = 1'b0;
+    if (burst_needs_port) begin
+      dn_port_vector = dn_entry_vector;
+      dn_port_half = next_quarter[1];
     end else if (start_write_wanted) begin
-      port_vector = dn_choice;
-      port_half = 1'b0;
+      dn_port_vector = dn_choice;
+      dn_port_half = 1'b0;
       port_for_start = 1'b1;
-    end else if (install_port_request) begin
-      port_vector = to_vector(install_entry_index);
-      port_half = install_port_half;
-      port_for_install = 1'b1;
+    end else begin
+      port_for_install = install_port_request;
     end
   end
 
-  logic [CB_DEPTH:0][255:0] port_chain;    // OR of the selected halves of entries below
+  logic [CB_DEPTH:0][255:0] mac_port_chain;    // OR of the selected halves of entries below
+  logic [CB_DEPTH:0][255:0] dn_port_chain;
 
-  assign port_chain[0] = '0;
-  assign port_data = port_chain[CB_DEPTH];
+  assign mac_port_chain[0] = '0;
+  assign mac_port_data = mac_port_chain[CB_DEPTH];
+  assign dn_port_chain[0] = '0;
+  assign dn_port_data = dn_port_chain[CB_DEPTH];
 
   assign install_port_grant = port_for_install;
-  assign install_data = port_data;
+  assign install_data = dn_port_data;
 
   // LINE WRITES
   logic        copy_active;
@@ -443,9 +444,13 @@ module mie_commit_buffer #(
       .line       (line[entry])
     );
 
-    assign port_chain[entry+1] = port_chain[entry]
-                               | ({256{port_vector[entry] & !port_half}} & line[entry][255:0])
-                               | ({256{port_vector[entry] & port_half}} & line[entry][511:256]);
+    assign mac_port_chain[entry+1] = mac_port_chain[entry]
+                                   | ({256{mac_low_select[entry]}} & line[entry][255:0])
+                                   | ({256{mac_high_select[entry]}} & line[entry][511:256]);
+
+    assign dn_port_chain[entry+1] = dn_port_chain[entry]
+                                  | ({256{dn_port_vector[entry] & !dn_port_half}} & line[entry][255:0])
+                                  | ({256{dn_port_vector[entry] & dn_port_half}} & line[entry][511:256]);
   end
 
   // MAC FEED
@@ -463,7 +468,7 @@ module mie_commit_buffer #(
   assign direct_data = data_beat & first_beat & direct_ok[data_entry];
   assign direct_meta = direct_data & is_fill[data_entry];
   assign choice_live = choice_valid & !(|(choice & accepted_last));
-  assign choice_port_free = !tail_from_port & !burst_needs_port;
+  assign choice_port_free = !tail_from_port;
 
   // Priority is upper-tree jobs, then metadata lines, then data lines, older before newer.
   always_comb begin
@@ -518,7 +523,7 @@ module mie_commit_buffer #(
       mac_job_flags = {31'd0, |(mac_entry_vector & (is_fill | is_evict))};
       mac_job_id = 8'(to_index(mac_entry_vector));
       if (select_choice)
-        mac_job_data = port_data;
+        mac_job_data = mac_port_data;
     end
   end
 
@@ -542,14 +547,19 @@ module mie_commit_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (mac_accept && select_choice)
-      tail_entry <= to_index(choice);
+    if (!rst_n) begin
+      mac_low_select <= '0;
+      mac_high_select <= '0;
+    end else begin
+      mac_low_select <= (mac_accept && select_choice) ? '0 : choice_next;
+      mac_high_select <= (mac_accept && select_choice) ? choice : '0;
+    end
   end
 
   always_comb begin
     case (tail_source)
       TAIL_BUFFER: mac_job_tail = job_buffer_data[511:256];
-      TAIL_PORT:   mac_job_tail = port_data;
+      TAIL_PORT:   mac_job_tail = mac_port_data;
       default:     mac_job_tail = in_data;
     endcase
   end
@@ -570,6 +580,7 @@ module mie_commit_buffer #(
   end
 
   assign meta_candidates = mac_want & (is_fill | is_evict);
+  assign choice_next = (|meta_candidates) ? oldest(meta_candidates, at_or_after_head) : oldest(mac_want, at_or_after_head);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -579,10 +590,7 @@ module mie_commit_buffer #(
     end else begin
       choice_valid <= |mac_want;
       choice_meta <= |meta_candidates;
-      if (|meta_candidates)
-        choice <= oldest(meta_candidates, at_or_after_head);
-      else
-        choice <= oldest(mac_want, at_or_after_head);
+      choice <= choice_next;
     end
   end
 
@@ -655,11 +663,9 @@ module mie_commit_buffer #(
   assign restart_apply = mc_restart;
   // An entry leaves dn_want only by starting, and dn_valid holds off the next start until the
   // choice has been made again.
-  assign dn_choice_live = |dn_choice;
   assign dn_choice_index = to_index(dn_choice);
-  assign dn_choice_write = |(dn_choice & write_phase);
   assign can_start = !dn_valid & dn_choice_live & !mc_restart;
-  assign start_write_wanted = can_start & dn_choice_write & !tail_from_port & !(select_choice & mac_job_ready);
+  assign start_write_wanted = can_start & dn_choice_write;
   assign start_read = can_start & !dn_choice_write;
   assign start_write = port_for_start;
   assign start_any = start_read | start_write;
@@ -667,11 +673,20 @@ module mie_commit_buffer #(
   assign burst_needs_port = dn_valid & dn_write & (dn_quarter != 2'd3);
   assign dn_advance = dn_valid & dn_ready & !dn_last;
 
+  // The write phase of the choice is registered with it. An entry waiting to start has no line
+  // to check, so its write phase cannot change in the cycle it is chosen.
+  assign dn_choice_next = oldest(dn_want, at_or_after_head);
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       dn_choice <= '0;
-    else
-      dn_choice <= oldest(dn_want, at_or_after_head);
+      dn_choice_live <= 1'b0;
+      dn_choice_write <= 1'b0;
+    end else begin
+      dn_choice <= dn_choice_next;
+      dn_choice_live <= |dn_want;
+      dn_choice_write <= |(dn_choice_next & write_phase);
+    end
   end
 
   logic [29:0] choice_address;
@@ -714,15 +729,16 @@ module mie_commit_buffer #(
   always_ff @(posedge clk) begin
     if (start_any) begin
       dn_entry <= dn_choice_index;
+      dn_entry_vector <= dn_choice;
       dn_quarter <= 2'd0;
       dn_tag <= {1'b0, slice_id, 5'(dn_choice_index)};
-      dn_data <= start_write ? port_data[127:0] : '0;
+      dn_data <= start_write ? dn_port_data[127:0] : '0;
       dn_addr <= choice_address;
       dn_mac <= start_write ? choice_mac : '0;
       dn_up_tag <= choice_up_tag;
     end else if (dn_advance) begin
       dn_quarter <= next_quarter;
-      dn_data <= next_quarter[0] ? port_data[255:128] : port_data[127:0];
+      dn_data <= next_quarter[0] ? dn_port_data[255:128] : dn_port_data[127:0];
     end
   end
 
@@ -807,12 +823,14 @@ module mie_commit_buffer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       install_pending <= 1'b0;
+      install_entry_vector <= '0;
     end else if (install_pending) begin
       if (install_done)
         install_pending <= 1'b0;
     end else if (|install_candidates) begin
       install_pending <= 1'b1;
       install_entry_index <= to_index(first_one(install_candidates));
+      install_entry_vector <= first_one(install_candidates);
     end
   end
 
@@ -940,9 +958,23 @@ module mie_commit_buffer #(
 
   assign head_needs_response = is_read[head_index] | is_write[head_index];
   assign head_needs_commit = is_write[head_index] & protected_line[head_index] & !tree_poisoned[head_index];
-  assign commit_request = head_live & head_ready & head_needs_commit & rsp_space;
-  assign commit_slot = slot[head_index];
-  assign commit_index = head_address[7:2];
+
+  // The commit request is formed per entry and then selected by the one-hot head, so the SRAM
+  // port of the leaf cache does not wait for the head decode.
+  vector_t commit_ready;
+
+  assign commit_ready = live & is_write & protected_line & ~tree_poisoned & data_full & dn_done;
+  assign commit_request = (|(commit_ready & head_vector)) & rsp_space;
+
+  always_comb begin
+    commit_slot = '0;
+    commit_index = '0;
+    for (int entry = 0; entry < CB_DEPTH; entry++) begin
+      commit_slot |= {7{head_vector[entry]}} & slot[entry];
+      commit_index |= {6{head_vector[entry]}} & address[entry][7:2];
+    end
+  end
+
   assign retire = head_live & head_ready & (!head_needs_response | rsp_space) & (!head_needs_commit | commit_grant);
 
   always_comb begin
@@ -1008,13 +1040,16 @@ module mie_commit_buffer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
+      head_vector <= vector_t'(1);
       tail <= '0;
       count <= '0;
     end else begin
       if (allocate)
         tail <= advance(tail);
-      if (retire)
+      if (retire) begin
         head <= advance(head);
+        head_vector <= {head_vector[CB_DEPTH-2:0], head_vector[CB_DEPTH-1]};
+      end
       count <= count + (INDEX_BITS+1)'(allocate) - (INDEX_BITS+1)'(retire);
     end
   end

@@ -288,17 +288,19 @@ module mie_leaf_cache (
   logic       held_by_tag;
   logic       held_by_counter;
   logic       engine_port_busy;
+  logic       install_claim;        // install reads the commit buffer or writes the SRAMs
 
   logic       engine_start;
   logic [6:0] engine_start_slot;
 
   // An operation reads its first row in the cycle it is granted.
-  assign commit_grant = (engine == ENGINE_IDLE) & commit_request;
-  assign engine_start = (engine == ENGINE_IDLE) & (commit_request | counter_engine_request | tag_engine_request);
+  // A fill install has the port first, so its request depends on registers only.
+  assign commit_grant = (engine == ENGINE_IDLE) & commit_request & !install_claim;
+  assign engine_start = (engine == ENGINE_IDLE) & (commit_request | counter_engine_request | tag_engine_request) & !install_claim;
   assign engine_start_slot = commit_request ? commit_slot : (counter_engine_request ? c_slot : tag_engine_slot);
   assign held_by_tag = (engine == ENGINE_HOLD) & (engine_user == USER_TAG);
   assign held_by_counter = (engine == ENGINE_HOLD) & (engine_user == USER_COUNTER);
-  assign engine_port_busy = engine_start | (engine == ENGINE_READ_HIGH) | (engine == ENGINE_WRITE_LOW) | (engine == ENGINE_WRITE_HIGH);
+  assign engine_port_busy = (engine == ENGINE_READ_HIGH) | (engine == ENGINE_WRITE_LOW) | (engine == ENGINE_WRITE_HIGH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -357,18 +359,37 @@ module mie_leaf_cache (
     INSTALL_DONE
   } install_t;
 
-  install_t   install;
-  logic [6:0] install_row_slot;
-  logic       install_from_zero;
-  logic       install_write;
-  logic       install_half;
+  install_t     install;
+  logic [6:0]   install_row_slot;
+  logic         install_from_zero;
+  logic         install_active;
+  logic         install_loaded;       // install_buffer holds the half to write
+  logic [255:0] install_buffer;
+  logic         install_write;
+  logic         install_half;
 
+  // A half is read from the commit buffer into install_buffer and written to the SRAMs in a later
+  // cycle, so the wide read port does not reach the SRAM inputs. The low half is read while the
+  // SRAM port is still busy, and the high half is read while the low half is written.
+  assign install_active = (install == INSTALL_LOW) | (install == INSTALL_HIGH);
   assign install_half = install == INSTALL_HIGH;
-  assign install_port_request = ((install == INSTALL_LOW) | (install == INSTALL_HIGH)) & !install_from_zero & !engine_port_busy;
-  assign install_port_half = install_half;
-  assign install_write = ((install == INSTALL_LOW) | (install == INSTALL_HIGH)) & !engine_port_busy
-                       & (install_from_zero | install_port_grant);
+  assign install_write = install_active & !engine_port_busy & (install_from_zero | install_loaded);
+  assign install_port_request = install_active & !install_from_zero & (install_loaded ? (install_write & !install_half) : 1'b1);
+  assign install_port_half = install_half | install_loaded;
+  assign install_claim = install_port_request | install_write;
   assign install_done = install == INSTALL_DONE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      install_loaded <= 1'b0;
+    else
+      install_loaded <= install_port_grant | (install_loaded & !install_write);
+  end
+
+  always_ff @(posedge clk) begin
+    if (install_port_grant)
+      install_buffer <= install_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -403,7 +424,7 @@ module mie_leaf_cache (
           data_enable = 1'b1;
           data_write = 1'b1;
           data_address = {install_row_slot, install_half};
-          data_wdata = install_from_zero ? '0 : install_data;
+          data_wdata = install_from_zero ? '0 : install_buffer;
         end
       end
       ENGINE_READ_HIGH: begin
@@ -425,7 +446,7 @@ module mie_leaf_cache (
           data_enable = 1'b1;
           data_write = 1'b1;
           data_address = {install_row_slot, install_half};
-          data_wdata = install_from_zero ? '0 : install_data;
+          data_wdata = install_from_zero ? '0 : install_buffer;
         end
       end
     endcase

@@ -19,35 +19,55 @@ module mie_slice_queue #(
   logic [DEPTH-1:0][WIDTH-1:0] places;
   logic                        pop;
   logic                        take;
-  logic [COUNT_BITS-1:0]       remaining;
+  logic [COUNT_BITS-1:0]       count_kept;     // next count without a pop
+  logic [COUNT_BITS-1:0]       count_popped;
+  logic [DEPTH-1:0][WIDTH-1:0] places_kept;
+  logic [DEPTH-1:0][WIDTH-1:0] places_popped;
 
   assign space = count < COUNT_BITS'(DEPTH);
   assign data = places[0];
   assign pop = valid & ready;
   assign take = push & space;
-  assign remaining = count - COUNT_BITS'(pop);
+
+  // NEXT STATE FOR BOTH POP OUTCOMES
+  // Ready arrives late from the top, so it only selects between two prepared next states.
+  assign count_kept = count + COUNT_BITS'(take);
+  assign count_popped = count - COUNT_BITS'(1) + COUNT_BITS'(take);
+
+  // A push lands behind whatever stays after the pop.
+  always_comb begin
+    for (int place = 0; place < DEPTH; place++) begin
+      places_kept[place] = places[place];
+      if (take && count == COUNT_BITS'(place))
+        places_kept[place] = push_data;
+
+      places_popped[place] = (place + 1 < DEPTH) ? places[(place + 1) % DEPTH] : places[place];
+      if (take && count == COUNT_BITS'(place + 1))
+        places_popped[place] = push_data;
+    end
+  end
 
   // The output valid has its own register, so the port sees no gate after the flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       valid <= 1'b0;
+    end else if (pop) begin
+      count <= count_popped;
+      valid <= count_popped != '0;
     end else begin
-      count <= remaining + COUNT_BITS'(take);
-      valid <= (remaining != '0) | take;
+      count <= count_kept;
+      valid <= count_kept != '0;
     end
   end
 
-  // A push lands behind whatever stays after the pop.
   always_ff @(posedge clk) begin
-    for (int place = 0; place < DEPTH; place++) begin
-      if (!rst_n)
-        places[place] <= '0;
-      else if (take && remaining == COUNT_BITS'(place))
-        places[place] <= push_data;
-      else if (pop && place + 1 < DEPTH)
-        places[place] <= places[(place + 1) % DEPTH];
-    end
+    if (!rst_n)
+      places <= '0;
+    else if (pop)
+      places <= places_popped;
+    else
+      places <= places_kept;
   end
 
 endmodule

@@ -1,0 +1,76 @@
+Run table
+=========
+
+Each row is one flow run of one level. Times are wall-clock on 4 threads. Slack is the setup slack at
+the SS corner after placement, with ideal clocks, 5% derates and the locked uncertainty. Hold,
+overflow and DRC counts need a clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - Cells
+     - Die (um)
+     - WNS (ps)
+     - TNS (ns)
+     - SLVT
+     - Place time
+     - Record
+   * - S1
+     - ``mie_slice``
+     - 96c3fec, CB_DEPTH 12
+     - placement
+     - 74,921
+     - 90.72 x 313.20
+     - -267
+     - -169.1
+     - 14.9%
+     - 1538 s
+     - ``slice_first_place.rst``
+   * - S2
+     - ``mie_slice``
+     - 82d7902, CB_DEPTH 11
+     - placement
+     - 64,647
+     - 90.72 x 293.22
+     - -135
+     - -64.8
+     - 15.3%
+     - 863 s
+     - ``slice_first_place.rst``
+   * - S3
+     - ``mie_slice``
+     - 82d7902
+     - placement
+     - 64,374
+     - 115.78 x 229.23
+     - -111
+     - -16.2
+     - 14.9%
+     - 864 s
+     - ``slice_outline.rst``
+   * - S4
+     - ``mie_slice``
+     - registered read-port select
+     - placement
+     - 65,701
+     - 116.64 x 231.12
+     - +17
+     - 0
+     - 7.2%
+     - 741 s
+     - ``slice_timing.rst``
+   * - T1
+     - ``mie_top``
+     - 82d7902, slice S2 abstract
+     - global placement, stopped
+     - 79,871 movable
+     - 447.39 x 345.87
+     - not reached
+     - not reached
+     -
+     - 45 min, overflow 0.77 after 6,340 iterations
+     - ``top_first_place.rst``
