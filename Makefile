@@ -1,0 +1,135 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD ?= build
+DESIGNS ?= designs
+NUM_THREADS ?= 4
+FLAVOURS ?= L R SL
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+export NUM_THREADS FLAVOURS
+
+LEVELS := mie_slice mie_top
+
+mie_slice_BLOCKS :=
+mie_top_BLOCKS := mie_slice
+
+KIT_SCRIPTS := flow/kit.tcl flow/common.tcl
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys -c
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json 2>/dev/null)
+
+.PHONY: all place abstract images test model clean FORCE
+all: place
+
+# STAGES
+# Each stage has a key file that hashes its scripts, settings and the previous stage's key. The key is
+# rewritten only when that content changes, so a stage reruns exactly when its inputs change.
+define level_rules
+$(1)_OUT := $(BUILD)/$(1)
+$(1)_ENV := DESIGN=$(1) OUT=$$($(1)_OUT) BLOCKS="$$($(1)_BLOCKS)" BLOCK_VIEWS=$(BUILD)/mie_slice/abstract
+
+$$($(1)_OUT)/keys/1_synth.key: FORCE
+	@scripts/content_key $$@ "$(FLAVOURS)" $(DESIGNS)/$(1).json $$(call design_files,$(1)) flow/1_synth.tcl flow/kit.tcl
+
+$$($(1)_OUT)/keys/2_floorplan.key: $$($(1)_OUT)/keys/1_synth.key $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/keys/abstract.key) FORCE
+	@scripts/content_key $$@ "$$($(1)_BLOCKS)" $$(filter %.key,$$^) $(KIT_SCRIPTS) flow/2_floorplan.tcl flow/floorplan_$(1).tcl
+
+$$($(1)_OUT)/keys/3_pdn.key: $$($(1)_OUT)/keys/2_floorplan.key FORCE
+	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/3_pdn.tcl flow/pdn_$(1).tcl
+
+$$($(1)_OUT)/keys/4_scan.key: $$($(1)_OUT)/keys/3_pdn.key FORCE
+	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/4_scan.tcl
+
+$$($(1)_OUT)/keys/5_place.key: $$($(1)_OUT)/keys/4_scan.key FORCE
+	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/5_place.tcl constraints/$(1).func.sdc
+
+$$($(1)_OUT)/keys/abstract.key: $$($(1)_OUT)/keys/5_place.key FORCE
+	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/abstract.tcl constraints/$(1).func.sdc
+
+$$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/keys/1_synth.key
+	$$(call run,$(1),1_synth,$$($(1)_ENV) PERIOD_PS=1000 RTL_FILES="$$(call design_files,$(1))" $(YOSYS) flow/1_synth.tcl)
+
+$$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/keys/2_floorplan.key $$($(1)_OUT)/1_synth.v $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/abstract/$$(block).lef)
+	$$(call run,$(1),2_floorplan,$$($(1)_ENV) $(OPENROAD) flow/2_floorplan.tcl)
+
+$$($(1)_OUT)/3_pdn.odb: $$($(1)_OUT)/keys/3_pdn.key $$($(1)_OUT)/2_floorplan.odb
+	$$(call run,$(1),3_pdn,$$($(1)_ENV) $(OPENROAD) flow/3_pdn.tcl)
+
+$$($(1)_OUT)/4_scan.odb: $$($(1)_OUT)/keys/4_scan.key $$($(1)_OUT)/3_pdn.odb
+	$$(call run,$(1),4_scan,$$($(1)_ENV) $(OPENROAD) flow/4_scan.tcl)
+
+$$($(1)_OUT)/5_place.odb: $$($(1)_OUT)/keys/5_place.key $$($(1)_OUT)/4_scan.odb
+	$$(call run,$(1),5_place,$$($(1)_ENV) $(OPENROAD) flow/5_place.tcl)
+
+$$($(1)_OUT)/abstract/$(1).lef: $$($(1)_OUT)/keys/abstract.key $$($(1)_OUT)/5_place.odb
+	$$(call run,$(1),abstract_SS,$$($(1)_ENV) CORNER=SS $(OPENROAD) flow/abstract.tcl)
+	$$(call run,$(1),abstract_TT,$$($(1)_ENV) CORNER=TT $(OPENROAD) flow/abstract.tcl)
+	$$(call run,$(1),abstract_FF,$$($(1)_ENV) CORNER=FF $(OPENROAD) flow/abstract.tcl)
+
+.PHONY: $(addsuffix -$(1),synth floorplan pdn scan place abstract images)
+synth-$(1): $$($(1)_OUT)/1_synth.v
+floorplan-$(1): $$($(1)_OUT)/2_floorplan.odb
+pdn-$(1): $$($(1)_OUT)/3_pdn.odb
+scan-$(1): $$($(1)_OUT)/4_scan.odb
+place-$(1): $$($(1)_OUT)/5_place.odb
+abstract-$(1): $$($(1)_OUT)/abstract/$(1).lef
+images-$(1): $$($(1)_OUT)/5_place.odb
+	$$(call run,$(1),images,scripts/layout_image $$< $$($(1)_OUT)/5_place.png $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/abstract/$$(block).lef))
+endef
+
+# A stage logs to OUT/logs and records its wall time in OUT/reports/runtime.txt.
+define run
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1) $(2)"
+	@start=$$(date +%s); \
+	if ! $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+	  tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; \
+	fi; \
+	touch $(BUILD)/$(1)/reports/runtime.txt; \
+	sed -i "/^$(2) /d" $(BUILD)/$(1)/reports/runtime.txt; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/reports/runtime.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# CHECKS
+# The floorplan check must catch each fault that scripts/floorplan_faults.tcl plants in a copy of
+# the placed slice.
+FLOORPLAN_FAULTS := utilization keep_out/macro_halo keep_out/reserved_M6 keep_out/supply_on_reserved_M6 padding pin_sides \
+  macro_orientation macro_placement routing_layers/signal routing_layers/clock routing_layers/pins \
+  scan/every_flop scan/enable scan/chain_0 scan/coverage
+
+# The flow itself must stop on each fault that scripts/flow_faults.tcl plants in the placed slice.
+FLOW_FAULTS := unmatched_constraint unconstrained_endpoint illegal_macro unconnected_supply
+
+.PHONY: check-floorplan check-floorplan-faults check-flow-faults
+check-floorplan: $(mie_slice_OUT)/5_place.odb
+	scripts/check_floorplan mie_slice $<
+
+check-floorplan-faults: $(mie_slice_OUT)/5_place.odb
+	@mkdir -p $(mie_slice_OUT)/faults
+	@printf '%s\n' $(FLOORPLAN_FAULTS) | xargs -P $(NUM_THREADS) -I{} sh -c 'scripts/floorplan_fault mie_slice $< {} $(mie_slice_OUT)/faults'
+
+check-flow-faults: $(mie_slice_OUT)/5_place.odb
+	@for fault in $(FLOW_FAULTS); do \
+	  $(mie_slice_ENV) FAULT=$$fault $(OPENROAD) scripts/flow_faults.tcl 2>&1 | grep -E "^(caught|missed) " || exit 1; \
+	done
+
+place: place-mie_slice place-mie_top
+abstract: abstract-mie_slice
+images: images-mie_slice images-mie_top
+
+FORCE:
+
+test:
+	scripts/run_tests
+
+# The protocol models run outside CI and need rumur from Debian.
+model:
+	model/murphi/run.sh
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

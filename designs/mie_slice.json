@@ -1,0 +1,107 @@
+{
+  "top": "mie_slice",
+  "files": [
+    "rtl/mie_add_carry_save.sv",
+    "rtl/mie_add_prefix_tree.sv",
+    "rtl/mie_add_prefix.sv",
+    "rtl/mie_clock_gate.sv",
+    "rtl/mie_sram_128x64.sv",
+    "rtl/mie_sram_256x128.sv",
+    "rtl/mie_g_pipeline.sv",
+    "rtl/mie_mac_message.sv",
+    "rtl/mie_mac.sv",
+    "rtl/mie_leaf_line.sv",
+    "rtl/mie_leaf_cache.sv",
+    "rtl/mie_cb_line.sv",
+    "rtl/mie_commit_buffer.sv",
+    "rtl/mie_slice_fifo.sv",
+    "rtl/mie_slice_queue.sv",
+    "rtl/mie_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mie_tb",
+    "files": [
+      "rtl/mie_sram_256x32.sv",
+      "rtl/mie_regfile_64x64.sv",
+      "rtl/mie_sync.sv",
+      "rtl/mie_reset_sync.sv",
+      "rtl/mie_top_reset.sv",
+      "rtl/mie_async_fifo_pointer.sv",
+      "rtl/mie_async_fifo_mem.sv",
+      "rtl/mie_crossing.sv",
+      "rtl/mie_dn_port.sv",
+      "rtl/mie_dn_queue.sv",
+      "rtl/mie_distributor.sv",
+      "rtl/mie_slice_bus.sv",
+      "rtl/mie_response_merge.sv",
+      "rtl/mie_top_read_table.sv",
+      "rtl/mie_top_event_queue.sv",
+      "rtl/mie_sideband.sv",
+      "rtl/mie_config.sv",
+      "rtl/mie_node_adder.sv",
+      "rtl/mie_node_line.sv",
+      "rtl/mie_node_queue.sv",
+      "rtl/mie_node_roots.sv",
+      "rtl/mie_node_cache.sv",
+      "rtl/mie_top.sv",
+      "tb/mie_tb_blake3_pkg.sv",
+      "tb/mie_tb_pkg.sv",
+      "tb/mie_tb_protocol.sv",
+      "tb/mie_tb_home.sv",
+      "tb/mie_tb_channel.sv",
+      "tb/mie_tb_scoreboard.sv",
+      "tb/mie_tb_sideband.sv",
+      "tb/mie_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=rates",
+      "+test=ordering",
+      "+test=rebase",
+      "+test=integrity",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_mc",
+      "+test=reset_both",
+      "+test=power_up",
+      "+test=review"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/engine.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mie_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

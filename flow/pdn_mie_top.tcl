@@ -1,0 +1,32 @@
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# RAILS
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# STRAPS
+# M5 feeds the rails of the strip and the node cache column. M8 and M9 cover the whole die, and the
+# narrow M7 and M6 straps between them are added after pdngen.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAMS AND REGISTER FILES
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen -skip_trim
+
+# NARROW STRAPS
+# M7 runs over the whole die and meets the slices' M6 supply pins. M6 runs over the strip and the
+# node cache column only, since the slices block it.
+foreach {net slot} {VDD 1 VSS 3} {
+  add_narrow_straps M7 $net $slot 2.048
+  add_narrow_straps M6 $net $slot 2.048
+  connect_layers $net M5 M6 VIA56
+  connect_layers $net M6 M7 VIA67
+  connect_layers $net M7 M8 VIA78
+}

@@ -1,0 +1,70 @@
+include = "signoff/mie_slice.limits.toml"
+design = "designs/mie_slice.json"
+
+[files]
+synth = "build/mie_slice/1_synth.v"
+odb = "build/mie_slice/final.odb"
+gds = "build/mie_slice/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mie_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mie_slice.shift.sdc"]
+
+# PORT BUDGETS
+# Every slice port has a register behind it, and the top keeps 600 ps of each cycle for the wire
+# between a slice pin and its own register.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+# The bench runs the slice inside the top, whose own memories need only their models here.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes a scan flop after synthesis, and the chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass; the port keeps the slice's pins equal to the top's test controls"
