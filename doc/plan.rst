@@ -234,23 +234,27 @@ FIFO write and pointer publish                  1           1.25 ns (clk_mc)
 pointer synchronizer                            2           2 to 3 cycles with the clock phase
 register-file read                              1           1 cycle
 merge capture, ``up_rsp_`` output register      2           2 cycles
-data path total                                             at most 8 cycles, 7 measured
+data path total                                             at most 9 cycles, 7 measured
 =============================================== =========== =====================================
 
-The status path shares the first four steps, then runs through the slice:
+The status path shares the first four steps, then runs through the slice. Beat 0 of the copy reaches
+the slice a cycle before beat 1 and starts the compression, so the slice's share counts from beat 1.
 
-=============================================== =========== =====================================
-Step                                            Registers   Cycles
-=============================================== =========== =====================================
-crossing, as above, to the register-file read   5           6 to 7
-input bus register                              1           1
-slice input register                            1           1
-wait for the MAC slot phase                                 0 to 2
-MAC staging, 14 half-rounds of 3 stages, result 44          44
-compare and retire                              2           2
-slice response register, merge, output          3           3
-status path total                                           at most 58, 56 measured
-=============================================== =========== =====================================
+=============================================== =====================================
+Step                                            Cycles
+=============================================== =====================================
+crossing, as above, to the register-file read   6 to 7
+input bus register                              1
+MAC staging and launch, from beat 1             2
+compression                                     42
+compare register                                1
+retire into the slice response register         1
+merge capture and ``up_rsp_`` output register   2
+status path total on an idle engine             55 to 56, 56 measured
+=============================================== =====================================
+
+On an idle engine every MAC slot is free when the copy arrives. Under load a compression can wait up to
+two more cycles for its slot's phase, which the bound does not cover.
 
 The MAC unit registers its stage-1 inputs ahead of the first stage, which costs one cycle over the
 plan's 42 and leaves no slack beyond the two cycles of the slot phase. A fourth pipeline stage per G
@@ -263,3 +267,40 @@ Each slice starts one compression every 14 cycles, so the block sustains four li
 lines per 1000 cycles. A read entry lives about 62 cycles plus the memory latency L, so one line per 14
 cycles needs ``CB_DEPTH`` of at least (62 + L) / 14. The channel model's 60 ns needs 9 entries, and 12
 entries cover L up to 106 ns.
+
+Size
+----
+
+The counts at first synthesis are in the run record on cell counts. The slice maps to about 64,000
+cells at ``CB_DEPTH`` 11 and the top's own logic to about 80,000, against estimates of 27,000 and
+13,000. Most of the difference is storage that the function needs and the plan did not count.
+
+- Each commit-buffer entry holds a whole line, and the buffer has two 256-bit read ports over all
+  entries, one toward the MAC unit and one toward the downstream bus.
+- The MAC unit keeps a 512-bit message and a 512-bit state for each of its three slots, a staging
+  register and the stage registers, 4,094 flip-flops in all.
+- The distributor holds four whole requests for each slice, and the node cache holds 16 root counters,
+  a 16-deep request queue per slice and 16 transit entries.
+
+``CB_DEPTH`` is 11, the smallest depth that keeps the sustained workload at 285 lines per 1000 cycles
+(250.1 at 9, 268.4 at 10, 285.7 at 11). A read holds its entry from lookup to retire, which with the
+crossing in both directions is longer than the 62 cycles plus 60 ns of the first estimate.
+
+Floorplan
+---------
+
+The outline follows from the slice's area and the 2:1 rule.
+
+- A slice's core is its cell area over 48%, plus its three SRAMs (3,170 um2). It is made twice as tall
+  as it is wide, which gives about 117 x 231 um. The two 256x128 SRAMs stand in the north corners with
+  their pins facing each other and the 128x64 tag SRAM between them, so the cache control sits in the
+  space they enclose and the commit buffer lies between it and the south pins.
+- The top places S0, S1, the 60 um node cache column, S2 and S3 in a row, with 10 um channels between
+  S0 and S1 and between S2 and S3. The row is about 546 um wide. Under it a 50 um south strip holds the
+  port registers, distributor, merge, crossing and config decoder, so the top is about 546 x 282 um.
+- Slice origins sit on a 0.768 um grid, a common multiple of the M5 pitch and of the four-track period
+  of M6 and M7, so the slices' reserved tracks stay in phase with the top's.
+- The ten crossing register files stand in five pairs along the strip, each request file beside the
+  response file of the same 64 bits.
+- All slice pins are on the slice's south edge. The top's wide ports are on its south edge, and
+  clocks, resets, scan and side band on its west edge.

@@ -54,14 +54,36 @@ overflow and DRC counts need a clock tree and routing, which no run has reached 
      - ``slice_outline.rst``
    * - S4
      - ``mie_slice``
-     - registered read-port select
+     - 82d7902
      - placement
-     - 65,701
+     - 62,653
      - 116.64 x 231.12
-     - +17
+     - -87.4
+     - -14.6
+     - 14.0%
+     - 629 s
+     - ``slice_timing.rst``
+   * - S5
+     - ``mie_slice``
+     - 820498a
+     - placement
+     - 66,496
+     - 116.64 x 231.12
+     - +16.4
      - 0
-     - 7.2%
-     - 741 s
+     - 10.2%
+     - 856 s
+     - ``slice_timing.rst``
+   * - S6
+     - ``mie_slice``
+     - b65e94f, the CI trial run
+     - placement
+     - 66,581
+     - 117.07 x 231.66
+     - +20.2
+     - 0
+     - 10.4%
+     - 908 s
      - ``slice_timing.rst``
    * - T1
      - ``mie_top``
@@ -74,3 +96,14 @@ overflow and DRC counts need a clock tree and routing, which no run has reached 
      -
      - 45 min, overflow 0.77 after 6,340 iterations
      - ``top_first_place.rst``
+   * - T2
+     - ``mie_top``
+     - 82d7902, slice S3 abstract
+     - placement
+     - 82,095
+     - 546.21 x 281.88
+     - -49.7 (clk_core), +163.8 (clk_mc)
+     - -1.57
+     - 6.7%
+     - 1099 s
+     - ``top_place.rst``

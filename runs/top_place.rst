@@ -1,0 +1,20 @@
+Top placement (T2)
+==================
+
+With the 2:1 slices of S3 as blocks the top is 546 x 282 um, and global placement converged in 381
+timing-driven iterations where T1 had not converged after 6,340.
+
+.. code-block:: text
+
+   [INFO GPL-0101]    Iter: 381, overflow: 0.193, keep resizer changes at: 1
+   chain 8 clk_core 19238 flops
+   chain 9 clk_mc 1000 flops
+   clk_core wns -49.705906 ps tns -1574.2 ps
+   clk_mc wns 163.792648 ps tns 0.0 ps
+   standard cells 82095, 13214.9 um2, utilization 32.6%
+   flavour SL 5531 cells, 6.7%
+
+Both clocks are inside the placement margin of the trial netlist (-50 ps on clk_core, -62 ps on
+clk_mc). The slice abstract in this run came from the slice RTL before its read-port change (S3), so the
+top's paths into and out of the slices were timed against that version's port timing. A placement of
+the top against the S6 slice follows as T3.
