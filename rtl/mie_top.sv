@@ -101,6 +101,11 @@ module mie_top #(
   logic [7:0]   node_op;
   logic [79:0]  node_index;
   logic [31:0]  node_tag;
+  logic [31:0]  node_request_tag;
+
+  // A slice numbers its node requests by commit-buffer entry, below 16, so the upper tag bits are zero
+  // and the node cache keeps no flops for them.
+  assign node_request_tag = {4'd0, node_tag[27:24], 4'd0, node_tag[19:16], 4'd0, node_tag[11:8], 4'd0, node_tag[3:0]};
   logic [3:0]   job_done;
   logic [31:0]  job_id;
   logic [111:0] job_mac;
@@ -368,7 +373,7 @@ module mie_top #(
     .req_ready       (node_ready),
     .req_op          (node_op),
     .req_index       (node_index),
-    .req_tag         (node_tag),
+    .req_tag         (node_request_tag),
     .ans_valid       (ans_valid),
     .ans_ready       (ans_ready),
     .ans_slice       (ans_slice),

@@ -99,7 +99,7 @@ overflow and DRC counts need a clock tree and routing, which no run has reached 
    * - T2
      - ``mie_top``
      - 82d7902, slice S3 abstract
-     - placement
+     - placement, refused by the unconstrained-endpoint check
      - 82,095
      - 546.21 x 281.88
      - -49.7 (clk_core), +163.8 (clk_mc)

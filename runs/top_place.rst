@@ -18,3 +18,15 @@ Both clocks are inside the placement margin of the trial netlist (-50 ps on clk_
 clk_mc). The slice abstract in this run came from the slice RTL before its read-port change (S3), so the
 top's paths into and out of the slices were timed against that version's port timing. A placement of
 the top against the S6 slice follows as T3.
+
+The placed database did not pass the flow's own check at the end of the stage:
+
+.. code-block:: text
+
+   Error: 5_place.tcl, 199 unconstrained endpoints or ports:
+     u_node_cache.g_queue[3].u_queue.g_slot[9].request[7]$_DFF_P_/D
+
+All 256 endpoints it names are the node cache's queue flops for bits 7 to 4 of each slice's
+``node_tag``. The slice's tags are commit-buffer entry numbers below 16, so synthesis ties those four
+outputs low, and the slice's abstract has no timing arc for them. The stage is therefore counted as
+failed, and its figures above are those of the database that the check refused.
