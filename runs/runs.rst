@@ -85,6 +85,17 @@ overflow and DRC counts need a clock tree and routing, which no run has reached 
      - 10.4%
      - 908 s
      - ``slice_timing.rst``
+   * - S7
+     - ``mie_slice``
+     - f766ccc, the second CI trial run
+     - placement
+     - 66,637
+     - 117.07 x 231.66
+     - +9.9
+     - 0
+     - 10.3%
+     - 930 s
+     - ``slice_timing.rst``
    * - T1
      - ``mie_top``
      - 82d7902, slice S2 abstract
@@ -106,4 +117,15 @@ overflow and DRC counts need a clock tree and routing, which no run has reached 
      - -1.57
      - 6.7%
      - 1099 s
+     - ``top_place.rst``
+   * - T3
+     - ``mie_top``
+     - f766ccc, slice S6 abstract
+     - detailed placement, failed (DPL-0036)
+     - 80,879
+     - 552.10 x 284.31
+     - not reached
+     - not reached
+     -
+     - about 25 min
      - ``top_place.rst``

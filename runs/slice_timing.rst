@@ -48,3 +48,10 @@ What is left
 The margin is 16 ps before the clock tree and routing. The worst paths are now the downstream port's
 select fanning out to about 512 loads. A fully registered downstream select is the next step if routing
 takes the margin.
+
+Repeat runs
+-----------
+
+The two CI trial runs placed the same netlist with the same scripts on four threads (S6 and S7) and
+gave +20.2 ps and +9.9 ps, with 66,581 and 66,637 cells. Global placement with repair is not exactly
+repeatable here, so the margin should be read as about 10 ps.

@@ -30,3 +30,22 @@ All 256 endpoints it names are the node cache's queue flops for bits 7 to 4 of e
 ``node_tag``. The slice's tags are commit-buffer entry numbers below 16, so synthesis ties those four
 outputs low, and the slice's abstract has no timing arc for them. The stage is therefore counted as
 failed, and its figures above are those of the database that the check refused.
+
+Rerun against the current slice (T3)
+------------------------------------
+
+T3 placed the top of f766ccc, which keeps no flops for the tied tag bits, against the abstract of the
+slice from run S6. Global placement converged as in T2 (overflow 0.19 after 381 iterations), but
+detailed placement left one repair buffer without a legal site:
+
+.. code-block:: text
+
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+   Diamond Move Failure:              1
+   Rip-up and replace Failure:        1
+   [INFO DPL-0035]  place14799
+   [ERROR DPL-0036] Detailed placement failed.
+
+The stage stops on the error and writes no database, so where the buffer was put was not read. The
+next step is to write the database before legalization on such a failure and look at the buffer's
+neighbourhood. The top's placement at the current slice is open.

@@ -15,7 +15,7 @@ listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | placed, ideal clocks: slice WNS +20.2 ps, TNS 0; top WNS -49.7 ps, TNS -1.57 ns | runs S6 and T2, `runs/runs.rst` |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | placed, ideal clocks: slice WNS +20.2 ps and +9.9 ps in two runs of one netlist, TNS 0; top WNS -49.7 ps, TNS -1.57 ns on a database that the flow's endpoint check refused | runs S6, S7 and T2, `runs/runs.rst` |
 | clk_mc | 800 MHz | placed, ideal clocks: top WNS +163.8 ps | run T2 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; early `sdc` check passes on both levels | `make test` |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; early `sdc` check passes on both levels | `make test` |
@@ -27,7 +27,7 @@ listed in `signoff/pending`.
 | Cold-walk status latency | reported only | 476 cycles from request, 55 from the data's last beat | bench `test=latency` |
 | Slice size | about 27,000 cells (estimate) | 67,668 synthesized, 66,581 placed, CB_DEPTH 11 | run S6, `runs/size.rst` |
 | Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 80,236 synthesized, not met | `runs/size.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 27 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | `make test` on b65e94f |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 27 of 30 and 17 of 20; top 27 of 30 and 16 of 20 | `make test` on f766ccc, `runs/mutants.rst` |
 | Skew, IR drop, rule report, DRC, LVS | as specified | not reached: no clock tree or routing yet | |
 
 ## Test command
@@ -79,11 +79,12 @@ The design has not been through a whole sign-off run. What is open:
 - Clock trees, routing, GDS and every check that needs them (hold, skew, clock slew, IR drop, DRC,
   LVS, the rule report). `signoff/pending` lists each with its reason.
 - The top's own logic is about 80,000 cells against a size bound of 39,000 (`runs/size.rst`).
-- The top was last placed against an earlier slice abstract (run T2).
+- The top was placed only against an earlier slice abstract (run T2). Its placement against the
+  current slice stops in detailed placement on one repair buffer (run T3).
 - Coverage, gate-level simulation, equivalence and crossings have not been run by the sign-off
   command. The project's own scripts for scan shift, the four-state reset simulation, flat timing,
   skew and the rule report are not written yet.
-- Mutant survivors that the bars allow are listed in the CI log. Each still wants a better test.
+- Mutant survivors that the bars allow are listed in `runs/mutants.rst`. Each still wants a better test.
 - The commit buffer has no replay path. The protocol models showed that replaying stale-counter users
   after a re-sign goes wrong, so a re-sign first drains the leaf line's users and no stale counter can
   be used (`doc/plan.rst`, Re-sign and replay).
