@@ -281,8 +281,8 @@ Channel model
 The testbench's channel model answers a read 60 ns after its request is accepted and takes a write when
 its last beat is accepted. The controller is reset by rst_mc_n together with the engine's channel side, and it takes and offers
 no beat while rst_mc_n is low.
-It keeps every write that it accepted, and drops a write of which it took only beat 0. It may still
-answer a read that it accepted before the reset, and the engine then discards that answer.
+It keeps every write that it accepted, drops a write of which it took only beat 0, and never answers
+after the reset a read that it accepted before it.
 
 Resets
 ------

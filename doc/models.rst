@@ -173,7 +173,9 @@ Each finding changes or fixes a rule, and each has a testbench case.
      - R(A) is accepted at ``dn_req_``. ``rst_mc_n`` asserts before its response. The
        core sends R(A) again. The controller answers the first copy and later the second.
      - A read carries a reset epoch in the spare tag bits. The core steps the epoch on a
-       ``clk_mc`` reset and drops every response from an older epoch.
+       ``clk_mc`` reset and drops every response from an older epoch. The RTL does not
+       carry the epoch yet, and the interface instead requires the controller to drop the
+       reads that it accepted before its reset.
      - ``clk_mc`` reset alone while a read of line X is accepted and unanswered and a
        write to X waits behind it. The read returns once, and a later read of X returns
        the write's data with status ok.

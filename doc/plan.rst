@@ -143,7 +143,7 @@ four, sent back to back. The top acknowledges lines in the order the slice sent 
 ``dn_accept`` pulse per line once that line's last beat has been accepted at ``dn_req_``. After a clk_mc
 reset the top pulses ``mc_restart`` once the crossing is usable again. The slice then sends again every
 line that it has not seen acknowledged, in its original order, and every read whose DATA has not
-arrived. A replayed read is sent with ``dn_forward`` low.
+arrived. Such a read is sent with ``dn_forward`` high, because its data never went upstream.
 
 Engine tags
 ~~~~~~~~~~~
@@ -153,10 +153,8 @@ Tag bits    Meaning
 =========== ===================================================================================
 7           0 slice request, 1 node cache request
 6:5         slice (slice requests)
-4           reset epoch (slice requests), set by the top
-3:0         commit buffer entry (slice requests)
-6           reset epoch (node cache requests), set by the top
-5:0         node cache request number (node cache requests)
+4:0         commit buffer entry (slice requests)
+6:0         node cache request number (node cache requests)
 =========== ===================================================================================
 
 The top keeps the upstream tag and forward bit of each slice read in a table indexed by engine tag,
@@ -198,10 +196,11 @@ rebase, which is rare.
 Reset epoch
 ~~~~~~~~~~~
 
-A controller may still answer a read that it accepted before a clk_mc reset, after the engine has sent
-the read again. The top keeps a one-bit reset epoch in the core domain, steps it at each clk_mc reset,
-and carries it in engine tag bit 4 (slice reads) or bit 6 (node cache reads). A response whose epoch bit
-differs from the current one is dropped.
+The protocol models showed that a controller that still answers a read accepted before a clk_mc reset
+gets the read twice, once from before the reset and once after the engine sends it again. Their fix is
+a one-bit reset epoch in the engine tag, stepped at each clk_mc reset, with answers from an older epoch
+dropped. The RTL does not carry the epoch yet. The interface therefore requires the controller to drop
+every read that it accepted before a clk_mc reset, and the epoch is an open item.
 
 Upper-tree jobs
 ~~~~~~~~~~~~~~~

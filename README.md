@@ -85,6 +85,8 @@ The design has not been through a whole sign-off run. What is open:
   command. The project's own scripts for scan shift, the four-state reset simulation, flat timing,
   skew and the rule report are not written yet.
 - Mutant survivors that the bars allow are listed in `runs/mutants.rst`. Each still wants a better test.
+- The reset epoch that the protocol models call for on read tags is not built. Until it is, the
+  controller must drop reads that it accepted before a clk_mc reset (`doc/interface.rst`).
 - The commit buffer has no replay path. The protocol models showed that replaying stale-counter users
   after a re-sign goes wrong, so a re-sign first drains the leaf line's users and no stale counter can
   be used (`doc/plan.rst`, Re-sign and replay).
