@@ -129,3 +129,14 @@ overflow and DRC counts need a clock tree and routing, which no run has reached 
      -
      - about 25 min
      - ``top_place.rst``
+   * - T4
+     - ``mie_top``
+     - f766ccc, slice S6-equivalent abstract
+     - placement
+     - 80,754
+     - 552.10 x 284.31
+     - -57.3 (clk_core), +64.4 (clk_mc)
+     - -5.07
+     - 5.0%
+     - 1328 s
+     - ``top_place.rst``

@@ -49,3 +49,20 @@ detailed placement left one repair buffer without a legal site:
 The stage stops on the error and writes no database, so where the buffer was put was not read. The
 next step is to write the database before legalization on such a failure and look at the buffer's
 neighbourhood. The top's placement at the current slice is open.
+
+Placement against the current slice (T4)
+----------------------------------------
+
+A second placement of the same top netlist with the same scripts passed detailed placement, so the
+failure of T3 does not repeat on every run. It misses the clk_core margin by 7 ps:
+
+.. code-block:: text
+
+   clk_core wns -57.339577 ps tns -5068.6 ps
+   clk_mc wns 64.425133 ps tns 0.0 ps
+   standard cells 80754, 13033.0 um2, utilization 31.6%
+   flavour SL 3999 cells, 5.0%
+
+The worst path runs from ``u_node_cache.returned_id`` to the node cache's transit entries, which is
+logic depth in the RTL rather than placement. Registering the returned id's decode ahead of the entry
+update is the next change.

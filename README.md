@@ -15,11 +15,11 @@ listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | placed, ideal clocks: slice WNS +20.2 ps and +9.9 ps in two runs of one netlist, TNS 0; top WNS -49.7 ps, TNS -1.57 ns on a database that the flow's endpoint check refused | runs S6, S7 and T2, `runs/runs.rst` |
-| clk_mc | 800 MHz | placed, ideal clocks: top WNS +163.8 ps | run T2 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | placed, ideal clocks: slice WNS +20.2 ps and +9.9 ps in two runs of one netlist, TNS 0; top against the current slice WNS -57.3 ps, TNS -5.07 ns (target -50 ps at placement) | runs S6, S7 and T4, `runs/runs.rst` |
+| clk_mc | 800 MHz | placed, ideal clocks: top WNS +64.4 ps | run T4 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; early `sdc` check passes on both levels | `make test` |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; early `sdc` check passes on both levels | `make test` |
-| SLVT share | at most 25% of instances | slice 10.4%, top 6.7% after placement | runs S6 and T2 |
+| SLVT share | at most 25% of instances | slice 10.4%, top 5.0% after placement | runs S6 and T4 |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.8 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 56 | bench `test=latency` |
@@ -79,8 +79,8 @@ The design has not been through a whole sign-off run. What is open:
 - Clock trees, routing, GDS and every check that needs them (hold, skew, clock slew, IR drop, DRC,
   LVS, the rule report). `signoff/pending` lists each with its reason.
 - The top's own logic is about 80,000 cells against a size bound of 39,000 (`runs/size.rst`).
-- The top was placed only against an earlier slice abstract (run T2). Its placement against the
-  current slice stops in detailed placement on one repair buffer (run T3).
+- The top misses the placement margin by 7 ps against the current slice (run T4, node cache path),
+  and one of two placements stopped in detailed placement on a repair buffer (run T3).
 - Coverage, gate-level simulation, equivalence and crossings have not been run by the sign-off
   command. The project's own scripts for scan shift, the four-state reset simulation, flat timing,
   skew and the rule report are not written yet.
