@@ -89,27 +89,30 @@ foreach inst [concat $node_rams $node_tags {*}[dict values $banks]] {
 }
 
 # SOUTH PINS
-# Byte lane by byte lane, each bit of the four data ports side by side, lanes 0 to 15 west of the node
-# cache column and 16 to 31 east of it. The MAC, address and control pins sit in the middle, under
-# the column.
-set data_ports {up_req_data up_rsp_data dn_req_data dn_rsp_data}
-proc lane_pins {first last} {
-  set pins {}
-  for {set bit [expr {8 * $first}]} {$bit < 8 * ($last + 1)} {incr bit} {
-    foreach port $::data_ports {
-      lappend pins "$port\[$bit\]"
-    }
+# The written order holds the byte lanes 0 to 15, then the MAC, address and control pins, then lanes 16
+# to 31. The first group lies west of the node cache column, the second under it and the third east of it.
+set south_groups {{} {} {}}
+set group 0
+set source [open flow/mie_top.south_pins]
+foreach line [split [read $source] \n] {
+  if {$line eq "" || [string match #* $line]} continue
+  set data [regexp {_data\[} $line]
+  if {($group == 0 && !$data) || ($group == 1 && $data)} {
+    incr group
   }
-  return $pins
+  lset south_groups $group [concat [lindex $south_groups $group] [list $line]]
 }
-set control_pins {}
+close $source
+set written [llength [concat {*}$south_groups]]
+set south_ports 0
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {([string match up_* $name] || [string match dn_* $name]) && ![regexp {_data\[} $name]} {
-    lappend control_pins $name
+  if {[regexp {^(up|dn)_} [$bterm getName]]} {
+    incr south_ports
   }
 }
-set control_pins [lsort -dictionary $control_pins]
+if {$written != $south_ports} {
+  error "flow/mie_top.south_pins names $written pins, and the top has $south_ports south pins"
+}
 
 proc spread_pins {names layer from to side} {
   set pitch [expr {($to - $from) / [llength $names]}]
@@ -122,9 +125,9 @@ proc spread_pins {names layer from to side} {
   }
 }
 
-spread_pins [lane_pins 0 15] M5 $margin $column_x south
-spread_pins $control_pins M5 $column_x $column_right south
-spread_pins [lane_pins 16 31] M5 $column_right [expr {$width - $margin}] south
+spread_pins [lindex $south_groups 0] M5 $margin $column_x south
+spread_pins [lindex $south_groups 1] M5 $column_x $column_right south
+spread_pins [lindex $south_groups 2] M5 $column_right [expr {$width - $margin}] south
 
 # WEST PINS
 # Clocks, resets, test and side-band pins sit on the west edge of the strip.

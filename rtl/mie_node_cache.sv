@@ -321,11 +321,12 @@ module mie_node_cache (
   logic [255:0] rsp_q_high;
 
   logic [3:0]       returned_valid;   // job result of each slice waiting for its entry
-  logic [3:0][3:0]  returned_id;
+  // A result's entry is kept decoded, and every entry compares the returned MAC with its own, so
+  // that no entry's MAC is selected by a result's number on the way to the entry table.
+  logic [3:0][15:0] returned_hot;
   logic [3:0][27:0] returned_mac;
   logic [3:0]       returned_take;
-  logic             returned_any;
-  logic [3:0]       returned_entry;
+  logic [15:0]      returned_at;      // the entry that takes this cycle's result, one-hot
   logic [27:0]      returned_value;
 
   // A response goes to the scratch line of its entry, bits 255:0 straight from the port and bits
@@ -361,12 +362,11 @@ module mie_node_cache (
       if (returned_valid[s])
         returned_take = 4'b0001 << s;
     end
-    returned_any = |returned_valid;
-    returned_entry = '0;
+    returned_at = '0;
     returned_value = '0;
     for (int s = 0; s < 4; s++) begin
       if (returned_take[s]) begin
-        returned_entry = returned_id[s];
+        returned_at = returned_hot[s];
         returned_value = returned_mac[s];
       end
     end
@@ -381,7 +381,7 @@ module mie_node_cache (
       else if (returned_take[s])
         returned_valid[s] <= 1'b0;
       if (done_valid[s]) begin
-        returned_id[s] <= done_id[8*s +: 4];
+        returned_hot[s] <= 16'b1 << done_id[8*s +: 4];
         returned_mac[s] <= done_mac[28*s +: 28];
       end
     end
@@ -652,7 +652,7 @@ module mie_node_cache (
   logic [ENTRIES-1:0] pin_match;
   logic [ENTRIES-1:0] resign_pin_match;
   logic [ENTRIES-1:0] parent_final;      // line content settled, so children may read their counters
-  logic               returned_match;
+  logic [ENTRIES-1:0] returned_match;
   logic [4:0]         free_count;
   logic [3:0]         child_count;
   logic [3:0]         first_free;
@@ -701,7 +701,11 @@ module mie_node_cache (
     return free > 5'(4 - level);
   endfunction
 
-  assign returned_match = (returned_value == ent[returned_entry].mac);
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      returned_match[e] = (returned_value == ent[e].mac);
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -1682,8 +1686,8 @@ module mie_node_cache (
         next.phase = PHASE_DATA;
         next.mac = rsp_q_mac;
       end
-      if (returned_any && returned_entry == 4'(e) && ent[e].phase == PHASE_WAIT_CHECK) begin
-        if (returned_match) begin
+      if (returned_at[e] && ent[e].phase == PHASE_WAIT_CHECK) begin
+        if (returned_match[e]) begin
           if (ent[e].kind == KIND_CHILD)
             next.phase = PHASE_SIGN;
           else
@@ -1693,7 +1697,7 @@ module mie_node_cache (
           next.own_fail = 1'b1;
         end
       end
-      if (returned_any && returned_entry == 4'(e) && ent[e].phase == PHASE_WAIT_SIGN) begin
+      if (returned_at[e] && ent[e].phase == PHASE_WAIT_SIGN) begin
         next.mac = returned_value;
         next.phase = PHASE_WRITE;
       end
