@@ -53,15 +53,23 @@ module mie_sideband (
   end
 
   // ROUND ROBIN
+  // The first waiting source after the last winner is granted, else the first waiting source.
   logic [2:0] last_q;
+  logic [4:0] after_last;
+  logic [4:0] grant;
   logic [2:0] winner;
   logic       send;
 
   always_comb begin
-    winner = last_q;
-    for (int step = 5; step >= 1; step--) begin
-      if (head_valid[(32'(last_q) + step) % 5])
-        winner = 3'((32'(last_q) + step) % 5);
+    after_last = head_valid & ~((5'b00010 << last_q) - 5'd1);
+    if (after_last != '0)
+      grant = after_last & (~after_last + 5'd1);
+    else
+      grant = head_valid & (~head_valid + 5'd1);
+    winner = '0;
+    for (int source = 0; source < 5; source++) begin
+      if (grant[source])
+        winner = 3'(source);
     end
   end
 
@@ -70,7 +78,7 @@ module mie_sideband (
   always_comb begin
     pop = '0;
     if (send)
-      pop[winner] = 1'b1;
+      pop = grant;
   end
 
   // OUTPUT REGISTERS
@@ -86,9 +94,16 @@ module mie_sideband (
         last_q <= winner;
     end
     if (send) begin
-      sb_event <= head_kind[2*winner +: 2];
-      sb_addr <= head_addr[30*winner +: 30];
-      sb_lost <= head_lost[winner];
+      sb_event <= '0;
+      sb_addr <= '0;
+      sb_lost <= 1'b0;
+      for (int source = 0; source < 5; source++) begin
+        if (grant[source]) begin
+          sb_event <= head_kind[2*source +: 2];
+          sb_addr <= head_addr[30*source +: 30];
+          sb_lost <= head_lost[source];
+        end
+      end
     end
   end
 
