@@ -19,6 +19,18 @@ KIT_SCRIPTS := flow/kit.tcl flow/common.tcl
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -c
 
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64,$(KIT)/lef/$(macro).lef)
+KIT_GDS := $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PYTHON_EXE ?= python3
+
+# A level's hardened blocks: the LEF shapes its floorplan, the Liberty views its timing from the
+# clock tree on, and the GDS its stream.
+block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef)
+block_libs = $(foreach block,$($(1)_BLOCKS),$(foreach corner,SS TT FF,$(BUILD)/$(block)/abstract/$(block)_$(corner).lib))
+block_gds = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final.gds)
+
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json 2>/dev/null)
 
 .PHONY: all place abstract images test model clean FORCE
@@ -34,8 +46,8 @@ $(1)_ENV := DESIGN=$(1) OUT=$$($(1)_OUT) BLOCKS="$$($(1)_BLOCKS)" BLOCK_VIEWS=$(
 $$($(1)_OUT)/keys/1_synth.key: FORCE
 	@scripts/content_key $$@ "$(FLAVOURS)" $(DESIGNS)/$(1).json $$(call design_files,$(1)) flow/1_synth.tcl flow/kit.tcl
 
-$$($(1)_OUT)/keys/2_floorplan.key: $$($(1)_OUT)/keys/1_synth.key $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/keys/abstract.key) FORCE
-	@scripts/content_key $$@ "$$($(1)_BLOCKS)" $$(filter %.key,$$^) $(KIT_SCRIPTS) flow/2_floorplan.tcl flow/floorplan_$(1).tcl
+$$($(1)_OUT)/keys/2_floorplan.key: $$($(1)_OUT)/keys/1_synth.key $$(call block_lefs,$(1)) FORCE
+	@scripts/content_key $$@ "$$($(1)_BLOCKS)" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/2_floorplan.tcl flow/floorplan_$(1).tcl $(wildcard flow/$(1).south_pins)
 
 $$($(1)_OUT)/keys/3_pdn.key: $$($(1)_OUT)/keys/2_floorplan.key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/3_pdn.tcl flow/pdn_$(1).tcl
@@ -46,7 +58,19 @@ $$($(1)_OUT)/keys/4_scan.key: $$($(1)_OUT)/keys/3_pdn.key FORCE
 $$($(1)_OUT)/keys/5_place.key: $$($(1)_OUT)/keys/4_scan.key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/5_place.tcl constraints/$(1).func.sdc
 
-$$($(1)_OUT)/keys/abstract.key: $$($(1)_OUT)/keys/5_place.key FORCE
+$$($(1)_OUT)/keys/6_cts.key: $$($(1)_OUT)/keys/5_place.key $$(call block_libs,$(1)) FORCE
+	@scripts/content_key $$@ "" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/6_cts.tcl constraints/$(1).func.sdc
+
+$$($(1)_OUT)/keys/7_grt.key: $$($(1)_OUT)/keys/6_cts.key FORCE
+	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/7_grt.tcl
+
+$$($(1)_OUT)/keys/8_route.key: $$($(1)_OUT)/keys/7_grt.key FORCE
+	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/8_route.tcl
+
+$$($(1)_OUT)/keys/9_final.key: $$($(1)_OUT)/keys/8_route.key $$(call block_gds,$(1)) FORCE
+	@scripts/content_key $$@ "" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/9_final.tcl scripts/stream_gds.py
+
+$$($(1)_OUT)/keys/abstract.key: $$($(1)_OUT)/keys/9_final.key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/abstract.tcl constraints/$(1).func.sdc
 
 $$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/keys/1_synth.key
@@ -64,17 +88,40 @@ $$($(1)_OUT)/4_scan.odb: $$($(1)_OUT)/keys/4_scan.key $$($(1)_OUT)/3_pdn.odb
 $$($(1)_OUT)/5_place.odb: $$($(1)_OUT)/keys/5_place.key $$($(1)_OUT)/4_scan.odb
 	$$(call run,$(1),5_place,$$($(1)_ENV) $(OPENROAD) flow/5_place.tcl)
 
-$$($(1)_OUT)/abstract/$(1).lef: $$($(1)_OUT)/keys/abstract.key $$($(1)_OUT)/5_place.odb
+$$($(1)_OUT)/6_cts.odb: $$($(1)_OUT)/keys/6_cts.key $$($(1)_OUT)/5_place.odb
+	$$(call run,$(1),6_cts,$$($(1)_ENV) $(OPENROAD) flow/6_cts.tcl)
+
+$$($(1)_OUT)/7_grt.odb: $$($(1)_OUT)/keys/7_grt.key $$($(1)_OUT)/6_cts.odb
+	$$(call run,$(1),7_grt,$$($(1)_ENV) $(OPENROAD) flow/7_grt.tcl)
+
+$$($(1)_OUT)/8_route.odb: $$($(1)_OUT)/keys/8_route.key $$($(1)_OUT)/7_grt.odb
+	$$(call run,$(1),8_route,$$($(1)_ENV) $(OPENROAD) flow/8_route.tcl)
+
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/keys/9_final.key $$($(1)_OUT)/8_route.odb
+	$$(call run,$(1),9_final,$$($(1)_ENV) $(OPENROAD) flow/9_final.tcl)
+	$$(call run,$(1),9_gds,$(PYTHON_EXE) scripts/stream_gds.py --tech $(KIT)/KLayout/asap7.lyt --def $$($(1)_OUT)/final.def \
+	  --top $(1) --out $$($(1)_OUT)/final.gds --lef $(KIT_LEFS) $$(call block_lefs,$(1)) --cells $(KIT_GDS) \
+	  --block $$(call block_gds,$(1)) --allow-empty 'fakeram.*|fakeregfile.*')
+
+# A block's views are written one corner a session: with several corners loaded, the fast view
+# would take the slow clock-to-output.
+$$($(1)_OUT)/abstract/$(1).lef: $$($(1)_OUT)/keys/abstract.key $$($(1)_OUT)/final.gds
 	$$(call run,$(1),abstract_SS,$$($(1)_ENV) CORNER=SS $(OPENROAD) flow/abstract.tcl)
 	$$(call run,$(1),abstract_TT,$$($(1)_ENV) CORNER=TT $(OPENROAD) flow/abstract.tcl)
 	$$(call run,$(1),abstract_FF,$$($(1)_ENV) CORNER=FF $(OPENROAD) flow/abstract.tcl)
 
-.PHONY: $(addsuffix -$(1),synth floorplan pdn scan place abstract images)
+$$(foreach corner,SS TT FF,$$($(1)_OUT)/abstract/$(1)_$$(corner).lib): $$($(1)_OUT)/abstract/$(1).lef
+
+.PHONY: $(addsuffix -$(1),synth floorplan pdn scan place cts grt route final abstract images)
 synth-$(1): $$($(1)_OUT)/1_synth.v
 floorplan-$(1): $$($(1)_OUT)/2_floorplan.odb
 pdn-$(1): $$($(1)_OUT)/3_pdn.odb
 scan-$(1): $$($(1)_OUT)/4_scan.odb
 place-$(1): $$($(1)_OUT)/5_place.odb
+cts-$(1): $$($(1)_OUT)/6_cts.odb
+grt-$(1): $$($(1)_OUT)/7_grt.odb
+route-$(1): $$($(1)_OUT)/8_route.odb
+final-$(1): $$($(1)_OUT)/final.gds
 abstract-$(1): $$($(1)_OUT)/abstract/$(1).lef
 images-$(1): $$($(1)_OUT)/5_place.odb
 	$$(call run,$(1),images,scripts/layout_image $$< $$($(1)_OUT)/5_place.png $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/abstract/$$(block).lef))

@@ -134,8 +134,10 @@ repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 20
 dict set step_seconds repair [expr {[clock seconds] - $started}]
 
 # DETAILED PLACEMENT
+# At the top, repair can put a buffer over a slice, where no row is nearer than half a slice's
+# width, and the placer's default reach of 500 sites then fails (DPL-0036).
 set started [clock seconds]
-detailed_placement
+detailed_placement -max_displacement {3000 400}
 dict set step_seconds detailed_placement [expr {[clock seconds] - $started}]
 check_placement -verbose
 global_connect

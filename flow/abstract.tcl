@@ -1,19 +1,32 @@
 source flow/common.tcl
 
 set corner $::env(CORNER)
-read_db $out/5_place.odb
+read_db $out/final.odb
 read_timing_views $corner
+read_spef $out/final.spef
 
 # The views leave out the ports' driving cells, since write_timing_model would count the driver's
 # delay into every arc and hide hold misses at the top.
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_mode func
-set_parasitic_estimates
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 file mkdir $out/abstract
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/abstract/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/abstract/$design.lef
 }
+
+# The mean clock latency of the block's flip-flops, which the top's clock trunk is aligned to
+set total 0.0
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  incr count
+}
+set latency [open $out/abstract/${design}_$corner.latency w]
+puts $latency [format "%.2f" [expr {$total / $count}]]
+close $latency

@@ -140,3 +140,25 @@ overflow and DRC counts need a clock tree and routing, which no run has reached 
      - 5.0%
      - 1328 s
      - ``top_place.rst``
+   * - T5
+     - ``mie_top``
+     - fba0d45, slice S7-equivalent abstract
+     - detailed placement, failed (DPL-0036)
+     - 80,312 before legalization
+     - 552.10 x 284.31
+     - -61.4 (clk_core) after repair
+     - -0.69
+     -
+     - about 25 min
+     - ``top_place.rst``
+   * - T6
+     - ``mie_top``
+     - bdd5aa4, slice S7-equivalent abstract
+     - placement
+     - 80,284
+     - 552.10 x 284.31
+     - -12.1 (clk_core), +118.4 (clk_mc)
+     - -0.20
+     - 4.8%
+     - 1111 s global placement
+     - ``top_place.rst``

@@ -66,3 +66,36 @@ failure of T3 does not repeat on every run. It misses the clk_core margin by 7 p
 The worst path runs from ``u_node_cache.returned_id`` to the node cache's transit entries, which is
 logic depth in the RTL rather than placement. Registering the returned id's decode ahead of the entry
 update is the next change.
+
+Node cache and side-band fixes (T5, T6)
+---------------------------------------
+
+The node cache now keeps each returned job's entry number decoded and compares the returned MAC with
+every entry's own, so no entry's MAC is selected by a number on the way to the entry table (fba0d45).
+Run T5 placed that netlist. Its repair reached a worst clk_core slack of -61.4 ps, now on the side-band
+event registers (``sb_addr``), and detailed placement then failed again, on two repair buffers:
+
+.. code-block:: text
+
+       final |       3 |     420 |        0 |      0 |     0 |    -0.0% |  -61.379 |     -693.5 |    -2727.8 |    179 | sb_addr\[21\]$_DFF_P_/D
+   [INFO DPL-0035]  place14596
+   [INFO DPL-0035]  place15107
+   [ERROR DPL-0036] Detailed placement failed.
+
+Two changes followed. The side-band round robin picks its winner with a mask and a lowest-bit pick,
+and the event registers take a one-hot select (bdd5aa4), in place of five chained modulo compares and
+a select by number. Detailed placement may now move a cell up to 3,000 sites and 400 rows, since a
+repair buffer put over a slice has no row nearer than half a slice's width.
+
+Run T6 placed bdd5aa4 with those scripts. It was run stage by stage outside make, against a copy of
+the slice's placed views, because the Makefile now takes the slice's views from its routed database.
+
+.. code-block:: text
+
+   clk_core wns -12.098878 ps tns -197.9 ps
+   clk_mc wns 118.418388 ps tns 0.0 ps
+   standard cells 80284, 12993.8 um2, utilization 31.6%
+   flavour SL 3832 cells, 4.8%
+
+The worst paths now run from the node line's slot register to the downstream queue's line register,
+12 ps short. The layout picture is ``images/mie_top_place.png``.

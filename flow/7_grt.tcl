@@ -1,0 +1,84 @@
+source flow/common.tcl
+
+read_db $out/6_cts.odb
+read_timing_views {SS FF}
+set_parasitic_estimates
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_mode func
+set_propagated_clock [all_clocks]
+pad_crowded_cells
+
+# ROUTING LAYERS
+# Clock nets above the leaf level keep to M5 and up. Every layer keeps a quarter of its tracks free
+# for the detailed router, and M2 a half, since most pin access lands there.
+set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2 0.5
+
+proc route_changes {report} {
+  global out
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/$report
+}
+
+# REPAIR AGAINST THE TREE
+set started [clock seconds]
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 30
+repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+dict set step_seconds placed_repair [expr {[clock seconds] - $started}]
+
+# GLOBAL ROUTE
+set started [clock seconds]
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/7_grt_congestion.rpt -verbose
+dict set step_seconds global_route [expr {[clock seconds] - $started}]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $out/reports/7_grt_before_repair.rpt
+report_worst_slack -min -digits 1 >> $out/reports/7_grt_before_repair.rpt
+
+# REPAIR
+set started [clock seconds]
+repair_design
+route_changes 7_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 30
+repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+route_changes 7_grt_congestion_timing.rpt
+dict set step_seconds repair [expr {[clock seconds] - $started}]
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -global_routing
+set report [open $out/reports/7_grt.rpt w]
+foreach corner {SS FF} {
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    foreach {kind delay} {setup max hold min} {
+      set worst ""
+      set total 0
+      foreach path [find_timing_paths -path_group $name -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -corner $corner] {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      foreach path [find_timing_paths -path_group $name -path_delay $delay -group_path_count 1 -corner $corner] {
+        set worst [get_property $path slack]
+      }
+      puts $report [format "%s %s %s wns %s ps tns %.1f ps" $corner $name $kind $worst $total]
+    }
+  }
+}
+dict for {step seconds} $step_seconds {
+  puts $report "$step $seconds s"
+}
+close $report
+report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > $out/reports/7_grt_paths.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded >> $out/reports/7_grt_paths.rpt
+
+write_db $out/7_grt.odb

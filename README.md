@@ -6,7 +6,7 @@ MAC (keyed BLAKE3 compression) and a counter tree, signs every line written ther
 upstream before the check ends, with the verdict as a separate status response. It is built for ASAP7
 at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, and a top (`mie_top`).
 
-![mie_slice after placement](runs/images/mie_slice_place.png)
+![mie_top after placement](runs/images/mie_top_place.png)
 
 The design is not signed off. The state of every target is in the table below and every open item is
 listed in `signoff/pending`.
@@ -15,11 +15,11 @@ listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | placed, ideal clocks: slice WNS +20.2 ps and +9.9 ps in two runs of one netlist, TNS 0; top against the current slice WNS -57.3 ps, TNS -5.07 ns (target -50 ps at placement) | runs S6, S7 and T4, `runs/runs.rst` |
-| clk_mc | 800 MHz | placed, ideal clocks: top WNS +64.4 ps | run T4 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | placed, ideal clocks: slice WNS +20.2 ps and +9.9 ps in two runs of one netlist, TNS 0; top against the slice's placed views WNS -12.1 ps, TNS -0.20 ns (target -50 ps at placement) | runs S6, S7 and T6, `runs/runs.rst` |
+| clk_mc | 800 MHz | placed, ideal clocks: top WNS +118.4 ps | run T6 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; early `sdc` check passes on both levels | `make test` |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; early `sdc` check passes on both levels | `make test` |
-| SLVT share | at most 25% of instances | slice 10.4%, top 5.0% after placement | runs S6 and T4 |
+| SLVT share | at most 25% of instances | slice 10.4%, top 4.8% after placement | runs S6 and T6 |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.8 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 56 | bench `test=latency` |
