@@ -583,6 +583,13 @@ module mie_leaf_cache (
       if (fill_failed_valid && (tag_state == TAG_WRITE || tag_state == TAG_HOLD) && t_slot == fill_failed_slot)
         t_poison <= 1'b1;
 
+      // A request that decides its hit on the failed line in the cycle of the failure, or while its
+      // invalidation waits, is poisoned too, since it takes that line's counter.
+      if (tag_state == TAG_DECIDE && decide_hit
+          && ((fill_failed_valid && {t_set, decide_way} == fill_failed_slot)
+              || (invalidate_pending && {t_set, decide_way} == invalidate_slot)))
+        t_poison <= 1'b1;
+
       if (reinit) begin
         tag_state <= TAG_INIT;
         init_index <= '0;
@@ -983,6 +990,7 @@ module mie_leaf_cache (
             alloc_unchecked <= 1'b0;
             alloc_copy <= c_write ? COPY_REQUEST : COPY_NONE;
             alloc_copy_slot <= c_request_slot;
+            alloc_poisoned <= c_poison;
             fields_write <= 1'b1;
             if (!c_protected || c_poison) begin
               alloc_armed <= 1'b1;

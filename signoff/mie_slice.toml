@@ -68,3 +68,14 @@ reason = "every flop becomes a scan flop after synthesis, and the chains are sti
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer to bypass; the port keeps the slice's pins equal to the top's test controls"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "mie_commit_buffer"
+text = ["default:     head_ready = 1'b0;"]
+reason = "an entry's kind is loaded only with one of the five entry kinds at allocation, so the codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "mie_leaf_cache"
+text = ["default: engine <= ENGINE_IDLE;", "default: tag_state <= TAG_IDLE;", "default: counter_state <= COUNTER_IDLE;"]
+reason = "each state register is reset and loaded only with its own enumerated states, and every state has its own arm"

@@ -76,3 +76,19 @@ from = ["u_crossing.u_request_pointer.near_gray", "u_crossing.u_request_pointer.
         "u_crossing.u_dn_port.u_response_pointer.near_gray", "u_crossing.u_dn_port.u_response_pointer.near_up",
         "u_crossing.u_dn_port.accepted_gray"]
 reason = "Gray-coded FIFO pointers and accepted-line count, which change one bit per step, and the ready flag of each FIFO end"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "mie_commit_buffer"
+text = ["default:     head_ready = 1'b0;"]
+reason = "an entry's kind is loaded only with one of the five entry kinds at allocation, so the codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "mie_leaf_cache"
+text = ["default: engine <= ENGINE_IDLE;", "default: tag_state <= TAG_IDLE;", "default: counter_state <= COUNTER_IDLE;"]
+reason = "each state register is reset and loaded only with its own enumerated states, and every state has its own arm"
+
+[[coverage.exclude]]
+module = "mie_config"
+text = ["default: state_q <= INIT;"]
+reason = "the sequence register is reset and loaded only with its seven enumerated states, and every state has its own arm"

@@ -487,6 +487,40 @@ module mie_tb;
     end
   endfunction
 
+  // A fresh tree with root 1 of every slice loaded, and one signed path under it for each of the given
+  // L1 lines, so every first access to them fetches and checks the upper-tree lines
+  task automatic plant_upper_paths(input int paths);
+    line_t roots [2];
+    logic [63:0] bases [4];
+    run_key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    queue_configuration(run_key);
+    roots[0] = '0;
+    roots[1] = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      roots[slice / 2][64 * (1 + 4 * (slice % 2)) +: 64] = 64'h0000_0300_0000_0041 + 64'(slice);
+    end
+    // +unplanted leaves the roots at zero, so no upper-tree line is ever read and the phase must fail
+    if (!$test$plusargs("unplanted")) begin
+      config_write(REGISTER_ROOTS_LO, roots[0]);
+      config_write(REGISTER_ROOTS_HI, roots[1]);
+    end
+    wait_idle();
+    bases = '{64'h0000_0000_0001_0000, 64'h0000_0000_0020_0000, 64'h0000_0000_0300_0000, 64'h0000_0000_4000_0000};
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int path = 0; path < paths; path++) begin
+        plant_path(slice, upper_path_index(path), roots[slice / 2][64 * (1 + 4 * (slice % 2)) +: 64], bases, 7'h13);
+      end
+    end
+  endtask
+
+  function automatic address_t upper_path_line(input int slice, input int path, input int slot);
+    return line_at(slice, int'(upper_path_index(path)) + slot);
+  endfunction
+
+  function automatic logic [25:0] upper_path_index(input int path);
+    return 26'((1 << 24) | (path << 12) | (9 << 6));
+  endfunction
+
   // WATCHDOG AND VERDICT
   task automatic end_run();
     finishing = 1;
@@ -719,6 +753,7 @@ module mie_tb;
 
   task automatic test_rates();
     real rate;
+    int upper_reads;
     for (int index = 0; index < 128; index++) begin
       for (int slice = 0; slice < 4; slice++) begin
         void'(write_line(line_at(slice, index), random_line()));
@@ -747,6 +782,33 @@ module mie_tb;
     feed_on = 0;
     $display("FIGURE stream_lines_per_kcycle %0.1f", rate);
     wait_settled();
+
+    // Upper-tree jobs that reach slices whose MAC units have a backlog of writes to sign wait in the job
+    // buffer
+    plant_upper_paths(32);
+    upper_reads = model.tree_level_reads[LEVEL_L1];
+    for (int path = 0; path < 32; path++) begin
+      int walker;
+      walker = path < 16 ? 2 : 0;
+      void'(read_line(upper_path_line(walker, path, path % 64)));
+      for (int n = 0; n < 30; n++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          if (slice != walker) begin
+            void'(write_line(line_at(slice, (path * 30 + n) % 128), random_line()));
+          end
+        end
+      end
+    end
+    wait_settled();
+    for (int path = 0; path < 32; path += 2) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        void'(read_line(upper_path_line(slice, path, (path + 1) % 64)));
+      end
+    end
+    wait_settled();
+    if (model.tree_level_reads[LEVEL_L1] - upper_reads < 64) begin
+      fail($sformatf("only %0d L1 lines fetched under the planted paths", model.tree_level_reads[LEVEL_L1] - upper_reads));
+    end
   endtask
 
   task automatic test_ordering();
@@ -1097,6 +1159,8 @@ module mie_tb;
     end
     for (int block = 0; block < 6; block++) begin
       random_traffic(250, lines, 50);
+      config_write(8 + block, random_line());
+      reserved_request(line_at(block % 4, 5));
       for (int n = 0; n < 8; n++) begin
         void'(read_line(line_at($urandom_range(3), 65536 + block * 512 + n * 64)));
       end
@@ -1240,13 +1304,67 @@ module mie_tb;
       pulse_mc_reset();
       void'(read_line(target));
       wait_settled();
+
+      // Upper-tree reads of the node cache in flight when the channel side resets are sent again
+      plant_upper_paths(8);
+      channel_tree_delay = 200ns;
+      for (int round = 0; round < 2 && !failed; round++) begin
+        int upper_before;
+        int waited;
+        upper_before = upper_tree_reads();
+        for (int path = 4 * round; path < 4 * round + 4; path++) begin
+          for (int slice = 0; slice < 4; slice++) begin
+            void'(read_line(upper_path_line(slice, path, 3)));
+          end
+        end
+        waited = 0;
+        while (upper_tree_reads() < upper_before + 2 + 4 * round && waited < 5000 && !failed) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (upper_tree_reads() == upper_before) begin
+          fail("no upper-tree line read under the planted paths");
+        end
+        #(40ns * (round + 1) + RESET_SKEW);
+        pulse_mc_reset();
+        wait_settled();
+      end
+      channel_tree_delay = 0;
+      for (int path = 0; path < 8; path++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          void'(write_line(upper_path_line(slice, path, 4), random_line()));
+          void'(read_line(upper_path_line(slice, path, 3)));
+        end
+      end
+      wait_settled();
     end
   endtask
+
+  function automatic int upper_tree_reads();
+    return model.tree_level_reads[LEVEL_L1] + model.tree_level_reads[LEVEL_L2] + model.tree_level_reads[LEVEL_L3];
+  endfunction
 
   task automatic test_power_up();
     address_t lines [$];
     address_t last;
     int earlier;
+
+    // In scan test mode the reset pins reach the logic without their synchronizers
+    test_mode = 1'b1;
+    #(RESET_SKEW);
+    assert_core_reset();
+    rst_mc_n = 1'b0;
+    #(reset_length);
+    rst_mc_n = 1'b1;
+    release_core_reset();
+    cycles(4);
+    test_mode = 1'b0;
+    configure(run_key);
+    for (int slice = 0; slice < 4; slice++) begin
+      void'(write_line(line_at(slice, 33), random_line()));
+      void'(read_line(line_at(slice, 33)));
+    end
+    wait_settled();
 
     // An all-zero key still counts as loaded, and a size over 2^28 lines covers the whole region
     queue_configuration('0, 2'd1, 29'h1FFF_FFFF, 7'd8);
@@ -1317,6 +1435,17 @@ module mie_tb;
     model.require_event(EVENT_TREE_FAIL, leaf);
     void'(write_refused(leaf_line(0, 44, 0), random_line()));
     void'(read_expecting(leaf_line(0, 44, 1), STATUS_POISON));
+    void'(read_expecting(leaf_line(0, 44, 2), STATUS_POISON));
+    void'(read_expecting(leaf_line(0, 44, 3), STATUS_POISON));
+    // More requests queue behind the failing fill, so one of them decides its tag hit in the cycle
+    // that the failure is reported.
+    for (int slot = 4; slot < 8; slot++) begin
+      if (slot % 3 == 1) begin
+        void'(write_refused(leaf_line(0, 44, slot), random_line()));
+      end else begin
+        void'(read_expecting(leaf_line(0, 44, slot), STATUS_POISON));
+      end
+    end
     wait_settled();
     model.check_events();
     channel_tree_delay = 0;

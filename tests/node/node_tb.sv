@@ -392,8 +392,9 @@ module node_tb;
         answer.counter = '0;
       end else if (request.op == 2'd1) begin
         answer.counter = model_inc(slice, int'(request.index), resign);
+        // The event names the leaf whose counter overflowed, not the L1 line that is re-signed
         if (resign)
-          allow_event(2'd3, tree_addr(1, slice, int'(request.index >> 6)), 1);
+          allow_event(2'd3, tree_addr(0, slice, int'(request.index)), 1);
       end else begin
         answer.counter = counter_of(model_line(slice, int'(request.index >> 6)), int'(request.index & 63));
       end
@@ -914,7 +915,7 @@ module node_tb;
     check(resign_writes == 0, "re-sign started before the DONEs");
     done_hold = 1'b0;
     drain(1'b0, 400000);
-    check(seen_events(2'd3, tree_addr(1, 1, int'(leaf >> 6))) == 1, "one rebase_fail for the L1 line");
+    check(seen_events(2'd3, tree_addr(0, 1, int'(leaf) + 5)) == 1, "one rebase_fail for the overflowing leaf");
     check(seen_events(2'd2, bad_leaf) == 1, "tree_fail for the bad leaf");
     check(resign_writes == 63 && resign_expect.size() == 1, $sformatf("re-sign wrote %0d leaves, %0d left", resign_writes, resign_expect.size()));
     // Every counter of the line is still served
@@ -925,16 +926,18 @@ module node_tb;
 
   task automatic test_upper();
     logic [19:0] hot;
-    // Zero tree: one dirty L1 line evicted from its set over and over until its L2 slot overflows
+    // Zero tree: one dirty L1 line evicted from its set over and over until its L2 slot overflows.
+    // The hot leaf's own slot in that L1 line overflows first, after 128 INCs.
     hot = 20'h0_0_0_03;
-    allow_event(2'd3, tree_addr(2, 2, 0), 4);
+    allow_event(2'd3, tree_addr(1, 2, 0), 1);
     for (int round = 0; round < 140; round++) begin
       issue(2, 2'd1, hot);
       for (int other = 1; other <= 4; other++)
         issue(2, 2'd0, 20'((other * 4) << 6) | 20'd1);
       drain(1'b0, 100000);
     end
-    check(seen_events(2'd3, tree_addr(2, 2, 0)) == 1, "rebase_fail of the L2 line");
+    check(seen_events(2'd3, tree_addr(1, 2, 0)) == 1, "rebase_fail of the L1 line under the L2 overflow");
+    check(seen_events(2'd3, tree_addr(0, 2, int'(hot))) == 1, "rebase_fail of the hot leaf under the L1 overflow");
     // Every L1 line under it fetches and checks against the new counters
     for (int other = 0; other <= 8; other++)
       issue(2, 2'd0, 20'((other * 4) << 6) | 20'd2);

@@ -2,8 +2,13 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-BUILD=build/tb/run
+BUILD=${BUILD:-build/tb/run}
 TESTS="workload latency rates ordering rebase integrity backpressure reset_core reset_mc reset_both power_up review"
+EXTRA=""
+# --unplanted runs the upper-tree phases without their roots, which must fail
+case "${1:-}" in
+  --unplanted) EXTRA="+unplanted"; shift; TESTS="rates reset_mc" ;;
+esac
 [ $# -gt 0 ] && TESTS="$*"
 
 mkdir -p "$BUILD"
@@ -28,7 +33,7 @@ failed=0
 total=0
 for test in $TESTS; do
   log="$BUILD/$test.log"
-  "$BUILD/obj/bench" +verilator+seed+1 "+test=$test" +period_ns=1 > "$log" 2>&1
+  "$BUILD/obj/bench" +verilator+seed+1 "+test=$test" $EXTRA +period_ns=1 > "$log" 2>&1
   verdict=$(grep -v -e '^FIGURE ' -e '^- ' -e '^$' "$log" | tail -n 1)
   seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   total=$(echo "$total + ${seconds:-0}" | bc)
