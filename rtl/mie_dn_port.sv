@@ -191,6 +191,10 @@ module mie_dn_port (
       port_beat <= port_next;
     if (spare_load)
       spare_beat <= landing_beat;
+    if (mc_down) begin
+      port_beat.write <= 1'b0;
+      port_beat.last <= 1'b0;
+    end
   end
 
   assign dn_req_write = port_beat.write;

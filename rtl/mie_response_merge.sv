@@ -169,6 +169,8 @@ module mie_response_merge (
       if (push && insert == 2'(index))
         entry_q[index] <= new_entry;
     end
+    if (!reset_n)
+      entry_q[0].last <= 1'b0;
   end
 
   assign up_rsp_kind = entry_q[0].kind;

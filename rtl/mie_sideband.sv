@@ -105,6 +105,8 @@ module mie_sideband (
         end
       end
     end
+    if (!reset_n)
+      sb_lost <= 1'b0;
   end
 
   assign sb_valid = valid_q && reset_n;
