@@ -4,6 +4,9 @@ SHELL := /bin/bash
 BUILD ?= build
 DESIGNS ?= designs
 NUM_THREADS ?= 4
+# Detailed routing runs on a thread count of its own, which its key records, since its result
+# depends on the count.
+ROUTE_THREADS ?= 8
 FLAVOURS ?= L R SL
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -33,12 +36,14 @@ block_gds = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final.gds)
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json 2>/dev/null)
 
-.PHONY: all place abstract images test model clean FORCE
+.PHONY: all place abstract images test signoff model clean FORCE
 all: place
 
 # STAGES
 # Each stage has a key file that hashes its scripts, settings and the previous stage's key. The key is
-# rewritten only when that content changes, so a stage reruns exactly when its inputs change.
+# rewritten only when that content changes, so a stage reruns exactly when its inputs change. The
+# floorplan hashes the netlist itself, since a hardened block's internals are in the top's sources but
+# not in its netlist.
 define level_rules
 $(1)_OUT := $(BUILD)/$(1)
 $(1)_ENV := DESIGN=$(1) OUT=$$($(1)_OUT) BLOCKS="$$($(1)_BLOCKS)" BLOCK_VIEWS=$(BUILD)/mie_slice/abstract
@@ -46,7 +51,7 @@ $(1)_ENV := DESIGN=$(1) OUT=$$($(1)_OUT) BLOCKS="$$($(1)_BLOCKS)" BLOCK_VIEWS=$(
 $$($(1)_OUT)/keys/1_synth.key: FORCE
 	@scripts/content_key $$@ "$(FLAVOURS)" $(DESIGNS)/$(1).json $$(call design_files,$(1)) flow/1_synth.tcl flow/kit.tcl
 
-$$($(1)_OUT)/keys/2_floorplan.key: $$($(1)_OUT)/keys/1_synth.key $$(call block_lefs,$(1)) FORCE
+$$($(1)_OUT)/keys/2_floorplan.key: $$($(1)_OUT)/1_synth.v $$(call block_lefs,$(1)) FORCE
 	@scripts/content_key $$@ "$$($(1)_BLOCKS)" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/2_floorplan.tcl flow/floorplan_$(1).tcl $(wildcard flow/$(1).south_pins)
 
 $$($(1)_OUT)/keys/3_pdn.key: $$($(1)_OUT)/keys/2_floorplan.key FORCE
@@ -65,7 +70,7 @@ $$($(1)_OUT)/keys/7_grt.key: $$($(1)_OUT)/keys/6_cts.key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/7_grt.tcl
 
 $$($(1)_OUT)/keys/8_route.key: $$($(1)_OUT)/keys/7_grt.key FORCE
-	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/8_route.tcl
+	@scripts/content_key $$@ "$(ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_route.tcl
 
 $$($(1)_OUT)/keys/9_final.key: $$($(1)_OUT)/keys/8_route.key $$(call block_gds,$(1)) FORCE
 	@scripts/content_key $$@ "" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/9_final.tcl scripts/stream_gds.py
@@ -95,7 +100,7 @@ $$($(1)_OUT)/7_grt.odb: $$($(1)_OUT)/keys/7_grt.key $$($(1)_OUT)/6_cts.odb
 	$$(call run,$(1),7_grt,$$($(1)_ENV) $(OPENROAD) flow/7_grt.tcl)
 
 $$($(1)_OUT)/8_route.odb: $$($(1)_OUT)/keys/8_route.key $$($(1)_OUT)/7_grt.odb
-	$$(call run,$(1),8_route,$$($(1)_ENV) $(OPENROAD) flow/8_route.tcl)
+	$$(call run,$(1),8_route,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/8_route.tcl)
 
 $$($(1)_OUT)/final.gds: $$($(1)_OUT)/keys/9_final.key $$($(1)_OUT)/8_route.odb
 	$$(call run,$(1),9_final,$$($(1)_ENV) $(OPENROAD) flow/9_final.tcl)
@@ -173,6 +178,36 @@ FORCE:
 
 test:
 	scripts/run_tests
+
+# SIMULATIONS
+# The scan shift runs on each level's final netlist, the top's with the slice's inside it. The reset
+# simulation runs on the RTL and on both synthesized netlists.
+SCAN_SHIFT_FAULTS := broken_link scan_enable report_count missing_netlist
+.PHONY: scan-shift-mie_slice scan-shift-mie_top reset-sim-rtl reset-sim-netlist check-simulation-faults
+
+scan-shift-mie_slice: $(mie_slice_OUT)/final.gds
+	OUT=$(BUILD)/scan_shift scripts/scan_shift -r $(mie_slice_OUT)/reports/5_place.rpt mie_slice $(mie_slice_OUT)/final.v
+
+scan-shift-mie_top: $(mie_top_OUT)/final.gds $(mie_slice_OUT)/final.gds
+	OUT=$(BUILD)/scan_shift scripts/scan_shift -r $(mie_top_OUT)/reports/5_place.rpt -s $(mie_slice_OUT)/reports/5_place.rpt \
+	  mie_top $(mie_top_OUT)/final.v $(mie_slice_OUT)/final.v
+
+reset-sim-rtl:
+	OUT=$(BUILD)/reset_sim scripts/reset_sim
+
+reset-sim-netlist: $(mie_top_OUT)/1_synth.v $(mie_slice_OUT)/1_synth.v
+	OUT=$(BUILD)/reset_sim scripts/reset_sim $^
+
+check-simulation-faults: $(mie_slice_OUT)/final.gds
+	@for fault in $(SCAN_SHIFT_FAULTS); do \
+	  OUT=$(BUILD)/scan_shift_fault scripts/scan_shift_fault $$fault $(mie_slice_OUT)/final.v $(mie_slice_OUT)/reports/5_place.rpt || exit 1; \
+	done
+	OUT=$(BUILD)/reset_sim scripts/reset_sim --fault
+
+# Both levels to GDS, the sign-off command on the slice and then the top, and the project's own checks.
+# It takes hours and runs outside CI.
+signoff:
+	scripts/run_signoff
 
 # The protocol models run outside CI and need rumur from Debian.
 model:

@@ -58,6 +58,33 @@ Clocking and reset
   buffer entry's line register, the MAC unit's message registers and each idle unit are gated. Synthesis
   adds fine-grained gates on enabled registers by script.
 
+Clock trees
+-----------
+
+The tree builder runs once for each clock, with the clock pins of the SRAMs and of the hardened
+slices taken off the net, since it would put them on a tree of their own and clock the SRAMs well
+ahead of the registers. Tree nets above the leaf buffers route on M5 and M6 in the slice and on M5 to
+M7 at the top, as rule 1 asks, at the default width and spacing. Clock wires are estimated at M5's
+resistance, not the platform's average.
+
+- The builder balances the branches behind clock gates only coarsely. A leaf group (the flip-flops on
+  one clock net) that lies more than 45 ps ahead of the 99th percentile of the groups' mean latencies
+  at the slow corner gets delay buffers in front of its driver, until it is within 25 ps of it. A
+  driver that also feeds other buffers or gates is left alone, since the delay would reach those
+  groups too.
+- Each SRAM clock pin has a chain of its own from a buffer beside the clock's root: repeaters every
+  100 um, delay cells and a buffer at the pin. The chain is set 40 ps ahead of the mean flip-flop
+  latency of its clock, because the SRAMs' inputs need 50 ps of hold at every corner.
+- At the top, the slices' clock pins hang on a trunk that runs from a buffer beside the clk_core pin
+  east along the strip, just south of the slices, with a repeater every 100 um and a tap buffer under
+  each slice's pin. Taps nearer the clk_core pin get delay buffers until all four slices see the clock
+  together. The slice's views record the mean latency of its flip-flops, and the trunk or the top's
+  own tree is then delayed so that a slice's flip-flops and the top's see the clock together.
+- A clock gate stands at the root of its own subtree, so it sees the clock 170 to 220 ps before the
+  flip-flops behind it, and its enable setup is 70 to 110 ps. An enable path therefore has about
+  700 ps. In the slice, the commit buffer's line gates and one synthesized gate on a port input miss
+  that at the slow corner (``runs/slice_route.rst``).
+
 Slice interface
 ---------------
 

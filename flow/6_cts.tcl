@@ -43,11 +43,13 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# The tree's nets keep the default width and spacing: with double spacing on its upper nets, M5 and
+# M6 in the slice overflowed at global routing.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set started [clock seconds]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 dict set step_seconds clock_tree_synthesis [expr {[clock seconds] - $started}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -137,10 +139,22 @@ proc net_driver {net} {
   return ""
 }
 
+# A net that drives clock buffers or gates besides flip-flops feeds other groups, which a delay in
+# front of its driver would make late too.
+proc only_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![is_flop [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # SKEW TRIM
 # The tree builder balances the branches behind clock gates only coarsely: at the slow corner the
 # groups' mean latencies spread over 80 ps in the slice. On each clock, every group more than 45 ps
-# ahead of the 99th percentile gets buffers in front of its driver until it lies within 25 ps of it.
+# ahead of the 99th percentile gets buffers in front of its driver until it lies within 25 ps of it,
+# where that driver feeds flip-flops alone.
 set step 15.0
 set trim_report {}
 for {set round 0} {$round < 3} {incr round} {
@@ -149,6 +163,7 @@ for {set round 0} {$round < 3} {incr round} {
     dict lappend means [clock_root $net] [list [mean_latency $pins] $net]
   }
   set inserted 0
+  set mixed 0
   dict for {root entries} $means {
     set entries [lsort -real -index 0 $entries]
     set reference [lindex $entries [expr {int(0.99 * [llength $entries])}] 0]
@@ -162,21 +177,25 @@ for {set round 0} {$round < 3} {incr round} {
         }
       }
       if {$driver eq "" || [set input [clock_input $driver]] eq ""} continue
+      if {![only_flops $net]} {
+        incr mixed
+        continue
+      }
       set count [expr {max(1, int(round(($reference - 25.0 - $mean) / $step)))}]
       insert_delay $input $count
       incr inserted $count
     }
     lappend trim_report [format "round %d, %s: reference %.1f ps, earliest group %.1f ps" $round $root $reference [lindex $entries 0 0]]
   }
-  lappend trim_report "round $round: $inserted buffers"
+  lappend trim_report "round $round: $inserted buffers, $mixed early groups left on nets that feed other groups"
   if {!$inserted} break
   global_connect
   estimate_parasitics -placement
 }
 
 # SRAM CONNECTION
-# Each SRAM clock pin gets a chain of its own from a buffer beside the clock's root: delay cells
-# and a buffer at the pin. Hanging the SRAMs on the register tree loaded its
+# Each SRAM clock pin gets a chain of its own from a buffer beside the clock's root: repeaters, delay
+# cells and a buffer at the pin. Hanging the SRAMs on the register tree loaded its
 # nets and spread the flip-flops' latency. The SRAMs' inputs need 50 ps of hold at every corner, so
 # each chain is set to 40 ps ahead of the mean flip-flop latency on its clock.
 set flop_means {}
@@ -215,10 +234,30 @@ dict for {pin root} $sram_clocks {
     [$head findITerm Y] connect $middle
     dict set sram_heads $root $middle
   }
+  # A repeater every 100 um, first along x and then along y, carries the clock to the pin.
+  set feed [dict get $sram_heads $root]
+  set pitch [expr {round(100 * $dbu)}]
+  set x $root_x
+  set y $root_y
+  set repeaters 0
+  while {abs($pin_x - $x) + abs($pin_y - $y) > $pitch} {
+    set along [expr {min($pitch, abs($pin_x - $x))}]
+    set x [expr {$x + ($pin_x > $x ? $along : -$along)}]
+    if {$along < $pitch} {
+      set rest [expr {$pitch - $along}]
+      set y [expr {$y + ($pin_y > $y ? $rest : -$rest)}]
+    }
+    set repeater [new_buffer BUFx8_ASAP7_75t_L clksram_${index}_repeater_$repeaters $x $y]
+    [$repeater findITerm A] connect $feed
+    set feed [odb::dbNet_create $block clksram_${index}_wire_$repeaters]
+    $feed setSigType CLOCK
+    [$repeater findITerm Y] connect $feed
+    incr repeaters
+  }
   set tail [new_buffer BUFx4_ASAP7_75t_L clksram_tail_$index $pin_x $pin_y]
   set end [odb::dbNet_create $block clksram_${index}_pin]
   $end setSigType CLOCK
-  [$tail findITerm A] connect [dict get $sram_heads $root]
+  [$tail findITerm A] connect $feed
   [$tail findITerm Y] connect $end
   $pin connect $end
 
@@ -243,10 +282,11 @@ dict for {pin root} $sram_clocks {
 }
 
 # BLOCK TRUNK
-# The blocks' clock pins hang on a trunk of their own, a tree over those pins alone from a buffer
-# beside the clock port. The trunk and the register tree are then aligned at the slow corner, so
-# that a block's flip-flops, whose latency inside the block its views record, see the clock with
-# the top's own.
+# The blocks' clock pins hang on a trunk of their own. It runs from a buffer beside the clock port
+# along the strip, just south of the blocks, with a repeater every 100 um, and a tap buffer under each
+# block's pin drives that pin. Taps nearer the port get delay buffers until every pin sees the clock
+# with the farthest. The trunk and the register tree are then aligned at the slow corner, so that a
+# block's flip-flops, whose latency inside the block its views record, see the clock with the top's.
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -255,26 +295,76 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
 set trunk_report {}
 if {[dict size $block_clocks]} {
   set root [lindex [dict values $block_clocks] 0]
   set port [lindex [$root getBTerms] 0]
   lassign [centre [$port getBBox]] port_x port_y
-  set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clktrunk_root]
-  set trunk [odb::dbNet_create $block clktrunk]
-  $trunk setSigType CLOCK
-  [$trunk_root findITerm A] connect $root
-  [$trunk_root findITerm Y] connect $trunk
-  $trunk_root setLocation [expr {$port_x + round(5 * $dbu)}] $port_y
-  $trunk_root setPlacementStatus PLACED
-  set block_pins {}
+
+  set trunk_y ""
+  set trunk_end 0
   dict for {pin net} $block_clocks {
-    $pin connect $trunk
-    lappend block_pins [[$pin getInst] getName]/clk
+    lassign [centre [$pin getBBox]] x y
+    set trunk_y [expr {$trunk_y eq "" ? $y : min($trunk_y, $y)}]
+    set trunk_end [expr {max($trunk_end, $x)}]
   }
-  clock_tree_synthesis -clk_nets clktrunk -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-    -distance_between_buffers 100 -dont_use_dummy_load
+  set trunk_y [expr {$trunk_y - round(3 * $dbu)}]
+
+  set trunk_root [new_buffer BUFx16f_ASAP7_75t_L clktrunk_root [expr {$port_x + round(5 * $dbu)}] $port_y]
+  [$trunk_root findITerm A] connect $root
+  set net [clock_net clktrunk_0]
+  [$trunk_root findITerm Y] connect $net
+  set segments [list [list $port_x $net]]
+  set pitch [expr {round(100 * $dbu)}]
+  for {set x [expr {$port_x + $pitch}]} {$x < $trunk_end} {incr x $pitch} {
+    set repeater [new_buffer BUFx16f_ASAP7_75t_L clktrunk_repeater_[llength $segments] $x $trunk_y]
+    [$repeater findITerm A] connect $net
+    set net [clock_net clktrunk_[llength $segments]]
+    [$repeater findITerm Y] connect $net
+    lappend segments [list $x $net]
+  }
+
+  set block_pins {}
+  set taps {}
+  dict for {pin old} $block_clocks {
+    lassign [centre [$pin getBBox]] x y
+    foreach segment $segments {
+      if {[lindex $segment 0] <= $x} {
+        set feed [lindex $segment 1]
+      }
+    }
+    set name [[$pin getInst] getName]
+    set tap [new_buffer BUFx12f_ASAP7_75t_L clktrunk_tap_[llength $taps] $x $trunk_y]
+    [$tap findITerm A] connect $feed
+    set net [clock_net clktrunk_tap_[llength $taps]_net]
+    [$tap findITerm Y] connect $net
+    $pin connect $net
+    lappend block_pins $name/clk
+    lappend taps $tap
+  }
   estimate_parasitics -placement
+
+  for {set round 0} {$round < 3} {incr round} {
+    set arrivals [lmap name $block_pins {get_property [get_pins $name] arrival_max_rise}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set inserted 0
+    foreach tap $taps arrival $arrivals {
+      set count [expr {int(round(($latest - $arrival) / $step))}]
+      if {$count > 0} {
+        insert_delay [$tap findITerm A] $count
+        incr inserted $count
+      }
+    }
+    lappend trunk_report [format "round %d: block pins %s ps, %d delay buffers" $round [join [lmap value $arrivals {format %.1f $value}] " "] $inserted]
+    if {!$inserted} break
+    estimate_parasitics -placement
+  }
 
   set inside 0.0
   foreach name $::env(BLOCKS) {
@@ -297,18 +387,15 @@ if {[dict size $block_clocks]} {
     insert_delay [$trunk_root findITerm A] $count
   } elseif {$count} {
     # The register tree starts later: its loads on the port's net move behind a delay chain.
-    set chain [odb::dbNet_create $block clkregs_delayed]
-    $chain setSigType CLOCK
+    set chain [clock_net clkregs_delayed]
     foreach iterm [$root getITerms] {
       if {[$iterm getInst] eq $trunk_root} continue
       $iterm disconnect
       $iterm connect $chain
     }
-    set head [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clkregs_delay]
+    set head [new_buffer $delay_cell clkregs_delay [expr {$port_x + round(5 * $dbu)}] $port_y]
     [$head findITerm A] connect $root
     [$head findITerm Y] connect $chain
-    $head setLocation [expr {$port_x + round(5 * $dbu)}] $port_y
-    $head setPlacementStatus PLACED
     insert_delay [$head findITerm A] [expr {$count - 1}]
   }
   estimate_parasitics -placement

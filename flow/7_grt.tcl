@@ -11,23 +11,45 @@ set_propagated_clock [all_clocks]
 pad_crowded_cells
 
 # ROUTING LAYERS
-# Clock nets above the leaf level keep to M5 and up. Every layer keeps a quarter of its tracks free
-# for the detailed router, and M2 a half, since most pin access lands there.
+# Clock nets above the leaf level keep to M5 and up. Every layer keeps a fifth of its tracks free
+# for the detailed router, and M2 two fifths, since most pin access lands there.
 set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M2-$top_layer 0.2
+set_global_routing_layer_adjustment M2 0.4
+
+# A routing left with overflow is kept under another name for inspection, and stops the stage. The
+# router writes its congestion report only when edges overflow.
+proc check_overflow {report} {
+  global out
+  if {![file exists $out/reports/$report]} {
+    return
+  }
+  set source [open $out/reports/$report]
+  set overflow [regexp -all -line {^violation type} [read $source]]
+  close $source
+  if {$overflow} {
+    write_db $out/7_grt.congested.odb
+    error "global routing left $overflow overflowed edges, see $out/reports/$report"
+  }
+}
 
 proc route_changes {report} {
   global out
+  file delete $out/reports/$report
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $out/reports/$report
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/$report
+  check_overflow $report
 }
 
 # REPAIR AGAINST THE TREE
+# The scan enable reaches every flip-flop. The functional mode holds it at 0, and repair_design
+# leaves a net under case analysis unbuffered, so the case is lifted while drivers are repaired.
 set started [clock seconds]
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 30
 repair_timing -hold -hold_margin 8 -max_buffer_percent 20
 detailed_placement
@@ -36,7 +58,9 @@ dict set step_seconds placed_repair [expr {[clock seconds] - $started}]
 
 # GLOBAL ROUTE
 set started [clock seconds]
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/7_grt_congestion.rpt -verbose
+file delete $out/reports/7_grt_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/7_grt_congestion.rpt -verbose
+check_overflow 7_grt_congestion.rpt
 dict set step_seconds global_route [expr {[clock seconds] - $started}]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $out/reports/7_grt_before_repair.rpt

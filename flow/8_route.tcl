@@ -5,10 +5,13 @@ set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
 
 # FILL
 # Every row is filled before detailed routing, so that the router sees the fill's pins and no wire
-# has to move afterwards. Fill has no decap, since a decap's gate fingers block the M1 pin access.
+# has to move afterwards. Fill has no decap, since a decap's gate fingers block the M1 pin access. The
+# placer takes fill of each threshold flavour, to match the implant of its neighbours.
 set fill_cells {}
-foreach size {FILLER FILLERxp5} {
-  lappend fill_cells ${size}_ASAP7_75t_R
+foreach flavour $kit_flavours {
+  foreach size {FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$flavour
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose
@@ -17,8 +20,8 @@ check_supplies
 
 # DETAILED ROUTE
 set started [clock seconds]
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_end_iter 64 \
-  -output_drc $out/reports/8_route_drc.rpt -verbose 1
+set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
+detailed_route -droute_end_iter 64 -output_drc $out/reports/8_route_drc.rpt -verbose 1
 set seconds [expr {[clock seconds] - $started}]
 
 set violations 0

@@ -1,24 +1,13 @@
 # OUTLINE
-# Standard cells fill 48% of the core less the SRAMs. The slice is made twice as tall as it is wide,
-# because four slices, the node cache column and two channels in a row then come to twice the height
-# of a slice and the south strip, which gives the top its 2:1 outline.
+# The outline is fixed since RTL freeze, because the top is laid out around it. It came from the rule
+# that standard cells fill 48% of the core less the SRAMs, on the frozen netlist with scan flops
+# (11,191 um2), with the slice twice as tall as it is wide: four slices, the node cache column and two
+# channels in a row then come to twice the height of a slice and the south strip, which gives the top
+# its 2:1 outline. The floorplan check holds the utilization to 44 to 56%.
 set margin 1.08
-set utilization 0.48
-set aspect 2.0
-
-set data_rams [macro_insts fakeram_256x128]
-set tag_rams [macro_insts fakeram7_128x64]
-set macro_area 0
-foreach inst [concat $data_rams $tag_rams] {
-  lassign [master_size [[$inst getMaster] getName]] macro_width macro_height
-  set macro_area [expr {$macro_area + $macro_width * $macro_height}]
-}
-
-set core_area [expr {[placed_cell_area] / $utilization + $macro_area}]
-set width [expr {ceil((sqrt($core_area / $aspect) + 2 * $margin) / 0.432) * 0.432}]
+set width 117.072
+set height 231.120
 set core_width [expr {$width - 2 * $margin}]
-set core_rows [expr {int(ceil($core_area / $core_width / $row_height))}]
-set height [expr {2 * $margin + $core_rows * $row_height}]
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] -site $kit_site
 make_layer_tracks M6
@@ -26,6 +15,8 @@ make_layer_tracks M6
 # SRAMS
 # The data SRAMs stand in the north-west and north-east corners with their pins facing each other, and
 # the tag SRAM stands between them at the north edge. The cache control sits in the space they enclose.
+set data_rams [macro_insts fakeram_256x128]
+set tag_rams [macro_insts fakeram7_128x64]
 set core_top [expr {$height - $margin}]
 set core_right [expr {$width - $margin}]
 lassign [master_size fakeram_256x128] data_width data_height

@@ -1,10 +1,14 @@
 include = "signoff/mie_slice.limits.toml"
 design = "designs/mie_slice.json"
 
+# The build folder; make signoff passes its own.
+[vars]
+build = "build"
+
 [files]
-synth = "build/mie_slice/1_synth.v"
-odb = "build/mie_slice/final.odb"
-gds = "build/mie_slice/final.gds"
+synth = "$build/mie_slice/1_synth.v"
+odb = "$build/mie_slice/final.odb"
+gds = "$build/mie_slice/final.gds"
 
 # MODES
 [[mode]]

@@ -2,10 +2,14 @@ include = "signoff/mie_top.limits.toml"
 design = "designs/mie_top.json"
 patience = 4
 
+# The build folder; make signoff passes its own.
+[vars]
+build = "build"
+
 [files]
-synth = "build/mie_top/1_synth.v"
-odb = "build/mie_top/final.odb"
-gds = "build/mie_top/final.gds"
+synth = "$build/mie_top/1_synth.v"
+odb = "$build/mie_top/final.odb"
+gds = "$build/mie_top/final.gds"
 
 # MODES
 [[mode]]
@@ -19,9 +23,9 @@ sdc = ["constraints/mie_top.shift.sdc"]
 # HARDENED SLICE
 [[macro]]
 name = "mie_slice"
-lef = "build/mie_slice/abstract/mie_slice.lef"
-gds = "build/mie_slice/final.gds"
-lib = { slow = "build/mie_slice/abstract/mie_slice_SS.lib", typical = "build/mie_slice/abstract/mie_slice_TT.lib", fast = "build/mie_slice/abstract/mie_slice_FF.lib" }
+lef = "$build/mie_slice/abstract/mie_slice.lef"
+gds = "$build/mie_slice/final.gds"
+lib = { slow = "$build/mie_slice/abstract/mie_slice_SS.lib", typical = "$build/mie_slice/abstract/mie_slice_TT.lib", fast = "$build/mie_slice/abstract/mie_slice_FF.lib" }
 
 # MACROS
 [[macro]]
