@@ -204,6 +204,31 @@ check-simulation-faults: $(mie_slice_OUT)/final.gds
 	done
 	OUT=$(BUILD)/reset_sim scripts/reset_sim --fault
 
+# LAYOUT RULES AND FLAT TIMING
+# The rule report judges each level's routed database, the top's with the slice's own. Each fault
+# must pass on the clean database and fail on its copy.
+RULE_FAULTS := routed clock_layers padding reserved_tracks pin_sides slvt/mie_slice
+.PHONY: rule-report rule-report-faults flat-timing flat-timing-faults
+
+rule-report: $(mie_slice_OUT)/final.gds $(mie_top_OUT)/final.gds
+	status=0; \
+	scripts/rule_report mie_slice $(mie_slice_OUT)/final.odb || status=1; \
+	scripts/rule_report mie_top $(mie_top_OUT)/final.odb $(mie_slice_OUT)/final.odb || status=1; \
+	exit $$status
+
+rule-report-faults: $(mie_slice_OUT)/final.gds $(mie_top_OUT)/final.gds
+	@rm -rf $(BUILD)/layout_faults
+	@scripts/rule_report_fault mie_slice $(mie_slice_OUT)/final.odb routed $(BUILD)/layout_faults
+	@printf '%s\n' $(filter-out routed,$(RULE_FAULTS)) | xargs -P $(NUM_THREADS) -I{} scripts/rule_report_fault mie_slice $(mie_slice_OUT)/final.odb {} $(BUILD)/layout_faults
+	@scripts/rule_report_fault mie_top $(mie_top_OUT)/final.odb south_pin_order $(BUILD)/layout_faults $(mie_slice_OUT)/final.odb
+
+# Flat timing reads the netlists and parasitics that the sign-off command writes for each level.
+flat-timing:
+	scripts/flat_timing -s build/signoff/mie_slice -t build/signoff/mie_top -o $(BUILD)/flat_timing
+
+flat-timing-faults:
+	scripts/flat_timing_faults $(BUILD)/flat_timing_faults -s build/signoff/mie_slice -t build/signoff/mie_top
+
 # Both levels to GDS, the sign-off command on the slice and then the top, and the project's own checks.
 # It takes hours and runs outside CI.
 signoff:

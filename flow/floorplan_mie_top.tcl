@@ -117,9 +117,10 @@ if {$written != $south_ports} {
 proc spread_pins {names layer from to side} {
   set pitch [expr {($to - $from) / [llength $names]}]
   set position [expr {$from + $pitch / 2}]
+  set width [expr {$layer eq "M6" ? 0.032 : 0.024}]
   foreach name $names {
     set location [expr {$side eq "south" ? [list $position 0] : [list 0 $position]}]
-    set size [expr {$side eq "south" ? {0.024 0.192} : {0.192 0.024}}]
+    set size [expr {$side eq "south" ? [list $width 0.192] : [list 0.192 $width]}]
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $pitch}]
   }
@@ -130,9 +131,11 @@ spread_pins [lindex $south_groups 1] M5 $column_x $column_right south
 spread_pins [lindex $south_groups 2] M5 $column_right [expr {$width - $margin}] south
 
 # WEST PINS
-# Clocks, resets, test and side-band pins sit on the west edge of the strip.
+# Clocks, resets, test and side-band pins sit on the west edge of the strip. The clock pins are on M6,
+# so that each clock reaches its first buffer on a layer that rule 1 allows, and the rest on M4.
+spread_pins {clk_mc clk_core} M6 $margin [expr {$margin + 4}] west
 set west_pins {}
-foreach pattern {clk_mc clk_core rst_core_n rst_mc_n scan_en test_mode scan_in* scan_out* sb_*} {
+foreach pattern {rst_core_n rst_mc_n scan_en test_mode scan_in* scan_out* sb_*} {
   set group {}
   foreach bterm [$block getBTerms] {
     if {[string match $pattern [$bterm getName]]} {
@@ -141,4 +144,4 @@ foreach pattern {clk_mc clk_core rst_core_n rst_mc_n scan_en test_mode scan_in* 
   }
   lappend west_pins {*}[lsort -dictionary $group]
 }
-spread_pins $west_pins M4 $margin [expr {$margin + $strip_height}] west
+spread_pins $west_pins M4 [expr {$margin + 4}] [expr {$margin + $strip_height}] west

@@ -6,27 +6,7 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set passed 0
-set failed 0
-
-proc result {name ok detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc microns {value} {
-  return [expr {double($value) / $::dbu}]
-}
-
-proc box_text {box} {
-  return [format "(%.3f %.3f %.3f %.3f)" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-}
+source [file join [file dirname [info script]] layout_common.tcl]
 
 # The edge of an instance that its signal pins are on, after its orientation.
 proc pin_side {inst} {
@@ -120,85 +100,23 @@ foreach layer_name $reserved_layers {
   result keep_out/reserved_$layer_name [expr {$open_tracks == 0}] "$open_tracks reserved tracks have no blockage over the whole die"
 
   set intruders {}
-  foreach net [$block getNets] {
-    foreach wire [$net getSWires] {
-      foreach box [$wire getWires] {
-        set shapes {}
-        if {[$box isVia]} {
-          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-          set x [expr {([$box xMin] + [$box xMax]) / 2}]
-          set y [expr {([$box yMin] + [$box yMax]) / 2}]
-          foreach shape [$via getBoxes] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer_name} {
-              lappend shapes [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
-            }
-          }
-        } elseif {[[$box getTechLayer] getName] eq $layer_name} {
-          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-        foreach shape $shapes {
-          lassign $shape x_low y_low x_high y_high
-          set low [expr {$vertical ? $x_low : $y_low}]
-          set high [expr {$vertical ? $x_high : $y_high}]
-          set track [expr {int(floor(double($low - 2 * $half) / $period)) + 1}]
-          if {$track * $period < $high} {
-            lappend intruders [format "%s at %.3f %.3f" [$net getName] [microns $x_low] [microns $y_low]]
-          }
-        }
-      }
+  foreach shape [supply_shapes $block $layer_name] {
+    lassign $shape net_name x_low y_low x_high y_high
+    set low [expr {$vertical ? $x_low : $y_low}]
+    set high [expr {$vertical ? $x_high : $y_high}]
+    if {[on_reserved_track $low $high]} {
+      lappend intruders [format "%s at %.3f %.3f" $net_name [microns $x_low] [microns $y_low]]
     }
   }
   result keep_out/supply_on_reserved_$layer_name [expr {[llength $intruders] == 0}] "[llength $intruders] supply shapes on reserved tracks, first [lindex $intruders 0]"
 }
 
 # PADDING
-# Full adders, majority cells and cells with six or more signal pins keep one free site on each side.
-set site [expr {round(0.054 * $dbu)}]
-set rows {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isCore] || ![$inst isPlaced]} continue
-  set signals 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      incr signals
-    }
-  }
-  set padded [expr {[string match FA* [$master getName]] || [string match MAJ* [$master getName]] || $signals >= 6}]
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $padded [$inst getName]]
-}
-set crowded_cells {}
-dict for {y cells} $rows {
-  set cells [lsort -integer -index 0 $cells]
-  for {set index 1} {$index < [llength $cells]} {incr index} {
-    lassign [lindex $cells [expr {$index - 1}]] - left_end left_padded left_name
-    lassign [lindex $cells $index] right_start - right_padded right_name
-    if {($left_padded || $right_padded) && $right_start - $left_end < $site} {
-      lappend crowded_cells "$left_name and $right_name"
-    }
-  }
-}
+set crowded_cells [crowded_cells $block]
 result padding [expr {[llength $crowded_cells] == 0}] "[llength $crowded_cells] padded cells touch a neighbour, first [lindex $crowded_cells 0]"
 
 # PIN SIDES
-set misplaced {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set name [$bterm getName]
-  set wanted south
-  if {$design eq "mie_top" && ![string match up_* $name] && ![string match dn_* $name]} {
-    set wanted west
-  }
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      set side [expr {[$box yMin] == [$die yMin] ? "south" : [$box xMin] == [$die xMin] ? "west" : [$box yMax] == [$die yMax] ? "north" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
-      if {$side ne $wanted} {
-        lappend misplaced "$name $side"
-      }
-    }
-  }
-}
+set misplaced [misplaced_pins $block $design]
 result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their edge, first [lindex $misplaced 0]"
 
 # MACRO ORIENTATION
@@ -259,20 +177,7 @@ set clock_max [routing_layer_name [$block getMaxLayerForClock]]
 result routing_layers/signal [expr {$max_layer eq $top_layer}] "signals route up to $max_layer, the level's top layer is $top_layer"
 result routing_layers/clock [expr {$clock_min eq "M5" && $clock_max eq $top_layer}] "clocks route on $clock_min to $clock_max, not M5 to $top_layer"
 
-# Signal pins stay within the level's layers. Supply pins are the slice's M6 straps and the top's M9.
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
-set supply_level [dict get {mie_slice 6 mie_top 9} $design]
-set high_pins {}
-foreach bterm [$block getBTerms] {
-  set highest [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $highest} {
-        lappend high_pins "[$bterm getName] [[$box getTechLayer] getName]"
-      }
-    }
-  }
-}
+set high_pins [high_pins $block $design]
 result routing_layers/pins [expr {[llength $high_pins] == 0}] "[llength $high_pins] pins above their layers, first [lindex $high_pins 0]"
 
 # SCAN CHAINS
