@@ -1,9 +1,11 @@
 Run table
 =========
 
-Each row is one flow run of one level. Times are wall-clock on 4 threads. Slack is the setup slack at
-the SS corner after placement, with ideal clocks, 5% derates and the locked uncertainty. Hold,
-overflow and DRC counts need a clock tree and routing, which no run has reached yet.
+Each row is one flow run of one level. Times are wall-clock on 4 threads, detailed routing on 6 or 8.
+Slack is the setup slack at the SS corner, with 5% derates and the locked uncertainty, after the last
+stage reached: with ideal clocks after placement, with the built tree and global-routing estimates
+after global routing. Hold is at the FF corner. Overflow is global routing's, and DRC the detailed
+router's own count.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +164,47 @@ overflow and DRC counts need a clock tree and routing, which no run has reached 
      - 4.8%
      - 1111 s global placement
      - ``top_place.rst``
+   * - S8
+     - ``mie_slice``
+     - f766ccc slice RTL, S7's placement
+     - detailed routing
+     - 83,895 with fill excluded
+     - 117.07 x 231.66
+     - -87.8 after global routing; hold -23.6; overflow 0; DRC 0
+     - -0.56
+     - 8.4%
+     - global routing 27 s, detailed routing 2823 s on 6 threads
+     - ``slice_route.rst``
+   * - S9
+     - ``mie_slice``
+     - 9ba0eaa, frozen
+     - GDS and views, sign-off run
+     - 65,933 placed, 82,441 routed
+     - 117.07 x 231.12
+     - -58.6 after global routing; hold -15.7; overflow 0; DRC 0
+     - -4.32
+     - 6.8% routed
+     - placement 1336 s, global routing 1733 s with repair, detailed routing 2058 s on 8 threads
+     - ``slice_route.rst``, ``signoff.rst``
+   * - T7
+     - ``mie_top``
+     - 7062da2
+     - placement, stopped
+     -
+     -
+     -
+     -
+     -
+     - stopped when the slice's outline changed
+     - ``top_route.rst``
+   * - T8
+     - ``mie_top``
+     - 7062da2, frozen; S9's placed views, then early views from S9's global routing
+     - global routing
+     - 80,669 placed
+     - 552.10 x 283.77
+     - -67.7 placed (clk_core), -14.7 (clk_mc)
+     - -0.12 placed
+     - 6.8%
+     - 1187 s global placement
+     - ``top_route.rst``

@@ -75,3 +75,56 @@ gates and a long wire, and from the dn_ready port through two gates to a gate th
 line gates' enables should come from a decode registered with the input bus, and the gate on dn_ready
 from a registered copy of it. That change is not made, since it would restart the slice's layout; it
 is listed in ``signoff/pending``.
+
+The frozen slice to GDS (S9)
+----------------------------
+
+Run S9 built the slice of 9ba0eaa (the frozen slice RTL) from synthesis to GDS with ``make
+BUILD=build/r2 final-mie_slice abstract-mie_slice`` on 4 threads, and detailed routing on 8. The
+floorplan gave the outline that is now fixed, 117.072 x 231.120 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - placement
+     - 65,933 cells, 48.0% utilization, SLVT 8.3%, setup WNS +6.6 ps (ideal clocks)
+     - 1336 s
+   * - clock tree
+     - 578 delay buffers; flip-flops at 566 to 621 ps at SS (placement estimate), 54.9 ps apart;
+       SRAM pins at 537 to 574 ps
+     - 208 s
+   * - repair and global routing
+     - no overflow, global routing 29 s; SS setup WNS -58.6 ps, TNS -4.32 ns; FF hold WNS -15.7 ps,
+       TNS -0.17 ns
+     - 1733 s
+   * - detailed routing
+     - 0 violations, 727,133 um of wire, 939,155 vias
+     - 2058 s
+   * - final views
+     - extracted at SS: setup WNS +69.5 ps on the register paths that the flow's report lists; GDS
+       148 MB with 0 missing cells (the SRAMs are empty, as the kit ships them)
+     - 124 s
+
+The setup misses at global routing are the clock-gate enables of S8, which repair cannot reach. The
+flow's own final report reads only register-to-register groups at SS, so the sign-off run is the
+measure (``runs/signoff.rst``).
+
+The rule report on S9's routed database passes padding, the reserved tracks, pin sides and layers and
+the SLVT share (6.8%), and fails rule 1:
+
+.. code-block:: text
+
+   NOTE clock_layers: 2265 clock nets, 1085 above the leaf level, 22231 pin-access shapes below M5
+   NOTE clock_layers: shapes outside pin access by layer M4 5401 M3 3080 M2 905, longest 44.883 um on clksram_0_trunk
+   FAIL clock_layers: 9386 shapes below M5 and 0 unrouted nets among 1085 clock nets above the leaf level
+
+Global routing keeps the tree's nets on M5 and M6, but the detailed router leaves the guides near the
+pins, where it steps down to the buffers' M1 pins, and on some nets for tens of microns. The router has
+no layer range per net. Routing the tree first on M5 and M6 alone, with the other nets held, and then
+the rest, is the next step. The scan shift simulation passes on S9's final netlist: both chains of
+8,124 flip-flops return the pattern after 8,124 cycles.
+
+The routed slice's picture is ``images/mie_slice_route.png``.

@@ -69,6 +69,11 @@ stage = "layout"
 reason = "every flop becomes a scan flop after synthesis, and the chains are stitched by location after global placement"
 
 [[allow]]
+what = "constant_output"
+names = ["dn_tag[4]", "dn_tag[7]", "node_tag[4]", "node_tag[5]", "node_tag[6]", "node_tag[7]"]
+reason = "a downstream tag is 0, the slice number and a commit buffer entry below 16, and a node tag is a commit buffer entry, so these bits are always 0"
+
+[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer to bypass; the port keeps the slice's pins equal to the top's test controls"

@@ -1,0 +1,67 @@
+Sign-off runs
+=============
+
+The first whole sign-off run of ``mie_slice`` read run S9's GDS, database, netlists and views:
+``signoff run signoff/mie_slice.toml -D build=build/r2 -j 8``, 28 minutes. The top has not had a
+whole run, since it has no routed database (``top_route.rst``).
+
+Verdict on the slice: SIGNOFF FAIL. Sixteen checks failed only because their rows in
+``signoff/pending`` had nothing left to judge, and those rows are gone: equiv, crossings, placement,
+macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained and
+exceptions all pass. Lock, size, design, bench, coverage and mutants pass. What fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - gatesim
+     - 0 of 24 runs pass
+     - On the synthesized and on the final netlist, from every start, the first signed write carries a
+       MAC that no counter near the expected one gives (``test=workload`` at 657 ns). The RTL passes the
+       same runs.
+   * - rtl
+     - 3 of 6
+     - The RTL check finds dn_tag[2:0], 1,755 registers and 276 SRAM inputs of the netlist different
+       from the RTL. Fourteen registers differ in their own next state: the commit buffer's install
+       index and installed flags, and the leaf cache's install row slot and install-from-zero flag.
+       Synthesis does not reproduce the RTL there. Every differing register and output is fed by
+       ``to_index`` of a one-hot vector in the commit buffer (the install entry, the downstream choice),
+       which points there first. A 32-bit adder and a 7-bit subtractor through the flow's adder map
+       were proved equal to their RTL, so the carry map is not the cause.
+   * - slack
+     - setup -65 ps at SS, hold -12.7 ps at FF
+     - 314 of 32,910 endpoints miss setup at SS (TNS -6.5 ns), worst dn_valid to dn_data. Hold misses
+       on 29 endpoints at FF and 7 at TT, from rsp_ready into the commit buffer's response queue.
+   * - clocks
+     - 8 of 10
+     - Clock-pin slew at TT is 75.7 ps against 60 on 32 of 16,248 pins, the commit buffer's line
+       registers. Skew is 51.5 ps and port skew 26.0 ps.
+   * - electrical
+     - 6 of 13
+     - Slew is over the limit on 336 to 380 pins, worst 1.6 ns into ``u_leaf_cache.t_hold_settled``.
+       Six ports reach logic with no buffer (dn_ready, event_ready, in_valid, rsp_ready, slice_id[0]
+       and one more): the flow inserts no port buffers.
+   * - structure
+     - 6 of 7
+     - Six tag outputs are constant by design (a downstream tag's top bit and bit 4, a node tag's bits
+       7 to 4). They are now listed under ``[[allow]]`` with the reason.
+
+Figures from the run:
+
+.. code-block:: text
+
+   setup_slack_func_SS_ns -0.065023   setup_slack_func_FF_ns 0.124913   setup_slack_shift_SS_ns 5.548642
+   hold_slack_func_FF_ns -0.012685    hold_slack_func_TT_ns -0.009877   hold_slack_func_SS_ns 0.001927
+   clock_latency_ns 0.551346          clock_skew_ns 0.051488            clock_slew_ps 75.744
+   power_mw 36.87                     ir_drop_pct 0.515                 drc_violations 0 (25448 stock markers)
+   router_violations 0                wire_length_um 727133             vias 939155
+   placed_cells 82441                 utilisation_pct 61.99             die 117.072 x 231.120 um
+   lines_percent 98.87                branches_percent 98.64            mutants_percent 93.3 (control 85.0)
+
+The gate-level failure comes first: the netlist that was placed, routed and timed is not the RTL that
+the bench passes. The next step is to simulate the synthesized commit buffer and MAC unit alone
+against their RTL and find the register that departs first. Until then every later figure of the slice
+describes a netlist that does not do what the RTL does. The second whole run, with the pending rows
+above, was made with ``--record`` and its row is in ``runs/signoff.csv``.

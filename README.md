@@ -13,22 +13,34 @@ listed in `signoff/pending`.
 
 ## Targets
 
+Figures from the sign-off command are from the whole run of `mie_slice` on run S9 (`runs/signoff.rst`).
+The top has no routed database yet, so its figures are from placement.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | placed, ideal clocks: slice WNS +20.2 ps and +9.9 ps in two runs of one netlist, TNS 0; top against the slice's placed views WNS -12.1 ps, TNS -0.20 ns (target -50 ps at placement) | runs S6, S7 and T6, `runs/runs.rst` |
-| clk_mc | 800 MHz | placed, ideal clocks: top WNS +118.4 ps | run T6 |
-| Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; early `sdc` check passes on both levels | `make test` |
-| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; early `sdc` check passes on both levels | `make test` |
-| SLVT share | at most 25% of instances | slice 10.4%, top 4.8% after placement | runs S6 and T6 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup -65 ps at SS (314 endpoints, TNS -6.5 ns), +125 ps at FF; top placed: -67.7 ps (run T8) | S9, T8 |
+| clk_mc | 800 MHz | top placed: -14.7 ps (run T8) | T8 |
+| Hold | 10 ps uncertainty | slice routed: -12.7 ps at FF (29 endpoints), -9.9 ps at TT | S9 |
+| Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes on the routed slice | S9 |
+| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 26.0 ps | S9 |
+| SLVT share | at most 25% of instances | slice 6.8% routed (rule report); top 6.8% placed | S9, T8 |
+| Skew | 80 ps within a slice, 100 ps over the block | slice 51.5 ps (sign-off figure); block not measured, the top has no routed tree | S9 |
+| Clock-pin slew | 60 ps at TT | slice 75.7 ps on 32 pins | S9 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S9 |
+| DRC, LVS | no error beyond a stock block's | slice: 0 judged markers, LVS passes; top not reached | S9 |
+| Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (9,386 clock-tree shapes below M5), the rest pass; top not reached | S9, `runs/slice_route.rst` |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.8 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 56 | bench `test=latency` |
 | Random and streaming rates | reported only | 223.8 and 264.6 | bench `test=rates` |
 | Cold-walk status latency | reported only | 476 cycles from request, 55 from the data's last beat | bench `test=latency` |
-| Slice size | about 27,000 cells (estimate) | 67,668 synthesized, 66,581 placed, CB_DEPTH 11 | run S6, `runs/size.rst` |
-| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 80,236 synthesized, not met | `runs/size.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 27 of 30 and 17 of 20; top 27 of 30 and 16 of 20 | `make test` on f766ccc, `runs/mutants.rst` |
-| Skew, IR drop, rule report, DRC, LVS | as specified | not reached: no clock tree or routing yet | |
+| Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S9's run); top 97.25% and 96.45% | `runs/coverage.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20; top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
+| Gate-level simulation | every bench run on both netlists | slice: 0 of 24 pass, the netlist differs from the RTL | S9, `runs/signoff.rst` |
+| Slice size | about 27,000 cells (estimate) | 65,933 placed, 82,441 routed, CB_DEPTH 11 | S9, `runs/size.rst` |
+| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | about 80,000, not met | `runs/size.rst` |
+| Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL | `runs/simulation_checks.rst` |
+| Scan shift | every chain | both slice chains pass on S9's final netlist; the top's ten on placed netlists | `runs/simulation_checks.rst`, S9 |
 
 ## Test command
 
@@ -36,18 +48,35 @@ listed in `signoff/pending`.
 make test
 ```
 
-It runs the unit tests of the reference model, the sign-off command's lock, design and bench checks on
-both levels, the flow of `mie_slice` through placement with its floorplan checks, and the early
-constraint checks of both levels. `.ci/run` installs what it needs and calls it.
+It runs the unit tests of the reference model, the sign-off command's lock, design, bench and mutant
+checks on both levels, the flow of `mie_slice` through placement with its floorplan checks, and the
+early constraint checks of both levels. `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
 | Command | What it does |
 |---|---|
-| `make place-mie_slice`, `make place-mie_top` | synthesis, floorplan, power grid, scan flops and placement of one level |
+| `make signoff` | both levels to GDS, the sign-off command on the slice and then the top, and the project's own checks below; hours, outside CI |
+| `make place-mie_slice`, `make final-mie_slice`, `make abstract-mie_slice` | one level through placement, to GDS, and the slice's LEF and Liberty views (one corner a session) |
+| `make rule-report` | rules 1 to 3, the south pin order, SLVT share and utilization on both routed levels |
+| `make flat-timing` | both levels flat in one session per mode and corner, with skew within each slice and over the block |
+| `make scan-shift-mie_slice`, `make scan-shift-mie_top` | a pattern flushed through every scan chain of the final netlists |
+| `make reset-sim-rtl`, `make reset-sim-netlist` | the four-state reset simulation in Icarus |
 | `make model` | the Murphi models of the protocol and the lookup-commit pipeline (needs `rumur`) |
 | `tests/tb/run.sh` | the twelve runs of the top-level testbench in Verilator |
-| `make -C tests/mac` | the MAC unit's own bench against the reference vectors |
+
+Each of the project's own checks has a target that plants faults and must see it fail
+(`rule-report-faults`, `flat-timing-faults`, `check-simulation-faults`, `check-floorplan-faults`,
+`check-flow-faults`).
+
+## RTL freeze
+
+The RTL is frozen at commit 7062da2. The south pin order is written in `flow/mie_top.south_pins`
+(generated by `scripts/south_pins.py`): byte lanes 0 to 15 bit by bit with the four data ports side
+by side, then the MAC, address and control pins field by field with each request next to its
+response, then lanes 16 to 31. The slice outline is fixed at 117.072 x 231.120 um. Later RTL changes
+need a reason from a report, a review or a failing test. One reason is already known: the slice's
+clock-gate enables miss setup at the slow corner (`runs/slice_route.rst`).
 
 ## Tools
 
@@ -74,17 +103,20 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 ## Open items
 
-The design has not been through a whole sign-off run. What is open:
+The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Clock trees, routing, GDS and every check that needs them (hold, skew, clock slew, IR drop, DRC,
-  LVS, the rule report). `signoff/pending` lists each with its reason.
+- The synthesized slice does not reproduce the RTL: all gate-level runs fail, and the RTL check finds
+  registers fed by the commit buffer's one-hot to index conversion that differ. Until this is found,
+  the slice's later figures describe a netlist that does not do what the RTL does.
+- The top has no routed database. Its first clock tree put its flip-flops 112 ps after the slices'
+  and hold repair did not finish (`runs/top_route.rst`). Flat timing, block skew, the top's rule
+  report and its sign-off run wait on it, and so does `make signoff` from a clean checkout.
+- Rule 1 fails in the routed slice: the detailed router takes tree nets below M5 near their pins.
+- The slice misses setup by 65 ps and hold by 12.7 ps; clock-gate enables have about 700 ps, since a
+  gate sees the clock 170 to 220 ps before its registers; clock-pin slew is 75.7 ps on 32 pins; the
+  flow inserts no port buffers.
 - The top's own logic is about 80,000 cells against a size bound of 39,000 (`runs/size.rst`).
-- The top misses the placement margin by 7 ps against the current slice (run T4, node cache path),
-  and one of two placements stopped in detailed placement on a repair buffer (run T3).
-- Coverage, gate-level simulation, equivalence and crossings have not been run by the sign-off
-  command. The project's own scripts for scan shift, the four-state reset simulation, flat timing,
-  skew and the rule report are not written yet.
-- Mutant survivors that the bars allow are listed in `runs/mutants.rst`. Each still wants a better test.
+- Mutant survivors that the bars allow are listed in `runs/mutants.rst`.
 - The reset epoch that the protocol models call for on read tags is not built. Until it is, the
   controller must drop reads that it accepted before a clk_mc reset (`doc/interface.rst`).
 - The commit buffer has no replay path. The protocol models showed that replaying stale-counter users
