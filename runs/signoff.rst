@@ -63,5 +63,10 @@ Figures from the run:
 The gate-level failure comes first: the netlist that was placed, routed and timed is not the RTL that
 the bench passes. The next step is to simulate the synthesized commit buffer and MAC unit alone
 against their RTL and find the register that departs first. Until then every later figure of the slice
-describes a netlist that does not do what the RTL does. The second whole run, with the pending rows
-above, was made with ``--record`` and its row is in ``runs/signoff.csv``.
+describes a netlist that does not do what the RTL does. The second whole run, on the same files with the six constant tag outputs listed and the pending rows
+brought up to date, was made with ``--record`` (``runs/signoff.csv``, 28 minutes on 10 cores):
+
+.. code-block:: text
+
+   SIGNOFF OPEN mie_slice (not signed off): 22 passed; open: gatesim, rtl, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
