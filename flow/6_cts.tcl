@@ -350,20 +350,33 @@ if {[dict size $block_clocks]} {
   }
   estimate_parasitics -placement
 
-  for {set round 0} {$round < 3} {incr round} {
-    set arrivals [lmap name $block_pins {get_property [get_pins $name] arrival_max_rise}]
+  # The delay of one buffer in front of a tap is measured after each round, since it depends on the
+  # tap's input wire.
+  set tap_step $step
+  set arrivals [lmap name $block_pins {get_property [get_pins $name] arrival_max_rise}]
+  for {set round 0} {$round < 4} {incr round} {
     set latest [tcl::mathfunc::max {*}$arrivals]
-    set inserted 0
+    set counts {}
     foreach tap $taps arrival $arrivals {
-      set count [expr {int(round(($latest - $arrival) / $step))}]
+      set count [expr {int(floor(($latest - $arrival) / $tap_step + 0.3))}]
       if {$count > 0} {
         insert_delay [$tap findITerm A] $count
-        incr inserted $count
+      }
+      lappend counts $count
+    }
+    lappend trunk_report [format "tap round %d: block pins %s ps, %s delay buffers at %.1f ps each" $round \
+      [join [lmap value $arrivals {format %.1f $value}] " "] [join $counts " "] $tap_step]
+    if {[tcl::mathop::+ {*}$counts] == 0} break
+    estimate_parasitics -placement
+    set before $arrivals
+    set arrivals [lmap name $block_pins {get_property [get_pins $name] arrival_max_rise}]
+    set steps {}
+    foreach old $before new $arrivals count $counts {
+      if {$count > 0} {
+        lappend steps [expr {($new - $old) / $count}]
       }
     }
-    lappend trunk_report [format "round %d: block pins %s ps, %d delay buffers" $round [join [lmap value $arrivals {format %.1f $value}] " "] $inserted]
-    if {!$inserted} break
-    estimate_parasitics -placement
+    set tap_step [expr {max(5.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
   }
 
   set inside 0.0
@@ -378,29 +391,42 @@ if {[dict size $block_clocks]} {
       lappend top_pins {*}$pins
     }
   }
-  set top_mean [mean_latency $top_pins]
-  set pin_mean [mean_arrival $block_pins]
-  set gap [expr {$top_mean - $pin_mean - $inside}]
-  lappend trunk_report [format "block pins %.1f ps, inside the block %.1f ps, top flip-flops %.1f ps" $pin_mean $inside $top_mean]
-  set count [expr {int(round(abs($gap) / $step))}]
-  if {$count && $gap > 0} {
-    insert_delay [$trunk_root findITerm A] $count
-  } elseif {$count} {
-    # The register tree starts later: its loads on the port's net move behind a delay chain.
-    set chain [clock_net clkregs_delayed]
-    foreach iterm [$root getITerms] {
-      if {[$iterm getInst] eq $trunk_root} continue
-      $iterm disconnect
-      $iterm connect $chain
+  # Each round measures both sides again and takes the delay of a buffer from the last round's change.
+  set chain_head ""
+  set align_step $step
+  for {set round 0} {$round < 5} {incr round} {
+    set top_mean [mean_latency $top_pins]
+    set pin_mean [mean_arrival $block_pins]
+    set gap [expr {$top_mean - $pin_mean - $inside}]
+    lappend trunk_report [format "alignment round %d: block pins %.1f ps, inside the block %.1f ps, top flip-flops %.1f ps" \
+      $round $pin_mean $inside $top_mean]
+    if {abs($gap) < 15.0} break
+    set count [expr {max(1, int(round(abs($gap) / $align_step)))}]
+    set inserted $count
+    if {$gap > 0} {
+      insert_delay [$trunk_root findITerm A] $count
+    } else {
+      if {$chain_head eq ""} {
+        # The register tree starts later: its loads on the port's net move behind a delay chain.
+        set chain [clock_net clkregs_delayed]
+        foreach iterm [$root getITerms] {
+          if {[$iterm getInst] eq $trunk_root} continue
+          $iterm disconnect
+          $iterm connect $chain
+        }
+        set chain_head [new_buffer $delay_cell clkregs_delay [expr {$port_x + round(5 * $dbu)}] $port_y]
+        [$chain_head findITerm A] connect $root
+        [$chain_head findITerm Y] connect $chain
+        incr count -1
+      }
+      if {$count > 0} {
+        insert_delay [$chain_head findITerm A] $count
+      }
     }
-    set head [new_buffer $delay_cell clkregs_delay [expr {$port_x + round(5 * $dbu)}] $port_y]
-    [$head findITerm A] connect $root
-    [$head findITerm Y] connect $chain
-    insert_delay [$head findITerm A] [expr {$count - 1}]
+    estimate_parasitics -placement
+    set moved [expr {abs(([mean_latency $top_pins] - [mean_arrival $block_pins]) - ($top_mean - $pin_mean))}]
+    set align_step [expr {max(5.0, $moved / $inserted)}]
   }
-  estimate_parasitics -placement
-  lappend trunk_report [format "%+d delay buffers; block pins then %.1f ps, top flip-flops %.1f ps" \
-    [expr {$gap > 0 ? $count : -$count}] [mean_arrival $block_pins] [mean_latency $top_pins]]
 }
 
 # LEGALIZATION

@@ -208,3 +208,14 @@ router's own count.
      - 6.8%
      - 1187 s global placement
      - ``top_route.rst``
+   * - T9
+     - ``mie_top``
+     - 7062da2, T8's placement, S9's routed views
+     - clock tree
+     -
+     - 552.10 x 283.77
+     - not timed; slices' flip-flops within 9.2 ps of the top's at about 1 ns
+     -
+     -
+     -
+     - ``top_route.rst``

@@ -50,11 +50,29 @@ first stage at -610 ps after repair (its input budget counts from the mean arriv
 21,181 hold endpoints short. Hold repair had not finished after 35 minutes and the run was stopped.
 The top has no routed database.
 
+Measured steps (T9)
+-------------------
+
+The trunk's taps and the alignment now take the delay of one buffer from what the last round moved,
+and the alignment repeats until the two sides are within 15 ps. Run T9 built the tree again on T8's
+placement, this time against the routed slice's own views (S9), and stopped after the tree:
+
+.. code-block:: text
+
+   tap round 0: block pins 177.0 238.9 345.8 400.3 ps, 15 11 3 0 delay buffers at 15.0 ps each
+   tap round 1: block pins 462.6 445.9 401.0 389.7 ps, 0 1 3 4 delay buffers at 18.7 ps each
+   tap round 3: block pins 462.6 464.4 475.3 470.2 ps, 0 0 0 0 delay buffers at 18.6 ps each
+   alignment round 0: block pins 468.1 ps, inside the block 506.1 ps, top flip-flops 788.6 ps
+   alignment round 1: block pins 411.5 ps, inside the block 506.1 ps, top flip-flops 1010.0 ps
+   alignment round 2: block pins 485.5 ps, inside the block 506.1 ps, top flip-flops 1000.8 ps
+
+The four slices' pins end within 12.7 ps of each other, and a slice's flip-flops (485.5 + 506.1 ps)
+within 9.2 ps of the top's, at the placement estimate. The price is a clk_core latency of about 1 ns
+at SS, which the next step must bring down.
+
 Next steps
 ----------
 
-- Measure each delay step instead of assuming 15 ps, and repeat the alignment until the two means are
-  within 20 ps.
 - Bring the top's own latency down: build the clk_core tree with the strip's clock gates near their
   registers (the gated registers of the distributor and the crossing are spread by byte lane), or
   split those gates by lane in the RTL.
