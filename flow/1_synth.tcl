@@ -33,12 +33,16 @@ read_slang --top $design --compat vcs --ignore-assertions {*}$blackbox_args {*}$
 hierarchy -check -top $design
 
 # COARSE
-synth -top $design -flatten -run :fine
+# No state machine is extracted or re-encoded. Yosys's extraction took four registers as state
+# machines (among them the commit buffer's install index, a data register) and the re-encoded
+# netlist did not do what the RTL does: the sign-off command's RTL check found exactly those
+# registers differing, and every gate-level bench run failed (run S9).
+synth -top $design -flatten -nofsm -run :fine
 opt_clean -purge
 
 # Adders take the Kogge-Stone carry tree, and no full-adder cells are extracted, so no ripple chain
 # reaches the netlist.
-synth -top $design -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -nofsm -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # CLOCK GATES
 # A gate saves power only from about eight registers on.
