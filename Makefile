@@ -29,10 +29,13 @@ KIT_GDS := $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a
 PYTHON_EXE ?= python3
 
 # A level's hardened blocks: the LEF shapes its floorplan, the Liberty views its timing from the
-# clock tree on, and the GDS its stream.
-block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef)
-block_libs = $(foreach block,$($(1)_BLOCKS),$(foreach corner,SS TT FF,$(BUILD)/$(block)/abstract/$(block)_$(corner).lib))
-block_gds = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final.gds)
+# clock tree on, and the GDS its stream. BLOCK_BUILD names another build folder whose blocks are taken
+# as they stand, without rules to rebuild them, so that a top can start on a block that is still being
+# rebuilt elsewhere; by default the blocks come from BUILD.
+BLOCK_BUILD ?= $(BUILD)
+block_lefs = $(foreach block,$($(1)_BLOCKS),$(BLOCK_BUILD)/$(block)/abstract/$(block).lef)
+block_libs = $(foreach block,$($(1)_BLOCKS),$(foreach corner,SS TT FF,$(BLOCK_BUILD)/$(block)/abstract/$(block)_$(corner).lib))
+block_gds = $(foreach block,$($(1)_BLOCKS),$(BLOCK_BUILD)/$(block)/final.gds)
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json 2>/dev/null)
 
@@ -46,7 +49,7 @@ all: place
 # not in its netlist.
 define level_rules
 $(1)_OUT := $(BUILD)/$(1)
-$(1)_ENV := DESIGN=$(1) OUT=$$($(1)_OUT) BLOCKS="$$($(1)_BLOCKS)" BLOCK_VIEWS=$(BUILD)/mie_slice/abstract
+$(1)_ENV := DESIGN=$(1) OUT=$$($(1)_OUT) BLOCKS="$$($(1)_BLOCKS)" BLOCK_VIEWS=$(BLOCK_BUILD)/mie_slice/abstract
 
 $$($(1)_OUT)/keys/1_synth.key: FORCE
 	@scripts/content_key $$@ "$(FLAVOURS)" $(DESIGNS)/$(1).json $$(call design_files,$(1)) flow/1_synth.tcl flow/kit.tcl
@@ -81,7 +84,7 @@ $$($(1)_OUT)/keys/abstract.key: $$($(1)_OUT)/keys/9_final.key FORCE
 $$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/keys/1_synth.key
 	$$(call run,$(1),1_synth,$$($(1)_ENV) PERIOD_PS=1000 RTL_FILES="$$(call design_files,$(1))" $(YOSYS) flow/1_synth.tcl)
 
-$$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/keys/2_floorplan.key $$($(1)_OUT)/1_synth.v $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/abstract/$$(block).lef)
+$$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/keys/2_floorplan.key $$($(1)_OUT)/1_synth.v $$(call block_lefs,$(1))
 	$$(call run,$(1),2_floorplan,$$($(1)_ENV) $(OPENROAD) flow/2_floorplan.tcl)
 
 $$($(1)_OUT)/3_pdn.odb: $$($(1)_OUT)/keys/3_pdn.key $$($(1)_OUT)/2_floorplan.odb
@@ -129,7 +132,7 @@ route-$(1): $$($(1)_OUT)/8_route.odb
 final-$(1): $$($(1)_OUT)/final.gds
 abstract-$(1): $$($(1)_OUT)/abstract/$(1).lef
 images-$(1): $$($(1)_OUT)/5_place.odb
-	$$(call run,$(1),images,scripts/layout_image $$< $$($(1)_OUT)/5_place.png $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/abstract/$$(block).lef))
+	$$(call run,$(1),images,scripts/layout_image $$< $$($(1)_OUT)/5_place.png $$(call block_lefs,$(1)))
 endef
 
 # A stage logs to OUT/logs and records its wall time in OUT/reports/runtime.txt.

@@ -123,6 +123,24 @@ dict for {clock chains} $chains_by_clock {
   }
 }
 
+# TIE CELLS
+# Synthesis gives each constant one tie cell. In run S9 the low one drove 338 pins across the slice
+# (clock-gate test enables, constant outputs, one flop input) at a slew of 1.6 ns. Each load now gets
+# a tie cell of its own beside it.
+set started [clock seconds]
+foreach {cell pin} [concat $kit_tie_low $kit_tie_high] {
+  repair_tie_fanout -separation 1 [get_lib_pins */$cell/$pin]
+}
+dict set step_seconds tie_cells [expr {[clock seconds] - $started}]
+
+# PORT BUFFERS
+# Every data port gets a buffer between it and the logic. Repair gave most ports one, and left six
+# ports (dn_ready, rsp_ready and others) on logic directly in run S9. The scan enable's case is lifted
+# meanwhile, since the buffering skips a port under case analysis.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell [lindex $kit_buffer 0]
+set_case_analysis 0 [get_ports scan_en]
+
 # REPAIR
 # Placement repairs the worst path of each group only. Repairing every endpoint took over 40 minutes
 # at 68,000 cells with 3,500 of them failing, and the later stages repair the rest against the built
