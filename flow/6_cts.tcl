@@ -45,10 +45,13 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 # The tree's nets keep the default width and spacing: with double spacing on its upper nets, M5 and
 # M6 in the slice overflowed at global routing.
+# Leaf clusters hold at most 12 sinks within 30 um. With 16 sinks within 40 um, BUFx8 leaves of the
+# commit buffer's gated lines and of the MAC's staging registers gave 66 pins over 55 ps at TT, up to
+# 75.7 ps against the limit of 60 (run S9).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set started [clock seconds]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 dict set step_seconds clock_tree_synthesis [expr {[clock seconds] - $started}]
 set_propagated_clock [all_clocks]
