@@ -67,7 +67,7 @@ $$($(1)_OUT)/keys/5_place.key: $$($(1)_OUT)/keys/4_scan.key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/5_place.tcl constraints/$(1).func.sdc
 
 $$($(1)_OUT)/keys/6_cts.key: $$($(1)_OUT)/keys/5_place.key $$(call block_libs,$(1)) FORCE
-	@scripts/content_key $$@ "" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/6_cts.tcl constraints/$(1).func.sdc
+	@scripts/content_key $$@ "" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/6_cts.tcl flow/scan_order.tcl constraints/$(1).func.sdc
 
 $$($(1)_OUT)/keys/7_grt.key: $$($(1)_OUT)/keys/6_cts.key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/7_grt.tcl

@@ -432,6 +432,11 @@ if {[dict size $block_clocks]} {
   }
 }
 
+# SCAN ORDER
+source flow/scan_order.tcl
+# The level's own chains, as placement stitched them; the top's chains 0 to 7 run through the slices.
+set scan_report [scan_order_by_leaf [dict get {mie_slice {0 1} mie_top {8 9}} $design]]
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
@@ -453,6 +458,7 @@ puts $report [join $trim_report \n]
 puts $report "delay buffers $delay_buffers"
 puts $report [join $sram_report \n]
 puts $report [join $trunk_report \n]
+puts $report [join $scan_report \n]
 puts $report [format "flip-flop clock latency at SS, placement estimate: %.1f to %.1f ps, spread %.1f ps" \
   [lindex $latencies 0] [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
 dict for {pin root} $sram_clocks {
