@@ -44,6 +44,7 @@ proc route_changes {report} {
 }
 
 # REPAIR AGAINST THE TREE
+# Setup repair aims 10 ps above zero, since routing took 7 ps more in run S9.
 # Hold repair keeps 30 ps of setup slack on every path that it delays. In run S9 a hold cell of
 # 131 ps sat on a path with positive slack at global routing that missed setup by 58 ps once routed.
 # The scan enable reaches every flip-flop. The functional mode holds it at 0, and repair_design
@@ -52,7 +53,7 @@ set started [clock seconds]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 30
+repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 30
 repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
@@ -73,7 +74,7 @@ set started [clock seconds]
 repair_design
 route_changes 7_grt_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 30
+repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 30
 repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
 route_changes 7_grt_congestion_timing.rpt
 dict set step_seconds repair [expr {[clock seconds] - $started}]
