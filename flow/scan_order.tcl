@@ -98,21 +98,52 @@ proc scan_trace {chain} {
   return [list $in_net $members $tail_load]
 }
 
+proc scan_centre_of_bterm {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc scan_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders points in rows of band that alternate direction from south to north.
-proc scan_snake {items band} {
-  set keyed {}
-  foreach item $items {
-    lassign [lindex $item 1] x y
-    set row [expr {int($y / $band)}]
-    set along [expr {$row % 2 ? 100000000 - $x : $x}]
-    lappend keyed [list [expr {wide($row) * 1000000000 + $along}] [lindex $item 0]]
+# Orders points in an even number of bands about 10 um wide that alternate direction, so that the
+# order ends on the side where it starts: bands run north and south where the chain's pins are on
+# the south or north edge, and east and west where they are on the west or east edge. The first band
+# is the one nearest the scan input. scan_band_grid sets the bands from all the chain's points, and
+# scan_band_key places one point in that order.
+proc scan_band_grid {points pin_x pin_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set distances [list [list south [expr {$pin_y - [$die yMin]}]] [list north [expr {[$die yMax] - $pin_y}]] \
+    [list west [expr {$pin_x - [$die xMin]}]] [list east [expr {[$die xMax] - $pin_x}]]]
+  set edge [lindex [lsort -integer -index 1 $distances] 0 0]
+  set across [expr {$edge in {south north} ? 0 : 1}]
+  set values [lsort -integer [lmap point $points {lindex $point $across}]]
+  set low [lindex $values 0]
+  set high [lindex $values end]
+  set count [expr {max(2, 2 * int(round(double($high - $low) / (20 * $dbu))))}]
+  set width [expr {max(1.0, double($high - $low + 1) / $count)}]
+  set pin_value [expr {$across ? $pin_y : $pin_x}]
+  set from_high [expr {abs($pin_value - $high) < abs($pin_value - $low)}]
+  set away [expr {$edge in {south west} ? 1 : -1}]
+  return [dict create across $across low $low width $width count $count from_high $from_high away $away]
+}
+
+proc scan_band_key {grid point} {
+  dict with grid {}
+  lassign $point x y
+  set value [expr {$across ? $y : $x}]
+  set along [expr {$across ? $x : $y}]
+  set band [expr {max(0, min($count - 1, int(($value - $low) / $width)))}]
+  if {$from_high} {
+    set band [expr {$count - 1 - $band}]
   }
-  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  # Even bands run away from the pins' edge, odd bands back towards it.
+  set along [expr {$band % 2 ? -$away * $along : $away * $along}]
+  return [expr {wide($band) * 1000000000 + $along + 100000000}]
 }
 
 # Removes buffers that drive nothing, and their input nets where those drive nothing else.
@@ -146,7 +177,6 @@ proc scan_remove_dead_buffers {} {
 proc scan_order_by_leaf {chains} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set band [expr {10 * $dbu}]
   set lines {}
   foreach chain $chains {
     lassign [scan_trace $chain] head members tail_load
@@ -167,10 +197,13 @@ proc scan_order_by_leaf {chains} {
       set count [llength $insts]
       lappend keyed [list $net [list [expr {$sx / $count}] [expr {$sy / $count}]]]
     }
+    lassign [scan_centre_of_bterm [$block findBTerm "scan_in\[$chain\]"]] pin_x pin_y
+    set grid [scan_band_grid [lmap inst $members {scan_centre $inst}] $pin_x $pin_y]
+    set group_keys [lmap entry $keyed {list [scan_band_key $grid [lindex $entry 1]] [lindex $entry 0]}]
     set order {}
-    foreach net [scan_snake $keyed $band] {
-      set items [lmap inst [dict get $groups $net] {list $inst [scan_centre $inst]}]
-      lappend order {*}[scan_snake $items [expr {2 * $dbu}]]
+    foreach entry [lsort -integer -index 0 $group_keys] {
+      set items [lmap inst [dict get $groups [lindex $entry 1]] {list [scan_band_key $grid [scan_centre $inst]] $inst}]
+      lappend order {*}[lmap item [lsort -integer -index 0 $items] {lindex $item 1}]
     }
 
     # A chain never ends on a synchronizer's first stage.
