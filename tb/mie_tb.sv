@@ -216,7 +216,12 @@ module mie_tb;
   endfunction
 
   function automatic int writes_of(input address_t tree_line);
-    return model.tree_line_writes.exists(tree_line) ? model.tree_line_writes[tree_line] : 0;
+    // An if, not a conditional: Verilator reads both arms, and reading a missing key inserts the
+    // array's default, which a randomized start makes random.
+    if (!model.tree_line_writes.exists(tree_line)) begin
+      return 0;
+    end
+    return model.tree_line_writes[tree_line];
   endfunction
 
   // REQUESTS

@@ -536,7 +536,12 @@ package mie_tb_pkg;
       write_expect_t entry;
       leaf_line = current.leaf_address(address);
       slot = int'(address[7:2]);
-      leaf = current.leaf.exists(leaf_line) ? current.leaf[leaf_line] : '0;
+      // An if, not a conditional: Verilator reads both arms, and reading a missing key inserts the
+      // array's default, which a randomized start makes random.
+      leaf = '0;
+      if (current.leaf.exists(leaf_line)) begin
+        leaf = current.leaf[leaf_line];
+      end
 
       if (raise_needs_resign(leaf, slot)) begin
         new_base = max_counter(leaf) + 64'd1;
@@ -858,8 +863,12 @@ package mie_tb_pkg;
     function void data_write(input address_t address, input line_t data, input logic [27:0] mac);
       write_expect_t entry;
       epoch_t owner;
-      trace(address, $sformatf("downstream write data %h, %0d expected", data[31:0],
-                               write_queue.exists(address) ? write_queue[address].size() : 0));
+      int queued;
+      queued = 0;
+      if (write_queue.exists(address)) begin
+        queued = write_queue[address].size();
+      end
+      trace(address, $sformatf("downstream write data %h, %0d expected", data[31:0], queued));
       while (write_queue.exists(address) && write_queue[address].size() > 0) begin
         entry = write_queue[address][0];
         if ((entry.any_data || entry.data == data) && expected_mac(entry, data, address) == mac) begin
@@ -955,7 +964,10 @@ package mie_tb_pkg;
         if (!e.protects(member)) begin
           continue;
         end
-        low = e.counter_seen.exists(member) ? e.counter_seen[member] : '0;
+        low = '0;
+        if (e.counter_seen.exists(member)) begin
+          low = e.counter_seen[member];
+        end
         high = e.data_counter(member);
         if (counter_of(content, k) < low || counter_of(content, k) > high) begin
           why = $sformatf("leaf line %h gives line %h counter %0d, outside %0d to %0d", address, member,
@@ -1021,7 +1033,10 @@ package mie_tb_pkg;
         return 1;
       end
 
-      parent_line = e.upper.exists(parent) ? e.upper[parent] : '0;
+      parent_line = '0;
+      if (e.upper.exists(parent)) begin
+        parent_line = e.upper[parent];
+      end
 
       // Re-sign of the parent's children in progress
       if (e.resign_mask.exists(parent)) begin

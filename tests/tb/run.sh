@@ -33,7 +33,9 @@ failed=0
 total=0
 for test in $TESTS; do
   log="$BUILD/$test.log"
-  "$BUILD/obj/bench" +verilator+seed+1 "+test=$test" $EXTRA +period_ns=1 > "$log" 2>&1
+  # Every register, memory and bench variable without an initial value starts random, as in the
+  # sign-off command's gate-level runs.
+  "$BUILD/obj/bench" +verilator+seed+1 +verilator+rand+reset+2 "+test=$test" $EXTRA +period_ns=1 > "$log" 2>&1
   verdict=$(grep -v -e '^FIGURE ' -e '^- ' -e '^$' "$log" | tail -n 1)
   seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   total=$(echo "$total + ${seconds:-0}" | bc)
