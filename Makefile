@@ -75,7 +75,10 @@ $$($(1)_OUT)/keys/7_grt.key: $$($(1)_OUT)/keys/6_cts.key FORCE
 $$($(1)_OUT)/keys/8_route.key: $$($(1)_OUT)/keys/7_grt.key FORCE
 	@scripts/content_key $$@ "$(ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_route.tcl
 
-$$($(1)_OUT)/keys/9_final.key: $$($(1)_OUT)/keys/8_route.key $$(call block_gds,$(1)) FORCE
+$$($(1)_OUT)/keys/8_eco.key: $$($(1)_OUT)/keys/8_route.key FORCE
+	@scripts/content_key $$@ "$(ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_eco.tcl constraints/$(1).func.sdc
+
+$$($(1)_OUT)/keys/9_final.key: $$($(1)_OUT)/keys/8_eco.key $$(call block_gds,$(1)) FORCE
 	@scripts/content_key $$@ "" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/9_final.tcl scripts/stream_gds.py
 
 $$($(1)_OUT)/keys/abstract.key: $$($(1)_OUT)/keys/9_final.key FORCE
@@ -105,7 +108,10 @@ $$($(1)_OUT)/7_grt.odb: $$($(1)_OUT)/keys/7_grt.key $$($(1)_OUT)/6_cts.odb
 $$($(1)_OUT)/8_route.odb: $$($(1)_OUT)/keys/8_route.key $$($(1)_OUT)/7_grt.odb
 	$$(call run,$(1),8_route,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/8_route.tcl)
 
-$$($(1)_OUT)/final.gds: $$($(1)_OUT)/keys/9_final.key $$($(1)_OUT)/8_route.odb
+$$($(1)_OUT)/8_eco.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_route.odb
+	$$(call run,$(1),8_eco,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/8_eco.tcl)
+
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/keys/9_final.key $$($(1)_OUT)/8_eco.odb
 	$$(call run,$(1),9_final,$$($(1)_ENV) $(OPENROAD) flow/9_final.tcl)
 	$$(call run,$(1),9_gds,$(PYTHON_EXE) scripts/stream_gds.py --tech $(KIT)/KLayout/asap7.lyt --def $$($(1)_OUT)/final.def \
 	  --top $(1) --out $$($(1)_OUT)/final.gds --lef $(KIT_LEFS) $$(call block_lefs,$(1)) --cells $(KIT_GDS) \
@@ -120,7 +126,7 @@ $$($(1)_OUT)/abstract/$(1).lef: $$($(1)_OUT)/keys/abstract.key $$($(1)_OUT)/fina
 
 $$(foreach corner,SS TT FF,$$($(1)_OUT)/abstract/$(1)_$$(corner).lib): $$($(1)_OUT)/abstract/$(1).lef
 
-.PHONY: $(addsuffix -$(1),synth floorplan pdn scan place cts grt route final abstract images)
+.PHONY: $(addsuffix -$(1),synth floorplan pdn scan place cts grt route eco final abstract images)
 synth-$(1): $$($(1)_OUT)/1_synth.v
 floorplan-$(1): $$($(1)_OUT)/2_floorplan.odb
 pdn-$(1): $$($(1)_OUT)/3_pdn.odb
@@ -129,6 +135,7 @@ place-$(1): $$($(1)_OUT)/5_place.odb
 cts-$(1): $$($(1)_OUT)/6_cts.odb
 grt-$(1): $$($(1)_OUT)/7_grt.odb
 route-$(1): $$($(1)_OUT)/8_route.odb
+eco-$(1): $$($(1)_OUT)/8_eco.odb
 final-$(1): $$($(1)_OUT)/final.gds
 abstract-$(1): $$($(1)_OUT)/abstract/$(1).lef
 images-$(1): $$($(1)_OUT)/5_place.odb

@@ -1,0 +1,147 @@
+source flow/common.tcl
+
+# ECO ON THE ROUTED DATABASE
+# The last setup and hold misses are repaired on the routed layout, against its own extraction at the
+# slow and fast corners. Cells that repair leaves alone stay where they are; new and resized cells are
+# legalized, their nets lose their wires, and the router mends them. A round that finds nothing to
+# repair writes the routed database through unchanged.
+
+read_db $out/8_route.odb
+read_timing_views {SS FF}
+set_parasitic_estimates
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_mode func
+set_propagated_clock [all_clocks]
+set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
+set block [ord::get_db_block]
+
+proc extract_both_corners {name} {
+  global out kit_dir
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
+proc slack_line {label} {
+  set line $label
+  foreach {corner delay} {SS max FF min} {
+    set worst ""
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set total [expr {$total + [get_property $path slack]}]
+      incr count
+    }
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+      set worst [get_property $path slack]
+    }
+    append line [format " %s %s wns %s ps tns %.1f ps endpoints %d;" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total $count]
+  }
+  return $line
+}
+
+proc misses {} {
+  set count 0
+  foreach {corner delay} {SS max FF min} {
+    incr count [llength [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  }
+  return $count
+}
+
+set report [open $out/reports/8_eco.rpt w]
+extract_both_corners 8_eco_before
+puts $report [slack_line "routed:"]
+
+if {[misses] == 0} {
+  puts $report "nothing to repair"
+  close $report
+  write_db $out/8_eco.odb
+  exit
+}
+
+# Masters and places of every cell before repair, to find what repair changed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Setup first, with the hold margin that the routed database still has kept; hold after, keeping
+# setup slack. Both work on the routed extraction; new nets take the global-routing estimate.
+repair_timing -setup -setup_margin 5 -skip_last_gasp -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5
+
+# Only new and resized cells move in legalization.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getLocation] ne [lindex [dict get $before $name] 1] && $inst ni $changed} {
+    lappend changed $inst
+  }
+}
+
+# Nets of changed cells lose their wires, so that the router joins them again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report [format "repair changed %d cells and %d nets" [llength $changed] [dict size $nets]]
+
+global_route -end_incremental -congestion_report_file $out/reports/8_eco_congestion.rpt
+
+# FILL AND ROUTE
+set fill_cells {}
+foreach flavour $kit_flavours {
+  foreach size {FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
+set started [clock seconds]
+detailed_route -droute_end_iter 64 -output_drc $out/reports/8_eco_drc.rpt -verbose 1
+set violations 0
+if {[file exists $out/reports/8_eco_drc.rpt]} {
+  set source [open $out/reports/8_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $source]]
+  close $source
+}
+puts $report "detailed_route [expr {[clock seconds] - $started}] s, router violations $violations"
+
+extract_both_corners 8_eco_after
+puts $report [slack_line "after repair:"]
+close $report
+write_db $out/8_eco.odb
