@@ -29,8 +29,12 @@ set_load 10 [all_outputs]
 # pointer land within one cycle of each other, and hold is not checked across asynchronous clocks.
 set first_stages [get_cells *first_stage*]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_core clk_mc}] -to $first_stages
-# The same synchronizers take the reset pins, which are asynchronous.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_mc_n}] -to $first_stages
+# The same synchronizers take the reset pins, which are asynchronous. A reset pin's budget counts
+# from the mean clock arrival at the registers, about 1 ns at SS once the tree is built, and that
+# arrival stays in the path when clock latency is ignored: with a bound of one period the release
+# missed by 738 ps after the tree (run T10). Two periods bound the path; the release has the
+# synchronizer's two stages after it either way.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_core_n rst_mc_n}] -to $first_stages
 # Hold has no meaning between asynchronous clocks, and the bound above covers these paths.
 set_false_path -hold -from [get_clocks {clk_core clk_mc}] -to $first_stages
 # Hold has no meaning for an asynchronous reset pin, and the bound above covers these paths.

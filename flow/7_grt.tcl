@@ -44,16 +44,24 @@ proc route_changes {report} {
 }
 
 # REPAIR AGAINST THE TREE
-# Setup repair aims 10 ps above zero, since routing took 7 ps more in run S9.
+# In the slice, setup repair aims 10 ps above zero, since routing took 7 ps more in run S9.
 # Hold repair keeps 30 ps of setup slack on every path that it delays. In run S9 a hold cell of
 # 131 ps sat on a path with positive slack at global routing that missed setup by 58 ps once routed.
 # The scan enable reaches every flip-flop. The functional mode holds it at 0, and repair_design
 # leaves a net under case analysis unbuffered, so the case is lifted while drivers are repaired.
+# Setup repair effort by level. The top misses setup by up to 350 ps on paths from slice outputs
+# through its own logic into clock-gate enables (run T10); repair cannot close those, so at the top
+# it works on the worst path of each group for a few passes, and the misses go to the sign-off list.
+set setup_repair [dict get {
+  mie_slice {-setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 30}
+  mie_top {-skip_last_gasp -repair_tns 0 -max_passes 4}
+} $design]
+
 set started [clock seconds]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 30
+repair_timing -setup {*}$setup_repair
 repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
@@ -74,7 +82,7 @@ set started [clock seconds]
 repair_design
 route_changes 7_grt_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 30
+repair_timing -setup {*}$setup_repair
 repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
 route_changes 7_grt_congestion_timing.rpt
 dict set step_seconds repair [expr {[clock seconds] - $started}]

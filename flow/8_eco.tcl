@@ -55,8 +55,11 @@ set report [open $out/reports/8_eco.rpt w]
 extract_both_corners 8_eco_before
 puts $report [slack_line "routed:"]
 
-if {[misses] == 0} {
-  puts $report "nothing to repair"
+# The round is for the last few misses. Hundreds of them are structural (the top's, in run T10),
+# and the round then writes the routed database through, leaving them to the sign-off list.
+set found [misses]
+if {$found == 0 || $found > 200} {
+  puts $report [expr {$found ? "$found endpoints miss: left to the sign-off list" : "nothing to repair"}]
   close $report
   write_db $out/8_eco.odb
   exit
