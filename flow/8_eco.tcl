@@ -55,10 +55,11 @@ set report [open $out/reports/8_eco.rpt w]
 extract_both_corners 8_eco_before
 puts $report [slack_line "routed:"]
 
-# The round is for the last few misses. Hundreds of them are structural (the top's, in run T10),
-# and the round then writes the routed database through, leaving them to the sign-off list.
+# At the top the round writes the routed database through: its misses are structural (paths from
+# slice outputs through the top's own logic into clock-gate enables, run T10), and they go to the
+# sign-off list.
 set found [misses]
-if {$found == 0 || $found > 200} {
+if {$found == 0 || $design eq "mie_top"} {
   puts $report [expr {$found ? "$found endpoints miss: left to the sign-off list" : "nothing to repair"}]
   close $report
   write_db $out/8_eco.odb
@@ -74,10 +75,46 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Setup first, with the hold margin that the routed database still has kept; hold after, keeping
-# setup slack. Both work on the routed extraction; new nets take the global-routing estimate.
+# Slew and capacitance first: the routed extraction put 52 pins over the slew limit at SS that the
+# global-routing estimate had not (run S10). Then setup, and hold after, keeping setup slack. All
+# work on the routed extraction; new nets take the global-routing estimate.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_last_gasp -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5
+
+# HOLD MENDING
+# Hold repair leaves endpoints short (RSZ-0064). Each one left gets a delay cell right in front of
+# its pin, where the path through the pin keeps at least 40 ps of setup slack, for up to three rounds.
+set mend_cell HB1xp67_ASAP7_75t_R
+set mended 0
+set unmendable {}
+for {set round 0} {$round < 3} {incr round} {
+  set inserted 0
+  # The pins are taken first: a path found before an insertion is stale after it.
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend pins $pin
+    }
+  }
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[dict exists $unmendable $name]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < 40.0} {
+      dict set unmendable $name $setup
+      continue
+    }
+    insert_buffer -buffer_cell $mend_cell -load_pins [list $pin] -buffer_name holdmend_$mended -net_name holdmend_net_$mended
+    incr mended
+    incr inserted
+  }
+  if {!$inserted} break
+}
+puts $report [format "hold mending: %d delay cells, %d endpoints left for want of setup slack" $mended [dict size $unmendable]]
 
 # Only new and resized cells move in legalization.
 set changed {}
@@ -120,7 +157,7 @@ dict for {name net} $nets {
 }
 puts $report [format "repair changed %d cells and %d nets" [llength $changed] [dict size $nets]]
 
-global_route -end_incremental -congestion_report_file $out/reports/8_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/8_eco_congestion.rpt
 
 # FILL AND ROUTE
 set fill_cells {}
