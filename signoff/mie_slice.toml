@@ -20,13 +20,18 @@ name = "shift"
 sdc = ["constraints/mie_slice.shift.sdc"]
 
 # PORT BUDGETS
-# Every slice port has a register behind it, and the top keeps 600 ps of each cycle for the wire
-# between a slice pin and its own register.
+# The top keeps 600 ps of each cycle for the wire and buffers between a slice pin and its own
+# register, and 450 ps for the four ready inputs, which leave a top register with no logic after it.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["rst_n", "test_mode", "scan_in*", "slice_id*", "in_*", "dn_accept", "mc_restart"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "*"
