@@ -139,25 +139,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets of changed cells lose their wires, so that the router joins them again.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
+# ROUTING AGAIN
+# The incremental session ends, and every signal and clock net loses its wires: a detailed route on
+# the routed layout with only the changed nets open left four million violations in its first pass
+# and stopped on a broken net (run S11). The whole layout is routed again from a fresh global route
+# with the settings of the global-routing stage.
+global_route -end_incremental -allow_congestion
+puts $report [format "repair changed %d cells" [llength $changed]]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
 }
-puts $report [format "repair changed %d cells and %d nets" [llength $changed] [dict size $nets]]
-
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/8_eco_congestion.rpt
+puts $report "wires cleared on $cleared nets"
+set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.2
+set_global_routing_layer_adjustment M2 0.4
+file delete $out/reports/8_eco_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/8_eco_congestion.rpt
+if {[file exists $out/reports/8_eco_congestion.rpt]} {
+  set source [open $out/reports/8_eco_congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $source]]
+  close $source
+  if {$overflow} {
+    error "global routing in the ECO round left $overflow overflowed edges"
+  }
+}
 
 # FILL AND ROUTE
 set fill_cells {}
