@@ -153,11 +153,44 @@ proc only_flops {net} {
   return 1
 }
 
+# Moves the flip-flops on a clock net behind a new buffer placed among them, and returns that
+# buffer's input.
+set split_buffers 0
+proc split_flops {net} {
+  global block split_buffers
+  set pins {}
+  set sx 0
+  set sy 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_flop [$iterm getInst]]} {
+      lappend pins $iterm
+      lassign [centre [[$iterm getInst] getBBox]] x y
+      incr sx $x
+      incr sy $y
+    }
+  }
+  set name clksplit_$split_buffers
+  incr split_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set below [odb::dbNet_create $block ${name}_net]
+  $below setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $below
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $below
+  }
+  $buffer setLocation [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
 # SKEW TRIM
 # The tree builder balances the branches behind clock gates only coarsely: at the slow corner the
 # groups' mean latencies spread over 80 ps in the slice. On each clock, every group more than 45 ps
-# ahead of the 99th percentile gets buffers in front of its driver until it lies within 25 ps of it,
-# where that driver feeds flip-flops alone.
+# ahead of the 99th percentile gets buffers in front of its driver until it lies within 25 ps of it.
+# Where that driver feeds other groups too, the group's flip-flops first move behind a buffer of
+# their own: one such group stayed 100 ps early in run S10, the slice's whole skew.
 set step 15.0
 set trim_report {}
 for {set round 0} {$round < 3} {incr round} {
@@ -180,17 +213,22 @@ for {set round 0} {$round < 3} {incr round} {
         }
       }
       if {$driver eq "" || [set input [clock_input $driver]] eq ""} continue
-      if {![only_flops $net]} {
-        incr mixed
-        continue
-      }
       set count [expr {max(1, int(round(($reference - 25.0 - $mean) / $step)))}]
+      if {![only_flops $net]} {
+        # The net also feeds other groups: its flip-flops move behind a buffer of their own, and the
+        # delay goes in front of that buffer, which counts as one step.
+        set input [split_flops $net]
+        incr mixed
+        incr count -1
+        incr inserted
+        if {$count < 1} continue
+      }
       insert_delay $input $count
       incr inserted $count
     }
     lappend trim_report [format "round %d, %s: reference %.1f ps, earliest group %.1f ps" $round $root $reference [lindex $entries 0 0]]
   }
-  lappend trim_report "round $round: $inserted buffers, $mixed early groups left on nets that feed other groups"
+  lappend trim_report "round $round: $inserted buffers, $mixed early groups split from nets that feed other groups"
   if {!$inserted} break
   global_connect
   estimate_parasitics -placement
