@@ -78,3 +78,64 @@ Next steps
   split those gates by lane in the RTL.
 - Write the slice's final views before the top's tree, as the Makefile does, so that the top is
   balanced to them.
+
+Run T10: the top on the corrected netlist
+-----------------------------------------
+
+T10 is the top synthesized without state-machine extraction (``slice_closure.rst``), placed with a
+tie cell for each load and a buffer on every port, against the slice's routed LEF (unchanged since
+S9). Its tree was built against early views that ``flow/abstract.tcl`` wrote from S10's
+global-routing database (``EARLY``), taken as the slice's views with ``BLOCK_BUILD``; the slice
+itself was still being routed. The reset pins' bound was raised from one period to two after the
+tree (see below), and the placement and tree databases, whose inputs differ only in that bound, were
+kept (their stage keys were written again by hand).
+
+Placement, ideal clocks:
+
+.. code-block:: text
+
+   clk_core wns -193.5 ps tns -4211.9 ps
+   clk_mc wns 55.5 ps tns 0.0 ps
+   standard cells 81825, 13069.4 um2, utilization 31.8%, SLVT 4.9%
+
+The worst paths are the slices' scan outputs in functional mode: slice 3's chain ended at its north
+end, about 400 um from the top's scan output on the west edge. The slices' chains now end near
+their scan outputs (``slice_closure.rst``); T10 still has S10's views, whose chains do not.
+
+Tree, against S10's early views:
+
+.. code-block:: text
+
+   tap round 3: block pins 442.2 444.1 454.9 449.8 ps
+   alignment round 2: block pins 488.0 ps, inside the block 475.7 ps, top flip-flops 956.3 ps
+   chain 8 18986 flops, 17212 of 18985 links within one leaf net, 1774 leaf nets
+   chain 9 1000 flops, 914 of 999 links within one leaf net, 86 leaf nets
+
+A slice's flip-flops (488.0 + 475.7 ps) meet the top's (956.3 ps) within 7.4 ps.
+
+Timing after the tree, placement estimate, before repair: 2,076 endpoints miss setup at SS. The
+misses are structural:
+
+- The reset synchronizers' first stages missed the one-period bound by 738 ps. A reset pin's budget
+  counts from the mean clock arrival (about 1 ns), and that arrival stays in the path when clock
+  latency is ignored. The bound is now two periods, with the reason in the SDC.
+- Slice outputs run through many levels of the top's logic into clock-gate enables: slice 0's
+  dn_valid leaves the slice at 1,267 ps and reaches a gate enable through twelve cells and two long
+  wires at 1,967 ps, against a gate clock at 1,764 ps (-310 ps).
+- The node cache's line slot reaches the downstream queue's line register through 22 levels
+  (-97.7 ps); the slice bus's head select reaches the bus data registers (-133.4 ps); up_rsp_ready
+  reaches the response merge and the up_rsp_data outputs (-133 to -144 ps, 464 endpoints).
+- The top's gated registers see their gate 200 ps before the register tree, as in the slice.
+
+These want RTL changes in the top (registers on the slice outputs before arbitration, fewer levels
+in the node cache's output select), which the freeze allows only with a report as the reason; this
+record is that report. They are not made yet. Setup repair at global routing now works on the worst
+path of each group for four passes at the top, and the ECO round writes the top's database through.
+
+Repair at global routing, placement estimate: setup -260.8 ps over 2,083 endpoints after the first
+round; hold repair put in 1,902 delay cells and left -23.8 ps.
+
+Global routing of the top ran more than 17 of its 30 extra iterations without removing overflow
+(about three minutes an iteration, next to other runs). The strip under the slices is 50 um tall
+in the plan and carries the four slices' 700 pins each and the top's 80,000 cells, six times the
+planned 13,000; see the result below.

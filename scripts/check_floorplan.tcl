@@ -193,15 +193,32 @@ foreach inst [$block getInsts] {
 }
 result scan/every_flop [expr {[llength $plain] == 0}] "[llength $plain] flops without scan, first [lindex $plain 0]"
 
-set scan_enable [[$block findBTerm scan_en] getNet]
+# The scan enable reaches its pins through the port buffer and any buffers that repair adds.
+set enable_nets {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $enable_nets $net]} continue
+  dict set enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
 set loose {}
 foreach inst [dict values $flops] {
-  if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+  if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
     lappend loose [$inst getName]
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
     lappend loose [$inst getName]
   }
 }

@@ -105,9 +105,18 @@ switch $::env(FAULT) {
     [[first_inst SDFH*] findITerm SE] disconnect
   }
   scan/chain_0 {
-    foreach iterm [[[$block findBTerm scan_in\[0\]] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        $iterm disconnect
+    # The first SI pin, behind the port buffer and any other buffers
+    set nets [list [[$block findBTerm scan_in\[0\]] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          $iterm disconnect
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
       }
     }
   }

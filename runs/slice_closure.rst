@@ -1,0 +1,93 @@
+Slice closure after the first sign-off run
+==========================================
+
+Run S9's whole sign-off run (``signoff.rst``) left gatesim, rtl, slack, clocks and electrical open on
+``mie_slice``. This record follows each cause and the runs that came after it. The RTL is still the
+frozen 7062da2; every change below is in the flow, the constraints, the sign-off configuration or
+the bench.
+
+Gate-level failures
+-------------------
+
+Two faults stood behind the 24 failing gate-level runs of S9.
+
+Synthesis re-encoded four registers as state machines. Yosys's ``fsm`` pass took the commit
+buffer's install index (a data register), the commit buffer's tail source and the leaf cache's tag
+state and engine user for state machines and recoded them one-hot. The RTL check's differing
+registers were exactly those and the logic they feed. Synthesis now runs with ``-nofsm``
+(``flow/1_synth.tcl``). The RTL check then passed on the synthesized netlist (read from the
+floorplan database of the next run) and on S10's final netlist.
+
+The gate-level runs still failed at the first signed write, 657 ns into ``test=workload``. The
+synthesized netlist was cut after each synthesis step (coarse and fine mapping, clock gating, flop
+mapping, full mapping) and run in the bench: every cut passed from a zero start and failed from a
+randomized one (``+verilator+rand+reset+2``, as the sign-off command's gate-level runs start), and
+so did the RTL itself. The sign-off command's RTL bench starts from zeros, which is why the RTL had
+passed. The fault was in the bench: Verilator evaluates both arms of a conditional, and reading a
+missing key of an associative array inserts the array's default, which a randomized start makes
+random. The bench's model then held a leaf line that it had never been given and expected the
+counter 8675699247409523768 for the first write. Its five conditional reads of associative arrays
+are now ``if`` statements, and ``tests/tb/run.sh`` starts every run randomized. All twelve runs pass
+from a randomized start on the RTL, with unchanged figures (285.8 lines per kcycle, 7 and 56
+cycles), and S10's gatesim passed all 24 runs on both netlists.
+
+Electrical
+----------
+
+- One tie-low cell drove 338 pins (clock-gate test enables, constant outputs, one flip-flop input)
+  at a slew of 1.6 ns. Placement now gives each load a tie cell of its own
+  (``repair_tie_fanout``).
+- Six ports met logic without a buffer. Placement now buffers every data port (``buffer_ports``,
+  with the scan enable's case lifted meanwhile).
+- S10 still had 52 pins over the slew limit at SS once extracted, worst 375 ps against 320. The ECO
+  round (below) repairs slew on the routed extraction first.
+
+Hold and the scan order
+-----------------------
+
+S9 carried 12,887 hold delay cells, 16% of its cells, nearly all on scan links: placement stitches
+the chains by location before the tree exists, so consecutive flip-flops sat on different leaf
+nets, with the skew and the on-chip variation of two branches between them. Some of those cells sat
+on a flip-flop's functional fan-out too, and one of 131 ps made a path that met setup at global
+routing miss by 58 ps once routed.
+
+The chains are now stitched again after the tree (``flow/scan_order.tcl``), with the same
+flip-flops: leaf net by leaf net, in an even number of bands that start at the scan input, so that
+each chain ends near its scan output (47 to 51 um away, against 234 to 248 before). On S10's tree,
+92% of the links stay within one leaf net. Hold repair also keeps 30 ps of setup slack on every path
+that it delays.
+
+S10 has 2,603 hold cells, and 60,882 logic cells against S9's 82,441.
+
+Clock-pin slew and skew
+-----------------------
+
+Leaf clusters of 16 sinks within 40 um gave BUFx8 leaves of up to 75.7 ps at TT. Clusters now hold
+12 sinks within 30 um: S10 has 2 pins over 60 ps (67.0 ps).
+
+S10's skew by the sign-off command is 102 ps: one leaf group on a net that also drives other clock
+buffers stayed 100 ps early, because the skew trim only delayed drivers that feed flip-flops alone.
+Such a group now moves behind a buffer of its own, and the delay goes in front of that buffer
+(run S12).
+
+Ready inputs
+------------
+
+At global routing S10 missed setup only on input paths: dn_ready into a clock-gate enable
+(-32.7 ps) and event_ready into the event queue (-19.9 ps), and hold on rsp_ready (-9.6 ps at FF),
+where the setup margin left hold repair no room. All four ready inputs (dn_ready, rsp_ready,
+node_ready, event_ready) leave a top register with no logic after it, so the top keeps 450 ps of
+the cycle for them instead of 600, and the slice gets 550 ps (``constraints/mie_slice.func.sdc``,
+and the port entry of ``signoff/mie_slice.toml``). Run S11 has this split.
+
+ECO round
+---------
+
+``flow/8_eco.tcl`` runs between detailed routing and the final stage. It extracts the routed layout,
+reads the parasitics at SS and FF, and repairs slew, then setup, then hold keeping setup slack; each
+hold miss that repair leaves gets a delay cell in front of its pin where 40 ps of setup slack
+remain. Cells that repair leaves alone stay in place. A first version routed only the changed nets
+again, on the routed layout: the detailed router found four million violations in its first pass
+and stopped on a broken net (S11's first ECO attempt). The round now clears every signal and clock
+wire and routes the layout again from a fresh global route. At the top the round writes the
+database through, since the top's misses are structural (``top_route.rst``).
