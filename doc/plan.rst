@@ -69,9 +69,13 @@ resistance, not the platform's average.
 
 - The builder balances the branches behind clock gates only coarsely. A leaf group (the flip-flops on
   one clock net) that lies more than 45 ps ahead of the 99th percentile of the groups' mean latencies
-  at the slow corner gets delay buffers in front of its driver, until it is within 25 ps of it. A
-  driver that also feeds other buffers or gates is left alone, since the delay would reach those
-  groups too.
+  at the slow corner gets delay buffers in front of its driver, until it is within 25 ps of it. Where
+  the driver also feeds other buffers or gates, the group's flip-flops first move behind a buffer of
+  their own, so that the delay reaches them alone.
+- Leaf clusters hold at most 12 sinks within 30 um, for the clock-pin slew limit of 60 ps at TT.
+- Once the tree stands, each scan chain is stitched again with the same flip-flops, leaf net by leaf
+  net, in an even number of bands of about 10 um that start at the chain's scan input and end near its
+  scan output. Consecutive flip-flops then mostly share a leaf net and need no hold delay.
 - Each SRAM clock pin has a chain of its own from a buffer beside the clock's root: repeaters every
   100 um, delay cells and a buffer at the pin. The chain is set 40 ps ahead of the mean flip-flop
   latency of its clock, because the SRAMs' inputs need 50 ps of hold at every corner.
@@ -90,7 +94,9 @@ Slice interface
 
 Every slice input is registered at the slice boundary and every slice output comes from a register, so
 the wires between the top and a slice have a whole cycle. The ready inputs are the exception. They
-drive only the enables of the output registers, so each handshake is an ordinary valid and ready pair. ``CB_DEPTH`` (8 to 16, default 12) is the only
+drive only the enables of the output registers, so each handshake is an ordinary valid and ready pair.
+The top drives each ready input from a register of its own with no logic after it, so the slice's
+constraints give the top 450 ps of the cycle for them and 600 ps for every other port. ``CB_DEPTH`` (8 to 16, default 12) is the only
 parameter.
 
 ==================== ===== ====== ===================================================================

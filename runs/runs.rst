@@ -186,6 +186,17 @@ router's own count.
      - 6.8% routed
      - placement 1336 s, global routing 1733 s with repair, detailed routing 2058 s on 8 threads
      - ``slice_route.rst``, ``signoff.rst``
+   * - S10
+     - ``mie_slice``
+     - 7062da2, frozen; synthesis without state machines (e699ad4); flow 22d1965
+     - GDS and views, sign-off run
+     - 68,242 placed, 71,868 routed
+     - 117.07 x 231.12
+     - -32.7 after global routing, -57.5 signed off; hold -9.6 after global routing; overflow 0; DRC 0
+     - -3.47 signed off
+     - 8.6% routed
+     - placement 1262 s, global routing 710 s with repair, detailed routing 1857 s on 8 threads
+     - ``slice_closure.rst``, ``signoff.rst``
    * - T7
      - ``mie_top``
      - 7062da2
