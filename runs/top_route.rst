@@ -135,7 +135,18 @@ path of each group for four passes at the top, and the ECO round writes the top'
 Repair at global routing, placement estimate: setup -260.8 ps over 2,083 endpoints after the first
 round; hold repair put in 1,902 delay cells and left -23.8 ps.
 
-Global routing of the top ran more than 17 of its 30 extra iterations without removing overflow
-(about three minutes an iteration, next to other runs). The strip under the slices is 50 um tall
-in the plan and carries the four slices' 700 pins each and the top's 80,000 cells, six times the
-planned 13,000; see the result below.
+Global routing of the top had not removed its overflow after 20 of its 30 extra iterations (80
+minutes, three to five minutes an iteration next to the slice runs), and the run was stopped to give
+the slice runs the machine's memory. The router prints no overflow count per iteration here, so the
+size of the overflow is not known. The strip under the slices carries the four slices' pins, about
+700 each, and the top's own 77,334 cells (T10's synthesis), six times the planned 13,000; the
+slices leave only M7 free above them. The top has no routed database from this run.
+
+Next steps for the top:
+
+- Register the slice outputs before the top's arbitration and cut the node cache's output select,
+  with this record as the reason for the RTL change.
+- Make the strip taller, or move the top's wide queues under the slices' M7 channel, and judge the
+  congestion at global routing with the overflow printed per iteration.
+- Write the slice's views from its final database (S11 or later), whose chains end near their scan
+  outputs.
