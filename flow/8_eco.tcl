@@ -15,6 +15,9 @@ read_mode func
 set_propagated_clock [all_clocks]
 set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
 set block [ord::get_db_block]
+# The placers keep no padding in the database, so this stage sets it again: without it, four padded
+# cells that repair resized or added touched a neighbour in run S11.
+pad_crowded_cells
 
 proc extract_both_corners {name} {
   global out kit_dir

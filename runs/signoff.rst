@@ -70,3 +70,44 @@ brought up to date, was made with ``--record`` (``runs/signoff.csv``, 28 minutes
 
    SIGNOFF OPEN mie_slice (not signed off): 22 passed; open: gatesim, rtl, slack, clocks, electrical;
    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Run S10
+-------
+
+``signoff run signoff/mie_slice.toml -D build=build/r3 -j 3``, 57 minutes, on S10's GDS, database,
+netlists and views (``slice_closure.rst``). SIGNOFF FAIL, 21 checks passed. What changed against S9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S9
+     - S10
+   * - gatesim
+     - 0 of 24 runs pass
+     - all 24 runs pass on both netlists; the check failed only on its pending row
+   * - rtl
+     - 14 registers differ in their next state
+     - every compare point equal; the check failed only on its pending row
+   * - slack
+     - setup -65 ps (314 endpoints), hold -12.7 ps
+     - setup -57.5 ps at SS (270 endpoints, TNS -3.47 ns), worst from the commit buffer's
+       downstream choice into dn_data; output setup -22.4 ps on dn_data[113]; hold -8.5 ps at FF
+       (14 endpoints), rsp_ready into the response queue
+   * - clocks
+     - TT clock-pin slew 75.7 ps on 32 pins
+     - 67.0 ps on 2 pins; the sign-off command's skew figure is 102 ps (one early leaf group)
+   * - electrical
+     - 380 pins over the slew limit, worst 1.6 ns; six ports without a buffer
+     - 52 pins over at SS, worst 375 ps; every port buffered
+   * - sdc
+     - pass
+     - fails on the ready inputs' new budget of 450 ps outside, which the sign-off configuration's
+       port entry did not yet allow (it does now)
+   * - record
+     - no earlier record
+     - cell area 11,996 um2 and wire length 792,760 um differ from S9's recorded figures
+
+Cell area fell from 13,040 to 11,996 um2 and the hold delay cells from 12,887 to 2,603. IR drop is
+0.515%, DRC 0 judged markers, LVS passes. S10 is not recorded in ``signoff.csv``; run S11 is the
+slice's deciding run.

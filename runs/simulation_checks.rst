@@ -159,7 +159,9 @@ has no reset:
 Every valid and ready output is known, so no handshake sees an X, but the four bits stayed X until
 the first transfer. Each of the four registers now takes 0 on its domain's reset (the downstream port's
 on ``mc_down``). The RTL run after that change prints a PASS line for all nine outputs. The netlists
-were not run again, since neither level has been synthesized from the changed RTL yet.
+of the frozen RTL, synthesized without state-machine extraction (the top from T10's synthesis script,
+the slice from S11's), print a PASS line for all nine outputs too
+(``make BUILD=build/r5 reset-sim-netlist``).
 
 The RTL run takes 35 s (conversion 20 s, build 7 s, simulation 8 s). The synthesized netlists
 (``build/mie_top/1_synth.v`` of run T6 and ``build/mie_slice/1_synth.v``, with cells from Liberty)
@@ -218,3 +220,14 @@ What was not run
 - The reset simulation covers both resets together at their minimum length from an all-X start, with
   idle inputs. Each reset alone, mid-traffic resets and random start states are left to the testbench.
 - The reset simulation has not been run on the final netlists.
+
+Randomized start
+----------------
+
+``tests/tb/run.sh`` starts every bench run with ``+verilator+rand+reset+2``: every register, memory
+and bench variable without an initial value starts random, as in the sign-off command's gate-level
+runs. Without it the bench had run from zeros, and a fault in the bench itself (a conditional read of
+an associative array, which Verilator evaluates in both arms and which inserts a random default for
+a missing key) stayed hidden while every gate-level run failed (``slice_closure.rst``). All twelve
+runs pass from a randomized start, with the same figures.
+
