@@ -197,6 +197,28 @@ router's own count.
      - 8.6% routed
      - placement 1262 s, global routing 710 s with repair, detailed routing 1857 s on 8 threads
      - ``slice_closure.rst``, ``signoff.rst``
+   * - S11
+     - ``mie_slice``
+     - 7062da2, frozen; S10's synthesis to scan; flow 19d08fe to routing, ECO round and views f515a14
+     - GDS and views, sign-off run (recorded)
+     - 68,186 synthesized, 72,190 routed
+     - 117.07 x 231.12
+     - +10.1 after global routing; -62.8 routed, -37.3 after the ECO round and signed off; hold -5.8 signed off; overflow 0; DRC 0
+     - -0.43 signed off
+     - 8.8% routed
+     - placement 927 s, global routing 693 s with repair, detailed routing 1902 s, ECO round 2347 s on 8 threads
+     - ``slice_closure.rst``, ``signoff.rst``
+   * - S12
+     - ``mie_slice``
+     - 7062da2, frozen; S11's placement; flow c25b9db
+     - running at the end of the session
+     - 
+     - 117.07 x 231.12
+     - +0.1 after global routing (an earlier pass of its tree stage, before the global-routing stage gained its closing route)
+     - 
+     - 
+     - 
+     - ``slice_closure.rst``
    * - T7
      - ``mie_top``
      - 7062da2
@@ -230,3 +252,15 @@ router's own count.
      -
      -
      - ``top_route.rst``
+   * - T10
+     - ``mie_top``
+     - 7062da2, frozen; synthesis without state machines; S10's early views
+     - global routing, stopped with overflow
+     - 77,334 synthesized, 81,825 placed
+     - 552.10 x 283.77
+     - -193.5 placed (clk_core), +55.5 (clk_mc); -260.8 after the tree and repair
+     - -4.21 placed
+     - 4.9% placed
+     - 1425 s placement; global routing stopped after 80 minutes
+     - ``top_route.rst``
+

@@ -6,41 +6,42 @@ MAC (keyed BLAKE3 compression) and a counter tree, signs every line written ther
 upstream before the check ends, with the verdict as a separate status response. It is built for ASAP7
 at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, and a top (`mie_top`).
 
-![mie_top after placement](runs/images/mie_top_place.png)
+![mie_slice after routing, run S11](runs/images/mie_slice_route.png)
 
 The design is not signed off. The state of every target is in the table below and every open item is
 listed in `signoff/pending`.
 
 ## Targets
 
-Figures from the sign-off command are from the whole run of `mie_slice` on run S9 (`runs/signoff.rst`).
-The top has no routed database yet, so its figures are from placement.
+Figures from the sign-off command are from the whole run of `mie_slice` on run S11
+(`runs/signoff.rst`, recorded in `runs/signoff.csv`). The top has no routed database: its figures are
+from placement and from its first tree (run T10, `runs/top_route.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup -65 ps at SS (314 endpoints, TNS -6.5 ns), +125 ps at FF; top placed: -67.7 ps (run T8) | S9, T8 |
-| clk_mc | 800 MHz | top placed: -14.7 ps (run T8) | T8 |
-| Hold | 10 ps uncertainty | slice routed: -12.7 ps at FF (29 endpoints), -9.9 ps at TT | S9 |
-| Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes on the routed slice | S9 |
-| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 26.0 ps | S9 |
-| SLVT share | at most 25% of instances | slice 6.8% routed (rule report); top 6.8% placed | S9, T8 |
-| Skew | 80 ps within a slice, 100 ps over the block | slice 51.5 ps (sign-off figure); block not measured, the top has no routed tree | S9 |
-| Clock-pin slew | 60 ps at TT | slice 75.7 ps on 32 pins | S9 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S9 |
-| DRC, LVS | no error beyond a stock block's | slice: 0 judged markers, LVS passes; top not reached | S9 |
-| Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (9,386 clock-tree shapes below M5), the rest pass; top not reached | S9, `runs/slice_route.rst` |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup -37.3 ps at SS (39 endpoints, TNS -0.43 ns); top after its tree: -260.8 ps over 2,083 endpoints, structural | S11, T10 |
+| clk_mc | 800 MHz | top placed: +55.5 ps | T10 |
+| Hold | 10 ps uncertainty | slice routed: -5.8 ps at FF (4 endpoints) | S11 |
+| Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check @SDC@ | S11 |
+| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew @PORTSKEW@ | S11 |
+| SLVT share | at most 25% of instances | slice 8.8% routed (rule report); top 4.9% placed | S11, T10 |
+| Skew | 80 ps within a slice, 100 ps over the block | slice @SKEW@ (sign-off figure); block not measured, the top has no routed tree | S11 |
+| Clock-pin slew | 60 ps at TT | slice @CLKSLEW@ | S11 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice @IR@ | S11 |
+| DRC, LVS | no error beyond a stock block's | slice: @DRC@; LVS: 8 short M2 jogs of the router are missing from the GDS; top not reached | S11 |
+| Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (10,909 clock-tree shapes below M5), padding fails (4 cells), the rest pass; top not reached | S11, `runs/slice_closure.rst` |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.8 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 56 | bench `test=latency` |
 | Random and streaming rates | reported only | 223.8 and 264.6 | bench `test=rates` |
 | Cold-walk status latency | reported only | 476 cycles from request, 55 from the data's last beat | bench `test=latency` |
-| Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S9's run); top 97.25% and 96.45% | `runs/coverage.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20; top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
-| Gate-level simulation | every bench run on both netlists | slice: 0 of 24 pass, the netlist differs from the RTL | S9, `runs/signoff.rst` |
-| Slice size | about 27,000 cells (estimate) | 65,933 placed, 82,441 routed, CB_DEPTH 11 | S9, `runs/size.rst` |
-| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | about 80,000, not met | `runs/size.rst` |
-| Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL | `runs/simulation_checks.rst` |
-| Scan shift | every chain | both slice chains pass on S9's final netlist; the top's ten on placed netlists | `runs/simulation_checks.rst`, S9 |
+| Coverage | 90% of lines and of branches | slice @COV@; top 97.25% and 96.45% | `runs/coverage.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | slice @MUT@; top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
+| Gate-level simulation | every bench run on both netlists | slice: @GATESIM@ | S11, `runs/slice_closure.rst` |
+| Slice size | about 27,000 cells (estimate) | 68,186 synthesized, 72,190 routed, CB_DEPTH 11 | S11, `runs/size.rst` |
+| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,334 synthesized, not met | T10, `runs/size.rst` |
+| Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
+| Scan shift | every chain | both slice chains pass on S11's final netlist; the top's ten on placed netlists | `runs/simulation_checks.rst`, S11 |
 
 ## Test command
 
@@ -58,6 +59,8 @@ Other targets:
 |---|---|
 | `make signoff` | both levels to GDS, the sign-off command on the slice and then the top, and the project's own checks below; hours, outside CI |
 | `make place-mie_slice`, `make final-mie_slice`, `make abstract-mie_slice` | one level through placement, to GDS, and the slice's LEF and Liberty views (one corner a session) |
+| `make eco-mie_slice` | the ECO round on the routed slice: repair on the routed extraction, hold mending, routing again |
+| `make BLOCK_BUILD=DIR ...` | take the top's hardened blocks as they stand in another build folder |
 | `make rule-report` | rules 1 to 3, the south pin order, SLVT share and utilization on both routed levels |
 | `make flat-timing` | both levels flat in one session per mode and corner, with skew within each slice and over the block |
 | `make scan-shift-mie_slice`, `make scan-shift-mie_top` | a pattern flushed through every scan chain of the final netlists |
@@ -75,8 +78,11 @@ The RTL is frozen at commit 7062da2. The south pin order is written in `flow/mie
 (generated by `scripts/south_pins.py`): byte lanes 0 to 15 bit by bit with the four data ports side
 by side, then the MAC, address and control pins field by field with each request next to its
 response, then lanes 16 to 31. The slice outline is fixed at 117.072 x 231.120 um. Later RTL changes
-need a reason from a report, a review or a failing test. One reason is already known: the slice's
-clock-gate enables miss setup at the slow corner (`runs/slice_route.rst`).
+need a reason from a report, a review or a failing test. No RTL has changed since the freeze. Two
+reports give reasons for changes that are not made yet: the top's paths from slice outputs through
+its own logic into clock-gate enables (`runs/top_route.rst`, run T10), and in the slice the clock-gate
+enables that an input reaches late, which the ready inputs' budget now covers instead
+(`runs/slice_closure.rst`).
 
 ## Tools
 
@@ -105,17 +111,20 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The synthesized slice does not reproduce the RTL: all gate-level runs fail, and the RTL check finds
-  registers fed by the commit buffer's one-hot to index conversion that differ. Until this is found,
-  the slice's later figures describe a netlist that does not do what the RTL does.
-- The top has no routed database. Its first clock tree put its flip-flops 112 ps after the slices'
-  and hold repair did not finish (`runs/top_route.rst`). Flat timing, block skew, the top's rule
-  report and its sign-off run wait on it, and so does `make signoff` from a clean checkout.
-- Rule 1 fails in the routed slice: the detailed router takes tree nets below M5 near their pins.
-- The slice misses setup by 65 ps and hold by 12.7 ps; clock-gate enables have about 700 ps, since a
-  gate sees the clock 170 to 220 ps before its registers; clock-pin slew is 75.7 ps on 32 pins; the
-  flow inserts no port buffers.
-- The top's own logic is about 80,000 cells against a size bound of 39,000 (`runs/size.rst`).
+- The top has no routed database. Its global routing still had overflow after 20 of 30 extra
+  iterations and was stopped (run T10). After its tree, 2,076 endpoints missed setup at SS by up to
+  310 ps, on paths from slice outputs through the top's own logic into clock-gate enables, the node
+  cache's line select and the slice bus's head select; these want RTL changes in the top
+  (`runs/top_route.rst`). Flat timing, block skew, the top's rule report and its sign-off run wait on
+  it, and so does `make signoff` from a clean checkout.
+- The slice misses setup by 37.3 ps on 39 endpoints and hold by 5.8 ps on 4 at the slow and fast
+  corners after the ECO round, and 56 pins exceed the slew limit at SS (run S11).
+- LVS: eight short M2 jogs of the router in S11's routing are lost where the GDS is streamed from the
+  DEF (KLayout joins paths with short-edged ends).
+- Rule 1 fails in the routed slice: 10,909 clock-tree shapes below M5, mostly jogs next to pins and
+  delay chains of abutting buffers; four padded cells touch a neighbour after S11's ECO round (the
+  round now sets the padding).
+- The top's own logic is about 77,000 cells against a size bound of 39,000 (`runs/size.rst`).
 - Mutant survivors that the bars allow are listed in `runs/mutants.rst`.
 - The reset epoch that the protocol models call for on read tags is not built. Until it is, the
   controller must drop reads that it accepted before a clk_mc reset (`doc/interface.rst`).
