@@ -91,3 +91,30 @@ again, on the routed layout: the detailed router found four million violations i
 and stopped on a broken net (S11's first ECO attempt). The round now clears every signal and clock
 wire and routes the layout again from a fresh global route. At the top the round writes the
 database through, since the top's misses are structural (``top_route.rst``).
+
+Run S11
+-------
+
+S11 reuses S10's synthesis, floorplan, grid and scan stages, whose inputs did not change, and runs
+placement onwards with the ready inputs' budget (19d08fe), then the ECO round (f515a14). At global
+routing it met setup at SS (+10.1 ps) and missed hold at FF by 1.3 ps. The ECO round's own report:
+
+.. code-block:: text
+
+   routed: SS setup wns -62.8 ps tns -1320.2 ps endpoints 92; FF hold wns -8.7 ps tns -223.0 ps endpoints 66;
+   hold mending: 41 delay cells, 0 endpoints left for want of setup slack
+   repair changed 236 cells
+   wires cleared on 71199 nets
+   detailed_route 1816 s, router violations 0
+   after repair: SS setup wns -37.3 ps tns -308.8 ps endpoints 29; FF hold wns -5.8 ps tns -54.7 ps endpoints 23;
+
+Repair on the routed extraction closed every endpoint by its own estimate, but routing the whole
+layout again moved the parasitics, so a third of the misses came back. A round that keeps the
+unchanged wiring would keep the repair; that needs the detailed router to take a routed layout with
+a few nets open, which it did not here.
+
+The project's own checks on S11: both scan chains pass (8,115 flip-flops each, inverting, all 16,230
+scan flip-flops on the chains); the rule report fails rule 1 (10,909 clock-tree shapes below M5: a
+fresh global route with the clock layer range did not remove the jogs next to pins) and padding
+(four padded cells touch a neighbour, since the ECO round did not set the padding before
+legalization; it does now), and passes reserved tracks, pins and SLVT (8.8%).
