@@ -195,7 +195,9 @@ if {[file exists $out/reports/8_eco_drc.rpt]} {
 }
 puts $report "detailed_route [expr {[clock seconds] - $started}] s, router violations $violations"
 
+# The database is written before extraction, which drops the router's patches: written after it, in
+# run S11, the GDS lost them and failed DRC (enclosure and corner spacing on M2 and M3).
+write_db $out/8_eco.odb
 extract_both_corners 8_eco_after
 puts $report [slack_line "after repair:"]
 close $report
-write_db $out/8_eco.odb
