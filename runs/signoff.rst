@@ -111,3 +111,22 @@ netlists and views (``slice_closure.rst``). SIGNOFF FAIL, 21 checks passed. What
 Cell area fell from 13,040 to 11,996 um2 and the hold delay cells from 12,887 to 2,603. IR drop is
 0.515%, DRC 0 judged markers, LVS passes. S10 is not recorded in ``signoff.csv``; run S11 is the
 slice's deciding run.
+
+Run S11
+-------
+
+``signoff run signoff/mie_slice.toml -D build=build/r5 -j 6 --record``, 35 minutes, on S11's GDS,
+database, netlists and views; its figures are in ``signoff.csv``. SIGNOFF FAIL, 21 checks passed.
+
+- Passing now: gatesim (24 of 24 runs on both netlists), rtl, sdc (with the ready inputs' budget in
+  the configuration), clocks (clock-pin slew 54.6 ps at TT, skew 79.9 ps, port skew 24.5 ps; the
+  check failed only on its pending row, which is gone), equiv, crossings, coverage (98.87% of lines,
+  98.64% of branches), mutants (28 of 30, 17 of 20 in control), power (37.1 mW), IR drop (0.515%),
+  corners, parasitics, constrained, exceptions, structure, macros, grid, placement, bench.
+- slack: setup -37.3 ps at SS on 39 endpoints (TNS -0.43 ns), hold -5.8 ps at FF on 4 endpoints.
+- electrical: 56 pins over the slew limit at SS, worst 433 ps.
+- routing, drc, lvs: the ECO round wrote its database after its closing extraction, which drops the
+  router's patches ("no wire has a patch"). The database, the DEF and the GDS lost them: 17,996
+  Min_Area findings on M2 and corner-spacing findings on M2 to M6 in the routing check, 16,800
+  findings in DRC, and 8 M2 jogs of the database that the GDS does not have. The round now writes
+  its database first (47edfb1); run S12 has that fix and was still running when this was written.

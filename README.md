@@ -22,22 +22,22 @@ from placement and from its first tree (run T10, `runs/top_route.rst`).
 | clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup -37.3 ps at SS (39 endpoints, TNS -0.43 ns); top after its tree: -260.8 ps over 2,083 endpoints, structural | S11, T10 |
 | clk_mc | 800 MHz | top placed: +55.5 ps | T10 |
 | Hold | 10 ps uncertainty | slice routed: -5.8 ps at FF (4 endpoints) | S11 |
-| Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check @SDC@ | S11 |
-| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew @PORTSKEW@ | S11 |
+| Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S11 |
+| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 24.5 ps | S11 |
 | SLVT share | at most 25% of instances | slice 8.8% routed (rule report); top 4.9% placed | S11, T10 |
-| Skew | 80 ps within a slice, 100 ps over the block | slice @SKEW@ (sign-off figure); block not measured, the top has no routed tree | S11 |
-| Clock-pin slew | 60 ps at TT | slice @CLKSLEW@ | S11 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice @IR@ | S11 |
-| DRC, LVS | no error beyond a stock block's | slice: @DRC@; LVS: 8 short M2 jogs of the router are missing from the GDS; top not reached | S11 |
+| Skew | 80 ps within a slice, 100 ps over the block | slice 79.9 ps (sign-off figure); block not measured, the top has no routed tree | S11 |
+| Clock-pin slew | 60 ps at TT | slice 54.6 ps at TT (the clocks check passes) | S11 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S11 |
+| DRC, LVS | no error beyond a stock block's | slice: 16,800 findings, and the routing check's Min_Area and spacing findings, from router patches that the ECO round's extraction dropped before the database was written (fixed in the flow, run S12 not yet signed off); LVS: 8 short M2 jogs of the router are missing from the GDS; top not reached | S11 |
 | Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (10,909 clock-tree shapes below M5), padding fails (4 cells), the rest pass; top not reached | S11, `runs/slice_closure.rst` |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.8 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 56 | bench `test=latency` |
 | Random and streaming rates | reported only | 223.8 and 264.6 | bench `test=rates` |
 | Cold-walk status latency | reported only | 476 cycles from request, 55 from the data's last beat | bench `test=latency` |
-| Coverage | 90% of lines and of branches | slice @COV@; top 97.25% and 96.45% | `runs/coverage.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | slice @MUT@; top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
-| Gate-level simulation | every bench run on both netlists | slice: @GATESIM@ | S11, `runs/slice_closure.rst` |
+| Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S11); top 97.25% and 96.45% | `runs/coverage.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S11); top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
+| Gate-level simulation | every bench run on both netlists | slice: all 24 runs pass on the synthesized and the final netlist | S11, `runs/slice_closure.rst` |
 | Slice size | about 27,000 cells (estimate) | 68,186 synthesized, 72,190 routed, CB_DEPTH 11 | S11, `runs/size.rst` |
 | Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,334 synthesized, not met | T10, `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
