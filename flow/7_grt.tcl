@@ -85,12 +85,10 @@ estimate_parasitics -global_routing
 repair_timing -setup {*}$setup_repair
 repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
 route_changes 7_grt_congestion_timing.rpt
-# Incremental routing after repair let some clock nets above the leaf level onto M3 and M4 (a 35 um
-# run on M3 of a gated line's root net in run S10), so the whole design is routed globally once more,
-# with every net's layer range.
-file delete $out/reports/7_grt_congestion_final.rpt
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/7_grt_congestion_final.rpt
-check_overflow 7_grt_congestion_final.rpt
+# Incremental routing after repair lets some clock nets above the leaf level onto M3 and M4 (a 35 um
+# run on M3 of a gated line's root net in run S10). A closing full global route with every net's
+# layer range cost 49 ps of setup at SS in run S12 and did not lower the count of clock shapes below
+# M5 in the ECO round of S11, so the stage keeps the incremental routes.
 dict set step_seconds repair [expr {[clock seconds] - $started}]
 check_placement -verbose
 global_connect
