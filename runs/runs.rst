@@ -210,11 +210,11 @@ router's own count.
      - ``slice_closure.rst``, ``signoff.rst``
    * - S12
      - ``mie_slice``
-     - 7062da2, frozen; S11's placement; flow c25b9db
-     - running at the end of the session
+     - 7062da2, frozen; S11's placement; flow c25b9db (tree with split early groups, closing full global route, ECO round with padding)
+     - detailed routing and the ECO round, running when this was written
      - 
      - 117.07 x 231.12
-     - +0.1 after global routing (an earlier pass of its tree stage, before the global-routing stage gained its closing route)
+     - -48.8 after global routing with the closing full route (+0.1 before it, on an earlier pass); hold -2.1
      - 
      - 
      - 

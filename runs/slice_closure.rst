@@ -118,3 +118,13 @@ scan flip-flops on the chains); the rule report fails rule 1 (10,909 clock-tree 
 fresh global route with the clock layer range did not remove the jogs next to pins) and padding
 (four padded cells touch a neighbour, since the ECO round did not set the padding before
 legalization; it does now), and passes reserved tracks, pins and SLVT (8.8%).
+
+Run S12
+-------
+
+S12 starts from S11's placement. Its tree splits early groups off mixed nets: the flip-flops' latency
+spread at the placement estimate fell from 104.0 ps (S10, S11) to 54.8 ps. Its global-routing stage
+ended with a full global route, meant to keep every clock net in its layer range after repair; that
+cost 49 ps of setup at SS (-48.8 ps, against +0.1 ps on an earlier pass without it), and the stage
+keeps the incremental routes again (f742598). S12's detailed routing and ECO round were running when
+this was written; S12 has no sign-off run.
