@@ -174,25 +174,10 @@ if {[file exists $out/reports/8_eco_congestion.rpt]} {
 }
 
 # FILL AND ROUTE
-set fill_cells {}
-foreach flavour $kit_flavours {
-  foreach size {FILLER FILLERxp5} {
-    lappend fill_cells ${size}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_supplies
-set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
+source flow/routing.tcl
+fill_rows
 set started [clock seconds]
-detailed_route -droute_end_iter 64 -output_drc $out/reports/8_eco_drc.rpt -verbose 1
-set violations 0
-if {[file exists $out/reports/8_eco_drc.rpt]} {
-  set source [open $out/reports/8_eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $source]]
-  close $source
-}
+set violations [route_detailed $out/reports/8_eco_drc.rpt]
 puts $report "detailed_route [expr {[clock seconds] - $started}] s, router violations $violations"
 
 # The database is written before extraction, which drops the router's patches: written after it, in
