@@ -77,3 +77,11 @@ We set ``CB_DEPTH`` to 11, the smallest depth that keeps the locked goal of 285 
 The planned slice size is corrected to the measured 64,000 cells, which is above the locked ceiling of
 54,000 but inside the size check's bound of 81,000. The top's own logic, at about 80,000 cells, is
 above the size check's bound of 39,000, and that item stays open in ``signoff/pending``.
+
+Counts without state-machine extraction
+---------------------------------------
+
+Synthesis has run with ``-nofsm`` since run S10 (``slice_closure.rst``). The same frozen RTL at
+CB_DEPTH 11 then gives 68,186 cells for ``mie_slice`` (S10's synthesis, reused by S11) and 77,334 for
+the top's own logic (T10). The slice routes with 72,190 standard cells (S11, rule report), fewer than
+S9's 82,441, since its scan order now needs far fewer hold delay cells.
