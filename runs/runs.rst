@@ -211,10 +211,10 @@ router's own count.
    * - S12
      - ``mie_slice``
      - 7062da2, frozen; S11's placement; flow c25b9db (tree with split early groups, closing full global route, ECO round with padding)
-     - detailed routing and the ECO round, running when this was written
+     - GDS and views, sign-off run (not recorded)
      - 
      - 117.07 x 231.12
-     - -48.8 after global routing with the closing full route (+0.1 before it, on an earlier pass); hold -2.1
+     - -48.8 after global routing with the closing full route (+0.1 before it, on an earlier pass); -105.7 routed; -182.7 after the ECO round and signed off; hold -3.5 signed off; DRC 0
      - 
      - 
      - 

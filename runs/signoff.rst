@@ -130,3 +130,15 @@ database, netlists and views; its figures are in ``signoff.csv``. SIGNOFF FAIL, 
   Min_Area findings on M2 and corner-spacing findings on M2 to M6 in the routing check, 16,800
   findings in DRC, and 8 M2 jogs of the database that the GDS does not have. The round now writes
   its database first (47edfb1); run S12 has that fix and was still running when this was written.
+
+Run S12
+-------
+
+``signoff run signoff/mie_slice.toml -D build=build/r6 -j 8``, 31 minutes, not recorded. SIGNOFF
+FAIL, 22 checks passed. Routing, DRC (0 judged findings) and LVS pass: they fail only on S11's
+pending rows. Clocks pass with 55.1 ps of skew and 48.1 ps of clock-pin slew at TT; gatesim, rtl,
+sdc, coverage, mutants, IR drop (0.515%) and power (37.1 mW) pass. Open: setup -182.7 ps at SS on 74
+endpoints (worst in_valid into its port register) and hold -3.5 ps at FF on 13; 18 pins over the
+slew limit at SS. S11 stays the recorded run, since its setup is far better; the next run combines
+S12's tree and ECO fixes with S11's global routing.
+

@@ -126,5 +126,18 @@ S12 starts from S11's placement. Its tree splits early groups off mixed nets: th
 spread at the placement estimate fell from 104.0 ps (S10, S11) to 54.8 ps. Its global-routing stage
 ended with a full global route, meant to keep every clock net in its layer range after repair; that
 cost 49 ps of setup at SS (-48.8 ps, against +0.1 ps on an earlier pass without it), and the stage
-keeps the incremental routes again (f742598). S12's detailed routing and ECO round were running when
-this was written; S12 has no sign-off run.
+keeps the incremental routes again (f742598). Its ECO round (47edfb1, which writes the database
+before the closing extraction and sets the padding):
+
+.. code-block:: text
+
+   routed: SS setup wns -105.7 ps tns -8237.7 ps endpoints 266; FF hold wns -8.1 ps tns -231.5 ps endpoints 62;
+   hold mending: 36 delay cells, 0 endpoints left for want of setup slack
+   repair changed 295 cells
+   detailed_route 2390 s, router violations 0
+   after repair: SS setup wns -168.2 ps tns -708.5 ps endpoints 66; FF hold wns -9.0 ps tns -158.4 ps endpoints 43;
+
+S12's whole sign-off run (``signoff.rst``, not recorded) passes routing, DRC and LVS, so the lost
+patches were the cause of S11's failures there, and clocks (skew 55.1 ps, clock-pin slew 48.1 ps
+at TT). Its setup is worse than S11's: -182.7 ps at SS on 74 endpoints, worst from in_valid into its
+port register, after the closing global route and the second routing of the ECO round.

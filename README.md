@@ -28,7 +28,7 @@ from placement and from its first tree (run T10, `runs/top_route.rst`).
 | Skew | 80 ps within a slice, 100 ps over the block | slice 79.9 ps (sign-off figure); block not measured, the top has no routed tree | S11 |
 | Clock-pin slew | 60 ps at TT | slice 54.6 ps at TT (the clocks check passes) | S11 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S11 |
-| DRC, LVS | no error beyond a stock block's | slice: 16,800 findings, and the routing check's Min_Area and spacing findings, from router patches that the ECO round's extraction dropped before the database was written (fixed in the flow, run S12 not yet signed off); LVS: 8 short M2 jogs of the router are missing from the GDS; top not reached | S11 |
+| DRC, LVS | no error beyond a stock block's | slice: 16,800 findings, and the routing check's Min_Area and spacing findings, from router patches that the ECO round's extraction dropped before the database was written (fixed in the flow: run S12 passes DRC, LVS and routing, not recorded, `runs/signoff.rst`); LVS: 8 M2 jogs missing from the GDS, the same cause; top not reached | S11 |
 | Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (10,909 clock-tree shapes below M5), padding fails (4 cells), the rest pass; top not reached | S11, `runs/slice_closure.rst` |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.8 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
@@ -119,8 +119,9 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   it, and so does `make signoff` from a clean checkout.
 - The slice misses setup by 37.3 ps on 39 endpoints and hold by 5.8 ps on 4 at the slow and fast
   corners after the ECO round, and 56 pins exceed the slew limit at SS (run S11).
-- LVS: eight short M2 jogs of the router in S11's routing are lost where the GDS is streamed from the
-  DEF (KLayout joins paths with short-edged ends).
+- S11's routing, DRC and LVS fail: its ECO round wrote the database after an extraction, which drops
+  the router's patches. The flow now writes it first, and run S12 passes all three, but misses setup
+  by 182.7 ps (`runs/signoff.rst`).
 - Rule 1 fails in the routed slice: 10,909 clock-tree shapes below M5, mostly jogs next to pins and
   delay chains of abutting buffers; four padded cells touch a neighbour after S11's ECO round (the
   round now sets the padding).
