@@ -2,11 +2,13 @@
 # The slices stand in a row above the south strip, west to east S0, S1, the node cache column, S2 and
 # S3. Slice origins sit on a 0.768 um grid, a common multiple of the M5 pitch and of the four-track
 # period of M6 and M7, so that their pins meet the top's tracks and their reserved tracks stay in
-# phase with the top's.
+# phase with the top's. The strip and the column carry every wire between the slices and the ports,
+# since the slices block M2 to M6: with a 50 um strip and a 60 um column the top's global routing
+# overflowed in the strip and spilled over the slices (run T10).
 set margin 1.08
-set strip_height 50.0
+set strip_height 70.0
 set channel 10.0
-set column_width 60.0
+set column_width 80.0
 set phase 0.768
 
 set slices [macro_insts mie_slice]
