@@ -1,11 +1,16 @@
 Run table
 =========
 
-Each row is one flow run of one level. Times are wall-clock on 4 threads, detailed routing on 6 or 8.
-Slack is the setup slack at the SS corner, with 5% derates and the locked uncertainty, after the last
-stage reached: with ideal clocks after placement, with the built tree and global-routing estimates
-after global routing. Hold is at the FF corner. Overflow is global routing's, and DRC the detailed
-router's own count.
+Each row is one flow run of one level. Times are wall-clock on 4 threads, and detailed routing ran on
+6 or 8. WNS and TNS are the setup slack at the SS corner, with 5% derates and the locked uncertainty,
+after the last stage reached. After placement the clocks are ideal, and after global routing the slack
+uses the built tree and global-routing estimates. Hold is the worst hold slack at the FF corner at the
+last stage reached, with an earlier stage's figure where the record gives one. Overflow is the count of
+overflowed edges in global routing (not the overflow of global placement), and "none" means that the
+router finished without overflow. The DRC column gives the detailed router's own violation count, and
+the sign-off DRC count is added where it differs. Area is the standard-cell area in um2. A figure that
+no record gives is marked "not recorded", and a figure of a stage that the run never reached is marked
+"not reached".
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +23,10 @@ router's own count.
      - Die (um)
      - WNS (ps)
      - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC (router)
+     - Area (um2)
      - SLVT
      - Place time
      - Record
@@ -29,6 +38,10 @@ router's own count.
      - 90.72 x 313.20
      - -267
      - -169.1
+     - not recorded
+     - not reached
+     - not reached
+     - 11,806.3
      - 14.9%
      - 1538 s
      - ``slice_first_place.rst``
@@ -40,6 +53,10 @@ router's own count.
      - 90.72 x 293.22
      - -135
      - -64.8
+     - not recorded
+     - not reached
+     - not reached
+     - 11,053.4
      - 15.3%
      - 863 s
      - ``slice_first_place.rst``
@@ -51,6 +68,10 @@ router's own count.
      - 115.78 x 229.23
      - -111
      - -16.2
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
      - 14.9%
      - 864 s
      - ``slice_outline.rst``
@@ -62,6 +83,10 @@ router's own count.
      - 116.64 x 231.12
      - -87.4
      - -14.6
+     - not recorded
+     - not reached
+     - not reached
+     - 10,687
      - 14.0%
      - 629 s
      - ``slice_timing.rst``
@@ -73,6 +98,10 @@ router's own count.
      - 116.64 x 231.12
      - +16.4
      - 0
+     - not recorded
+     - not reached
+     - not reached
+     - 11,146
      - 10.2%
      - 856 s
      - ``slice_timing.rst``
@@ -84,6 +113,10 @@ router's own count.
      - 117.07 x 231.66
      - +20.2
      - 0
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
      - 10.4%
      - 908 s
      - ``slice_timing.rst``
@@ -95,6 +128,10 @@ router's own count.
      - 117.07 x 231.66
      - +9.9
      - 0
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
      - 10.3%
      - 930 s
      - ``slice_timing.rst``
@@ -106,6 +143,10 @@ router's own count.
      - 447.39 x 345.87
      - not reached
      - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
      -
      - 45 min, overflow 0.77 after 6,340 iterations
      - ``top_first_place.rst``
@@ -117,6 +158,10 @@ router's own count.
      - 546.21 x 281.88
      - -49.7 (clk_core), +163.8 (clk_mc)
      - -1.57
+     - not recorded
+     - not reached
+     - not reached
+     - 13,214.9
      - 6.7%
      - 1099 s
      - ``top_place.rst``
@@ -128,6 +173,10 @@ router's own count.
      - 552.10 x 284.31
      - not reached
      - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
      -
      - about 25 min
      - ``top_place.rst``
@@ -139,6 +188,10 @@ router's own count.
      - 552.10 x 284.31
      - -57.3 (clk_core), +64.4 (clk_mc)
      - -5.07
+     - not recorded
+     - not reached
+     - not reached
+     - 13,033.0
      - 5.0%
      - 1328 s
      - ``top_place.rst``
@@ -150,6 +203,10 @@ router's own count.
      - 552.10 x 284.31
      - -61.4 (clk_core) after repair
      - -0.69
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
      -
      - about 25 min
      - ``top_place.rst``
@@ -161,6 +218,10 @@ router's own count.
      - 552.10 x 284.31
      - -12.1 (clk_core), +118.4 (clk_mc)
      - -0.20
+     - not recorded
+     - not reached
+     - not reached
+     - 12,993.8
      - 4.8%
      - 1111 s global placement
      - ``top_place.rst``
@@ -170,8 +231,12 @@ router's own count.
      - detailed routing
      - 83,895 with fill excluded
      - 117.07 x 231.66
-     - -87.8 after global routing; hold -23.6; overflow 0; DRC 0
+     - -87.8 after global routing
      - -0.56
+     - -23.6 after global routing
+     - none
+     - 0
+     - not recorded
      - 8.4%
      - global routing 27 s, detailed routing 2823 s on 6 threads
      - ``slice_route.rst``
@@ -181,8 +246,12 @@ router's own count.
      - GDS and views, sign-off run
      - 65,933 placed, 82,441 routed
      - 117.07 x 231.12
-     - -58.6 after global routing; hold -15.7; overflow 0; DRC 0
+     - -58.6 after global routing
      - -4.32
+     - -15.7 after global routing, -12.7 signed off
+     - none
+     - 0
+     - 13,040 signed off
      - 6.8% routed
      - placement 1336 s, global routing 1733 s with repair, detailed routing 2058 s on 8 threads
      - ``slice_route.rst``, ``signoff.rst``
@@ -192,8 +261,12 @@ router's own count.
      - GDS and views, sign-off run
      - 68,242 placed, 71,868 routed
      - 117.07 x 231.12
-     - -32.7 after global routing, -57.5 signed off; hold -9.6 after global routing; overflow 0; DRC 0
+     - -32.7 after global routing, -57.5 signed off
      - -3.47 signed off
+     - -9.6 after global routing, -8.5 signed off
+     - none
+     - 0
+     - 11,996 signed off
      - 8.6% routed
      - placement 1262 s, global routing 710 s with repair, detailed routing 1857 s on 8 threads
      - ``slice_closure.rst``, ``signoff.rst``
@@ -203,8 +276,12 @@ router's own count.
      - GDS and views, sign-off run (recorded)
      - 68,186 synthesized, 72,190 routed
      - 117.07 x 231.12
-     - +10.1 after global routing; -62.8 routed, -37.3 after the ECO round and signed off; hold -5.8 signed off; overflow 0; DRC 0
+     - +10.1 after global routing; -62.8 routed, -37.3 after the ECO round and signed off
      - -0.43 signed off
+     - -1.3 after global routing; -8.7 routed; -5.8 after the ECO round and signed off
+     - none
+     - 0, with 16,800 findings in sign-off DRC
+     - not recorded
      - 8.8% routed
      - placement 927 s, global routing 693 s with repair, detailed routing 1902 s, ECO round 2347 s on 8 threads
      - ``slice_closure.rst``, ``signoff.rst``
@@ -212,12 +289,16 @@ router's own count.
      - ``mie_slice``
      - 7062da2, frozen; S11's placement; flow c25b9db (tree with split early groups, closing full global route, ECO round with padding)
      - GDS and views, sign-off run (not recorded)
-     - 
+     -
      - 117.07 x 231.12
-     - -48.8 after global routing with the closing full route (+0.1 before it, on an earlier pass); -105.7 routed; -182.7 after the ECO round and signed off; hold -3.5 signed off; DRC 0
-     - 
-     - 
-     - 
+     - -48.8 after global routing with the closing full route (+0.1 before it, on an earlier pass); -105.7 routed; -182.7 after the ECO round and signed off
+     -
+     - -8.1 routed; -9.0 after the ECO round; -3.5 signed off
+     - not recorded
+     - 0
+     - not recorded
+     -
+     -
      - ``slice_closure.rst``
    * - T7
      - ``mie_top``
@@ -227,6 +308,10 @@ router's own count.
      -
      -
      -
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
      -
      - stopped when the slice's outline changed
      - ``top_route.rst``
@@ -238,6 +323,10 @@ router's own count.
      - 552.10 x 283.77
      - -67.7 placed (clk_core), -14.7 (clk_mc)
      - -0.12 placed
+     - not recorded
+     - not recorded
+     - not reached
+     - 12,987.0
      - 6.8%
      - 1187 s global placement
      - ``top_route.rst``
@@ -249,6 +338,10 @@ router's own count.
      - 552.10 x 283.77
      - not timed; slices' flip-flops within 9.2 ps of the top's at about 1 ns
      -
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
      -
      -
      - ``top_route.rst``
@@ -260,7 +353,10 @@ router's own count.
      - 552.10 x 283.77
      - -193.5 placed (clk_core), +55.5 (clk_mc); -260.8 after the tree and repair
      - -4.21 placed
+     - -23.8 after hold repair at the placement estimate, corner not recorded
+     - not recorded
+     - not reached
+     - 13,069.4
      - 4.9% placed
      - 1425 s placement; global routing stopped after 80 minutes
      - ``top_route.rst``
-

@@ -150,3 +150,31 @@ Next steps for the top:
   congestion at global routing with the overflow printed per iteration.
 - Write the slice's views from its final database (S11 or later), whose chains end near their scan
   outputs.
+
+Congestion of T10
+-----------------
+
+T10's global routing printed no overflow per iteration, so the same global routing was run again
+on T10's tree database with four extra iterations and its congestion report kept (outside make).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              854625        676825           79.20%            15 /  2 / 223809
+   M3             1506497        799722           53.08%             2 / 12 / 76714
+   M4             1151507        845900           73.46%            12 /  2 / 166585
+   M5             1152499        400117           34.72%             3 /  9 / 24149
+   M6              408194        354199           86.77%            16 /  1 / 125236
+   M7              400000         44139           11.03%             1 /  5 / 896
+   Total          5473322       3120902           57.02%            49 / 31 / 617389
+
+We binned the report's overflowed edges by place. Two thirds of the overflow lies on edges of no
+capacity over the slices, between 0 and 75 um north of their south edge and next to the node cache
+column, and the rest on horizontal edges all along the strip. The nets on the blocked edges are the
+slice bus (``bus_aux``, ``bus_addr``, ``bus_data``, ``bus_level``), the slices' downstream data and
+tags, and the side-band queues. The strip's horizontal layers were full, so the router pushed those
+east-west buses over the slices, where only M7 is free and runs north and south.
+
+The strip is now 70 um tall and the column 80 um wide (run T11), which gives the strip 40% more
+horizontal tracks and the column's mouth a third more vertical ones. The top grows from 552 x 284
+to 572 x 304 um.
