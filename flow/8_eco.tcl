@@ -2,9 +2,9 @@ source flow/common.tcl
 
 # ECO ON THE ROUTED DATABASE
 # The last setup and hold misses are repaired on the routed layout, against its own extraction at the
-# slow and fast corners. Cells that repair leaves alone stay where they are; new and resized cells are
-# legalized, their nets lose their wires, and the router mends them. A round that finds nothing to
-# repair writes the routed database through unchanged.
+# slow and fast corners. Cells that repair leaves alone stay where they are, new and resized cells are
+# legalized, and the layout is routed again on the global routes it had. A round that finds nothing
+# to repair writes the routed database through unchanged.
 
 read_db $out/8_route.odb
 read_timing_views {SS FF}
@@ -13,7 +13,6 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
-set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
 set block [ord::get_db_block]
 # The placers keep no padding in the database, so this stage sets it again: without it, four padded
 # cells that repair resized or added touched a neighbour in run S11.
@@ -76,16 +75,26 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.2
+set_global_routing_layer_adjustment M2 0.4
 global_route -start_incremental
 
 # Slew and capacitance first: the routed extraction put 52 pins over the slew limit at SS that the
 # global-routing estimate had not (run S10). Then setup, and hold after, keeping setup slack. All
-# work on the routed extraction; new nets take the global-routing estimate.
+# work on the routed extraction; new nets take the global-routing estimate. In S11 the worst slew
+# sat behind a weak delay cell that an earlier repair had used as a repeater on a 68 um wire, so
+# repair of slew and setup may use neither delay cells nor the weakest drives. Slew is repaired with
+# a margin, since the second routing moves every wire a little.
+set weak_cells [get_lib_cells {HB*_ASAP7* *xp*_ASAP7* *x1p*_ASAP7*}]
+set_dont_use $weak_cells
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -skip_last_gasp -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5
+repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 20
+unset_dont_use $weak_cells
+repair_timing -hold -hold_margin 8 -setup_margin 10 -max_buffer_percent 5
 
 # HOLD MENDING
 # Hold repair leaves endpoints short (RSZ-0064). Each one left gets a delay cell right in front of
@@ -143,10 +152,11 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING AGAIN
-# The incremental session ends, and every signal and clock net loses its wires: a detailed route on
-# the routed layout with only the changed nets open left four million violations in its first pass
-# and stopped on a broken net (run S11). The whole layout is routed again from a fresh global route
-# with the settings of the global-routing stage.
+# The incremental session ends, which gives the changed nets new guides and keeps every other net's
+# guides. Every signal and clock net then loses its wires and the detailed router routes the whole
+# layout again on those guides. Routing only the changed nets on the routed layout left four million
+# violations in the router's first pass and stopped on a broken net (S11's first ECO attempt), and a
+# fresh global route brought a third of the repaired misses back (S11).
 global_route -end_incremental -allow_congestion
 puts $report [format "repair changed %d cells" [llength $changed]]
 set cleared 0
@@ -158,20 +168,7 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-puts $report "wires cleared on $cleared nets"
-set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.2
-set_global_routing_layer_adjustment M2 0.4
-file delete $out/reports/8_eco_congestion.rpt
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/8_eco_congestion.rpt
-if {[file exists $out/reports/8_eco_congestion.rpt]} {
-  set source [open $out/reports/8_eco_congestion.rpt]
-  set overflow [regexp -all -line {^violation type} [read $source]]
-  close $source
-  if {$overflow} {
-    error "global routing in the ECO round left $overflow overflowed edges"
-  }
-}
+puts $report "wires cleared on $cleared nets, guides kept"
 
 # FILL AND ROUTE
 source flow/routing.tcl
