@@ -3,6 +3,7 @@ source flow/common.tcl
 read_db $out/6_cts.odb
 read_timing_views {SS FF}
 set_parasitic_estimates
+source flow/wire_rc.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1

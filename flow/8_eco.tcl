@@ -9,6 +9,7 @@ source flow/common.tcl
 read_db $out/8_route.odb
 read_timing_views {SS FF}
 set_parasitic_estimates
+source flow/wire_rc.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_mode func
