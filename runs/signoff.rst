@@ -142,3 +142,16 @@ endpoints (worst in_valid into its port register) and hold -3.5 ps at FF on 13; 
 slew limit at SS. S11 stays the recorded run, since its setup is far better; the next run combines
 S12's tree and ECO fixes with S11's global routing.
 
+Run S13
+-------
+
+``signoff run signoff/mie_slice.toml -D build=build/r7 -j 8``, 32 minutes. SIGNOFF FAIL, 21 checks
+passed. Routing, DRC and LVS pass and fail only on S11's pending rows (0 router violations, no wire
+of the database missing from the GDS, no open or short). Hold passes at every corner (+5.4 ps at
+FF). Clocks pass with 58.6 ps of clock-pin slew at TT and 22.9 ps of port skew at SS. Gatesim
+(24 of 24), rtl, equiv, coverage (98.87% and 98.64%), mutants (28 of 30, 17 of 20), IR drop
+(0.515%) and power (37.2 mW) pass. Open: setup -62.8 ps at SS on 112 endpoints (TNS -2.05 ns),
+worst ``dn_valid`` into ``dn_data[71]``, and 13 pins over the slew limit, worst 427 ps on the same
+path's select net. The lock check did not run, since the run started outside the project's usual
+folder, and the record check failed on S11's recorded setup slack.
+

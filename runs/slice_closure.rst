@@ -141,3 +141,66 @@ S12's whole sign-off run (``signoff.rst``, not recorded) passes routing, DRC and
 patches were the cause of S11's failures there, and clocks (skew 55.1 ps, clock-pin slew 48.1 ps
 at TT). Its setup is worse than S11's: -182.7 ps at SS on 74 endpoints, worst from in_valid into its
 port register, after the closing global route and the second routing of the ECO round.
+
+Run S13
+-------
+
+S13 starts from S12's tree (the early groups split off mixed nets) and runs global routing with the
+incremental routes kept (f742598), detailed routing, and the ECO round of 397b86b. That round
+repairs slew with a 10 ps margin, keeps delay cells and the weakest drives out of slew and setup
+repair, and routes the layout again on the global routes it had instead of a fresh global route.
+Its own report:
+
+.. code-block:: text
+
+   routed: SS setup wns -56.7 ps tns -2195.1 ps endpoints 131; FF hold wns -10.1 ps tns -309.1 ps endpoints 73;
+   hold mending: 44 delay cells, 0 endpoints left for want of setup slack
+   repair changed 379 cells
+   wires cleared on 71254 nets, guides kept
+   detailed_route 2076 s, router violations 0
+   after repair: SS setup wns -62.8 ps tns -1648.3 ps endpoints 84; FF hold wns -2.6 ps tns -9.6 ps endpoints 8;
+
+Hold came back from -10.1 to -2.6 ps at the round's own extraction, and the sign-off run met hold
+at every corner. Setup did not improve. Setup repair ended at +10.2 ps by its own estimate, after
+resizing 172 cells, but the worst endpoints after routing were the same ones as before
+(``dn_valid`` and ``u_commit_buffer.dn_choice_write`` into ``dn_data`` and the leaf cache's install
+buffer). Once repair touches a net, the repair tool times it with the global-routing estimate, and
+that estimate was too fast.
+
+We compared the estimate with the extraction of S13's routed database net by net (68,669 signal
+nets, SS). The global route's layer RC reproduces the estimate exactly, so the difference lies in
+the layer values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net length (HPWL)
+     - Nets
+     - Wire capacitance, extracted over estimated
+     - Wire delay, extracted over estimated
+   * - under 10 um
+     - 54,533
+     - 0.85
+     - 0.98
+   * - 10 to 30 um
+     - 8,345
+     - 1.07
+     - 1.20
+   * - 30 to 60 um
+     - 3,754
+     - 1.09
+     - 1.24
+   * - over 60 um
+     - 2,037
+     - 1.09
+     - 1.28
+
+On the worst path the slack fell from +30.2 ps (estimate) to -35.1 ps (extraction) at the same
+pins: 49 ps in wire delay, nearly all on two select nets of fanout 18 and 53 over about 140 um,
+and 21 ps in cell delay from the slower slews. Total resistance per micron matches the kit's
+values, but the routed trees of high-fanout nets give the far loads 13 to 25% more series
+resistance, and the extractor puts a long segment's coupling at its end node. The global-routing
+estimates after the tree now take layer RC fitted to this extraction (``flow/wire_rc.tcl``):
+the fitted capacitance on M3 to M5 and the kit's resistance times 1.2 there. With those values the
+estimate of S13's routed database gives a wire-delay ratio of 1.04 on nets over 30 um and puts 115
+of the 124 failing endpoints under 10 ps of slack. Run S14 repeats S13 from its tree with them.
