@@ -327,13 +327,15 @@ The outline follows from the slice's area and the 2:1 rule.
   as it is wide, which gives about 117 x 231 um. The two 256x128 SRAMs stand in the north corners with
   their pins facing each other and the 128x64 tag SRAM between them, so the cache control sits in the
   space they enclose and the commit buffer lies between it and the south pins.
-- The top places S0, S1, the 80 um node cache column, S2 and S3 in a row, with 10 um channels between
-  S0 and S1 and between S2 and S3. The row is about 567 um wide. Under it a 70 um south strip holds the
-  port registers, distributor, merge, crossing and config decoder, so the top is about 567 x 303 um.
+- The top places S0, S1, the 100 um node cache column, S2 and S3 in a row, with 10 um channels
+  between S0 and S1 and between S2 and S3. The row is about 587 um wide. Under it an 80 um south strip
+  holds the port registers, distributor, merge, crossing and config decoder, so the top is about
+  592 x 314 um.
   The slices block M2 to M6, so every wire of the top runs in the strip or the column. With a 50 um
   strip and a 60 um column the top's global routing overflowed along the strip, where the slice
   bus, the downstream data and the response merge run east and west, and spilled over the slices
-  (run T10, ``runs/top_route.rst``).
+  (run T10, ``runs/top_route.rst``). With 70 and 80 um it still overflowed around the column, where
+  the placer had packed the top's logic to its target density of 60%; the top now places at 40%.
 - Slice origins sit on a 0.768 um grid, a common multiple of the M5 pitch and of the four-track period
   of M6 and M7, so the slices' reserved tracks stay in phase with the top's.
 - The ten crossing register files stand in five pairs along the strip, each request file beside the

@@ -13,10 +13,12 @@ set dbu [$block getDbUnitsPerMicron]
 # GLOBAL PLACEMENT
 # The top places for timing alone. The placer's congestion estimate spreads each net's bounding box
 # over the hardened slices, where only M7 is free; it saw 69% of the top's tiles overflowed and did
-# not converge. Global routing judges the top's congestion instead.
+# not converge. Global routing judges the top's congestion instead. The top's target density is
+# 40%: at 60% its logic gathered in the middle of the strip, where global routing overflowed (T11).
 set routability [expr {$design eq "mie_slice" ? {-routability_driven} : {}}]
+set density [dict get {mie_slice 0.60 mie_top 0.40} $design]
 set started [clock seconds]
-global_placement -density 0.60 -timing_driven {*}$routability
+global_placement -density $density -timing_driven {*}$routability
 dict set step_seconds global_placement [expr {[clock seconds] - $started}]
 
 # SCAN CHAINS

@@ -12,12 +12,15 @@ set_propagated_clock [all_clocks]
 pad_crowded_cells
 
 # ROUTING LAYERS
-# Clock nets above the leaf level keep to M5 and up. Every layer keeps a fifth of its tracks free
-# for the detailed router, and M2 two fifths, since most pin access lands there.
+# Clock nets above the leaf level keep to M5 and up. In the slice every layer keeps a fifth of its
+# tracks free for the detailed router, and M2 two fifths, since most pin access lands there. The
+# top's cells cover only a fifth of its strip and column, and with those reserves its global
+# routing had not converged after 20 extra iterations (T11), so the top keeps half as much.
 set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.2
-set_global_routing_layer_adjustment M2 0.4
+lassign [dict get {mie_slice {0.2 0.4} mie_top {0.1 0.25}} $design] adjustment pin_adjustment
+set_global_routing_layer_adjustment M2-$top_layer $adjustment
+set_global_routing_layer_adjustment M2 $pin_adjustment
 
 # A routing left with overflow is kept under another name for inspection, and stops the stage. The
 # router writes its congestion report only when edges overflow.
