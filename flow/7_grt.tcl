@@ -15,10 +15,12 @@ pad_crowded_cells
 # Clock nets above the leaf level keep to M5 and up. In the slice every layer keeps a fifth of its
 # tracks free for the detailed router, and M2 two fifths, since most pin access lands there. The
 # top's cells cover only a fifth of its strip and column, and with those reserves its global
-# routing had not converged after 20 extra iterations (T11), so the top keeps half as much.
+# routing had not converged after 20 extra iterations (T11). On the top's placement of T12, eight
+# extra iterations left 60,634 overflow with reserves of 0.1 and 0.25 and 1,412 with none above M2
+# and 0.15 on M2, most of it on M6, where the clock trunks and the long east-west buses meet.
 set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
-lassign [dict get {mie_slice {0.2 0.4} mie_top {0.1 0.25}} $design] adjustment pin_adjustment
+lassign [dict get {mie_slice {0.2 0.4} mie_top {0.0 0.15}} $design] adjustment pin_adjustment
 set_global_routing_layer_adjustment M2-$top_layer $adjustment
 set_global_routing_layer_adjustment M2 $pin_adjustment
 
