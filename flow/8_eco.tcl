@@ -95,15 +95,17 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 20
 unset_dont_use $weak_cells
-repair_timing -hold -hold_margin 8 -setup_margin 10 -max_buffer_percent 5
 
 # HOLD MENDING
-# Hold repair leaves endpoints short (RSZ-0064). Each one left gets a delay cell right in front of
-# its pin, where the path through the pin keeps at least 40 ps of setup slack, for up to three rounds.
+# Each hold miss gets a delay cell right in front of its pin, where the path through the pin keeps at
+# least 40 ps of setup slack, for up to four rounds. The round does not run the repair tool's hold
+# repair: in S14 it put a large delay cell halfway along the 140 um wire from in_valid's port buffer
+# to its register, where it drove the rest of the wire at 283 ps of slew and the path missed setup
+# by 202 ps once routed.
 set mend_cell HB1xp67_ASAP7_75t_R
 set mended 0
 set unmendable {}
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set inserted 0
   # The pins are taken first: a path found before an insertion is stale after it.
   set pins {}
