@@ -204,3 +204,32 @@ estimates after the tree now take layer RC fitted to this extraction (``flow/wir
 the fitted capacitance on M3 to M5 and the kit's resistance times 1.2 there. With those values the
 estimate of S13's routed database gives a wire-delay ratio of 1.04 on nets over 30 um and puts 115
 of the 124 failing endpoints under 10 ps of slack. Run S14 repeats S13 from its tree with them.
+
+Run S14
+-------
+
+S14 repeats S13 from its tree with the fitted layer RC in global routing and in the ECO round. At
+global routing it met setup at SS (+5.9 ps) and missed hold at FF by 6.2 ps. Routed and extracted,
+before any repair, it missed setup by 24.4 ps on 48 endpoints, against 56.7 ps on 131 in S13 with
+the same tree and placement:
+
+.. code-block:: text
+
+   routed: SS setup wns -24.4 ps tns -248.8 ps endpoints 28; FF hold wns -12.1 ps tns -485.6 ps endpoints 86;
+
+The first ECO round of S14 made it worse:
+
+.. code-block:: text
+
+   hold mending: 50 delay cells, 0 endpoints left for want of setup slack
+   repair changed 260 cells
+   detailed_route 2188 s, router violations 0
+   after repair: SS setup wns -184.9 ps tns -346.6 ps endpoints 18; FF hold wns -4.6 ps tns -4.6 ps endpoints 1;
+
+The -184.9 ps path runs from ``in_valid`` to its register, which the placer put 140 um from the
+port. The repair tool's hold repair put an HB4xp67 delay cell halfway along that wire, where it
+drove the remaining 70 um at 283 ps of slew (251 ps for the stage). The round now mends hold only
+with a delay cell right in front of each missing pin, where 40 ps of setup slack remain, and
+leaves out the repair tool's hold repair. S14's round was run again with that change on the same
+routed database, by the stage's own commands outside make, since the placement script has changed
+since S14 started (only in the top's target density).
