@@ -178,3 +178,68 @@ east-west buses over the slices, where only M7 is free and runs north and south.
 The strip is now 70 um tall and the column 80 um wide (run T11), which gives the strip 40% more
 horizontal tracks and the column's mouth a third more vertical ones. The top grows from 552 x 284
 to 572 x 304 um.
+
+Runs T11 to T13: strip, column, density and reserves
+----------------------------------------------------
+
+All three place the frozen top's T10 netlist against the slice views of S11, with
+``BLOCK_BUILD`` naming S11's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Strip, column (um)
+     - Die (um)
+     - Target density
+     - Reserves (M3 to M7, M2)
+     - clk_core placed (ps)
+     - Global routing
+   * - T11
+     - 70, 80
+     - 572 x 304
+     - 60%
+     - 0.2, 0.4
+     - -193.8 (TNS -52.7 ns)
+     - stopped after 24 extra iterations with overflow
+   * - T12
+     - 80, 100
+     - 592 x 314
+     - 40%
+     - 0.2, 0.4
+     - -209.7 (TNS -27.2 ns)
+     - stopped after 14 extra iterations with overflow
+   * - T13
+     - 80, 100
+     - 592 x 314
+     - 40%
+     - 0.0, 0.15
+     - T12's placement and tree
+     - see below
+
+The worst placed paths of all three are the slices' scan outputs in the functional mode, which
+cross the strip from the east slices to the west edge (-193.8 ps from slice 3 in T11), and the
+crossing's control bank into the response merge (-166 ps in T11).
+
+The router prints no overflow per iteration, so each setting was also judged by a short global
+routing with eight extra iterations and a congestion report, outside make. On T11's tree the
+overflow after four extra iterations was 207,000, a third of T10's, still mostly horizontal and
+concentrated on both sides of the node cache column, where the placer had packed the top's logic up
+to its target density of 60% while the strip averaged 22%. On T12's tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserves (M3 to M7, M2)
+     - Total overflow after 8 extra iterations
+     - Of it on M6
+   * - 0.1, 0.25
+     - 60,634
+     - 47,720
+   * - 0.0, 0.15
+     - 29,105
+     - 27,970
+
+What is left sits on M6, the only horizontal layer that the clock trunks may use, near the crossing
+register files east of the column. The top's cells cover a fifth of its strip and column, so the
+top now keeps no reserve above M2 (T13).
