@@ -64,14 +64,16 @@ place_macro -macro_name [[lindex $node_tags 0] getName] -orientation MY \
 # Bank k of the request store and bank k of the response store form pair k, back to back with their
 # pins outward. Banks 0 to 3 carry data bytes 8k to 8k + 7 and stand under those byte lanes of the
 # south edge. Bank 4 carries the MAC, address and control bits and stands under the node cache column,
-# where the control pins are.
+# where the control pins are. The pairs stand at the strip's south edge, since a file blocks M1 to
+# M4: in the middle of the strip, bank 2's pair left only M6 for the east-west wires there, and
+# global routing kept 682 overflowed edges around it (T13).
 set banks {}
 foreach inst [macro_insts fakeregfile_64x64] {
   regexp {g_bank\\?\[(\d)\\?\]} [$inst getName] -> bank
   dict lappend banks $bank $inst
 }
 lassign [master_size fakeregfile_64x64] file_width file_height
-set file_y [snap [expr {$margin + ($strip_height - $file_height) / 2}]]
+set file_y [snap [expr {$margin + 2.0}]]
 set lane_width [expr {([lindex $slice_x 1] + $slice_width - $margin) / 2}]
 set pair_centers [list \
   [expr {$margin + $lane_width / 2}] \
