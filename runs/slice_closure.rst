@@ -233,3 +233,36 @@ with a delay cell right in front of each missing pin, where 40 ps of setup slack
 leaves out the repair tool's hold repair. S14's round was run again with that change on the same
 routed database, by the stage's own commands outside make, since the placement script has changed
 since S14 started (only in the top's target density).
+
+The round run again with hold mended at the pins:
+
+.. code-block:: text
+
+   routed: SS setup wns -24.4 ps tns -248.8 ps endpoints 28; FF hold wns -12.1 ps tns -485.6 ps endpoints 86;
+   hold mending: 88 delay cells, 0 endpoints left for want of setup slack
+   repair changed 217 cells
+   wires cleared on 71645 nets, guides kept
+   detailed_route 2271 s, router violations 0
+   after repair: SS setup wns -5.5 ps tns -5.5 ps endpoints 1; FF hold wns -5.9 ps tns -6.9 ps endpoints 3;
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS, routed (ps)
+     - Setup after the ECO round (ps)
+     - Hold at FF after the ECO round (ps)
+   * - S11
+     - -62.8 (92 endpoints)
+     - -37.3 (29)
+     - -5.8 (23)
+   * - S13
+     - -56.7 (131)
+     - -62.8 (84)
+     - -2.6 (8)
+   * - S14
+     - -24.4 (28)
+     - -5.5 (1)
+     - -5.9 (3)
+
+The figures are the round's own, from OpenRCX at SS and FF.
