@@ -109,7 +109,8 @@ $$($(1)_OUT)/8_route.odb: $$($(1)_OUT)/keys/8_route.key $$($(1)_OUT)/7_grt.odb
 	$$(call run,$(1),8_route,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/8_route.tcl)
 
 $$($(1)_OUT)/8_eco.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_route.odb
-	$$(call run,$(1),8_eco,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/8_eco.tcl)
+	$$(call run,$(1),8_eco_1,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) ECO_FROM=8_route ECO_TO=8_eco_1 $(OPENROAD) flow/8_eco.tcl)
+	$$(call run,$(1),8_eco_2,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
 
 $$($(1)_OUT)/final.gds: $$($(1)_OUT)/keys/9_final.key $$($(1)_OUT)/8_eco.odb
 	$$(call run,$(1),9_final,$$($(1)_ENV) $(OPENROAD) flow/9_final.tcl)

@@ -4,9 +4,13 @@ source flow/common.tcl
 # The last setup and hold misses are repaired on the routed layout, against its own extraction at the
 # slow and fast corners. Cells that repair leaves alone stay where they are, new and resized cells are
 # legalized, and the layout is routed again on the global routes it had. A round that finds nothing
-# to repair writes the routed database through unchanged.
+# to repair writes the routed database through unchanged. The stage runs the round twice, the
+# second time on the first round's database (ECO_FROM and ECO_TO name them): after S14's one round,
+# one endpoint still missed setup by 5.5 ps and one hold by 5.9 ps.
 
-read_db $out/8_route.odb
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+read_db $out/$from.odb
 read_timing_views {SS FF}
 set_parasitic_estimates
 source flow/wire_rc.tcl
@@ -54,8 +58,8 @@ proc misses {} {
   return $count
 }
 
-set report [open $out/reports/8_eco.rpt w]
-extract_both_corners 8_eco_before
+set report [open $out/reports/$to.rpt w]
+extract_both_corners ${to}_before
 puts $report [slack_line "routed:"]
 
 # At the top the round writes the routed database through: its misses are structural (paths from
@@ -65,7 +69,7 @@ set found [misses]
 if {$found == 0 || $design eq "mie_top"} {
   puts $report [expr {$found ? "$found endpoints miss: left to the sign-off list" : "nothing to repair"}]
   close $report
-  write_db $out/8_eco.odb
+  write_db $out/$to.odb
   exit
 }
 
@@ -177,12 +181,12 @@ puts $report "wires cleared on $cleared nets, guides kept"
 source flow/routing.tcl
 fill_rows
 set started [clock seconds]
-set violations [route_detailed $out/reports/8_eco_drc.rpt]
+set violations [route_detailed $out/reports/${to}_drc.rpt]
 puts $report "detailed_route [expr {[clock seconds] - $started}] s, router violations $violations"
 
 # The database is written before extraction, which drops the router's patches: written after it, in
 # run S11, the GDS lost them and failed DRC (enclosure and corner spacing on M2 and M3).
-write_db $out/8_eco.odb
-extract_both_corners 8_eco_after
+write_db $out/$to.odb
+extract_both_corners ${to}_after
 puts $report [slack_line "after repair:"]
 close $report
