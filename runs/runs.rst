@@ -300,6 +300,36 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      -
      -
      - ``slice_closure.rst``
+   * - S13
+     - ``mie_slice``
+     - 7062da2, frozen; S12's tree; flow 397b86b (incremental routes kept, ECO round on kept global routes)
+     - GDS and views, sign-off run (not recorded)
+     - 72,544 routed
+     - 117.07 x 231.12
+     - +0.1 after global routing; -56.7 routed; -62.8 after the ECO round and signed off
+     - -2.05 signed off
+     - -0.4 after global routing; -10.1 routed; -2.6 after the ECO round; +5.4 signed off
+     - none
+     - 0
+     - 12,055 signed off
+     - not recorded
+     - detailed routing 1893 s, ECO round with detailed routing 2076 s
+     - ``slice_closure.rst``
+   * - S14
+     - ``mie_slice``
+     - 7062da2, frozen; S12's tree; flow d0f7a7f (fitted layer RC) and 5bdf65c (ECO round's hold mended at the pins)
+     - GDS and views, sign-off run, recorded
+     - 72,556 routed
+     - 117.07 x 231.12
+     - +5.9 after global routing; -24.4 routed; -5.5 after the ECO round and signed off (1 endpoint)
+     - -0.006 signed off
+     - -6.2 after global routing; -12.1 routed; -5.9 after the ECO round and signed off (1 endpoint)
+     - none
+     - 0
+     - 12,054 signed off
+     - 9.1% routed
+     - detailed routing 2033 s, ECO round with detailed routing 2271 s
+     - ``slice_closure.rst``
    * - T7
      - ``mie_top``
      - 7062da2
@@ -359,4 +389,64 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 13,069.4
      - 4.9% placed
      - 1425 s placement; global routing stopped after 80 minutes
+     - ``top_route.rst``
+   * - T11
+     - ``mie_top``
+     - 7062da2, frozen; T10's synthesis; S11's views; 70 um strip, 80 um column
+     - global routing, stopped with overflow
+     - 81,068 placed
+     - 572.08 x 303.75
+     - -193.8 placed (clk_core), +9.9 (clk_mc)
+     - -52.7 placed
+     - not recorded
+     - not removed after 24 extra iterations; 207,000 after 4 in a separate run
+     - not reached
+     - 12,972.2 placed
+     - 4.5% placed
+     - 737 s global placement
+     - ``top_route.rst``
+   * - T12
+     - ``mie_top``
+     - as T11; 80 um strip, 100 um column, 40% target density
+     - global routing, stopped with overflow
+     - 82,207 placed
+     - 592.06 x 313.74
+     - -209.7 placed (clk_core), +36.3 (clk_mc)
+     - -27.2 placed
+     - not recorded
+     - not removed after 14 extra iterations; 29,105 after 8 in a separate run without reserves above M2
+     - not reached
+     - 13,101.7 placed
+     - 4.5% placed
+     - 731 s global placement
+     - ``top_route.rst``
+   * - T13
+     - ``mie_top``
+     - T12's placement and tree; no global-routing reserve above M2
+     - global routing, failed with overflow
+     - 82,207 placed
+     - 592.06 x 313.74
+     - -332.8 after setup repair at the placement estimate (2,477 endpoints)
+     - not recorded
+     - -40.5 after hold repair at the placement estimate
+     - 682 edges (5,536 in all, 5,071 on M6) after 30 extra iterations
+     - not reached
+     - not recorded
+     - not recorded
+     - global routing 63 min
+     - ``top_route.rst``
+   * - T14
+     - ``mie_top``
+     - as T12, with the crossing register files at the strip's south edge
+     - global routing, running
+     - 82,174 placed
+     - 592.06 x 313.74
+     - -208.6 placed (clk_core), +16.8 (clk_mc)
+     - -0.88 placed
+     - not recorded
+     - not reached
+     - not reached
+     - 13,111.9 placed
+     - 4.5% placed
+     - 899 s global placement
      - ``top_route.rst``

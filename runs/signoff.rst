@@ -155,3 +155,15 @@ worst ``dn_valid`` into ``dn_data[71]``, and 13 pins over the slew limit, worst 
 path's select net. The lock check did not run, since the run started outside the project's usual
 folder, and the record check failed on S11's recorded setup slack.
 
+Run S14
+-------
+
+``signoff run signoff/mie_slice.toml -D build=build/r10 -j 8 --record``, 32 minutes, on S14's GDS,
+database, netlists and views after its one ECO round; its figures are in ``signoff.csv``. SIGNOFF
+FAIL, 25 checks passed. Electrical passes (no pin over the slew or capacitance limit at any corner)
+and fails only on S11's pending row. Routing, DRC, LVS, clocks (clock-pin slew 57.1 ps at TT, skew
+58.4 ps, port skew 24.2 ps), gatesim (24 of 24), rtl, equiv, coverage, mutants, IR drop (0.515%)
+and power (37.1 mW) pass. Open: setup -5.5 ps at SS on one endpoint (``mc_restart_q`` into
+``dn_data[48]``) and hold -5.9 ps at FF and -1.1 ps at TT on one scan link (``alloc_up_tag[2]``
+into ``copy_request_slot``).
+

@@ -231,3 +231,9 @@ an associative array, which Verilator evaluates in both arms and which inserts a
 a missing key) stayed hidden while every gate-level run failed (``slice_closure.rst``). All twelve
 runs pass from a randomized start, with the same figures.
 
+
+Run S14
+-------
+
+The scan shift on S14's final netlist passes both chains (8,115 flip-flops each, inverting, all
+16,230 scan flip-flops on the chains), built in 119 s and shifted in 2 s.

@@ -6,42 +6,42 @@ MAC (keyed BLAKE3 compression) and a counter tree, signs every line written ther
 upstream before the check ends, with the verdict as a separate status response. It is built for ASAP7
 at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, and a top (`mie_top`).
 
-![mie_slice after routing, run S11](runs/images/mie_slice_route.png)
+![mie_slice after routing, run S14](runs/images/mie_slice_route.png)
 
 The design is not signed off. The state of every target is in the table below and every open item is
 listed in `signoff/pending`.
 
 ## Targets
 
-Figures from the sign-off command are from the whole run of `mie_slice` on run S11
+Figures from the sign-off command are from the whole run of `mie_slice` on run S14
 (`runs/signoff.rst`, recorded in `runs/signoff.csv`). The top has no routed database: its figures are
-from placement and from its first tree (run T10, `runs/top_route.rst`).
+from placement and its tree (runs T10 to T13, `runs/top_route.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup -37.3 ps at SS (39 endpoints, TNS -0.43 ns); top after its tree: -260.8 ps over 2,083 endpoints, structural | S11, T10 |
-| clk_mc | 800 MHz | top placed: +55.5 ps | T10 |
-| Hold | 10 ps uncertainty | slice routed: -5.8 ps at FF (4 endpoints) | S11 |
-| Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S11 |
-| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 24.5 ps | S11 |
-| SLVT share | at most 25% of instances | slice 8.8% routed (rule report); top 4.9% placed | S11, T10 |
-| Skew | 80 ps within a slice, 100 ps over the block | slice 79.9 ps (sign-off figure); block not measured, the top has no routed tree | S11 |
-| Clock-pin slew | 60 ps at TT | slice 54.6 ps at TT (the clocks check passes) | S11 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S11 |
-| DRC, LVS | no error beyond a stock block's | slice: 16,800 findings, and the routing check's Min_Area and spacing findings, from router patches that the ECO round's extraction dropped before the database was written (fixed in the flow: run S12 passes DRC, LVS and routing, not recorded, `runs/signoff.rst`); LVS: 8 M2 jogs missing from the GDS, the same cause; top not reached | S11 |
-| Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (10,909 clock-tree shapes below M5), padding fails (4 cells), the rest pass; top not reached | S11, `runs/slice_closure.rst` |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup -5.5 ps at SS on 1 endpoint; top after its tree and repair at the placement estimate: -332.8 ps over 2,477 endpoints, structural | S14, T13 |
+| clk_mc | 800 MHz | top placed: +16.8 ps | T14 |
+| Hold | 10 ps uncertainty | slice routed: -5.9 ps at FF and -1.1 ps at TT on 1 scan link | S14 |
+| Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S14 |
+| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 24.2 ps | S14 |
+| SLVT share | at most 25% of instances | slice 9.1% routed (rule report); top 4.5% placed | S14, T14 |
+| Skew | 80 ps within a slice, 100 ps over the block | slice 58.4 ps (sign-off figure); block not measured, the top has no routed tree | S14 |
+| Clock-pin slew | 60 ps at TT | slice 57.1 ps at TT (the clocks check passes) | S14 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S14 |
+| DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top not reached | S14 |
+| Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (11,195 clock-tree shapes below M5), the rest pass; top not reached | S14, `runs/slice_closure.rst` |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.8 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 56 | bench `test=latency` |
 | Random and streaming rates | reported only | 223.8 and 264.6 | bench `test=rates` |
 | Cold-walk status latency | reported only | 476 cycles from request, 55 from the data's last beat | bench `test=latency` |
-| Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S11); top 97.25% and 96.45% | `runs/coverage.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S11); top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
-| Gate-level simulation | every bench run on both netlists | slice: all 24 runs pass on the synthesized and the final netlist | S11, `runs/slice_closure.rst` |
-| Slice size | about 27,000 cells (estimate) | 68,186 synthesized, 72,190 routed, CB_DEPTH 11 | S11, `runs/size.rst` |
+| Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S14); top 97.25% and 96.45% | `runs/coverage.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S14); top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
+| Gate-level simulation | every bench run on both netlists | slice: all 24 runs pass on the synthesized and the final netlist | S14, `runs/signoff.rst` |
+| Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,556 routed, CB_DEPTH 11 | S14, `runs/size.rst` |
 | Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,334 synthesized, not met | T10, `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
-| Scan shift | every chain | both slice chains pass on S11's final netlist; the top's ten on placed netlists | `runs/simulation_checks.rst`, S11 |
+| Scan shift | every chain | both slice chains pass on S14's final netlist; the top's ten on placed netlists | `runs/simulation_checks.rst`, S14 |
 
 ## Test command
 
@@ -59,7 +59,7 @@ Other targets:
 |---|---|
 | `make signoff` | both levels to GDS, the sign-off command on the slice and then the top, and the project's own checks below; hours, outside CI |
 | `make place-mie_slice`, `make final-mie_slice`, `make abstract-mie_slice` | one level through placement, to GDS, and the slice's LEF and Liberty views (one corner a session) |
-| `make eco-mie_slice` | the ECO round on the routed slice: repair on the routed extraction, hold mending, routing again |
+| `make eco-mie_slice` | two ECO rounds on the routed slice: repair on the routed extraction, hold mending, routing again on the kept global routes |
 | `make BLOCK_BUILD=DIR ...` | take the top's hardened blocks as they stand in another build folder |
 | `make rule-report` | rules 1 to 3, the south pin order, SLVT share and utilization on both routed levels |
 | `make flat-timing` | both levels flat in one session per mode and corner, with skew within each slice and over the block |
@@ -111,20 +111,21 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top has no routed database. Its global routing still had overflow after 20 of 30 extra
-  iterations and was stopped (run T10). After its tree, 2,076 endpoints missed setup at SS by up to
-  310 ps, on paths from slice outputs through the top's own logic into clock-gate enables, the node
-  cache's line select and the slice bus's head select; these want RTL changes in the top
-  (`runs/top_route.rst`). Flat timing, block skew, the top's rule report and its sign-off run wait on
-  it, and so does `make signoff` from a clean checkout.
-- The slice misses setup by 37.3 ps on 39 endpoints and hold by 5.8 ps on 4 at the slow and fast
-  corners after the ECO round, and 56 pins exceed the slew limit at SS (run S11).
-- S11's routing, DRC and LVS fail: its ECO round wrote the database after an extraction, which drops
-  the router's patches. The flow now writes it first, and run S12 passes all three, but misses setup
-  by 182.7 ps (`runs/signoff.rst`).
-- Rule 1 fails in the routed slice: 10,909 clock-tree shapes below M5, mostly jogs next to pins and
-  delay chains of abutting buffers; four padded cells touch a neighbour after S11's ECO round (the
-  round now sets the padding).
+- The top has no routed database. Its global routing overflowed in the south strip, where the
+  slices leave it every east-west wire. The strip and the node cache column are now larger, the
+  top places at 40% density and keeps no routing reserve above M2; run T13 still kept 682
+  overflowed edges on M6 around a crossing register-file pair in the middle of the strip, and run
+  T14, with the register files at the strip's south edge, was still in global routing when this was
+  written (`runs/top_route.rst`). After the top's tree and repair at the placement estimate, 2,477
+  endpoints miss setup at SS by up to 333 ps, on paths from slice outputs through the top's own
+  logic into clock-gate enables, the node cache's line select, the slice bus's head select and the
+  slices' scan outputs; these want RTL changes in the top. Flat timing, block skew, the top's rule
+  report and its sign-off run wait on the routed top, and so does `make signoff` from a clean
+  checkout, which has not run.
+- The slice misses setup by 5.5 ps on one endpoint and hold by 5.9 ps on one scan link after one ECO
+  round (run S14). The ECO stage now runs its round twice.
+- Rule 1 fails in the routed slice: 11,195 clock-tree shapes below M5, mostly jogs next to the pins
+  of clock buffers and delay chains of abutting buffers, the longest 38.9 um.
 - The top's own logic is about 77,000 cells against a size bound of 39,000 (`runs/size.rst`).
 - Mutant survivors that the bars allow are listed in `runs/mutants.rst`.
 - The reset epoch that the protocol models call for on read tags is not built. Until it is, the
