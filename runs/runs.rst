@@ -330,6 +330,21 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 9.1% routed
      - detailed routing 2033 s, ECO round with detailed routing 2271 s
      - ``slice_closure.rst``
+   * - S15
+     - ``mie_slice``
+     - 7062da2, frozen; S14 with the ECO stage's second round (d5d8e8f)
+     - GDS and views, sign-off run, recorded, SIGNOFF PASS
+     - 72,562 routed
+     - 117.07 x 231.12
+     - -5.5 before the second round; +10.3 after it; +5.7 signed off
+     - 0 signed off
+     - -5.9 before the second round; +1.0 after it; +4.3 signed off
+     - none
+     - 0
+     - 12,055 signed off
+     - 9.1% routed
+     - second ECO round with detailed routing 2200 s
+     - ``slice_closure.rst``
    * - T7
      - ``mie_top``
      - 7062da2

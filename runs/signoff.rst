@@ -167,3 +167,17 @@ and power (37.1 mW) pass. Open: setup -5.5 ps at SS on one endpoint (``mc_restar
 ``dn_data[48]``) and hold -5.9 ps at FF and -1.1 ps at TT on one scan link (``alloc_up_tag[2]``
 into ``copy_request_slot``).
 
+Run S15
+-------
+
+``signoff run signoff/mie_slice.toml -D build=build/r13 -j 10 --record``, 31 minutes, on S15's GDS,
+database, netlists and views; its figures are in ``signoff.csv``. SIGNOFF PASS, 27 checks passed,
+none failed or open. Setup +5.7 ps at SS and hold +4.3 ps at FF, clock-pin slew 57.7 ps at TT, skew
+58.5 ps, port skew 24.4 ps, no pin over the slew or capacitance limit, 0 DRC findings beyond a stock
+block's classes, LVS, routing, gatesim (24 of 24), rtl, equiv, coverage (98.87% and 98.64%),
+mutants (28 of 30, 17 of 20), IR drop (0.515%) and power (37.2 mW).
+
+S15 was built stage by stage: S12's tree (flow c25b9db), global routing and detailed routing of S14
+(d0f7a7f), S14's ECO round (5bdf65c) and the second round (d5d8e8f), the two ECO rounds run by the
+stage's own commands outside make. ``make signoff`` from a clean checkout has not rebuilt it.
+

@@ -237,3 +237,6 @@ Run S14
 
 The scan shift on S14's final netlist passes both chains (8,115 flip-flops each, inverting, all
 16,230 scan flip-flops on the chains), built in 119 s and shifted in 2 s.
+
+The scan shift on S15's final netlist passes both chains the same way (built in 125 s).
+

@@ -266,3 +266,25 @@ The round run again with hold mended at the pins:
      - -5.9 (3)
 
 The figures are the round's own, from OpenRCX at SS and FF.
+
+Run S15
+-------
+
+S15 is S14 with the ECO stage's second round, which runs the same round on the first round's
+database (d5d8e8f). The second round was run by the stage's own command outside make, on a copy of
+S14's database:
+
+.. code-block:: text
+
+   routed: SS setup wns -5.5 ps tns -5.5 ps endpoints 1; FF hold wns -5.9 ps tns -6.9 ps endpoints 3;
+   hold mending: 3 delay cells, 0 endpoints left for want of setup slack
+   repair changed 23 cells
+   wires cleared on 72079 nets, guides kept
+   detailed_route 2200 s, router violations 0
+   after repair: SS setup wns +10.3 ps tns 0.0 ps endpoints 0; FF hold wns +1.0 ps tns 0.0 ps endpoints 0;
+
+Every endpoint meets setup at SS and hold at FF by the round's own extraction.
+The whole sign-off run on S15 gives SIGNOFF PASS (``signoff.rst``). The project's own checks on
+S15: both scan chains pass, and the rule report fails rule 1 only (11,192 clock-tree shapes below
+M5, the longest 38.9 um), with padding, reserved tracks, pins and SLVT (9.1%) passing.
+

@@ -6,42 +6,44 @@ MAC (keyed BLAKE3 compression) and a counter tree, signs every line written ther
 upstream before the check ends, with the verdict as a separate status response. It is built for ASAP7
 at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, and a top (`mie_top`).
 
-![mie_slice after routing, run S14](runs/images/mie_slice_route.png)
+![mie_slice after routing, run S15](runs/images/mie_slice_route.png)
 
-The design is not signed off. The state of every target is in the table below and every open item is
-listed in `signoff/pending`.
+The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S15; the top has no
+routed database yet. The state of every target is in the table below and every open item is listed
+in `signoff/pending`.
 
 ## Targets
 
-Figures from the sign-off command are from the whole run of `mie_slice` on run S14
-(`runs/signoff.rst`, recorded in `runs/signoff.csv`). The top has no routed database: its figures are
+Figures from the sign-off command are from the whole run of `mie_slice` on run S15, which gives
+SIGNOFF PASS (`runs/signoff.rst`, recorded in `runs/signoff.csv`). S15 was built stage by stage with
+its two ECO rounds run outside make; `make signoff` from a clean checkout has not rebuilt it. The top has no routed database: its figures are
 from placement and its tree (runs T10 to T13, `runs/top_route.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup -5.5 ps at SS on 1 endpoint; top after its tree and repair at the placement estimate: -332.8 ps over 2,477 endpoints, structural | S14, T13 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +5.7 ps at SS; top after its tree and repair at the placement estimate: -332.8 ps over 2,477 endpoints, structural | S15, T13 |
 | clk_mc | 800 MHz | top placed: +16.8 ps | T14 |
-| Hold | 10 ps uncertainty | slice routed: -5.9 ps at FF and -1.1 ps at TT on 1 scan link | S14 |
-| Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S14 |
-| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 24.2 ps | S14 |
-| SLVT share | at most 25% of instances | slice 9.1% routed (rule report); top 4.5% placed | S14, T14 |
-| Skew | 80 ps within a slice, 100 ps over the block | slice 58.4 ps (sign-off figure); block not measured, the top has no routed tree | S14 |
-| Clock-pin slew | 60 ps at TT | slice 57.1 ps at TT (the clocks check passes) | S14 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S14 |
-| DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top not reached | S14 |
-| Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (11,195 clock-tree shapes below M5), the rest pass; top not reached | S14, `runs/slice_closure.rst` |
+| Hold | 10 ps uncertainty | slice routed: +4.3 ps at FF | S15 |
+| Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
+| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 24.4 ps | S15 |
+| SLVT share | at most 25% of instances | slice 9.1% routed (rule report); top 4.5% placed | S15, T14 |
+| Skew | 80 ps within a slice, 100 ps over the block | slice 58.5 ps (sign-off figure); block not measured, the top has no routed tree | S15 |
+| Clock-pin slew | 60 ps at TT | slice 57.7 ps at TT (the clocks check passes) | S15 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S15 |
+| DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top not reached | S15 |
+| Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (11,192 clock-tree shapes below M5), the rest pass; top not reached | S15, `runs/slice_closure.rst` |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.8 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 56 | bench `test=latency` |
 | Random and streaming rates | reported only | 223.8 and 264.6 | bench `test=rates` |
 | Cold-walk status latency | reported only | 476 cycles from request, 55 from the data's last beat | bench `test=latency` |
-| Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S14); top 97.25% and 96.45% | `runs/coverage.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S14); top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
-| Gate-level simulation | every bench run on both netlists | slice: all 24 runs pass on the synthesized and the final netlist | S14, `runs/signoff.rst` |
-| Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,556 routed, CB_DEPTH 11 | S14, `runs/size.rst` |
+| Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S15); top 97.25% and 96.45% | `runs/coverage.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
+| Gate-level simulation | every bench run on both netlists | slice: all 24 runs pass on the synthesized and the final netlist | S15, `runs/signoff.rst` |
+| Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,562 routed, CB_DEPTH 11 | S15, `runs/size.rst` |
 | Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,334 synthesized, not met | T10, `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
-| Scan shift | every chain | both slice chains pass on S14's final netlist; the top's ten on placed netlists | `runs/simulation_checks.rst`, S14 |
+| Scan shift | every chain | both slice chains pass on S15's final netlist; the top's ten on placed netlists | `runs/simulation_checks.rst`, S15 |
 
 ## Test command
 
@@ -122,10 +124,10 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   slices' scan outputs; these want RTL changes in the top. Flat timing, block skew, the top's rule
   report and its sign-off run wait on the routed top, and so does `make signoff` from a clean
   checkout, which has not run.
-- The slice misses setup by 5.5 ps on one endpoint and hold by 5.9 ps on one scan link after one ECO
-  round (run S14). The ECO stage now runs its round twice.
-- Rule 1 fails in the routed slice: 11,195 clock-tree shapes below M5, mostly jogs next to the pins
-  of clock buffers and delay chains of abutting buffers, the longest 38.9 um.
+- The slice's signed-off run S15 was built stage by stage, not by `make signoff` from a clean
+  checkout.
+- Rule 1 fails in the routed slice: 11,192 clock-tree shapes below M5, mostly jogs next to the pins
+  of clock buffers and delay chains of abutting buffers, the longest 38.9 um (run S15).
 - The top's own logic is about 77,000 cells against a size bound of 39,000 (`runs/size.rst`).
 - Mutant survivors that the bars allow are listed in `runs/mutants.rst`.
 - The reset epoch that the protocol models call for on read tags is not built. Until it is, the
