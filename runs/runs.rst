@@ -453,13 +453,13 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - T14
      - ``mie_top``
      - as T12, with the crossing register files at the strip's south edge
-     - global routing, running
+     - global routing, failed with overflow
      - 82,174 placed
      - 592.06 x 313.74
      - -208.6 placed (clk_core), +16.8 (clk_mc)
      - -0.88 placed
      - not recorded
-     - not reached
+     - 843 edges (6,099 in all, 5,578 on M6) after 30 extra iterations
      - not reached
      - 13,111.9 placed
      - 4.5% placed

@@ -243,3 +243,14 @@ to its target density of 60% while the strip averaged 22%. On T12's tree:
 What is left sits on M6, the only horizontal layer that the clock trunks may use, near the crossing
 register files east of the column. The top's cells cover a fifth of its strip and column, so the
 top now keeps no reserve above M2 (T13).
+
+T13 kept 682 overflowed edges (5,536 overflow in all, 5,071 on M6) after 30 extra iterations and
+63 minutes, nearly all in a 30 um wide band at bank 2's register-file pair, which stood in the
+middle of the strip and blocks M1 to M4. T14 moves every pair to the strip's south edge. Its
+placement came out far better (clk_core TNS -0.88 ns against T12's -27.2 ns, the same worst path
+from slice 3's scan output), but its global routing still kept 843 overflowed edges (6,099 in all,
+5,578 on M6) after 30 extra iterations, again in a 20 um band at bank 2's pair, now along the whole
+height of the strip. 755 of those 843 edges carry a clock net, which may run east and west only on
+M6, and the register files' read data (``u_crossing.u_response_store`` and ``u_request_store``)
+make up most of the rest. The next step is to move bank 2's pair, or the clock trunks that cross
+it, off that band, and to judge it at global routing; the top has no routed database.

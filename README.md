@@ -117,8 +117,8 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   slices leave it every east-west wire. The strip and the node cache column are now larger, the
   top places at 40% density and keeps no routing reserve above M2; run T13 still kept 682
   overflowed edges on M6 around a crossing register-file pair in the middle of the strip, and run
-  T14, with the register files at the strip's south edge, was still in global routing when this was
-  written (`runs/top_route.rst`). After the top's tree and repair at the placement estimate, 2,477
+  T14, with the register files at the strip's south edge, kept 843 in a band at the same pair, most
+  of them on edges that carry a clock net (`runs/top_route.rst`). After the top's tree and repair at the placement estimate, 2,477
   endpoints miss setup at SS by up to 333 ps, on paths from slice outputs through the top's own
   logic into clock-gate enables, the node cache's line select, the slice bus's head select and the
   slices' scan outputs; these want RTL changes in the top. Flat timing, block skew, the top's rule
