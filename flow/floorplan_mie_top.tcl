@@ -6,7 +6,7 @@
 # since the slices block M2 to M6: with a 50 um strip and a 60 um column the top's global routing
 # overflowed in the strip and spilled over the slices (run T10).
 set margin 1.08
-set strip_height 80.0
+set strip_height 100.0
 set channel 10.0
 set column_width 100.0
 set phase 0.768
