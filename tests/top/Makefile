@@ -54,6 +54,7 @@ run: $(BUILD)/Vtop_tb
 build: $(BUILD)/Vtop_tb
 
 $(BUILD)/Vtop_tb: $(addprefix $(REPO)/,$(RTL) $(BENCH))
+	mkdir -p $(BUILD)
 	cd $(REPO) && verilator $(VERILATOR_FLAGS) -Mdir $(BUILD) $(RTL) $(BENCH)
 
 clean:

@@ -1,6 +1,6 @@
 // Slice stand-in for the top bench: reads and writes through the top, no MAC or counters.
 module mie_slice #(
-  parameter int CB_DEPTH = 12
+  parameter int CB_DEPTH = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -608,6 +608,9 @@ module top_tb;
   int    seed;
 
   initial begin
+    // The top sizes its read table by its own CB_DEPTH and forwards no entry beyond it.
+    if (dut.u_slice0.CB_DEPTH != dut.CB_DEPTH)
+      fail($sformatf("stand-in slice depth %0d against the top's %0d", dut.u_slice0.CB_DEPTH, dut.CB_DEPTH));
     if (!$value$plusargs("test=%s", test))
       test = "traffic";
     if ($value$plusargs("seed=%d", seed))
