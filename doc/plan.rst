@@ -96,8 +96,10 @@ Every slice input is registered at the slice boundary and every slice output com
 the wires between the top and a slice have a whole cycle. The ready inputs are the exception. They
 drive only the enables of the output registers, so each handshake is an ordinary valid and ready pair.
 The top drives each ready input from a register of its own with no logic after it, so the slice's
-constraints give the top 450 ps of the cycle for them and 600 ps for every other port. ``CB_DEPTH`` (8 to 16, default 12) is the only
-parameter.
+constraints give the top 450 ps of the cycle for them and 600 ps for every other port. ``CB_DEPTH`` (8 to 16, default 11) is the only
+parameter. The top does not pass it to the slice instances, since the slice is hardened at its own
+default, so the two defaults must be equal. With the top at 10 and the slices at 11, the top's read
+table drops the data of reads from entry 10 and the top bench fails.
 
 ==================== ===== ====== ===================================================================
 Port                 Dir   Width  Description
