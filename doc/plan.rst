@@ -99,7 +99,7 @@ The top drives each ready input from a register of its own with no logic after i
 constraints give the top 450 ps of the cycle for them and 600 ps for every other port. ``CB_DEPTH`` (8 to 16, default 11) is the only
 parameter. The top does not pass it to the slice instances, since the slice is hardened at its own
 default, so the two defaults must be equal. With the top at 10 and the slices at 11, the top's read
-table drops the data of reads from entry 10 and the top bench fails.
+table would drop the data of every read from entry 10.
 
 ==================== ===== ====== ===================================================================
 Port                 Dir   Width  Description
