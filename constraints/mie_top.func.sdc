@@ -72,7 +72,8 @@ set_output_delay {*}$core -max 400 [get_ports sb_*]
 set_output_delay {*}$core -min 0 [get_ports sb_*]
 
 # Scan ports keep the tester's 40% of their clock's period in functional mode too. Chain 9 runs
-# through the clk_mc registers, every other chain through clk_core.
+# through the clk_mc registers, every other chain through clk_core. Chains 0 to 7 pass an AND with
+# scan_en on each side of the slices, so with scan_en held low their ports carry no timed path here.
 set_input_delay {*}$core -max 400 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set_output_delay {*}$core -max 400 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]

@@ -30,7 +30,8 @@ scan_out       out   10    Scan chain outputs
 
 Scan chains 0 to 7 run through the slices (two per slice, slice s owns chains 2s and 2s+1). Chain 8
 covers the top's clk_core registers and chain 9 its clk_mc registers. In functional mode scan_en and
-test_mode are held low.
+test_mode are held low. The top passes chains 0 to 7 to and from the slices only while scan_en is high,
+so scan_out[7:0] are low and scan_in[7:0] are ignored while it is low.
 
 Upstream request (clk_core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -115,14 +115,24 @@ module mie_top #(
   logic [119:0] event_addr;
   logic [3:0]   slice_idle;
 
+  // SCAN GATES
+  // The slices' chains reach the ports only while scan_en is high. The functional mode holds scan_en
+  // low, so the wires that cross the strip to the west edge carry a constant there and are not timed
+  // against the functional port budgets.
+  logic [7:0] slice_scan_in;
+  logic [7:0] slice_scan_out;
+
+  assign slice_scan_in = scan_in[7:0] & {8{scan_en}};
+  assign scan_out[7:0] = slice_scan_out & {8{scan_en}};
+
   // SLICES
   mie_slice u_slice0 (
     .clk         (clk_core),
     .rst_n       (slice_reset_n[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[1:0]),
-    .scan_out    (scan_out[1:0]),
+    .scan_in     (slice_scan_in[1:0]),
+    .scan_out    (slice_scan_out[1:0]),
     .slice_id    (2'd0),
     .in_valid    (bus_valid[0]),
     .in_kind     (bus_kind),
@@ -172,8 +182,8 @@ module mie_top #(
     .rst_n       (slice_reset_n[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[3:2]),
-    .scan_out    (scan_out[3:2]),
+    .scan_in     (slice_scan_in[3:2]),
+    .scan_out    (slice_scan_out[3:2]),
     .slice_id    (2'd1),
     .in_valid    (bus_valid[1]),
     .in_kind     (bus_kind),
@@ -223,8 +233,8 @@ module mie_top #(
     .rst_n       (slice_reset_n[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[5:4]),
-    .scan_out    (scan_out[5:4]),
+    .scan_in     (slice_scan_in[5:4]),
+    .scan_out    (slice_scan_out[5:4]),
     .slice_id    (2'd2),
     .in_valid    (bus_valid[2]),
     .in_kind     (bus_kind),
@@ -274,8 +284,8 @@ module mie_top #(
     .rst_n       (slice_reset_n[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[7:6]),
-    .scan_out    (scan_out[7:6]),
+    .scan_in     (slice_scan_in[7:6]),
+    .scan_out    (slice_scan_out[7:6]),
     .slice_id    (2'd3),
     .in_valid    (bus_valid[3]),
     .in_kind     (bus_kind),
