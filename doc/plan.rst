@@ -193,6 +193,21 @@ Tag bits    Meaning
 The top keeps the upstream tag and forward bit of each slice read in a table indexed by engine tag,
 written when the read passes the downstream request queue.
 
+Response merge
+~~~~~~~~~~~~~~
+
+The merge keeps each slice's response in a register of its own and writes read data, slice responses
+and config done into a queue of three entries, read data first. A read line starts only when the queue
+can take both of its beats with no entry leaving, so read data never waits at the merge.
+
+The entries stand in a ring. A push writes at the write position, which only pushes move, and
+``up_rsp_ready`` moves only the read position and the count, six flip-flops in all. The ready input
+arrives half way through the cycle, so it must not steer the 807 entry flip-flops along the strip or
+their clock gates, which missed setup at the placement estimate (``runs/top_route.rst``). The
+``up_rsp_`` outputs are the entry at the read position, a three-way select by a registered one-hot
+position, inside the 500 ps output budget. While ``up_rsp_valid`` is low they show whichever entry the
+read position points at.
+
 Node requests
 ~~~~~~~~~~~~~
 
@@ -265,7 +280,7 @@ Step                                            Registers   Time
 FIFO write and pointer publish                  1           1.25 ns (clk_mc)
 pointer synchronizer                            2           2 to 3 cycles with the clock phase
 register-file read                              1           1 cycle
-merge capture, ``up_rsp_`` output register      2           2 cycles
+merge capture, ``up_rsp_`` queue entry          2           2 cycles
 data path total                                             at most 9 cycles, 7 measured
 =============================================== =========== =====================================
 
@@ -281,7 +296,7 @@ MAC staging and launch, from beat 1             2
 compression                                     42
 compare register                                1
 retire into the slice response register         1
-merge capture and ``up_rsp_`` output register   2
+merge capture and ``up_rsp_`` queue entry       2
 status path total on an idle engine             55 to 56, 56 measured
 =============================================== =====================================
 

@@ -1,4 +1,4 @@
-// Response merge: read data, slice responses and config done into the up_rsp_ output register.
+// Response merge: read data, slice responses and config done into the up_rsp_ queue.
 module mie_response_merge (
   input  logic         clk,
   input  logic         reset_n,
@@ -71,10 +71,14 @@ module mie_response_merge (
   end
 
   // OUTPUT QUEUE
-  // Three entries, the first being the up_rsp_ register. A read line is started only when the
-  // queue can take both beats with no entry leaving, so read data never waits.
+  // Three entries in a ring. A push writes at the write position, which only pushes move, so
+  // up_rsp_ready reaches no entry and no entry's clock gate. It moves only the read position and the
+  // count. A read line is started only when the queue can take both beats with no entry leaving, so
+  // read data never waits.
   entry_t [2:0] entry_q;
-  logic [2:0] used_q;                       // thermometer, entry 0 first
+  logic [2:0] write_q;                      // one-hot ring position
+  logic [2:0] read_q;                       // one-hot ring position
+  logic [2:0] used_q;                       // thermometer
   logic       pop;
   logic       forward_q;
   logic [7:0] up_tag_q;
@@ -84,10 +88,10 @@ module mie_response_merge (
   entry_t     read_entry;
   entry_t     other_entry;
   entry_t     new_entry;
+  entry_t     head;
   logic [2:0] last_source_q;
   logic [2:0] winner;
   logic [4:0] candidate;
-  logic [1:0] insert;
 
   assign up_rsp_valid = used_q[0] && reset_n;
   assign pop = up_rsp_valid && up_rsp_ready;
@@ -144,40 +148,49 @@ module mie_response_merge (
   assign push = read_push || other_push;
   assign new_entry = read_push ? read_entry : other_entry;
 
-  always_comb begin
-    insert = 2'(used_q[0]) + 2'(used_q[1]) + 2'(used_q[2]) - 2'(pop);
-  end
-
   // A read line may start if at most one entry is in use once this cycle's push is in.
   assign merge_room = !used_q[1] && !(used_q[0] && (response_valid || |candidate));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       used_q <= '0;
+      write_q <= 3'b001;
+      read_q <= 3'b001;
       last_source_q <= '0;
     end else begin
       if (pop && !push)
         used_q <= {1'b0, used_q[2:1]};
       else if (push && !pop)
         used_q <= {used_q[1:0], 1'b1};
+      if (push)
+        write_q <= {write_q[1:0], write_q[2]};
+      if (pop)
+        read_q <= {read_q[1:0], read_q[2]};
       if (other_push)
         last_source_q <= winner;
     end
     for (int index = 0; index < 3; index++) begin
-      if (pop && index < 2 && used_q[index+1])
-        entry_q[index] <= entry_q[index+1];
-      if (push && insert == 2'(index))
+      if (push && write_q[index])
         entry_q[index] <= new_entry;
+      if (!reset_n)
+        entry_q[index].last <= 1'b0;
     end
-    if (!reset_n)
-      entry_q[0].last <= 1'b0;
   end
 
-  assign up_rsp_kind = entry_q[0].kind;
-  assign up_rsp_tag = entry_q[0].tag;
-  assign up_rsp_status = entry_q[0].status;
-  assign up_rsp_data = entry_q[0].data;
-  assign up_rsp_last = entry_q[0].last;
+  // OUTPUT SELECT
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < 3; index++) begin
+      if (read_q[index])
+        head = head | entry_q[index];
+    end
+  end
+
+  assign up_rsp_kind = head.kind;
+  assign up_rsp_tag = head.tag;
+  assign up_rsp_status = head.status;
+  assign up_rsp_data = head.data;
+  assign up_rsp_last = head.last;
 
   assign empty = !used_q[0] && !(|held_valid_q) && !(|slice_valid);
 
