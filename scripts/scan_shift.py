@@ -125,8 +125,43 @@ def read_model_outputs(paths):
 
 
 # CHAIN TRACE
-# A chain is followed from its scan_out port back to scan_in. Only scan flops, buffers, inverters and
-# hardened blocks may lie on it, and each QN and each inverter flips the data.
+def resolve(module, net):
+    while net in module.aliases:
+        net = module.aliases[net]
+    return net
+
+
+def drivers_of(modules, outputs, module, net):
+    drivers = []
+    for instance, pin in module.loads.get(net, []):
+        cell = module.cells[instance][0]
+        base = pin.split("[")[0]
+        if cell in modules:
+            if modules[cell].ports.get(base, ("",))[0] == "output":
+                drivers.append((instance, cell, pin))
+        elif base in outputs.get(cell, ()):
+            drivers.append((instance, cell, pin))
+    return drivers
+
+
+# True when the net is the scan_en port, or a buffered copy of it.
+def from_scan_enable(modules, outputs, module, net):
+    while True:
+        net = resolve(module, net)
+        if net == "scan_en":
+            return True
+        drivers = drivers_of(modules, outputs, module, net)
+        if len(drivers) != 1:
+            return False
+        instance, cell, pin = drivers[0]
+        if not (re.match(r"(BUF|HB)", cell) and pin == "Y"):
+            return False
+        net = module.cells[instance][1]["A"]
+
+
+# A chain is followed from its scan_out port back to scan_in. Only scan flops, buffers, inverters,
+# hardened blocks and the top's scan gates (a two-input AND or NAND with scan_en, which is high in
+# shift) may lie on it, and each QN, each inverter and each NAND flips the data.
 def trace(modules, outputs, name, chain, order=None):
     module = modules[name]
     net = f"scan_out[{chain}]"
@@ -135,23 +170,14 @@ def trace(modules, outputs, name, chain, order=None):
     segments = []
     seen = set()
     while True:
-        while net in module.aliases:
-            net = module.aliases[net]
+        net = resolve(module, net)
         if net == f"scan_in[{chain}]":
             return flops, parity, segments
         if net.startswith("const:"):
             raise ChainError(f"ends on a constant in {name}")
         if net.startswith("scan_in["):
             raise ChainError(f"starts at {net} of {name}")
-        drivers = []
-        for instance, pin in module.loads.get(net, []):
-            cell = module.cells[instance][0]
-            base = pin.split("[")[0]
-            if cell in modules:
-                if modules[cell].ports.get(base, ("",))[0] == "output":
-                    drivers.append((instance, cell, pin))
-            elif base in outputs.get(cell, ()):
-                drivers.append((instance, cell, pin))
+        drivers = drivers_of(modules, outputs, module, net)
         if len(drivers) != 1:
             raise ChainError(f"net {net} in {name} has {len(drivers)} drivers")
         instance, cell, pin = drivers[0]
@@ -172,6 +198,13 @@ def trace(modules, outputs, name, chain, order=None):
         elif re.match(r"(INV|CKINV)", cell) and pin == "Y":
             parity ^= 1
             net = pins["A"]
+        elif re.match(r"N?AND2x", cell) and pin == "Y":
+            data = [pins[input] for input in ("A", "B") if not from_scan_enable(modules, outputs, module, pins[input])]
+            if len(data) != 1:
+                raise ChainError(f"passes {cell} {instance} in {name}, which is not a gate on scan_en")
+            if cell.startswith("NAND"):
+                parity ^= 1
+            net = data[0]
         elif cell in modules and pin.startswith("scan_out["):
             inner = int(pin[9:-1])
             inner_flops, inner_parity, _ = trace(modules, outputs, cell, inner)
