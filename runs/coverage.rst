@@ -29,7 +29,9 @@ Both columns come from ``signoff run signoff/NAME.toml --only coverage -j 4`` on
 first was run on the working tree on top of 1639085, whose node cache change has since landed as
 fba0d45. The second was run on the working tree on top of bdd5aa4, which also carries the new
 side-band arbiter, so the top's point count moved by four besides the exclusions. The coverage check
-passes at both levels, so ``signoff/pending`` needs no coverage row.
+passes at both levels, so ``signoff/pending`` needs no coverage row. After the top's response merge
+ring and scan gates (43b5ca4, ``top_route.rst``) the top gives 97.27% of lines (2850 of 2930) and
+96.48% of branches (1260 of 1306).
 
 Stimulus added
 --------------

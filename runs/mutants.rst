@@ -29,6 +29,11 @@ bdd5aa4, with the RTL of 32f7c1a before the leaf-cache fix, by
      - 16 of 20, one more proved equivalent
      - 1234 s
 
+After the top's response merge ring and scan gates (43b5ca4, ``top_route.rst``) the top gives 27 of 30
+and 16 of 20 again, with one more proved equivalent, in 1202 s. The two mutants drawn in the merge (a bit
+of the new output select and a bit of the count) are caught, and the survivors are those listed below.
+The config idle check's survivor, 22 at ``mie_top.sv:575`` before, is now drawn as 21.
+
 What the bench gained
 ---------------------
 
@@ -98,7 +103,7 @@ Survivors
      - it matters only if the request FIFO goes down and comes back within one line. A slice line takes
        four cycles from its grant, and a clk_mc reset keeps the FIFO down for at least 16 cycles.
    * - ``mie_top``
-     - 22, ``mie_top.sv:575``, ``response_available`` in the config idle check
+     - 21, ``mie_top.sv:585``, ``response_available`` in the config idle check
      - every response in the FIFO belongs to a read whose slice entry or node cache entry is still
        live, so the engine is never idle while one waits. Only a response to no read would show it, and
        the interface note does not allow one.

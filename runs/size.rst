@@ -85,3 +85,7 @@ Synthesis has run with ``-nofsm`` since run S10 (``slice_closure.rst``). The sam
 CB_DEPTH 11 then gives 68,186 cells for ``mie_slice`` (S10's synthesis, reused by S11) and 77,334 for
 the top's own logic (T10). The slice routes with 72,190 standard cells (S11, rule report), fewer than
 S9's 82,441, since its scan order now needs far fewer hold delay cells.
+
+The top's response merge ring and scan gates (43b5ca4, ``top_route.rst``) give 78,136 cells for the
+top's own logic, against 77,334 for 9198a36 synthesized again with the same script. The merge alone
+goes from 3,348 to 2,464 cells, and the rest of the change is ABC mapping the flat top differently.

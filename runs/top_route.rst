@@ -254,3 +254,92 @@ height of the strip. 755 of those 843 edges carry a clock net, which may run eas
 M6, and the register files' read data (``u_crossing.u_response_store`` and ``u_request_store``)
 make up most of the rest. The next step is to move bank 2's pair, or the clock trunks that cross
 it, off that band, and to judge it at global routing; the top has no routed database.
+
+Top RTL changes for three misses of its own
+-------------------------------------------
+
+The timing of the placed top at the slow corner, at the placement estimate after setup repair, keeps
+three groups of misses that come from the top's RTL rather than from its placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst slack
+     - Cause
+   * - slices' ``scan_out`` pins to ``scan_out[7:0]``
+     - -240 ps
+     - the functional mode's 400 ps budget on scan ports, on a wire across the strip to the west edge
+   * - ``scan_in[7:0]`` to the slices' ``scan_in`` pins
+     - -155 ps
+     - the same budget, from the west edge to the slices
+   * - ``up_rsp_ready`` into the response merge
+     - -182 ps
+     - an input at 500 ps that shifted the merge's three entries (807 flip-flops spread by byte lane
+       along the south edge) and steered their synthesized clock gates
+
+This record is the reason for two RTL changes of the top. The slice's RTL is unchanged.
+
+- Each of the slices' scan inputs and outputs passes an AND with ``scan_en`` in ``mie_top``. The
+  functional SDC holds ``scan_en`` at 0, so these ports carry a constant there and have no timed path.
+  In shift (``scan_en`` at 1) the chains are unchanged and keep the tester's budget. Neither SDC
+  changed beyond a comment, and no exception was added. The scan shift trace now follows a chain
+  through such a gate.
+- The merge's entries stand in a ring. A push writes at a write position that only pushes move, and
+  ``up_rsp_ready`` moves only the read position and the count. The ``up_rsp_`` outputs are the entry
+  at the read position, a three-way select per bit after the entry registers. The interface note
+  gives no rule that the outputs come straight from flip-flops, and the port budget of 500 ps leaves
+  room for the select.
+
+Traced from the port through logic in the synthesized netlists, ``up_rsp_ready`` reached 541 flip-flop
+inputs and 3 clock-gate enables before the change, and reaches 6 flip-flop inputs and no clock gate
+after it. The placed top has not been timed with the changes, so the slack they gain is not measured.
+
+A miter of the old and the new merge, with the data narrowed to 4 bits and the crossing's line start
+modelled as in ``mie_crossing`` and ``mie_slice_bus``, was proved with abc pdr: ``up_rsp_valid``,
+``merge_room``, ``empty`` and both readies are equal in every cycle, and the beat fields in every
+cycle with ``up_rsp_valid`` high. While it is low the new outputs show whichever entry the read
+position points at. A planted fault in the read position fails the proof in three cycles. The miter
+is not kept in the repository, since it needs the old module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (9198a36)
+     - After (43b5ca4)
+   * - ``FIGURE data_latency_cycles``, ``status_latency_cycles``
+     - 7, 56
+     - 7, 56
+   * - ``FIGURE lines_per_kcycle``
+     - 285.8
+     - 285.8
+   * - random and streaming rates, cold walk
+     - 223.8, 264.6, 476 and 55
+     - 223.8, 264.6, 476 and 55
+   * - top bench, slice bench (sign-off command)
+     - 16 of 16, 15 of 15
+     - 16 of 16, 15 of 15
+   * - four-state reset simulation (RTL)
+     - all nine outputs known
+     - all nine outputs known
+   * - mutants of the top
+     - 27 of 30, 16 of 20 (one more proved equivalent), as recorded in ``mutants.rst``, not run again
+     - 27 of 30, 16 of 20 (one more proved equivalent), the same survivors
+   * - coverage of the top's runs, lines and branches
+     - 97.25% and 96.45%, as recorded in ``coverage.rst``, not run again
+     - 97.27% and 96.48%
+   * - top's own synthesis, cells
+     - 77,334
+     - 78,136
+   * - merge synthesized alone, cells
+     - 3,348
+     - 2,464
+
+The bench logs differ only in the simulator's run times. The top's count moves with more than the
+merge: the scan gates alone, 16 AND cells and a buffer on 9198a36, gave 79,036 cells, since ABC maps
+the flat top differently after any change. The merge alone loses 884 cells, because each entry now
+loads only the new beat instead of choosing between it and the next entry.
+
+Not run: placement and timing of the changed top, its scan shift (the top has no final netlist), and
+the early constraint check of the top, which needs the slice's views in the build folder.

@@ -37,11 +37,11 @@ from placement and its tree (runs T10 to T13, `runs/top_route.rst`).
 | Status latency | at most 58 cycles | 56 | bench `test=latency` |
 | Random and streaming rates | reported only | 223.8 and 264.6 | bench `test=rates` |
 | Cold-walk status latency | reported only | 476 cycles from request, 55 from the data's last beat | bench `test=latency` |
-| Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S15); top 97.25% and 96.45% | `runs/coverage.rst` |
+| Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S15); top 97.27% and 96.48% | `runs/coverage.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
 | Gate-level simulation | every bench run on both netlists | slice: all 24 runs pass on the synthesized and the final netlist | S15, `runs/signoff.rst` |
 | Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,562 routed, CB_DEPTH 11 | S15, `runs/size.rst` |
-| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,334 synthesized, not met | T10, `runs/size.rst` |
+| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 78,136 synthesized, not met | 43b5ca4, `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
 | Scan shift | every chain | both slice chains pass on S15's final netlist; the top's ten on placed netlists | `runs/simulation_checks.rst`, S15 |
 
