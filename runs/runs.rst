@@ -465,3 +465,48 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 4.5% placed
      - 899 s global placement
      - ``top_route.rst``
+   * - T15
+     - ``mie_top``
+     - 7062da2, T10's synthesis; S15's views; 100 um strip
+     - detailed routing, not converged when the session's runs stopped
+     - 81,825 placed
+     - 592.06 x 333.72
+     - -489.5 after repair at global routing (-251.1 placed)
+     - -496 after repair at global routing (-63.5 placed)
+     - -69.8 after repair at global routing
+     - none after 8 extra iterations
+     - 352 after 17 of 64 iterations
+     - 13,036.4 placed
+     - 4.6% placed
+     - 959 s global placement
+     - ``top_route.rst``
+   * - T16
+     - ``mie_top``
+     - as T15, clock gates split at 60 um
+     - global routing's placement repair, stopped
+     - T15's placement, 410 gate copies added
+     - 592.06 x 333.72
+     - -491.0 after setup repair at the placement estimate
+     - -47.2 at the placement estimate
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+     - not recorded
+     - T15's placement
+     - ``top_route.rst``
+   * - T17
+     - ``mie_top``
+     - 43b5ca4 (scan gates, merge ring), merged at 8b9d85f; S15's views; 100 um strip
+     - global routing with repair
+     - 82,227 placed
+     - 592.06 x 333.72
+     - -474.4 after repair at global routing (-148.7 placed); clk_mc -352.1
+     - -467 after repair at global routing (-41.4 placed)
+     - -51.3 after repair at global routing
+     - none after 8 extra iterations
+     - not reached
+     - 13,072.0 placed
+     - 5.4% placed
+     - 1127 s global placement
+     - ``top_route.rst``

@@ -343,3 +343,132 @@ loads only the new beat instead of choosing between it and the next entry.
 
 Not run: placement and timing of the changed top, its scan shift (the top has no final netlist), and
 the early constraint check of the top, which needs the slice's views in the build folder.
+
+Runs T15 to T17: a 100 um strip
+-------------------------------
+
+T15 is T14 with the strip 100 um tall, which makes the top 592 x 334 um. It places the frozen top's T10
+netlist against the routed slice's own views (S15), and the Makefile took it from the floorplan to
+detailed routing without a stop. Global routing then had no overflow after 8 extra iterations and
+5 min 45 s, against T14's 843 overflowed edges after 30:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2538469        703759           27.72%             0 /  0 /  0
+   M4             2991044        892451           29.84%             0 /  0 /  0
+   M6             1016546        249754           24.57%             0 /  0 /  0
+   Total         14393917       2881158           20.02%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1874902 um
+
+The wire is 16% shorter than T14's 2.22 m, since east-west nets no longer detour round the register
+files. Timing is worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, clk_core
+     - T14
+     - T15
+   * - placed (ideal clocks)
+     - -208.6 ps, TNS -0.88 ns
+     - -251.1 ps, TNS -63.5 ns
+   * - after the tree and setup repair, placement estimate
+     - -230.7 ps, 2,142 endpoints
+     - -399.2 ps, 2,421 endpoints
+   * - after repair at global routing
+     - not reached
+     - -489.5 ps, TNS -496 ns; hold at FF -69.8 ps
+
+Besides the slices' scan outputs, T15's placement lost time on one path family: the response store's
+bank 4 (tags and control) through the read table into the merge's entry registers (469 endpoints,
+-169 ps placed). The placer put the read table at y = 80 um and x = 404 um, 70 um north of where T14
+had it, halfway to the slices that write it, so the lookup runs 130 um east and back. After the tree
+the worst paths are clock-gate enables: the merge's gates from the bank 4 read (-468 ps before repair),
+``up_rsp_ready`` into the merge (-354 ps) and slice 0's ``dn_valid`` into the read table's entry gates
+(-294 ps).
+
+T15's detailed routing (8 threads, 64 iterations at most) did not converge in the time this
+record covers. Its violations by iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 8
+     - 12
+     - 16
+   * - Violations
+     - 71,814
+     - 21,748
+     - 17,235
+     - 2,647
+     - 1,111
+     - 532
+     - 395
+     - 352
+
+The first three iterations took 26, 26 and 21 minutes, and the slice's own routing needed five
+iterations in all (S13). From the eighth on, each iteration takes 5 to 8 minutes with only two of the
+eight threads busy, so the rest lies in a few places. The global routes point to them. Counted per
+5 um tile, the M2 guides peak at 648 (median 242, 99th percentile 509) in two places: at the
+column's mouth next to slice 2's south-west corner (x 340 to 360 um, y 70 to 100 um) and next to
+slice 1's south-east corner (x 220 to 250 um, y 70 to 95 um), with about 250 cell pins a tile. The
+cells there fill 35% and 44% of the area and are mostly repair, hold and clock buffers beside the
+node cache's and the side band's logic, which the placer gathered at its 40% target density where the
+column meets the strip. The next run lowers the top's target density to 30%, which the strip's 16%
+utilization leaves room for.
+
+Run T16 was an idea judged on T15's placement: each synthesized clock gate whose registers span more
+than 60 um was split, its registers halved along the longer side of their box until each part fits,
+with a copy of the gate at each part's centre. It split 77 gates into 410 more copies. The tree then
+needed 1,666 skew-trim buffers against T15's 3,193, and its flip-flops spread over 547 ps against 602.
+But setup after repair at the placement estimate came out at -491.0 ps and TNS -47.2 ns, against
+T15's -399.2 ps and -34.5 ns. The enables of the widest gates (the merge's and the dn port's) come
+from one place, so the copies moved their wire from the gated clock onto the enable, and the repair
+left it longer. The split is not kept, and T16 was stopped in global routing's repair.
+
+T17 is T15 with the top's RTL changes of this record (scan gates and the merge's ring), on T15's
+settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, clk_core
+     - T15
+     - T17
+   * - placed (ideal clocks)
+     - -251.1 ps, TNS -63.5 ns
+     - -148.7 ps, TNS -41.4 ns
+   * - after the tree and setup repair, placement estimate
+     - -399.2 ps, TNS -34.5 ns, 2,421 endpoints
+     - -299.6 ps, TNS -12.0 ns, 1,987 endpoints
+   * - global routing
+     - no overflow after 8 extra iterations
+     - no overflow after 8 extra iterations, 1.90 m of wire
+   * - after repair at global routing, clk_core
+     - -489.5 ps, TNS -496 ns
+     - -474.4 ps, TNS -467 ns
+   * - after repair at global routing, clk_mc
+     - -60.6 ps
+     - -352.1 ps
+   * - hold at FF after repair at global routing
+     - -69.8 ps
+     - -51.3 ps
+
+T17's worst placed path is again the bank 4 read through the read table into the merge's entries
+(-148.7 ps, 585 endpoints). The scan paths and ``up_rsp_ready`` no longer appear among the placed
+misses, but the merge's read position now reaches the ``up_rsp_`` outputs through the select by a
+net that runs along the whole south edge (213 endpoints, -83.1 ps placed). A copy of the read
+position for each group of byte lanes would shorten it.
+
+Both runs lose far more at global routing than at the placement estimate (T17's TNS goes from -12.0
+to -467 ns), so the estimate after the tree misleads the top's repair. T17's new clk_mc miss shows
+one way: ``dn_req_ready`` (450 ps outside) reaches the read address of bank 3's request file through
+two HB4 delay cells of 131 and 146 ps, which hold repair put there to give the register file its
+50 ps of hold from an input whose earliest arrival is 0.

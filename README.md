@@ -8,25 +8,26 @@ at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, a
 
 ![mie_slice after routing, run S15](runs/images/mie_slice_route.png)
 
-The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S15; the top has no
-routed database yet. The state of every target is in the table below and every open item is listed
-in `signoff/pending`.
+The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S15. The top has no
+routed database yet: with its strip 100 um tall it routes globally without overflow (run T15), but its
+detailed routing had not converged when the runs stopped. The state of every target is in the table
+below and every open item is listed in `signoff/pending`.
 
 ## Targets
 
 Figures from the sign-off command are from the whole run of `mie_slice` on run S15, which gives
 SIGNOFF PASS (`runs/signoff.rst`, recorded in `runs/signoff.csv`). S15 was built stage by stage with
-its two ECO rounds run outside make; `make signoff` from a clean checkout has not rebuilt it. The top has no routed database: its figures are
-from placement and its tree (runs T10 to T13, `runs/top_route.rst`).
+its two ECO rounds run outside make; `make signoff` from a clean checkout has not rebuilt it. The top
+has no routed database. Its figures are from global routing (runs T15 and T17, `runs/top_route.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +5.7 ps at SS; top after its tree and repair at the placement estimate: -332.8 ps over 2,477 endpoints, structural | S15, T13 |
-| clk_mc | 800 MHz | top placed: +16.8 ps | T14 |
-| Hold | 10 ps uncertainty | slice routed: +4.3 ps at FF | S15 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +5.7 ps at SS; top after repair at global routing: -474.4 ps, TNS -467 ns | S15, T17 |
+| clk_mc | 800 MHz | top after repair at global routing: -352.1 ps | T17 |
+| Hold | 10 ps uncertainty | slice routed: +4.3 ps at FF; top after repair at global routing: -51.3 ps at FF | S15, T17 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 24.4 ps | S15 |
-| SLVT share | at most 25% of instances | slice 9.1% routed (rule report); top 4.5% placed | S15, T14 |
+| SLVT share | at most 25% of instances | slice 9.1% routed (rule report); top 5.4% placed | S15, T17 |
 | Skew | 80 ps within a slice, 100 ps over the block | slice 58.5 ps (sign-off figure); block not measured, the top has no routed tree | S15 |
 | Clock-pin slew | 60 ps at TT | slice 57.7 ps at TT (the clocks check passes) | S15 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S15 |
