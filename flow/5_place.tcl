@@ -14,9 +14,11 @@ set dbu [$block getDbUnitsPerMicron]
 # The top places for timing alone. The placer's congestion estimate spreads each net's bounding box
 # over the hardened slices, where only M7 is free; it saw 69% of the top's tiles overflowed and did
 # not converge. Global routing judges the top's congestion instead. The top's target density is
-# 40%: at 60% its logic gathered in the middle of the strip, where global routing overflowed (T11).
+# 30%. At 60% its logic gathered in the middle of the strip, where global routing overflowed (T11).
+# At 40% detailed routing stalled at about 350 violations where the node cache's column meets the
+# strip, whose tiles held up to 345 cell pins in 25 um2 (T15); at 30% they hold up to 257 (T18).
 set routability [expr {$design eq "mie_slice" ? {-routability_driven} : {}}]
-set density [dict get {mie_slice 0.60 mie_top 0.40} $design]
+set density [dict get {mie_slice 0.60 mie_top 0.30} $design]
 set started [clock seconds]
 global_placement -density $density -timing_driven {*}$routability
 dict set step_seconds global_placement [expr {[clock seconds] - $started}]

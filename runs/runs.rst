@@ -510,3 +510,18 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 5.4% placed
      - 1127 s global placement
      - ``top_route.rst``
+   * - T18
+     - ``mie_top``
+     - 43b5ca4 as T17; top target density 30%
+     - placement (tree and global routing not ended)
+     - 83,592 placed
+     - 592.06 x 333.72
+     - -153.1 placed
+     - -48.9 placed
+     - not reached
+     - not reached
+     - not reached
+     - 13,264.3 placed
+     - not recorded
+     - 989 s global placement
+     - ``top_route.rst``

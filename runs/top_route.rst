@@ -424,6 +424,9 @@ node cache's and the side band's logic, which the placer gathered at its 40% tar
 column meets the strip. The next run lowers the top's target density to 30%, which the strip's 16%
 utilization leaves room for.
 
+``images/mie_top_grt.png`` is T15 after global routing: the four slices above the strip, the node
+cache's SRAMs at the top of the column, and the five register-file pairs along the south edge.
+
 Run T16 was an idea judged on T15's placement: each synthesized clock gate whose registers span more
 than 60 um was split, its registers halved along the longer side of their box until each part fits,
 with a copy of the gate at each part's centre. It split 77 gates into 410 more copies. The tree then
@@ -472,3 +475,32 @@ to -467 ns), so the estimate after the tree misleads the top's repair. T17's new
 one way: ``dn_req_ready`` (450 ps outside) reaches the read address of bank 3's request file through
 two HB4 delay cells of 131 and 146 ps, which hold repair put there to give the register file its
 50 ps of hold from an input whose earliest arrival is 0.
+
+Run T18: the top's target density at 30%
+----------------------------------------
+
+T18 is T17 with the top's target density lowered from 40% to 30%, judged at placement against T17's
+placement of the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed
+     - T17 (40%)
+     - T18 (30%)
+   * - clk_core
+     - -148.7 ps, TNS -41.4 ns
+     - -153.1 ps, TNS -48.9 ns
+   * - cells, area
+     - 82,227, 13,072.0 um2
+     - 83,592, 13,264.3 um2
+   * - cell pins per 5 um tile, 99th percentile and most
+     - 289, 322
+     - 226, 257
+   * - cell area over the two corners' boxes (x 340 to 360 and 220 to 250 um, y 70 to 100 um)
+     - 34%, 37%
+     - 25%, 27%
+
+The corners where T15's detailed routing stalled hold a quarter fewer cells, for 4 ps of placed setup.
+The Makefile now places the top at 30%. T18 went on to its tree and global routing, which had not
+ended when the runs stopped, and it has not been routed in detail.
