@@ -240,3 +240,14 @@ The scan shift on S14's final netlist passes both chains (8,115 flip-flops each,
 
 The scan shift on S15's final netlist passes both chains the same way (built in 125 s).
 
+
+Scan gates at the top
+---------------------
+
+Since 43b5ca4 the top passes the slices' chains through an AND with ``scan_en`` on each side, and the
+trace follows a chain through a two-input AND or NAND whose other input is ``scan_en`` or a buffered
+copy of it. With that trace, S15's final netlist passes both chains as before, and the four planted
+faults (``broken_link``, ``scan_enable``, ``report_count``, ``missing_netlist``) are caught with their
+expected lines. A planted OR in place of a scan gate fails the trace on a small netlist written for
+the test, which is not kept. The top has no final netlist, so its ten chains have not been shifted
+through the gates.
