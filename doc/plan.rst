@@ -203,12 +203,16 @@ and config done into a queue of three entries, read data first. A read line star
 can take both of its beats with no entry leaving, so read data never waits at the merge.
 
 The entries stand in a ring. A push writes at the write position, which only pushes move, and
-``up_rsp_ready`` moves only the read position and the count, six flip-flops in all. The ready input
-arrives half way through the cycle, so it must not steer the 807 entry flip-flops along the strip or
-their clock gates, which missed setup at the placement estimate (``runs/top_route.rst``). The
-``up_rsp_`` outputs are the entry at the read position, a three-way select by a registered one-hot
-position, inside the 500 ps output budget. While ``up_rsp_valid`` is low they show whichever entry the
-read position points at.
+``up_rsp_ready`` moves only the read position and the count. The ready input arrives half way through
+the cycle, so it must not steer the 807 entry flip-flops along the strip or their clock gates, which
+missed setup at the placement estimate (``runs/top_route.rst``). The ``up_rsp_`` outputs are the entry
+at the read position, a three-way select by a registered one-hot position, inside the 500 ps output
+budget. While ``up_rsp_valid`` is low they show whichever entry the read position points at.
+
+The read position is held in four equal copies, one for each 64-bit quarter of ``up_rsp_data``, so
+that no flip-flop drives selects along the whole south edge. Kind, tag, status and last use the copy
+of bytes 16 to 23, since most of their pins lie in the east half of the node cache column. Synthesis
+keeps the copies apart, and ``up_rsp_ready`` then reaches 15 flip-flops.
 
 Node requests
 ~~~~~~~~~~~~~

@@ -34,6 +34,7 @@ module mie_response_merge (
 
   localparam logic [1:0] KIND_READ_DATA = 2'd0;
   localparam logic [1:0] KIND_CONFIG_DONE = 2'd3;
+  localparam int CONTROL_QUARTER = 2;
 
   typedef struct packed {
     logic [1:0]   kind;
@@ -77,7 +78,7 @@ module mie_response_merge (
   // read data never waits.
   entry_t [2:0] entry_q;
   logic [2:0] write_q;                      // one-hot ring position
-  logic [2:0] read_q;                       // one-hot ring position
+  (* keep *) logic [3:0][2:0] read_q;       // one-hot ring position, a copy per data quarter
   logic [2:0] used_q;                       // thermometer
   logic       pop;
   logic       forward_q;
@@ -155,7 +156,8 @@ module mie_response_merge (
     if (!reset_n) begin
       used_q <= '0;
       write_q <= 3'b001;
-      read_q <= 3'b001;
+      for (int quarter = 0; quarter < 4; quarter++)
+        read_q[quarter] <= 3'b001;
       last_source_q <= '0;
     end else begin
       if (pop && !push)
@@ -164,8 +166,10 @@ module mie_response_merge (
         used_q <= {used_q[1:0], 1'b1};
       if (push)
         write_q <= {write_q[1:0], write_q[2]};
-      if (pop)
-        read_q <= {read_q[1:0], read_q[2]};
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if (pop)
+          read_q[quarter] <= {read_q[quarter][1:0], read_q[quarter][2]};
+      end
       if (other_push)
         last_source_q <= winner;
     end
@@ -178,11 +182,23 @@ module mie_response_merge (
   end
 
   // OUTPUT SELECT
+  // The read position is held four times, one copy for each 64-bit quarter of up_rsp_data, since one
+  // copy drove the selects along the whole south edge and missed setup at the ports. Kind, tag,
+  // status and last take the copy of bytes 16 to 23, the lanes nearest their pins. The keep attribute
+  // stops synthesis from merging the copies.
   always_comb begin
     head = '0;
     for (int index = 0; index < 3; index++) begin
-      if (read_q[index])
-        head = head | entry_q[index];
+      if (read_q[CONTROL_QUARTER][index]) begin
+        head.kind = head.kind | entry_q[index].kind;
+        head.tag = head.tag | entry_q[index].tag;
+        head.status = head.status | entry_q[index].status;
+        head.last = head.last | entry_q[index].last;
+      end
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if (read_q[quarter][index])
+          head.data[64*quarter +: 64] = head.data[64*quarter +: 64] | entry_q[index].data[64*quarter +: 64];
+      end
     end
   end
 

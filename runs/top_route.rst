@@ -504,3 +504,56 @@ placement of the same netlist:
 The corners where T15's detailed routing stalled hold a quarter fewer cells, for 4 ps of placed setup.
 The Makefile now places the top at 30%. T18 went on to its tree and global routing, which had not
 ended when the runs stopped, and it has not been routed in detail.
+
+Copies of the merge's read position
+-----------------------------------
+
+T17's placement put a new miss on the ``up_rsp_`` outputs: the merge's three read position flip-flops
+drive the select of every output bit, about 270 selects spread by byte lane along the whole 590 um of
+the south edge (213 endpoints, -83.1 ps placed). The merge now holds the read position in four
+copies, one for each 64-bit quarter of ``up_rsp_data`` (bytes 8k to 8k + 7). Every copy resets and
+moves exactly like the old register, so the outputs are unchanged in every cycle. Kind, tag, status
+and last take the copy of bytes 16 to 23. In the written pin order these 13 pins lie under the node
+cache column, whose pins are spread evenly between lanes 15 and 16. Status and tag stand at 101 to 132
+of its 139 pins from the west, so ten of the 13 are nearer lane 16. Kind and last stand at 61 to 64,
+near the middle.
+
+The copies carry a keep attribute, since synthesis would merge equal registers. The top's netlist
+holds all twelve flip-flops (``u_response_merge.read_q[0]`` to ``[11]``, with bits 0, 3, 6 and 9
+reset to 1), and each drives its own loads: 2 to 3 cell inputs for each bit of the data copies, 6 to 7 for the
+copy of bytes 16 to 23.
+
+A miter of the old and the new merge at full width was proved with abc pdr (SBY), with every
+flip-flop of both starting at 0 and every input free in every cycle, reset included: all outputs are
+equal in every cycle. A planted fault (one copy reset to ``3'b010``) fails it at step 2. The miter is
+not kept in the repository, since it needs the old module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (8321a54)
+     - After
+   * - ``FIGURE data_latency_cycles``, ``status_latency_cycles``
+     - 7, 56
+     - 7, 56
+   * - ``FIGURE lines_per_kcycle``
+     - 285.8
+     - 285.8
+   * - random and streaming rates, cold walk
+     - 223.8, 264.6, 476 and 55
+     - 223.8, 264.6, 476 and 55
+   * - top bench (sign-off command)
+     - 16 of 16
+     - 16 of 16, every FIGURE line as before
+   * - four-state reset simulation (RTL)
+     - all nine outputs known
+     - all nine outputs known
+   * - top's own synthesis, cells
+     - 78,136, as recorded above (same RTL), not run again
+     - 77,854
+
+The count falls by 282 cells although nine flip-flops were added, since ABC maps the flat top
+differently after any change (see the previous record). Not run: the mutants, coverage, the slice
+bench, and placement and timing of the changed top, so the slack gained on the ``up_rsp_`` outputs is
+not measured.
