@@ -89,3 +89,4 @@ S9's 82,441, since its scan order now needs far fewer hold delay cells.
 The top's response merge ring and scan gates (43b5ca4, ``top_route.rst``) give 78,136 cells for the
 top's own logic, against 77,334 for 9198a36 synthesized again with the same script. The merge alone
 goes from 3,348 to 2,464 cells, and the rest of the change is ABC mapping the flat top differently.
+The four copies of the merge's read position (11d3902) give 77,854 cells, with nine more flip-flops.

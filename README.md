@@ -42,7 +42,7 @@ has no routed database. Its figures are from global routing (runs T15 and T17, `
 | Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
 | Gate-level simulation | every bench run on both netlists | slice: all 24 runs pass on the synthesized and the final netlist | S15, `runs/signoff.rst` |
 | Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,562 routed, CB_DEPTH 11 | S15, `runs/size.rst` |
-| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 78,136 synthesized, not met | 43b5ca4, `runs/size.rst` |
+| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,854 synthesized, not met | 11d3902, `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
 | Scan shift | every chain | both slice chains pass on S15's final netlist; the top's ten on placed netlists | `runs/simulation_checks.rst`, S15 |
 
@@ -82,9 +82,10 @@ The RTL is frozen at commit 7062da2. The south pin order is written in `flow/mie
 by side, then the MAC, address and control pins field by field with each request next to its
 response, then lanes 16 to 31. The slice outline is fixed at 117.072 x 231.120 um. Later RTL changes
 need a reason from a report, a review or a failing test. The slice's RTL has not changed since the
-freeze. The top's changed once (merged at 8b9d85f), for three of its own misses recorded in
-`runs/top_route.rst`: the slices' scan chains pass an AND with `scan_en` at the top, and the response
-merge keeps its entries in a ring that `up_rsp_ready` does not steer. Two reports give reasons for
+freeze. The top's changed twice, for its own misses recorded in `runs/top_route.rst`. At 8b9d85f the
+slices' scan chains pass an AND with `scan_en` at the top, and the response merge keeps its entries in
+a ring that `up_rsp_ready` does not steer. At 527aae5 the merge holds its read position in four
+copies, one for each quarter of the response data (run T17). Two reports give reasons for
 changes that are not made yet: the top's paths from slice outputs through its own logic into
 clock-gate enables (`runs/top_route.rst`, runs T10 and T15), and in the slice the clock-gate enables
 that an input reaches late, which the ready inputs' budget now covers instead
