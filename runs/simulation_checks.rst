@@ -249,5 +249,7 @@ trace follows a chain through a two-input AND or NAND whose other input is ``sca
 copy of it. With that trace, S15's final netlist passes both chains as before, and the four planted
 faults (``broken_link``, ``scan_enable``, ``report_count``, ``missing_netlist``) are caught with their
 expected lines. A planted OR in place of a scan gate fails the trace on a small netlist written for
-the test, which is not kept. The top has no final netlist, so its ten chains have not been shifted
-through the gates.
+the test, which is not kept. The top has no final netlist. On T17's netlist after its tree (the RTL
+of 43b5ca4, with S15's final slice netlist inside), all ten chains pass through the gates: chains 0
+to 7 with 8,115 flip-flops each, chain 8 with 18,992 and chain 9 with 1,000, and all 84,912 scan
+flip-flops lie on the chains.
