@@ -44,7 +44,7 @@ has no routed database. Its figures are from global routing (runs T15 and T17, `
 | Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,562 routed, CB_DEPTH 11 | S15, `runs/size.rst` |
 | Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,854 synthesized, not met | 11d3902, `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
-| Scan shift | every chain | both slice chains pass on S15's final netlist; the top's ten on placed netlists | `runs/simulation_checks.rst`, S15 |
+| Scan shift | every chain | both slice chains pass on S15's final netlist; the top's ten on T17's netlist after its tree | `runs/simulation_checks.rst`, S15, T17 |
 
 ## Test command
 
