@@ -513,11 +513,11 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - T18
      - ``mie_top``
      - 43b5ca4 as T17; top target density 30%
-     - placement (tree and global routing not ended)
+     - global routing, not ended
      - 83,592 placed
      - 592.06 x 333.72
-     - -153.1 placed
-     - -48.9 placed
+     - -361.2 after the tree and setup repair at the placement estimate (-153.1 placed)
+     - -20.3 at the placement estimate (-48.9 placed)
      - not reached
      - not reached
      - not reached

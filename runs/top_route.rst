@@ -502,8 +502,11 @@ placement of the same netlist:
      - 25%, 27%
 
 The corners where T15's detailed routing stalled hold a quarter fewer cells, for 4 ps of placed setup.
-The Makefile now places the top at 30%. T18 went on to its tree and global routing, which had not
-ended when the runs stopped, and it has not been routed in detail.
+The Makefile now places the top at 30%. After the tree, setup repair at the placement estimate left
+T18 at -361.2 ps and TNS -20.3 ns over 2,560 endpoints, against T17's -299.6 ps and -12.0 ns over
+1,987, so the spread costs about 60 ps once the clock is built. The next run has to weigh that
+against detailed routing that converges. T18's global routing had not ended when the runs stopped,
+and it has not been routed in detail.
 
 Copies of the merge's read position
 -----------------------------------
