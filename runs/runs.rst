@@ -513,13 +513,13 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - T18
      - ``mie_top``
      - 43b5ca4 as T17; top target density 30%
-     - global routing, not ended
+     - global routing, repair not ended
      - 83,592 placed
      - 592.06 x 333.72
      - -361.2 after the tree and setup repair at the placement estimate (-153.1 placed)
      - -20.3 at the placement estimate (-48.9 placed)
      - not reached
-     - not reached
+     - none after 8 extra iterations
      - not reached
      - 13,264.3 placed
      - not recorded

@@ -505,8 +505,9 @@ The corners where T15's detailed routing stalled hold a quarter fewer cells, for
 The Makefile now places the top at 30%. After the tree, setup repair at the placement estimate left
 T18 at -361.2 ps and TNS -20.3 ns over 2,560 endpoints, against T17's -299.6 ps and -12.0 ns over
 1,987, so the spread costs about 60 ps once the clock is built. The next run has to weigh that
-against detailed routing that converges. T18's global routing had not ended when the runs stopped,
-and it has not been routed in detail.
+against detailed routing that converges. T18's global routing had no overflow after 8 extra
+iterations (7 min 52 s, 21.9% usage, 2.03 m of wire against T17's 1.90 m). Its repair at global
+routing had not ended when the runs stopped, and it has not been routed in detail.
 
 Copies of the merge's read position
 -----------------------------------
