@@ -475,7 +475,7 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - -496 after repair at global routing (-63.5 placed)
      - -69.8 after repair at global routing
      - none after 8 extra iterations
-     - 352 after 17 of 64 iterations
+     - 352 after 40 of 64 iterations
      - 13,036.4 placed
      - 4.6% placed
      - 959 s global placement

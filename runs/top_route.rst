@@ -403,6 +403,7 @@ record covers. Its violations by iteration:
      - 8
      - 12
      - 16
+     - 39
    * - Violations
      - 71,814
      - 21,748
@@ -412,10 +413,12 @@ record covers. Its violations by iteration:
      - 532
      - 395
      - 352
+     - 352
 
 The first three iterations took 26, 26 and 21 minutes, and the slice's own routing needed five
 iterations in all (S13). From the eighth on, each iteration takes 5 to 8 minutes with only two of the
-eight threads busy, so the rest lies in a few places. The global routes point to them. Counted per
+eight threads busy, so the rest lies in a few places. After 40 of its 64 iterations, 352 were left
+when the runs stopped, and the router had written no database. The global routes point to them. Counted per
 5 um tile, the M2 guides peak at 648 (median 242, 99th percentile 509) in two places: at the
 column's mouth next to slice 2's south-west corner (x 340 to 360 um, y 70 to 100 um) and next to
 slice 1's south-east corner (x 220 to 250 um, y 70 to 95 um), with about 250 cell pins a tile. The
