@@ -468,7 +468,7 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - T15
      - ``mie_top``
      - 7062da2, T10's synthesis; S15's views; 100 um strip
-     - detailed routing, not converged when the session's runs stopped
+     - detailed routing, not converged when the runs stopped
      - 81,825 placed
      - 592.06 x 333.72
      - -489.5 after repair at global routing (-251.1 placed)
