@@ -25,7 +25,9 @@ proc route_detailed {drc_report} {
   set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
   set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
   file delete $drc_report
-  detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1
+  # The router writes its markers every fourth iteration as well, so that a run that stalls shows
+  # where its last violations stand.
+  detailed_route -droute_end_iter 64 -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
     set source [open $drc_report]
