@@ -89,6 +89,12 @@ repair_design
 route_changes 7_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup {*}$setup_repair
+# At the top, hold repair runs on the placement estimate. On the global routes each hold cell
+# routed its nets again and summed the whole grid's overflow, and T18's repair had not ended after
+# 100 minutes.
+if {$design eq "mie_top"} {
+  estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
 route_changes 7_grt_congestion_timing.rpt
 # Incremental routing after repair lets some clock nets above the leaf level onto M3 and M4 (a 35 um
