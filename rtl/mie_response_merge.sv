@@ -20,7 +20,7 @@ module mie_response_merge (
   input  logic         response_valid,
   input  logic         response_index,
   input  logic [255:0] response_data,
-  input  logic         table_forward,       // looked up with response_tag
+  input  logic         table_forward,       // looked up with the previous cycle's response_tag
   input  logic [7:0]   table_up_tag,
   output logic         merge_room,          // a line started now will find room for both beats
 
@@ -81,11 +81,11 @@ module mie_response_merge (
   (* keep *) logic [3:0][2:0] read_q;       // one-hot ring position, a copy per data quarter
   logic [2:0] used_q;                       // thermometer
   logic       pop;
-  logic       forward_q;
-  logic [7:0] up_tag_q;
-  logic       read_push;
+  logic       read_commit;
   logic       other_push;
-  logic       push;
+  logic [2:0] beat_position;
+  logic [2:0] entry_write;
+  logic [2:0] tag_write;
   entry_t     read_entry;
   entry_t     other_entry;
   entry_t     new_entry;
@@ -97,17 +97,17 @@ module mie_response_merge (
   assign up_rsp_valid = used_q[0] && reset_n;
   assign pop = up_rsp_valid && up_rsp_ready;
 
-  always_ff @(posedge clk) begin
-    if (response_valid && !response_index) begin
-      forward_q <= table_forward;
-      up_tag_q <= table_up_tag;
-    end
-  end
+  // READ LINE
+  // Both beats are written at the write position and the next one whether or not the line goes
+  // upstream, so the entries' clock gates see only registered signals. Those slots are free because
+  // the line started with room for both beats. The table answers for beat 0's tag in beat 1's cycle,
+  // and only then do the positions and the count take the line, with the upstream tag in both entries.
+  assign beat_position = response_index ? {write_q[1:0], write_q[2]} : write_q;
+  assign read_commit = response_valid && response_index && table_forward;
 
-  assign read_push = response_valid && (response_index ? forward_q : table_forward);
   always_comb begin
     read_entry.kind = KIND_READ_DATA;
-    read_entry.tag = response_index ? up_tag_q : table_up_tag;
+    read_entry.tag = table_up_tag;
     read_entry.status = 2'd0;
     read_entry.last = response_index;
     read_entry.data = response_data;
@@ -146,11 +146,13 @@ module mie_response_merge (
     end
   end
 
-  assign push = read_push || other_push;
-  assign new_entry = read_push ? read_entry : other_entry;
+  assign new_entry = response_valid ? read_entry : other_entry;
+  assign entry_write = response_valid ? beat_position : write_q & {3{other_push}};
+  assign tag_write = response_valid ? write_q | beat_position : write_q & {3{other_push}};
 
-  // A read line may start if at most one entry is in use once this cycle's push is in.
-  assign merge_room = !used_q[1] && !(used_q[0] && (response_valid || |candidate));
+  // A read line may start if at most one entry is in use once this cycle's push is in, and no read
+  // line is being committed this cycle.
+  assign merge_room = !used_q[1] && !(used_q[0] && |candidate) && !response_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -160,11 +162,15 @@ module mie_response_merge (
         read_q[quarter] <= 3'b001;
       last_source_q <= '0;
     end else begin
-      if (pop && !push)
-        used_q <= {1'b0, used_q[2:1]};
-      else if (push && !pop)
+      if (read_commit)
+        used_q <= pop ? {used_q[1:0], 1'b1} : {used_q[0], 2'b11};
+      else if (other_push && !pop)
         used_q <= {used_q[1:0], 1'b1};
-      if (push)
+      else if (pop && !other_push)
+        used_q <= {1'b0, used_q[2:1]};
+      if (read_commit)
+        write_q <= {write_q[0], write_q[2:1]};
+      else if (other_push)
         write_q <= {write_q[1:0], write_q[2]};
       for (int quarter = 0; quarter < 4; quarter++) begin
         if (pop)
@@ -174,8 +180,14 @@ module mie_response_merge (
         last_source_q <= winner;
     end
     for (int index = 0; index < 3; index++) begin
-      if (push && write_q[index])
-        entry_q[index] <= new_entry;
+      if (entry_write[index]) begin
+        entry_q[index].kind <= new_entry.kind;
+        entry_q[index].status <= new_entry.status;
+        entry_q[index].last <= new_entry.last;
+        entry_q[index].data <= new_entry.data;
+      end
+      if (tag_write[index])
+        entry_q[index].tag <= new_entry.tag;
       if (!reset_n)
         entry_q[index].last <= 1'b0;
     end
