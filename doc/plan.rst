@@ -193,7 +193,10 @@ Tag bits    Meaning
 =========== ===================================================================================
 
 The top keeps the upstream tag and forward bit of each slice read in a table indexed by engine tag,
-written when the read passes the downstream request queue.
+written when the read passes the downstream request queue. The table registers the write before it
+decodes the entry, and it registers the tag of each response beat as it leaves the register file, so
+the 48-way select starts at flip-flops and answers for beat 0 in beat 1's cycle. Both the write and
+the lookup move by one cycle, so every lookup sees the table as it would without the registers.
 
 Response merge
 ~~~~~~~~~~~~~~
@@ -201,6 +204,13 @@ Response merge
 The merge keeps each slice's response in a register of its own and writes read data, slice responses
 and config done into a queue of three entries, read data first. A read line starts only when the queue
 can take both of its beats with no entry leaving, so read data never waits at the merge.
+
+A read line's beats are written at the write position and the one after it in the two cycles they
+leave the register file, whether or not the line goes upstream, so the entries' write enables depend
+on registers only. The table's forward bit arrives in beat 1's cycle, and only then do the write
+position and the count take both beats, with the upstream tag written into both entries. Both slots
+are free then, because the line started with at most one entry in use and nothing else is written while
+its beats arrive. A line that is not forwarded leaves the two slots as free as before.
 
 The entries stand in a ring. A push writes at the write position, which only pushes move, and
 ``up_rsp_ready`` moves only the read position and the count. The ready input arrives half way through
@@ -287,7 +297,8 @@ FIFO write and pointer publish                  1           1.25 ns (clk_mc)
 pointer synchronizer                            2           2 to 3 cycles with the clock phase
 register-file read                              1           1 cycle
 merge capture, ``up_rsp_`` queue entry          2           2 cycles
-data path total                                             at most 9 cycles, 7 measured
+read table answer for beat 0, in beat 1's cycle 1           1 cycle
+data path total                                             at most 10 cycles, 8 measured
 =============================================== =========== =====================================
 
 The status path shares the first four steps, then runs through the slice. Beat 0 of the copy reaches

@@ -33,10 +33,10 @@ has no routed database. Its figures are from global routing (runs T15 and T17, `
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S15 |
 | DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top not reached | S15 |
 | Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (11,192 clock-tree shapes below M5), the rest pass; top not reached | S15, `runs/slice_closure.rst` |
-| Sustained rate | at least 285 lines per 1000 cycles | 285.8 | bench `test=workload` |
-| Data latency | at most 12 cycles | 7 | bench `test=latency` |
+| Sustained rate | at least 285 lines per 1000 cycles | 285.7 | bench `test=workload` |
+| Data latency | at most 12 cycles | 8 | bench `test=latency` |
 | Status latency | at most 58 cycles | 56 | bench `test=latency` |
-| Random and streaming rates | reported only | 223.8 and 264.6 | bench `test=rates` |
+| Random and streaming rates | reported only | 212.2 and 263.0 | bench `test=rates` |
 | Cold-walk status latency | reported only | 476 cycles from request, 55 from the data's last beat | bench `test=latency` |
 | Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S15); top 97.27% and 96.48% | `runs/coverage.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 27 of 30 and 16 of 20 | `runs/mutants.rst` |
