@@ -90,8 +90,9 @@ module mie_response_merge (
   entry_t     other_entry;
   entry_t     new_entry;
   entry_t     head;
-  logic [2:0] last_source_q;
-  logic [2:0] winner;
+  logic [4:0] later_q;                      // sources after the one served last
+  logic [4:0] later_candidate;
+  logic [4:0] grant;                        // one-hot
   logic [4:0] candidate;
 
   assign up_rsp_valid = used_q[0] && reset_n;
@@ -115,34 +116,35 @@ module mie_response_merge (
 
   assign candidate = {done_valid, held_valid_q};
 
+  // ROUND ROBIN
+  // Slices 0 to 3, then config done. The register holds a mask of the sources after the one served
+  // last rather than its number, so the grant needs no compare or modulo.
+  assign later_candidate = candidate & later_q;
+
   always_comb begin
-    winner = last_source_q;
-    for (int step = 5; step >= 1; step--) begin
-      if (candidate[(32'(last_source_q) + step) % 5])
-        winner = 3'((32'(last_source_q) + step) % 5);
+    grant = '0;
+    for (int source = 4; source >= 0; source--) begin
+      if (|later_candidate ? later_candidate[source] : candidate[source])
+        grant = 5'(1) << source;
     end
   end
 
   assign other_push = !response_valid && |candidate && !used_q[2];
+  assign held_take = grant[3:0] & {4{other_push}};
+  assign done_ready = other_push && grant[4];
 
   always_comb begin
-    held_take = '0;
-    if (other_push && winner != 3'd4)
-      held_take[winner[1:0]] = 1'b1;
-  end
-
-  assign done_ready = other_push && winner == 3'd4;
-
-  always_comb begin
-    other_entry.kind = KIND_CONFIG_DONE;
-    other_entry.tag = done_tag;
-    other_entry.status = done_status;
+    other_entry.kind = grant[4] ? KIND_CONFIG_DONE : 2'd0;
+    other_entry.tag = grant[4] ? done_tag : 8'd0;
+    other_entry.status = grant[4] ? done_status : 2'd0;
     other_entry.last = 1'b1;
     other_entry.data = '0;
-    if (winner != 3'd4) begin
-      other_entry.kind = held_kind_q[winner[1:0]];
-      other_entry.tag = held_tag_q[winner[1:0]];
-      other_entry.status = held_status_q[winner[1:0]];
+    for (int slice = 0; slice < 4; slice++) begin
+      if (grant[slice]) begin
+        other_entry.kind = other_entry.kind | held_kind_q[slice];
+        other_entry.tag = other_entry.tag | held_tag_q[slice];
+        other_entry.status = other_entry.status | held_status_q[slice];
+      end
     end
   end
 
@@ -160,7 +162,7 @@ module mie_response_merge (
       write_q <= 3'b001;
       for (int quarter = 0; quarter < 4; quarter++)
         read_q[quarter] <= 3'b001;
-      last_source_q <= '0;
+      later_q <= 5'b11110;
     end else begin
       if (read_commit)
         used_q <= pop ? {used_q[1:0], 1'b1} : {used_q[0], 2'b11};
@@ -176,8 +178,10 @@ module mie_response_merge (
         if (pop)
           read_q[quarter] <= {read_q[quarter][1:0], read_q[quarter][2]};
       end
-      if (other_push)
-        last_source_q <= winner;
+      if (other_push) begin
+        for (int source = 0; source < 5; source++)
+          later_q[source] <= |(grant & ((5'(1) << source) - 5'(1)));
+      end
     end
     for (int index = 0; index < 3; index++) begin
       if (entry_write[index]) begin
