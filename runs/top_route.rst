@@ -564,3 +564,128 @@ The count falls by 282 cells although nine flip-flops were added, since ABC maps
 differently after any change (see the previous record). Not run: the mutants, coverage, the slice
 bench, and placement and timing of the changed top, so the slack gained on the ``up_rsp_`` outputs is
 not measured.
+
+The response path: read table and merge entries
+-----------------------------------------------
+
+T17's worst family after repair at global routing is the response store's bank 4 read, whose
+``response_tag`` (read data bits 277:270) went through the read table's 48-way select (four slices by
+``CB_DEPTH`` entries) into ``table_forward`` and on to the merge's push. The push chose each entry's
+new contents and enabled its clock gate, so the three gates of 268 flip-flops along the south edge,
+whose clock arrives about 330 ps ahead of their flip-flops, missed by up to 474 ps. The read table's
+47 gates of 8 flip-flops missed by up to 290 ps:
+
+.. code-block:: text
+
+   clk_core n=1 tns=-474.4 worst=-474.4 | u_crossing.u_response_store.g_bank[].u_regfile.u_ram/rdata_out[] -> _130627_
+   clk_core n=798 tns=-201516.3 worst=-324.0 | u_crossing.u_response_store.g_bank[].u_regfile.u_ram/rdata_out[] -> u_response_merge.entry_q[]
+   clk_core n=1 tns=-290.5 worst=-290.5 | u_slice0 -> _130590_
+   clk_core n=44 tns=-6805.5 worst=-185.1 | u_slice0 -> u_read_table.forward_q[][]
+   clk_core n=3 tns=-457.4 worst=-167.9 | u_response_merge.last_source_q[] -> u_response_merge.entry_q[]
+
+The same cone reached the merge's ``up_tag_q`` (-173 ps), ``used_q`` (-153 ps) and ``write_q``
+(-142 ps). The read table's own write came from the slice ports through the downstream queue's
+select straight into its entry decode. We changed both ends:
+
+- The read table registers its write (write, slice, entry, forward bit and upstream tag, 17
+  flip-flops without an enable) before it decodes the entry, and it registers ``response_tag`` every
+  cycle as it leaves the register file. The 48-way select then starts at flip-flops and answers for
+  beat 0 in beat 1's cycle. Both the write and the lookup move by one cycle, so every lookup sees the
+  table as before.
+- The merge writes each response beat into the ring at once, beat 0 at the write position and beat 1
+  at the next, whether or not the line goes upstream. The entries' write enables then depend only on
+  registers (``valid_q`` and ``index_q`` of the crossing, ``write_q``, ``used_q`` and the merge's
+  held responses). The forward bit arrives in beat 1's cycle, and only then do the write position and
+  the count take both beats, with the upstream tag written into both entries. The two slots are free,
+  because a line starts only with at most one entry in use and no other push is taken while its beats
+  arrive. ``merge_room`` is now low in any cycle with a response beat, since a line that is taken in
+  that cycle adds two entries at once. Before, such a start was refused anyway unless the line ending
+  there was not forwarded.
+
+- The merge's round robin over the four held slice responses and config done kept the number of the
+  source served last (``last_source_q``) and found the next one with a modulo sum. It now keeps a
+  mask of the sources after that one (``later_q``, reset to ``5'b11110``) and forms a one-hot grant
+  that selects the new entry's kind, tag and status with an AND-OR. The order of service is the same.
+
+The merge's ``forward_q`` and ``up_tag_q`` are gone. A forwarded line reaches ``up_rsp_`` one cycle
+later, so the data latency goes from 7 to 8 cycles (the plan's count gains the table's row). The
+status path does not pass the table and keeps 56.
+
+A miter of the old and the new read table (``CB_DEPTH`` 11) was proved with abc pdr in 110 s: from a
+reset in the first cycle, with every input free, the new ``lookup_forward`` equals the old one
+delayed by a register in every cycle after one out of reset, and the upstream tags are equal
+whenever it is high. A planted fault (the registered entry number off by one) fails at step 3. The
+merge's new write and commit change its cycle behaviour at ``up_rsp_``, so they are covered by the
+benches below and not by a miter. The round robin was proved on its own: a miter of the merge before
+and after it, every flip-flop of both starting at 0, reset in the first cycle and every input free,
+gives equal outputs (all ``up_rsp_`` fields, both readies, ``merge_room`` and ``empty``) in every
+later cycle with abc pdr in 20 s, and a planted fault (``later_q`` reset to ``5'b11111``) fails at
+step 3. The bench logs of the two versions print the same figures. No miter file is kept in the
+repository.
+
+We traced the synthesized netlists backwards from each endpoint to the first flip-flop, port or
+macro, and give the most cells on the way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - T17's netlist
+     - After
+   * - merge entry gates (3 of 268, now 3 of 260 and 3 of 8 for the tags)
+     - 13 cells from bank 4's read data
+     - 7 cells from ``u_config.state_q`` (config done)
+   * - read table entry gates (8 flip-flops each)
+     - 12 cells from the downstream queue's grant and the slice ports
+     - 6 cells from the table's write registers
+   * - merge ``entry_q`` D pins
+     - 18 cells from ``last_source_q`` and ``held_valid_q``, 17 from ``u_config.state_q``, 15 from
+       bank 4's read data
+     - 11 from ``later_q`` and ``held_valid_q``, 12 from ``u_config.state_q``, 15 from the registered
+       tag through the select
+   * - merge ``used_q`` D pins
+     - 15 cells from bank 4's read data
+     - 15 cells from the registered tag
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (4f6e1bc)
+     - After
+   * - ``FIGURE data_latency_cycles``, ``status_latency_cycles``
+     - 7, 56
+     - 8, 56
+   * - ``FIGURE cold_data_latency_cycles``, ``cold_status_latency_cycles``
+     - 6, 55
+     - 7, 55
+   * - ``FIGURE lines_per_kcycle``
+     - 285.8
+     - 285.7
+   * - random and streaming rates
+     - 223.8, 264.6
+     - 212.2, 263.0
+   * - bench runs (``tests/tb/run.sh``)
+     - 12 of 12
+     - 12 of 12
+   * - top bench (``make -C tests/top``)
+     - 8 of 8, data latency 7
+     - 8 of 8, data latency 8
+   * - four-state reset simulation (RTL)
+     - all nine outputs known
+     - all nine outputs known
+   * - top's own synthesis, cells (flip-flops, clock gates)
+     - 77,854 (20,001, 239)
+     - 77,297 (20,018, 242)
+
+The random rate moves with the simulator's seed more than with the change. Over the bench seeds 1 to 5
+it averages 219.8 before and 216.0 after, the streaming rate 263.6 and 263.2. A forwarded line now
+holds its two entries for one more cycle, so ``merge_room`` stays low one cycle longer after each.
+
+The top's count falls by 557 cells although 17 flip-flops were added. The read table and the merge's
+new write gave 78,133 cells (77c75ef), and the round robin then took off 836, more than it can hold
+itself, since ABC maps the flat top differently after any change. The placed top has not been timed with these changes, so the slack
+they gain is not measured. The enables of the merge's wide gates still come from one place, so we did
+not split them per data quarter. A registered enable for each quarter would need the config decoder's
+next state and the slices' response valid before its register, or one more cycle on the status path,
+and T16 lost 92 ps when the same gates were split with their enable left in one place.
