@@ -34,6 +34,12 @@ and 16 of 20 again, with one more proved equivalent, in 1202 s. The two mutants 
 of the new output select and a bit of the count) are caught, and the survivors are those listed below.
 The config idle check's survivor, 22 at ``mie_top.sv:575`` before, is now drawn as 21.
 
+After the registered read table lookup, the merge's beat writes and its round robin (dbba9bb,
+``top_route.rst``) the top gives 27 of 30 and 17 of 20, with one more proved equivalent, in 1027 s. The
+four mutants drawn in the read table and the merge (two in the table's write decode, a bit of a held
+slice tag and a bit of the count) are caught. The survivors are those listed below, drawn as 15 and 22
+where they were 16 and 21. The job select survivor (110 before) is not drawn.
+
 What the bench gained
 ---------------------
 

@@ -90,3 +90,5 @@ The top's response merge ring and scan gates (43b5ca4, ``top_route.rst``) give 7
 top's own logic, against 77,334 for 9198a36 synthesized again with the same script. The merge alone
 goes from 3,348 to 2,464 cells, and the rest of the change is ABC mapping the flat top differently.
 The four copies of the merge's read position (11d3902) give 77,854 cells, with nine more flip-flops.
+The registered read table lookup, the merge's beat writes and its round robin (``top_route.rst``) give
+77,297 cells, with 17 more flip-flops and three more clock gates.

@@ -674,6 +674,9 @@ macro, and give the most cells on the way:
    * - four-state reset simulation (RTL)
      - all nine outputs known
      - all nine outputs known
+   * - mutants of the top (sign-off command)
+     - 27 of 30, 16 of 20, as recorded in ``mutants.rst``, not run again
+     - 27 of 30, 17 of 20 (one more proved equivalent)
    * - top's own synthesis, cells (flip-flops, clock gates)
      - 77,854 (20,001, 239)
      - 77,297 (20,018, 242)
