@@ -100,7 +100,7 @@ module mie_response_merge (
 
   // READ LINE
   // Both beats are written at the write position and the next one whether or not the line goes
-  // upstream, so the entries' clock gates see only registered signals. Those slots are free because
+  // upstream, so the entries' write enables depend on registers only. Those slots are free because
   // the line started with room for both beats. The table answers for beat 0's tag in beat 1's cycle,
   // and only then do the positions and the count take the line, with the upstream tag in both entries.
   assign beat_position = response_index ? {write_q[1:0], write_q[2]} : write_q;
