@@ -45,6 +45,71 @@ module mie_dn_queue (
 );
 
   localparam logic [2:0] NODE = 3'd4;
+  localparam int PORT_BITS = 205;
+
+  // SLICE PORT BUFFERS
+  // Every slice transfer lands in a two-place buffer beside its slice before any arbitration, because
+  // the slice outputs arrive late in the cycle. The slice ready is a register that stays high while the
+  // buffer keeps a free place for the next cycle. A place loads whenever it is free, so its enable
+  // comes from flip-flops alone.
+  logic [3:0]   port_valid;
+  logic [3:0]   port_ready;                 // arbiter's ready toward the buffer heads
+  logic [3:0]   port_write;
+  logic [31:0]  port_tag;
+  logic [119:0] port_addr;
+  logic [111:0] port_mac;
+  logic [511:0] port_data;
+  logic [3:0]   port_last;
+  logic [3:0]   port_forward;
+  logic [31:0]  port_up_tag;
+  logic [3:0]   port_empty;
+  logic [3:0]   port_mid_line;
+  logic         port_open;                  // slices may start new lines from the next cycle
+
+  for (genvar source = 0; source < 4; source++) begin : g_port
+    logic [PORT_BITS-1:0] incoming;
+    logic [PORT_BITS-1:0] place_q [2];
+    logic [1:0]           count_q;
+    logic [1:0]           count_next;
+    logic                 mid_line_q;       // the slice has sent part of a line
+    logic                 mid_line_next;
+    logic                 push;
+    logic                 pop;
+
+    assign incoming = {slice_write[source], slice_tag[8*source +: 8], slice_addr[30*source +: 30],
+                       slice_mac[28*source +: 28], slice_data[128*source +: 128], slice_last[source],
+                       slice_forward[source], slice_up_tag[8*source +: 8]};
+    assign push = slice_valid[source] && slice_ready[source];
+    assign pop = count_q != 2'd0 && port_ready[source];
+    assign count_next = count_q + 2'(push) - 2'(pop);
+    assign mid_line_next = push ? !slice_last[source] : mid_line_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        count_q <= '0;
+        mid_line_q <= 1'b0;
+        slice_ready[source] <= 1'b0;
+      end else begin
+        count_q <= count_next;
+        mid_line_q <= mid_line_next;
+        slice_ready[source] <= count_next != 2'd2 && (mid_line_next || port_open);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (count_q == 2'd0 || pop)
+        place_q[0] <= count_q == 2'd2 ? place_q[1] : incoming;
+      if (count_q == 2'd1 && !pop)
+        place_q[1] <= incoming;
+    end
+
+    assign port_valid[source] = count_q != 2'd0;
+    assign {port_write[source], port_tag[8*source +: 8], port_addr[30*source +: 30],
+            port_mac[28*source +: 28], port_data[128*source +: 128], port_last[source],
+            port_forward[source], port_up_tag[8*source +: 8]} = place_q[0];
+    assign port_empty[source] = count_q == 2'd0;
+    assign port_mid_line[source] = mid_line_q;
+  end
 
   // LINE IN PROGRESS
   logic         active_q;
@@ -64,12 +129,12 @@ module mie_dn_queue (
   logic [127:0] transfer;
   logic         sink_now;
 
-  assign take = slice_valid & slice_ready;
+  assign take = port_valid & port_ready;
   assign slice_take = |take;
   assign node_step = active_q && source_q == NODE;
   assign node_take = node_valid && node_ready;
-  assign line_end = (slice_take && slice_last[source_q[1:0]]) || node_take;
-  assign transfer = slice_data[128*source_q[1:0] +: 128];
+  assign line_end = (slice_take && port_last[source_q[1:0]]) || node_take;
+  assign transfer = port_data[128*source_q[1:0] +: 128];
   assign sink_now = sink_q || !fifo_usable;
 
   // GRANT
@@ -89,8 +154,17 @@ module mie_dn_queue (
   assign record_used = record_write_q - record_read_q;
   assign room = !used[5] && record_used < 7'd60;
 
+  // While the channel side restarts, lines still in the slice buffers are granted and dropped, since
+  // their slices send them again after mc_restart. The node cache keeps its line until then.
+  logic open;
+  logic drain;
+  logic grant_open;
+
+  assign open = !restart_pending_q && !mc_reset_seen && quiet_q == 3'd0;
+  assign drain = !open && quiet_q == 3'd0;
+
   always_comb begin
-    candidate = {node_valid, slice_valid};
+    candidate = {node_valid && open, port_valid};
     if (active_q)
       candidate[source_q] = 1'b0;
   end
@@ -103,16 +177,16 @@ module mie_dn_queue (
     end
   end
 
-  assign grant = (!active_q || line_end) && |candidate && fifo_usable && room && !restart_pending_q
-                 && !mc_reset_seen && quiet_q == 3'd0;
+  assign grant_open = open && fifo_usable && room;
+  assign grant = (!active_q || line_end) && |candidate && (grant_open || drain);
 
   // READY
-  logic [3:0] slice_ready_next;
+  logic [3:0] port_ready_next;
   logic       node_ready_next;
 
   always_comb begin
     for (int source = 0; source < 4; source++) begin
-      slice_ready_next[source] = (grant && winner == 3'(source))
+      port_ready_next[source] = (grant && winner == 3'(source))
                                  || (active_q && !line_end && source_q == 3'(source));
     end
     node_ready_next = (grant && winner == NODE && !node_write)
@@ -127,17 +201,17 @@ module mie_dn_queue (
       node_step_q <= 1'b0;
       sink_q <= 1'b0;
       last_grant_q <= '0;
-      slice_ready <= '0;
+      port_ready <= '0;
       node_ready <= 1'b0;
     end else begin
-      slice_ready <= slice_ready_next;
+      port_ready <= port_ready_next;
       node_ready <= node_ready_next;
       if (grant) begin
         active_q <= 1'b1;
         source_q <= winner;
         count_q <= '0;
         node_step_q <= 1'b0;
-        sink_q <= 1'b0;
+        sink_q <= !grant_open;
         last_grant_q <= winner;
       end else begin
         if (line_end)
@@ -155,7 +229,7 @@ module mie_dn_queue (
   always_ff @(posedge clk) begin
     if (!reset_n || !fifo_usable)
       reserve_q <= '0;
-    else if (grant)
+    else if (grant && grant_open)
       reserve_q <= reserve_q + 6'd1;
   end
 
@@ -182,9 +256,9 @@ module mie_dn_queue (
     beat_index = 1'b0;
     beat_last = 1'b0;
     if (slice_take) begin
-      beat_done = count_q[0] || slice_last[slice];
+      beat_done = count_q[0] || port_last[slice];
       beat_index = count_q[1];
-      beat_last = slice_last[slice];
+      beat_last = port_last[slice];
     end else if (node_step) begin
       beat_done = 1'b1;
       beat_index = node_step_q;
@@ -200,10 +274,10 @@ module mie_dn_queue (
     if (node_step)
       assemble_q <= node_step_q ? node_line[511:256] : node_line[255:0];
     if (slice_take && count_q == 2'd0) begin
-      head_write_q <= slice_write[slice];
-      head_tag_q <= slice_tag[8*slice +: 8];
-      head_addr_q <= slice_addr[30*slice +: 30];
-      head_mac_q <= slice_mac[28*slice +: 28];
+      head_write_q <= port_write[slice];
+      head_tag_q <= port_tag[8*slice +: 8];
+      head_addr_q <= port_addr[30*slice +: 30];
+      head_mac_q <= port_mac[28*slice +: 28];
     end
     if (node_step && !node_step_q) begin
       head_write_q <= node_write;
@@ -234,11 +308,11 @@ module mie_dn_queue (
                       beat_index_q ? head_mac_q[27:14] : head_mac_q[13:0], assemble_q};
 
   // READ TABLE
-  assign table_write = slice_take && count_q == 2'd0 && !slice_write[slice];
+  assign table_write = slice_take && count_q == 2'd0 && !port_write[slice];
   assign table_slice = slice;
-  assign table_entry = slice_tag[8*slice +: 5];
-  assign table_forward = slice_forward[slice];
-  assign table_up_tag = slice_up_tag[8*slice +: 8];
+  assign table_entry = port_tag[8*slice +: 5];
+  assign table_forward = port_forward[slice];
+  assign table_up_tag = port_up_tag[8*slice +: 8];
 
   // SOURCE RECORD AND ACCEPTS
   // One source per published line, in FIFO order. Lines are accepted at dn_req_ in that order.
@@ -251,7 +325,7 @@ module mie_dn_queue (
   assign pop = accepted_count != popped_q;
   assign head_source = record_q[record_read_q[5:0]];
   assign restart = restart_pending_q && !mc_reset_seen && fifo_usable && response_usable && !active_q
-                   && !beat_pending_q && !pop;
+                   && !beat_pending_q && !pop && &port_empty && !(|port_mid_line);
 
   always_ff @(posedge clk) begin
     if (fifo_advance)
@@ -297,6 +371,7 @@ module mie_dn_queue (
     end
   end
 
-  assign idle = !active_q && !beat_pending_q;
+  assign port_open = open;
+  assign idle = !active_q && !beat_pending_q && &port_empty;
 
 endmodule
