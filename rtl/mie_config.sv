@@ -61,13 +61,21 @@ module mie_config (
 
   // QUIET ENGINE
   // Idle flags come from registers a few cycles behind their units. Quiet must hold for seven
-  // cycles in a row before it is trusted.
+  // cycles in a row before it is trusted. Every flag passes one more register here, all alike, because
+  // the slices' flags arrive late from across the die.
+  logic [9:0] idle_q;
   logic       quiet;
   logic [2:0] quiet_count_q;
   logic       settled;
 
-  assign quiet = &slice_idle && node_idle && distributor_empty && bus_idle && merge_empty && response_idle
-                 && queue_idle;
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      idle_q <= '0;
+    else
+      idle_q <= {slice_idle, node_idle, distributor_empty, bus_idle, merge_empty, response_idle, queue_idle};
+  end
+
+  assign quiet = &idle_q;
   assign settled = quiet && quiet_count_q == 3'd7;
 
   always_ff @(posedge clk) begin

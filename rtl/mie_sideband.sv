@@ -24,6 +24,7 @@ module mie_sideband (
   logic [9:0]  source_kind;
   logic [149:0] source_addr;
   logic [4:0]  head_valid;
+  logic [4:0]  head_valid_next;
   logic [9:0]  head_kind;
   logic [149:0] head_addr;
   logic [4:0]  head_lost;
@@ -38,17 +39,18 @@ module mie_sideband (
   // QUEUES
   for (genvar source = 0; source < 5; source++) begin : g_queue
     mie_top_event_queue u_queue (
-      .clk       (clk),
-      .reset_n   (reset_n),
-      .in_valid  (source_valid[source]),
-      .in_ready  (source_ready[source]),
-      .in_kind   (source_kind[2*source +: 2]),
-      .in_addr   (source_addr[30*source +: 30]),
-      .out_valid (head_valid[source]),
-      .out_kind  (head_kind[2*source +: 2]),
-      .out_addr  (head_addr[30*source +: 30]),
-      .out_lost  (head_lost[source]),
-      .out_pop   (pop[source])
+      .clk            (clk),
+      .reset_n        (reset_n),
+      .in_valid       (source_valid[source]),
+      .in_ready       (source_ready[source]),
+      .in_kind        (source_kind[2*source +: 2]),
+      .in_addr        (source_addr[30*source +: 30]),
+      .out_valid      (head_valid[source]),
+      .out_valid_next (head_valid_next[source]),
+      .out_kind       (head_kind[2*source +: 2]),
+      .out_addr       (head_addr[30*source +: 30]),
+      .out_lost       (head_lost[source]),
+      .out_pop        (pop[source])
     );
   end
 
@@ -73,7 +75,17 @@ module mie_sideband (
     end
   end
 
-  assign send = accepting && |head_valid;
+  // The output registers' enable comes from one flip-flop rather than from the five queues.
+  logic waiting_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      waiting_q <= 1'b0;
+    else
+      waiting_q <= |head_valid_next;
+  end
+
+  assign send = accepting && waiting_q;
 
   always_comb begin
     pop = '0;
