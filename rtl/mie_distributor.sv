@@ -25,8 +25,8 @@ module mie_distributor (
   output logic [3:0]    head_write,
   output logic [31:0]   head_tag,
   output logic [111:0]  head_addr,          // line address bits 29:2
-  input  logic [1:0]    head_slice,
-  input  logic          head_beat,
+  input  logic [7:0]    head_slice,         // a copy for each quarter of head_data
+  input  logic [3:0]    head_beat,
   output logic [255:0]  head_data,
   input  logic [3:0]    head_pop,
 
@@ -106,6 +106,7 @@ module mie_distributor (
   logic [1:0]   fill_entry_q;               // entry that takes the second beat of a write
 
   logic         port_can_drain;
+  logic         room_q;                     // the queue of port_slice has room
   logic [3:0]   push;
 
   // A first beat moves only when its queue has room and no config request is in progress. Later
@@ -116,7 +117,7 @@ module mie_distributor (
     else if (port_to_config)
       port_can_drain = !config_busy;
     else
-      port_can_drain = !count_q[port_slice][2] && !config_busy;
+      port_can_drain = room_q && !config_busy;
   end
 
   assign drain = port_valid && port_can_drain;
@@ -177,7 +178,12 @@ module mie_distributor (
       head_tag[8*slice +: 8] = tag_q[slice][head_q[slice]];
       head_addr[28*slice +: 28] = addr_q[slice][head_q[slice]];
     end
-    head_data = head_beat ? high_q[head_slice][head_q[head_slice]] : low_q[head_slice][head_q[head_slice]];
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      logic [1:0] slice;
+      slice = head_slice[2*quarter +: 2];
+      head_data[64*quarter +: 64] = head_beat[quarter] ? high_q[slice][head_q[slice]][64*quarter +: 64]
+                                                       : low_q[slice][head_q[slice]][64*quarter +: 64];
+    end
   end
 
   assign empty = count_q[0] == 3'd0 && count_q[1] == 3'd0 && count_q[2] == 3'd0 && count_q[3] == 3'd0;
@@ -208,20 +214,29 @@ module mie_distributor (
   assign next_slice = capture ? capture_slice : port_slice;
   assign busy_next = config_busy || (drain && port_to_config && port_first);
 
+  logic       next_room;
+
+  assign next_room = !count_next[next_slice][2];
+
   always_comb begin
     if (!next_first)
       next_can_drain = 1'b1;
     else if (next_to_config)
       next_can_drain = !busy_next;
     else
-      next_can_drain = !count_next[next_slice][2] && !busy_next;
+      next_can_drain = next_room && !busy_next;
   end
 
+  // The room of the port register's queue is registered with it, so that no queue count is selected
+  // by port_slice in front of the entry enables.
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       ready_q <= 1'b0;
-    else
+      room_q <= 1'b1;
+    end else begin
       ready_q <= accepting && (!next_valid || next_can_drain);
+      room_q <= next_room;
+    end
   end
 
 endmodule

@@ -49,8 +49,8 @@ module mie_slice_bus (
   input  logic [3:0]    head_write,
   input  logic [31:0]   head_tag,
   input  logic [111:0]  head_addr,
-  output logic [1:0]    head_slice,
-  output logic          head_beat,
+  output logic [7:0]    head_slice,         // a copy for each quarter of head_data
+  output logic [3:0]    head_beat,          // second beat, read only under a request grant
   input  logic [255:0]  head_data,
   output logic [3:0]    head_pop,
 
@@ -168,11 +168,50 @@ module mie_slice_bus (
     end
   end
 
+  // LOAD SELECTS
+  // The bus register takes its load selects from copies of the grant: one for each 64-bit quarter of
+  // the data, which also steers the distributor's head mux for that quarter, and one for the other
+  // fields. No flip-flop then drives selects along the whole strip. The node cache has its own
+  // copy of ans_ready.
+  localparam int COPIES = 5;
+  localparam int CONTROL = 4;
+
+  (* keep *) logic [COPIES-1:0]      select_node_q;
+  (* keep *) logic [COPIES-1:0]      select_job_q;
+  (* keep *) logic [COPIES-1:0]      select_request_q;
+  (* keep *) logic [COPIES-1:0]      select_config_q;
+  (* keep *) logic [COPIES-1:0]      select_second_q;
+  (* keep *) logic [COPIES-1:0][1:0] select_slice_q;
+  (* keep *) logic                   answer_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      select_node_q <= '0;
+      select_job_q <= '0;
+      select_request_q <= '0;
+      select_config_q <= '0;
+      select_second_q <= '0;
+      select_slice_q <= '0;
+      answer_q <= 1'b0;
+    end else begin
+      for (int copy = 0; copy < COPIES; copy++) begin
+        select_node_q[copy] <= grant_next == GRANT_NODE;
+        select_job_q[copy] <= grant_next == GRANT_JOB_FIRST || grant_next == GRANT_JOB_SECOND;
+        select_request_q[copy] <= grant_next == GRANT_REQUEST_FIRST || grant_next == GRANT_REQUEST_SECOND;
+        select_config_q[copy] <= grant_next == GRANT_CONFIG_FIRST || grant_next == GRANT_CONFIG_SECOND;
+        select_second_q[copy] <= grant_next == GRANT_JOB_SECOND || grant_next == GRANT_REQUEST_SECOND
+                                 || grant_next == GRANT_CONFIG_SECOND;
+        select_slice_q[copy] <= grant_slice_next;
+      end
+      answer_q <= grant_next == GRANT_NODE;
+    end
+  end
+
   assign job_credit_free = job_credit_q;
-  assign ans_ready = grant_q == GRANT_NODE;
+  assign ans_ready = answer_q;
   assign job_ready = grant_q == GRANT_JOB_SECOND;
-  assign head_slice = grant_slice_q;
-  assign head_beat = grant_q == GRANT_REQUEST_SECOND;
+  assign head_slice = {select_slice_q[3], select_slice_q[2], select_slice_q[1], select_slice_q[0]};
+  assign head_beat = select_second_q[3:0];
   assign head_pop = popping;
   assign message_beat = grant_q == GRANT_CONFIG_SECOND;
   assign message_sent = grant_q == GRANT_CONFIG_SECOND;
@@ -180,10 +219,8 @@ module mie_slice_bus (
   // BUS REGISTER
   logic [3:0]  slice_select;
   logic [13:0] mac_low_q;
-  logic        load;
-  logic        job_beat;
-
-  assign job_beat = grant_q == GRANT_JOB_SECOND;
+  logic [4:0]  load;
+  logic [1:0]  control_slice;
 
   always_comb begin
     slice_select = '0;
@@ -199,7 +236,8 @@ module mie_slice_bus (
       slice_select = 4'b1111;
   end
 
-  assign load = response_valid || grant_q != GRANT_NONE;
+  assign load = {COPIES{response_valid}} | select_node_q | select_job_q | select_request_q | select_config_q;
+  assign control_slice = select_slice_q[CONTROL];
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -208,7 +246,7 @@ module mie_slice_bus (
       bus_valid <= slice_select;
     if (response_valid && !response_index)
       mac_low_q <= response_mac;
-    if (load) begin
+    if (load[CONTROL]) begin
       bus_write <= 1'b0;
       bus_addr <= '0;
       bus_aux <= '0;
@@ -218,33 +256,43 @@ module mie_slice_bus (
         bus_kind <= KIND_DATA;
         bus_tag <= response_tag;
         bus_aux <= response_index ? {36'b0, response_mac, mac_low_q} : {50'b0, response_mac};
-        bus_data <= response_data;
         bus_last <= response_index;
-      end else if (grant_q == GRANT_NODE) begin
+      end else if (select_node_q[CONTROL]) begin
         bus_kind <= KIND_NODE;
         bus_tag <= ans_tag;
         bus_aux <= ans_counter;
-        bus_data <= {255'b0, ans_fail};
-      end else if (grant_q == GRANT_JOB_FIRST || grant_q == GRANT_JOB_SECOND) begin
+      end else if (select_job_q[CONTROL]) begin
         bus_kind <= KIND_JOB;
         bus_tag <= job_id;
         bus_addr <= job_addr;
         bus_aux <= job_counter;
         bus_level <= job_level;
-        bus_data <= job_beat ? job_line[511:256] : job_line[255:0];
-        bus_last <= job_beat;
-      end else if (grant_q == GRANT_REQUEST_FIRST || grant_q == GRANT_REQUEST_SECOND) begin
+        bus_last <= select_second_q[CONTROL];
+      end else if (select_request_q[CONTROL]) begin
         bus_kind <= KIND_REQUEST;
-        bus_write <= head_write[grant_slice_q];
-        bus_tag <= head_tag[8*grant_slice_q +: 8];
-        bus_addr <= {head_addr[28*grant_slice_q +: 28], grant_slice_q};
-        bus_data <= head_data;
-        bus_last <= grant_q == GRANT_REQUEST_SECOND || !head_write[grant_slice_q];
+        bus_write <= head_write[control_slice];
+        bus_tag <= head_tag[8*control_slice +: 8];
+        bus_addr <= {head_addr[28*control_slice +: 28], control_slice};
+        bus_last <= select_second_q[CONTROL] || !head_write[control_slice];
       end else begin
         bus_kind <= KIND_CONFIG;
         bus_addr <= {26'b0, message_register};
-        bus_data <= message_data;
-        bus_last <= grant_q == GRANT_CONFIG_SECOND;
+        bus_last <= select_second_q[CONTROL];
+      end
+    end
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (load[quarter]) begin
+        if (response_valid)
+          bus_data[64*quarter +: 64] <= response_data[64*quarter +: 64];
+        else if (select_node_q[quarter])
+          bus_data[64*quarter +: 64] <= quarter == 0 ? {63'b0, ans_fail} : 64'b0;
+        else if (select_job_q[quarter])
+          bus_data[64*quarter +: 64] <= select_second_q[quarter] ? job_line[256 + 64*quarter +: 64]
+                                                                 : job_line[64*quarter +: 64];
+        else if (select_request_q[quarter])
+          bus_data[64*quarter +: 64] <= head_data[64*quarter +: 64];
+        else
+          bus_data[64*quarter +: 64] <= message_data[64*quarter +: 64];
       end
     end
   end
@@ -263,7 +311,14 @@ module mie_slice_bus (
       node_low_q <= response_data;
   end
 
-  assign node_rsp_tag = bus_tag;
+  // The node cache reads the tag from a copy of its own, because bus_tag runs to the slices' pins
+  // along the strip. The copy equals bus_tag whenever node_rsp_valid is high.
+  logic [7:0] node_tag_q;
+
+  always_ff @(posedge clk)
+    node_tag_q <= response_tag;
+
+  assign node_rsp_tag = node_tag_q;
   assign node_rsp_line = {bus_data, node_low_q};
   assign node_rsp_mac = bus_aux[27:0];
 

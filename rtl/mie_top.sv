@@ -487,8 +487,8 @@ module mie_top #(
   logic [3:0]   head_write;
   logic [31:0]  head_tag;
   logic [111:0] head_addr;
-  logic [1:0]   head_slice;
-  logic         head_beat;
+  logic [7:0]   head_slice;
+  logic [3:0]   head_beat;
   logic [255:0] head_data;
   logic [3:0]   head_pop;
 
