@@ -180,6 +180,13 @@ reset the top pulses ``mc_restart`` once the crossing is usable again. The slice
 line that it has not seen acknowledged, in its original order, and every read whose DATA has not
 arrived. Such a read is sent with ``dn_forward`` high, because its data never went upstream.
 
+The top takes every transfer into a two-place buffer beside its slice, ahead of the arbiter, because
+the slice outputs arrive late in the cycle. ``dn_ready`` is high while the buffer will have a place free
+in the next cycle, so a slice can hand over up to two transfers before its line is granted. While the
+channel side restarts, ``dn_ready`` stays low between lines and the lines left in the buffers are granted
+and dropped, since the slices send them again. ``mc_restart`` is pulsed only when every buffer is empty
+and no slice is part way through a line.
+
 Engine tags
 ~~~~~~~~~~~
 
