@@ -172,29 +172,29 @@ module mie_slice_bus (
   // The bus register takes its load selects from copies of the grant: one for each 64-bit quarter of
   // the data, which also steers the distributor's head mux for that quarter, and one for the other
   // fields. No flip-flop then drives selects along the whole strip. The node cache has its own
-  // copy of ans_ready.
+  // copy of ans_ready. Each copy is kept, because synthesis merges equal registers.
   localparam int COPIES = 5;
   localparam int CONTROL = 4;
 
-  (* keep *) logic [COPIES-1:0]      select_node_q;
-  (* keep *) logic [COPIES-1:0]      select_job_q;
-  (* keep *) logic [COPIES-1:0]      select_request_q;
-  (* keep *) logic [COPIES-1:0]      select_config_q;
-  (* keep *) logic [COPIES-1:0]      select_second_q;
-  (* keep *) logic [COPIES-1:0][1:0] select_slice_q;
-  (* keep *) logic                   answer_q;
+  logic [COPIES-1:0]      select_node_q;
+  logic [COPIES-1:0]      select_job_q;
+  logic [COPIES-1:0]      select_request_q;
+  logic [COPIES-1:0]      select_config_q;
+  logic [COPIES-1:0]      select_second_q;
+  logic [COPIES-1:0][1:0] select_slice_q;
+  logic                   answer_q;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      select_node_q <= '0;
-      select_job_q <= '0;
-      select_request_q <= '0;
-      select_config_q <= '0;
-      select_second_q <= '0;
-      select_slice_q <= '0;
-      answer_q <= 1'b0;
-    end else begin
-      for (int copy = 0; copy < COPIES; copy++) begin
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        select_node_q[copy] <= 1'b0;
+        select_job_q[copy] <= 1'b0;
+        select_request_q[copy] <= 1'b0;
+        select_config_q[copy] <= 1'b0;
+        select_second_q[copy] <= 1'b0;
+        select_slice_q[copy] <= '0;
+      end else begin
         select_node_q[copy] <= grant_next == GRANT_NODE;
         select_job_q[copy] <= grant_next == GRANT_JOB_FIRST || grant_next == GRANT_JOB_SECOND;
         select_request_q[copy] <= grant_next == GRANT_REQUEST_FIRST || grant_next == GRANT_REQUEST_SECOND;
@@ -203,8 +203,15 @@ module mie_slice_bus (
                                  || grant_next == GRANT_CONFIG_SECOND;
         select_slice_q[copy] <= grant_slice_next;
       end
-      answer_q <= grant_next == GRANT_NODE;
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      answer_q <= 1'b0;
+    else
+      answer_q <= grant_next == GRANT_NODE;
   end
 
   assign job_credit_free = job_credit_q;
@@ -312,9 +319,11 @@ module mie_slice_bus (
   end
 
   // The node cache reads the tag from a copy of its own, because bus_tag runs to the slices' pins
-  // along the strip. The copy equals bus_tag whenever node_rsp_valid is high.
+  // along the strip. The copy equals bus_tag whenever node_rsp_valid is high, and is kept, since
+  // synthesis would merge it with other registers of response_tag.
   logic [7:0] node_tag_q;
 
+  (* keep *)
   always_ff @(posedge clk)
     node_tag_q <= response_tag;
 

@@ -19,21 +19,23 @@ module mie_top_event_queue (
   // INPUT REGISTER
   // Every source's ready is a flip-flop of its own, since a shared one would run to all five sources.
   // The event is registered before the queue sees it, because the slice outputs arrive late.
-  (* keep *) logic in_ready_q;
   logic        arrive_q;
   logic [1:0]  kind_in_q;
   logic [29:0] addr_in_q;
 
-  assign in_ready = in_ready_q;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      in_ready <= 1'b0;
+    else
+      in_ready <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      in_ready_q <= 1'b0;
+    if (!reset_n)
       arrive_q <= 1'b0;
-    end else begin
-      in_ready_q <= 1'b1;
-      arrive_q <= in_valid && in_ready_q;
-    end
+    else
+      arrive_q <= in_valid && in_ready;
     kind_in_q <= in_kind;
     addr_in_q <= in_addr;
   end
