@@ -564,3 +564,113 @@ The count falls by 282 cells although nine flip-flops were added, since ABC maps
 differently after any change (see the previous record). Not run: the mutants, coverage, the slice
 bench, and placement and timing of the changed top, so the slack gained on the ``up_rsp_`` outputs is
 not measured.
+
+Registers after the slice outputs
+---------------------------------
+
+T17's repair at global routing left many families that start at a slice output port or at one
+flip-flop whose loads run along the whole strip. The slice's own output delay leaves the top 600 ps of
+the cycle, and these paths then ran through the top's arbiters and selects, often into clock-gate
+enables, whose gates see the clock 90 to 330 ps before their flip-flops. We registered each group
+before any logic and took the wide enables from flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - T17 families (endpoints, worst slack)
+     - Change
+   * - ``u_slice0/dn_data`` and ``u_slice3/dn_data`` to ``request_data`` (106 and 124, -288.6 and
+       -221.8 ps); slice outputs to ``last_grant_q`` (-180.0 ps), ``beat_source_q``, ``reserve_q``,
+       ``sink_q``, ``node_step_q``, ``dnq_ready`` (-146.8 ps) and ``dn_ready`` (-201.5 ps); slice 0 to the
+       read table's entry gates (47 gates, up to -290.7 ps) and the line register's two gates
+     - The downstream request queue takes each slice's transfers into a two-place buffer beside the
+       slice. Its ``dn_ready`` is a register that stays high while a place will be free, and a place
+       loads whenever it is free, so its gate enable comes from flip-flops. The arbiter, the line
+       register and the read table's write port see only the buffers.
+   * - ``u_slice3`` to ``u_config.state_q``, ``done_status``, ``cfg_roots_lo`` and ``_hi`` (-234.0 ps),
+       ``quiet_count_q`` (-113.7 ps)
+     - The config decoder registers all ten idle flags once before its quiet count. The flags are
+       delayed alike, so the seven-cycle window covers the same gaps as before.
+   * - ``count_q`` of the side-band queues to their entry gates (16 gates, -227.8 to -1.2 ps);
+       ``ev_ready`` to slice 3 (-93.4 ps)
+     - Each queue registers its event, and has a fifth place so that the place at its tail is always
+       free. That place is written every cycle, and a push only steps the tail, so the entry enables
+       are a decode of the tail. Synthesis had merged the five ready flip-flops into one
+       (``ev_ready``), and each now has its own. The output registers load from one flip-flop
+       that says an event waits.
+   * - ``u_distributor.port_slice`` to the queue entry gates (8 gates, -101.3 to -64.7 ps)
+     - The distributor registers the room of the port register's queue with the port register.
+   * - ``head_slice`` to ``bus_data`` (242, -165.2 ps) and ``bus_tag`` (-124.2 ps); ``grant_q`` to
+       ``bus_tag`` (-107.6 ps) and ``u_node_cache.answered`` (-95.7 ps); ``bus_tag`` to the node cache's
+       SRAM inputs (-97.6 ps)
+     - The slice bus keeps five copies of its grant as one-hot load selects: one for each 64-bit
+       quarter of the bus data, which also steers that quarter of the distributor's head mux, and one
+       for the other fields. ``ans_ready`` and the tag of a fetched tree line come from registers of
+       their own.
+
+Copies of equal registers must be written by a process with a keep attribute. A keep attribute on
+the variable alone did not stop synthesis from merging them, and the first netlist had one flip-flop
+and buffers for each group of copies.
+
+Only the first two changes move cycles at the ports. A transfer reaches the arbiter one cycle after
+the slice offers it, and a slice can now hand over two transfers before its line is granted. Side-band
+events leave one cycle later, and the end of initialization and every config request one cycle later.
+The latency paths do not cross the buffers, so data and status latency are unchanged.
+
+The buffers needed one change to the clk_mc restart. A slice counts a transfer as sent once the
+buffer takes it, so a buffer can hold lines that the slice will send again after ``mc_restart``, and
+a slice can be part way through a line when the channel side goes down. While the restart is
+pending the buffers take no new line, finish the lines in progress, and the arbiter grants their lines
+and drops them. ``mc_restart`` is pulsed only when every buffer is empty and no slice is part way
+through a line. In the top bench's ``mc_reset_sweep`` run the arbiter dropped 13 lines this way, and
+a slice was part way through a line in 39 cycles while the reset was seen (counted with a temporary
+print, not kept).
+
+We proved the unchanged cycle behaviour of the last two changes with a miter of the old and new
+distributor and slice bus, with the 64-bit data quarters narrowed to 2 bits, every flip-flop of both
+starting at 0 and every input free, reset included. Every output is equal in every cycle, and
+``node_rsp_tag`` whenever ``node_rsp_valid`` is high (abc pdr on outputs alone, and k-induction at
+depth 2 with the state equalities as helpers, smtbmc yices). A copy of ``head_slice`` that lags the
+grant by a cycle fails at step 6 on ``bus_data``. A full-width proof did not finish in 10 minutes. A
+second miter compares the new side band against the old one fed with every accepted event one cycle
+later, with the address narrowed to 3 bits: all outputs and readies are equal (k-induction at depth 3,
+with the queue contents mapped between the four-place and five-place rings as helpers). With four
+places the same miter fails at step 9 on ``sb_addr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (4f6e1bc)
+     - After
+   * - ``FIGURE data_latency_cycles``, ``status_latency_cycles``
+     - 7, 56
+     - 7, 56
+   * - ``FIGURE lines_per_kcycle``
+     - 285.8
+     - 285.6
+   * - random and streaming rates, cold walk
+     - 223.8, 264.6, 476 and 55
+     - 216.8, 263.6, 479 and 55
+   * - bench (``tests/tb/run.sh``), top bench
+     - 12 of 12, 8 of 8
+     - 12 of 12, 8 of 8
+   * - four-state reset simulation (RTL)
+     - all nine outputs known
+     - all nine outputs known
+   * - top's own synthesis: cells, flip-flops, clock gates
+     - 77,854, 20,001, 239
+     - 82,579, 22,063, 256
+
+With the downstream buffers alone the bench gave 285.8 lines per 1000 cycles, data and status
+latency 6 and 55, since the clk_mc phase of the responses moved. The config decoder's extra cycle
+shifts the whole run by one core cycle, which gives 285.6, 7 and 56. The random rate falls by 7 lines
+per 1000 cycles, most likely because a downstream read leaves a cycle later and so holds its
+commit-buffer entry a cycle longer. Of the 2,062 added flip-flops, 1,652 are the downstream buffers
+(two places of 205 bits for each slice) and about 350 the side-band queues' input registers and fifth
+places.
+
+Not run: placement and timing of the changed top, so the slack these changes gain is not measured.
+The bus register still drives all four slices' inputs from one place (``bus_data`` to slice 3's
+``in_data``, -69.7 ps in T17), and the response pointer's synchronizer still reaches the queue's source
+record (-54.6 ps), neither changed here.
