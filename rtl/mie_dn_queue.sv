@@ -64,7 +64,7 @@ module mie_dn_queue (
   logic [31:0]  port_up_tag;
   logic [3:0]   port_empty;
   logic [3:0]   port_mid_line;
-  logic         port_open;                  // slices may start new lines from the next cycle
+  logic         open;                       // no clk_mc restart under way, so new lines may start
 
   for (genvar source = 0; source < 4; source++) begin : g_port
     logic [PORT_BITS-1:0] incoming;
@@ -74,14 +74,14 @@ module mie_dn_queue (
     logic                 mid_line_q;       // the slice has sent part of a line
     logic                 mid_line_next;
     logic                 push;
-    logic                 pop;
+    logic                 pull;
 
     assign incoming = {slice_write[source], slice_tag[8*source +: 8], slice_addr[30*source +: 30],
                        slice_mac[28*source +: 28], slice_data[128*source +: 128], slice_last[source],
                        slice_forward[source], slice_up_tag[8*source +: 8]};
     assign push = slice_valid[source] && slice_ready[source];
-    assign pop = count_q != 2'd0 && port_ready[source];
-    assign count_next = count_q + 2'(push) - 2'(pop);
+    assign pull = count_q != 2'd0 && port_ready[source];
+    assign count_next = count_q + 2'(push) - 2'(pull);
     assign mid_line_next = push ? !slice_last[source] : mid_line_q;
 
     always_ff @(posedge clk) begin
@@ -92,14 +92,14 @@ module mie_dn_queue (
       end else begin
         count_q <= count_next;
         mid_line_q <= mid_line_next;
-        slice_ready[source] <= count_next != 2'd2 && (mid_line_next || port_open);
+        slice_ready[source] <= count_next != 2'd2 && (mid_line_next || open);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (count_q == 2'd0 || pop)
+      if (count_q == 2'd0 || pull)
         place_q[0] <= count_q == 2'd2 ? place_q[1] : incoming;
-      if (count_q == 2'd1 && !pop)
+      if (count_q == 2'd1 && !pull)
         place_q[1] <= incoming;
     end
 
@@ -156,7 +156,6 @@ module mie_dn_queue (
 
   // While the channel side restarts, lines still in the slice buffers are granted and dropped, since
   // their slices send them again after mc_restart. The node cache keeps its line until then.
-  logic open;
   logic drain;
   logic grant_open;
 
@@ -187,7 +186,7 @@ module mie_dn_queue (
   always_comb begin
     for (int source = 0; source < 4; source++) begin
       port_ready_next[source] = (grant && winner == 3'(source))
-                                 || (active_q && !line_end && source_q == 3'(source));
+                                || (active_q && !line_end && source_q == 3'(source));
     end
     node_ready_next = (grant && winner == NODE && !node_write)
                       || (node_step && !node_step_q && node_write);
@@ -371,7 +370,6 @@ module mie_dn_queue (
     end
   end
 
-  assign port_open = open;
   assign idle = !active_q && !beat_pending_q && &port_empty;
 
 endmodule
