@@ -610,11 +610,13 @@ before any logic and took the wide enables from flip-flops:
 
 Copies of equal registers must be written by a process with a keep attribute. A keep attribute on
 the variable alone did not stop synthesis from merging them, and the first netlist had one flip-flop
-and buffers for each group of copies.
+and buffers for each group of copies. The arbiter's own ``grant_slice_q`` has no such attribute and
+is merged into one of the kept copies, which then also drives the arbiter.
 
-Only the first two changes move cycles at the ports. A transfer reaches the arbiter one cycle after
-the slice offers it, and a slice can now hand over two transfers before its line is granted. Side-band
-events leave one cycle later, and the end of initialization and every config request one cycle later.
+The first three changes move cycles at the ports. A transfer reaches the arbiter one cycle after the
+slice offers it, so a downstream request leaves a cycle later, and a slice can now hand over two
+transfers before its line is granted. Side-band events leave one cycle later, and initialization and
+every config request end one cycle later.
 The latency paths do not cross the buffers, so data and status latency are unchanged.
 
 The buffers needed one change to the clk_mc restart. A slice counts a transfer as sent once the
