@@ -660,9 +660,12 @@ places the same miter fails at step 9 on ``sb_addr``.
    * - four-state reset simulation (RTL)
      - all nine outputs known
      - all nine outputs known
+   * - sign-off command: bench, mutants of the top
+     - 16 of 16; 27 of 30 and 16 of 20, as recorded in ``mutants.rst``
+     - 16 of 16; 28 of 30 and 16 of 20 (one more proved equivalent)
    * - top's own synthesis: cells, flip-flops, clock gates
      - 77,854, 20,001, 239
-     - 82,579, 22,063, 256
+     - 82,398, 22,063, 256
 
 With the downstream buffers alone the bench gave 285.8 lines per 1000 cycles, data and status
 latency 6 and 55, since the clk_mc phase of the responses moved. The config decoder's extra cycle
@@ -670,7 +673,9 @@ shifts the whole run by one core cycle, which gives 285.6, 7 and 56. The random 
 per 1000 cycles, most likely because a downstream read leaves a cycle later and so holds its
 commit-buffer entry a cycle longer. Of the 2,062 added flip-flops, 1,652 are the downstream buffers
 (two places of 205 bits for each slice) and about 350 the side-band queues' input registers and fifth
-places.
+places. The draw of mutants moved with the edits. Mutant 18 now sets the arbiter's restart grant
+(``drain``) to 0 and is caught by ``test=reset_mc``, and mutant 16 lies in the read table. The six
+survivors are 21, 25, 95, 100 and 101 of ``mutants.rst`` and ``select_buffer_job``, now numbered 109.
 
 Not run: placement and timing of the changed top, so the slack these changes gain is not measured.
 The bus register still drives all four slices' inputs from one place (``bus_data`` to slice 3's
