@@ -631,13 +631,15 @@ print, not kept).
 We proved the unchanged cycle behaviour of the last two changes with a miter of the old and new
 distributor and slice bus, with the 64-bit data quarters narrowed to 2 bits, every flip-flop of both
 starting at 0 and every input free, reset included. Every output is equal in every cycle, and
-``node_rsp_tag`` whenever ``node_rsp_valid`` is high (abc pdr on outputs alone, and k-induction at
-depth 2 with the state equalities as helpers, smtbmc yices). A copy of ``head_slice`` that lags the
-grant by a cycle fails at step 6 on ``bus_data``. A full-width proof did not finish in 10 minutes. A
-second miter compares the new side band against the old one fed with every accepted event one cycle
-later, with the address narrowed to 3 bits: all outputs and readies are equal (k-induction at depth 3,
-with the queue contents mapped between the four-place and five-place rings as helpers). With four
-places the same miter fails at step 9 on ``sb_addr``.
+``node_rsp_tag`` whenever ``node_rsp_valid`` is high. The final RTL passes by k-induction at depth 2
+with the state equalities as helper assertions (smtbmc yices), and the version before the copies
+moved into kept processes also passed abc pdr on the outputs alone. A copy of ``head_slice`` that lags
+the grant by a cycle fails at step 6 on ``bus_data``. Full-width runs (abc pdr, and k-induction) were
+stopped unfinished after a few minutes. A second miter compares the new side band against the old one
+fed with every accepted event one cycle later, with the address narrowed to 3 bits. All outputs and
+readies are equal (k-induction at depth 3, with the queue contents mapped between the four-place and
+five-place rings as helpers). With four places the same miter fails at step 9 on ``sb_addr``. Neither
+miter is kept in the repository, since both need the old modules.
 
 .. list-table::
    :header-rows: 1
