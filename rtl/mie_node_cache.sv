@@ -153,6 +153,7 @@ module mie_node_cache (
     S_RESIGN_EVENT,
     S_RESIGN_STATE,
     S_FAIL_ANSWER,
+    S_ENTRY_FETCH,
     S_ENTRY,
     S_DATA_LOAD,
     S_DATA_SUM,
@@ -160,6 +161,7 @@ module mie_node_cache (
     S_DATA_COPY,
     S_JOB_LOAD,
     S_WRITE_LOAD,
+    S_REPLAY_FETCH,
     S_REPLAY,
     S_SPAWN,
     S_SPAWN_LOAD,
@@ -328,6 +330,9 @@ module mie_node_cache (
   logic [3:0]       returned_take;
   logic [15:0]      returned_at;      // the entry that takes this cycle's result, one-hot
   logic [27:0]      returned_value;
+  logic [15:0]      applied_at;       // result of the cycle before, applied to its entry now
+  logic [15:0]      applied_match;
+  logic [27:0]      applied_value;
 
   // A response goes to the scratch line of its entry, bits 255:0 straight from the port and bits
   // 511:256 one cycle later from the register. Fills copy it to their cache line before the check.
@@ -494,6 +499,8 @@ module mie_node_cache (
   logic [511:0] line;
   logic [63:0]  line_base;
   logic [6:0]   slot_delta;
+  logic [6:0]   slot_increment;
+  logic         slot_full;
   logic [6:0]   delta_min;
   logic [6:0]   delta_max;
   logic         adder_start;
@@ -521,6 +528,8 @@ module mie_node_cache (
     .line         (line),
     .base         (line_base),
     .slot_delta   (slot_delta),
+    .slot_increment (slot_increment),
+    .slot_full    (slot_full),
     .delta_min    (delta_min),
     .delta_max    (delta_max)
   );
@@ -555,8 +564,10 @@ module mie_node_cache (
   logic        ev_free;
   logic        line_free;
 
-  assign ans_free = !ans_valid || ans_ready;
-  assign ev_free = !ev_valid || ev_ready;
+  // An answer or event starts only into an empty register, so the bus grant and the side band's
+  // ready, which come from the strip, stay out of the engine.
+  assign ans_free = !ans_valid;
+  assign ev_free = !ev_valid;
   assign line_free = !job_hold && !(dnq_valid && dnq_write);
 
   // LINE PORT
@@ -574,6 +585,8 @@ module mie_node_cache (
   logic        port_zero;
   logic        port_grant;
   logic        port_idle;
+  logic        port_idle_q;
+  logic        line_ready;        // line and slot settled a cycle ago, slot registers valid
   logic        port_load_start;
   logic        port_store_start;
   logic [6:0]  port_start_line;
@@ -583,6 +596,7 @@ module mie_node_cache (
   assign rsp_match = rsp_q_valid && ent[rsp_q_entry].busy && (ent[rsp_q_entry].phase == PHASE_WAIT_DATA);
   assign port_grant = !rsp_arrive && !rsp_q_valid && (port_state == PORT_STORE || port_row || line_free);
   assign port_idle = (port_state == PORT_IDLE) && !line_load_low && !line_load_high;
+  assign line_ready = port_idle && port_idle_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -590,7 +604,9 @@ module mie_node_cache (
       port_row <= 1'b0;
       line_load_low <= 1'b0;
       line_load_high <= 1'b0;
+      port_idle_q <= 1'b0;
     end else begin
+      port_idle_q <= port_idle;
       line_load_low <= (port_state == PORT_LOAD) && port_grant && !port_row;
       line_load_high <= (port_state == PORT_LOAD) && port_grant && port_row;
       case (port_state)
@@ -620,8 +636,12 @@ module mie_node_cache (
     data_enable = 1'b0;
     data_write = 1'b0;
     data_addr = {port_line, port_row};
-    data_wdata_a = '0;
-    data_wdata_b = '0;
+    data_wdata_a = port_row ? line[383:256] : line[127:0];
+    data_wdata_b = port_row ? line[511:384] : line[255:128];
+    if (port_zero) begin
+      data_wdata_a = '0;
+      data_wdata_b = '0;
+    end
     if (rsp_arrive) begin
       data_enable = 1'b1;
       data_write = 1'b1;
@@ -637,10 +657,6 @@ module mie_node_cache (
     end else if (port_state != PORT_IDLE && port_grant) begin
       data_enable = 1'b1;
       data_write = (port_state == PORT_STORE);
-      if (!port_zero) begin
-        data_wdata_a = port_row ? line[383:256] : line[127:0];
-        data_wdata_b = port_row ? line[511:384] : line[255:128];
-      end
     end
   end
 
@@ -662,6 +678,13 @@ module mie_node_cache (
   logic               look_pinned;
   logic [6:0]         look_line;
   logic               quiescent;
+  logic               owner_found_q;
+  logic               owner_victim_q;
+  logic [3:0]         owner_id_q;
+  logic               look_pinned_q;
+  logic               look_tag_match_q;
+  logic [4:0]         free_count_q;
+  logic [3:0]         first_free_q;
 
   always_comb begin
     look_line = line_of(eng.level, 2'(eng.step[3:1] - 3'd1), eng.slice, eng.index);
@@ -696,6 +719,20 @@ module mie_node_cache (
     quiescent = (entry_busy == '0) && (eng.resign == RESIGN_IDLE);
   end
 
+  // ENTRY TABLE SUMMARY REGISTERS
+  // A way is evaluated a cycle after its owner search, and an entry is created a cycle after the
+  // free search. Neither table view can change in between, since only the engine creates and frees
+  // entries, and it does neither in the cycle before a way is evaluated or an entry is created.
+  always_ff @(posedge clk) begin
+    owner_found_q <= owner_found;
+    owner_victim_q <= owner_victim;
+    owner_id_q <= owner_id;
+    look_pinned_q <= look_pinned;
+    look_tag_match_q <= (eng.tag_word == tag_of(eng.level, eng.slice, eng.index));
+    free_count_q <= free_count;
+    first_free_q <= first_free;
+  end
+
   // Lower levels leave entries free for the levels above, so a walk always finds one for its parent.
   function automatic logic allocation_allowed(input logic [1:0] level, input logic [4:0] free);
     return free > 5'(4 - level);
@@ -705,6 +742,17 @@ module mie_node_cache (
     for (int e = 0; e < ENTRIES; e++) begin
       returned_match[e] = (returned_value == ent[e].mac);
     end
+  end
+
+  // The chosen result and its comparison are registered before they reach the entry table. An
+  // entry waiting for a check or a signature changes neither its MAC nor its phase meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      applied_at <= '0;
+    else
+      applied_at <= returned_at;
+    applied_match <= returned_match;
+    applied_value <= returned_value;
   end
 
   always_comb begin
@@ -740,6 +788,29 @@ module mie_node_cache (
   logic [28:0] picked_request;
 
   assign picked_request = queue_head[head_pick];
+
+  // HEAD PICK REGISTERS
+  // The next slice head is chosen a cycle ahead and taken only if the engine stayed idle in that
+  // cycle, because only the engine moves a ready or failed head or pops a queue. The queues' head
+  // select then ends at these registers instead of the engine record.
+  logic        pick_valid_q;
+  logic        pick_any_q;
+  logic [1:0]  pick_slice_q;
+  logic        pick_failed_q;
+  logic [28:0] pick_request_q;
+  logic [3:0]  serve_slice;       // eng.slice, one-hot
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pick_valid_q <= 1'b0;
+    else
+      pick_valid_q <= (eng.state == S_IDLE) && (eng_next.state == S_IDLE);
+    pick_any_q <= head_any;
+    pick_slice_q <= head_pick;
+    pick_failed_q <= (head_q[head_pick] == HEAD_FAILED);
+    pick_request_q <= picked_request;
+    serve_slice <= 4'b0001 << eng_next.slice;
+  end
 
   always_comb begin
     service_any = 1'b0;
@@ -837,6 +908,8 @@ module mie_node_cache (
   logic [7:0]         ans_launch_tag;
 
   entry_t     task_entry;
+  entry_t     task_q;
+  logic [63:0] root_q;
   logic       drained;
   logic [3:0] look_last_step;
   logic       look_hit;
@@ -847,14 +920,29 @@ module mie_node_cache (
   // Way w reads its tag word in step 2w and its state word in step 2w+1. Both are registered, and
   // the way is evaluated in step 2w+3, so no comparison starts at the SRAM read port.
   assign look_last_step = {way_count(eng.level), 1'b1};
-  assign look_hit = eng.state_word[0] && (eng.tag_word == tag_of(eng.level, eng.slice, eng.index));
-  assign look_candidate = !owner_found && !look_pinned && !eng.state_word[3];
+  assign look_hit = eng.state_word[0] && look_tag_match_q;
+  assign look_candidate = !owner_found_q && !look_pinned_q && !eng.state_word[3];
   assign look_age = eng.state_word[0] ? {1'b0, eng.lru_clock - eng.state_word[15:8]} : 9'h100;
 
-  assign task_entry = ent[eng.entry];
+  // SERVICED ENTRY
+  // The engine fetches the serviced entry into a register for a cycle before it acts on it, so the
+  // entry select does not reach addresses, the roots or the adder. Its phase and flags stay live.
+  always_ff @(posedge clk) begin
+    task_q <= ent[eng.entry];
+    root_q <= root;
+  end
 
-  // An L3 fill reads its root when serviced, a walk when it reaches L3.
-  assign root_select = (eng.state == S_ENTRY) ? {task_entry.slice, task_entry.index[19:18]} : {eng.slice, eng.index[19:18]};
+  always_comb begin
+    task_entry = task_q;
+    task_entry.busy = ent[eng.entry].busy;
+    task_entry.phase = ent[eng.entry].phase;
+    task_entry.parent_failed = ent[eng.entry].parent_failed;
+    task_entry.own_fail = ent[eng.entry].own_fail;
+  end
+
+  // An L3 fill reads its root while its entry is fetched, a walk before it reaches L3.
+  assign root_select = (eng.state == S_ENTRY_FETCH) ? {ent[eng.entry].slice, ent[eng.entry].index[19:18]}
+                                                    : {eng.slice, eng.index[19:18]};
   assign drained = !(|resign_pin_match) && ((eng.resign_level != 2'd1) || (answered[eng.resign_slice] == '0));
 
   always_comb begin
@@ -970,7 +1058,7 @@ module mie_node_cache (
         end else if (replay_active && !dnq_valid) begin
           eng_next.entry = ring[replay_pointer[3:0]];
           replay_advance = 1'b1;
-          eng_next.state = S_REPLAY;
+          eng_next.state = S_REPLAY_FETCH;
         end else if (eng.resign == RESIGN_FINISH) begin
           port_load_start = 1'b1;
           port_start_line = eng.resign_line;
@@ -981,16 +1069,16 @@ module mie_node_cache (
         end else if (service_any) begin
           eng_next.entry = service_pick;
           eng_next.entry_pointer = service_pick + 4'd1;
-          eng_next.state = S_ENTRY;
-        end else if (head_any && !eng.invalidate_pending) begin
-          eng_next.slice = head_pick;
-          eng_next.head_pointer = head_pick + 2'd1;
+          eng_next.state = S_ENTRY_FETCH;
+        end else if (pick_valid_q && pick_any_q && !eng.invalidate_pending) begin
+          eng_next.slice = pick_slice_q;
+          eng_next.head_pointer = pick_slice_q + 2'd1;
           eng_next.from_entry = 1'b0;
-          eng_next.inc = picked_request[28];
-          eng_next.index = picked_request[27:8];
-          eng_next.tag = picked_request[7:0];
+          eng_next.inc = pick_request_q[28];
+          eng_next.index = pick_request_q[27:8];
+          eng_next.tag = pick_request_q[7:0];
           eng_next.target = 2'd1;
-          if (head_q[head_pick] == HEAD_FAILED)
+          if (pick_failed_q)
             eng_next.state = S_FAIL_ANSWER;
           else
             eng_next.state = S_WALK;
@@ -1020,9 +1108,9 @@ module mie_node_cache (
           if (look_hit) begin
             result_line_n[eng.level] = look_line;
             result_dirty_n[eng.level] = eng.state_word[2];
-            result_owner_n[eng.level] = owner_id;
-            if (owner_found)
-              result_n[eng.level] = owner_victim ? RESULT_WAIT_ENTRY : RESULT_FILLING;
+            result_owner_n[eng.level] = owner_id_q;
+            if (owner_found_q)
+              result_n[eng.level] = owner_victim_q ? RESULT_WAIT_ENTRY : RESULT_FILLING;
             else if (eng.state_word[3])
               result_n[eng.level] = RESULT_WAIT_ANY;
             else
@@ -1096,7 +1184,7 @@ module mie_node_cache (
         end else if (victim_dirty_q[eng.level]) begin
           wait_valid = 1'b1;
           eng_next.state = S_IDLE;
-          if (allocation_allowed(eng.level, free_count)) begin
+          if (allocation_allowed(eng.level, free_count_q)) begin
             create_valid = 1'b1;
             create_value.busy = 1'b1;
             create_value.kind = KIND_VICTIM;
@@ -1106,7 +1194,7 @@ module mie_node_cache (
             create_value.index = victim_position(eng.level, victim_index_q[eng.level]);
             create_value.line = victim_line_q[eng.level];
             wait_set_entry = 1'b1;
-            wait_set_id = first_free;
+            wait_set_id = first_free_q;
           end else begin
             wait_set_any = 1'b1;
           end
@@ -1114,7 +1202,7 @@ module mie_node_cache (
           eng_next.state = S_FILL_TAG;
         end else if (eng.level == 2'd3) begin
           adder_start = 1'b1;
-          adder_x = root;
+          adder_x = root_q;
           adder_y = '0;
           eng_next.state = S_PARENT_SUM;
         end else begin
@@ -1126,7 +1214,7 @@ module mie_node_cache (
       end
 
       S_PARENT_LOAD: begin
-        if (port_idle) begin
+        if (line_ready) begin
           adder_start = 1'b1;
           eng_next.state = S_PARENT_SUM;
         end
@@ -1173,7 +1261,7 @@ module mie_node_cache (
       end
 
       S_FILL_TAG: begin
-        if (!allocation_allowed(eng.level, free_count)) begin
+        if (!allocation_allowed(eng.level, free_count_q)) begin
           wait_valid = 1'b1;
           wait_set_any = 1'b1;
           eng_next.state = S_IDLE;
@@ -1192,7 +1280,7 @@ module mie_node_cache (
             create_value.parent_pending = (result_q[eng.level + 2'd1] == RESULT_FILLING);
             create_value.parent_entry = result_owner_q[eng.level + 2'd1];
           end
-          eng_next.fresh = first_free;
+          eng_next.fresh = first_free_q;
           tag_enable = 1'b1;
           tag_write = 1'b1;
           tag_addr = {victim_line_q[eng.level], 1'b0};
@@ -1229,14 +1317,14 @@ module mie_node_cache (
       end
 
       S_USE_PICK: begin
-        if (port_idle) begin
+        if (line_ready) begin
           if (!eng.inc) begin
             adder_start = 1'b1;
             eng_next.state = S_USE_SUM;
-          end else if (slot_delta != 7'h7f) begin
+          end else if (!slot_full) begin
             line_increment = 1'b1;
             adder_start = 1'b1;
-            adder_y = {1'b0, slot_delta} + 8'd1;
+            adder_y = {1'b0, slot_increment};
             eng_next.state = S_USE_STORE;
           end else begin
             line_search_start = 1'b1;
@@ -1274,9 +1362,8 @@ module mie_node_cache (
           eng_next.state = S_SIGN_LOAD;
         end else if (ans_free) begin
           ans_launch = 1'b1;
-          queue_pop[eng.slice] = 1'b1;
-          answered_inc[eng.slice] = 1'b1;
-          head_n[eng.slice] = HEAD_EMPTY;
+          queue_pop = serve_slice;
+          answered_inc = serve_slice;
           eng_next.state = S_IDLE;
         end
       end
@@ -1367,13 +1454,20 @@ module mie_node_cache (
         if (ans_free) begin
           ans_launch = 1'b1;
           ans_launch_fail = 1'b1;
-          queue_pop[eng.slice] = 1'b1;
-          head_n[eng.slice] = HEAD_EMPTY;
+          queue_pop = serve_slice;
           eng_next.state = S_IDLE;
         end
       end
 
       // ENTRY SERVICE
+      S_ENTRY_FETCH: begin
+        eng_next.state = S_ENTRY;
+      end
+
+      S_REPLAY_FETCH: begin
+        eng_next.state = S_REPLAY;
+      end
+
       S_ENTRY: begin
         eng_next.state = S_IDLE;
         case (task_entry.phase)
@@ -1389,7 +1483,7 @@ module mie_node_cache (
               phase_value = PHASE_FAIL;
             end else if (task_entry.kind == KIND_FILL && task_entry.level == 2'd3) begin
               adder_start = 1'b1;
-              adder_x = root;
+              adder_x = root_q;
               adder_y = '0;
               eng_next.state = S_DATA_SUM;
             end else begin
@@ -1463,7 +1557,7 @@ module mie_node_cache (
       end
 
       S_DATA_LOAD: begin
-        if (port_idle) begin
+        if (line_ready) begin
           adder_start = 1'b1;
           eng_next.state = S_DATA_SUM;
         end
@@ -1550,8 +1644,8 @@ module mie_node_cache (
         create_value.level = eng.resign_level - 2'd1;
         create_value.slice = eng.resign_slice;
         create_value.index = child_position(eng.resign_level, eng.resign_index, eng.resign_k[5:0]);
-        create_value.line = {3'b111, first_free};
-        eng_next.fresh = first_free;
+        create_value.line = {3'b111, first_free_q};
+        eng_next.fresh = first_free_q;
         eng_next.slot = eng.resign_k[5:0];
         port_load_start = 1'b1;
         port_start_line = eng.resign_line;
@@ -1559,7 +1653,7 @@ module mie_node_cache (
       end
 
       S_SPAWN_LOAD: begin
-        if (port_idle) begin
+        if (line_ready) begin
           adder_start = 1'b1;
           eng_next.state = S_SPAWN_SUM;
         end
@@ -1625,14 +1719,18 @@ module mie_node_cache (
     endcase
 
     // REQUESTER WAITS
-    if (wait_valid && !eng.from_entry) begin
-      if (wait_set_entry) begin
-        head_n[eng.slice] = HEAD_WAIT_ENTRY;
-        head_wait_n[eng.slice] = wait_set_id;
-      end else if (wait_set_any) begin
-        head_n[eng.slice] = HEAD_WAIT_ANY;
-      end else begin
-        head_n[eng.slice] = HEAD_READY;
+    for (int s = 0; s < 4; s++) begin
+      if (queue_pop[s])
+        head_n[s] = HEAD_EMPTY;
+      if (wait_valid && !eng.from_entry && serve_slice[s]) begin
+        if (wait_set_entry) begin
+          head_n[s] = HEAD_WAIT_ENTRY;
+          head_wait_n[s] = wait_set_id;
+        end else if (wait_set_any) begin
+          head_n[s] = HEAD_WAIT_ANY;
+        end else begin
+          head_n[s] = HEAD_READY;
+        end
       end
     end
 
@@ -1686,8 +1784,8 @@ module mie_node_cache (
         next.phase = PHASE_DATA;
         next.mac = rsp_q_mac;
       end
-      if (returned_at[e] && ent[e].phase == PHASE_WAIT_CHECK) begin
-        if (returned_match[e]) begin
+      if (applied_at[e] && ent[e].phase == PHASE_WAIT_CHECK) begin
+        if (applied_match[e]) begin
           if (ent[e].kind == KIND_CHILD)
             next.phase = PHASE_SIGN;
           else
@@ -1697,8 +1795,8 @@ module mie_node_cache (
           next.own_fail = 1'b1;
         end
       end
-      if (returned_at[e] && ent[e].phase == PHASE_WAIT_SIGN) begin
-        next.mac = returned_value;
+      if (applied_at[e] && ent[e].phase == PHASE_WAIT_SIGN) begin
+        next.mac = applied_value;
         next.phase = PHASE_WRITE;
       end
       if (ring_push && dnq_entry == 4'(e))
@@ -1740,7 +1838,7 @@ module mie_node_cache (
         next.wait_any = 1'b0;
       if (free_valid && free_id == 4'(e))
         next.busy = 1'b0;
-      if (create_valid && first_free == 4'(e))
+      if (create_valid && first_free_q == 4'(e))
         next = create_value;
 
       if (!rst_n) begin

@@ -16,7 +16,9 @@ module mie_node_line (
   input  logic         subtract,      // with rotate: the low four lose the minimum
   output logic [511:0] line,
   output logic [63:0]  base,
-  output logic [6:0]   slot_delta,
+  output logic [6:0]   slot_delta,    // delta at slot one cycle ago
+  output logic [6:0]   slot_increment,
+  output logic         slot_full,
   output logic [6:0]   delta_min,
   output logic [6:0]   delta_max
 );
@@ -29,13 +31,21 @@ module mie_node_line (
   logic [447:0] deltas_next;
   logic [27:0]  low_four;
   logic [27:0]  low_four_next;
-  logic [6:0]   incremented;
+  logic [63:0]  slot_hot;
 
   assign base = line[63:0];
   assign deltas = line[511:64];
-  assign slot_delta = deltas[7*slot +: 7];
-  assign incremented = slot_delta + 7'd1;
   assign low_four = deltas[27:0];
+
+  // SLOT REGISTERS
+  // The delta at the slot is read one cycle before use, so the slot's select over all 64 deltas
+  // never reaches the line register, its clock gate or the adder's operands in the same cycle.
+  always_ff @(posedge clk) begin
+    slot_delta <= deltas[7*slot +: 7];
+    slot_increment <= deltas[7*slot +: 7] + 7'd1;
+    slot_full <= (deltas[7*slot +: 7] == 7'h7f);
+    slot_hot <= 64'd1 << slot;
+  end
 
   // DELTA FIELD
   always_comb begin
@@ -55,8 +65,8 @@ module mie_node_line (
       deltas_next = {low_four_next, deltas[447:28]};
     end else if (increment) begin
       for (int k = 0; k < 64; k++) begin
-        if (slot == 6'(k))
-          deltas_next[7*k +: 7] = incremented;
+        if (slot_hot[k])
+          deltas_next[7*k +: 7] = slot_increment;
       end
     end
   end
