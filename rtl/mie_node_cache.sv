@@ -685,6 +685,7 @@ module mie_node_cache (
   logic               look_tag_match_q;
   logic [4:0]         free_count_q;
   logic [3:0]         first_free_q;
+  logic [ENTRIES-1:0] free_hot_q;        // first free entry, one-hot, zero when none
 
   always_comb begin
     look_line = line_of(eng.level, 2'(eng.step[3:1] - 3'd1), eng.slice, eng.index);
@@ -731,6 +732,7 @@ module mie_node_cache (
     look_tag_match_q <= (eng.tag_word == tag_of(eng.level, eng.slice, eng.index));
     free_count_q <= free_count;
     first_free_q <= first_free;
+    free_hot_q <= (free_count != '0) ? (ENTRIES'(1) << first_free) : '0;
   end
 
   // Lower levels leave entries free for the levels above, so a walk always finds one for its parent.
@@ -789,11 +791,15 @@ module mie_node_cache (
 
   assign picked_request = queue_head[head_pick];
 
-  // HEAD PICK REGISTERS
-  // The next slice head is chosen a cycle ahead and taken only if the engine stayed idle in that
-  // cycle, because only the engine moves a ready or failed head or pops a queue. The queues' head
-  // select then ends at these registers instead of the engine record.
+  // DISPATCH REGISTERS
+  // The engine's next task (a re-sign child, an entry or a slice head) is chosen a cycle ahead and
+  // taken only if the engine stayed idle in that cycle. While it idles, nothing can withdraw a
+  // choice: only the engine creates or frees entries, launches requests, moves a ready or failed
+  // head or pops a queue. The table and head selects then end at these registers.
   logic        pick_valid_q;
+  logic        spawn_q;
+  logic        service_any_q;
+  logic [3:0]  service_pick_q;
   logic        pick_any_q;
   logic [1:0]  pick_slice_q;
   logic        pick_failed_q;
@@ -805,6 +811,9 @@ module mie_node_cache (
       pick_valid_q <= 1'b0;
     else
       pick_valid_q <= (eng.state == S_IDLE) && (eng_next.state == S_IDLE);
+    spawn_q <= (eng.resign == RESIGN_SPAWN) && !eng.resign_k[6] && (free_count != '0) && (child_count < 4'(CHILD_LIMIT));
+    service_any_q <= service_any;
+    service_pick_q <= service_pick;
     pick_any_q <= head_any;
     pick_slice_q <= head_pick;
     pick_failed_q <= (head_q[head_pick] == HEAD_FAILED);
@@ -884,6 +893,7 @@ module mie_node_cache (
 
   // ENGINE STROBES
   logic               create_valid;
+  logic               create_state;
   entry_t             create_value;
   logic               phase_valid;
   logic [3:0]         phase_id;
@@ -939,6 +949,8 @@ module mie_node_cache (
     task_entry.parent_failed = ent[eng.entry].parent_failed;
     task_entry.own_fail = ent[eng.entry].own_fail;
   end
+
+  assign create_state = (eng.state == S_DOWN) || (eng.state == S_FILL_TAG) || (eng.state == S_SPAWN);
 
   // An L3 fill reads its root while its entry is fetched, a walk before it reaches L3.
   assign root_select = (eng.state == S_ENTRY_FETCH) ? {ent[eng.entry].slice, ent[eng.entry].index[19:18]}
@@ -1063,12 +1075,11 @@ module mie_node_cache (
           port_load_start = 1'b1;
           port_start_line = eng.resign_line;
           eng_next.state = S_FINISH_LOAD;
-        end else if (eng.resign == RESIGN_SPAWN && !eng.resign_k[6] && free_count != '0
-                     && child_count < 4'(CHILD_LIMIT)) begin
+        end else if (pick_valid_q && spawn_q) begin
           eng_next.state = S_SPAWN;
-        end else if (service_any) begin
-          eng_next.entry = service_pick;
-          eng_next.entry_pointer = service_pick + 4'd1;
+        end else if (pick_valid_q && service_any_q) begin
+          eng_next.entry = service_pick_q;
+          eng_next.entry_pointer = service_pick_q + 4'd1;
           eng_next.state = S_ENTRY_FETCH;
         end else if (pick_valid_q && pick_any_q && !eng.invalidate_pending) begin
           eng_next.slice = pick_slice_q;
@@ -1838,8 +1849,12 @@ module mie_node_cache (
         next.wait_any = 1'b0;
       if (free_valid && free_id == 4'(e))
         next.busy = 1'b0;
-      if (create_valid && first_free_q == 4'(e))
+      // Every state that can create writes the first free entry, and only a creation marks it busy,
+      // so the entry's clock gates take a state decode instead of the allocation decision.
+      if (create_state && free_hot_q[e]) begin
         next = create_value;
+        next.busy = create_valid;
+      end
 
       if (!rst_n) begin
         next.busy = 1'b0;
