@@ -918,6 +918,12 @@ module mie_node_cache (
   logic [7:0]         ans_launch_tag;
 
   entry_t     task_entry;
+  logic       victim_take;
+  logic       victim_take_q;
+  logic [6:0] victim_stage_line;
+  logic       victim_stage_dirty;
+  logic [13:0] victim_stage_index;
+  logic [8:0] victim_stage_age;
   entry_t     task_q;
   logic [63:0] root_q;
   logic       drained;
@@ -933,6 +939,23 @@ module mie_node_cache (
   assign look_hit = eng.state_word[0] && look_tag_match_q;
   assign look_candidate = !owner_found_q && !look_pinned_q && !eng.state_word[3];
   assign look_age = eng.state_word[0] ? {1'b0, eng.lru_clock - eng.state_word[15:8]} : 9'h100;
+  assign victim_take = (eng.state == S_LOOK) && eng.step[0] && (eng.step != 4'd1) && !look_hit && look_candidate
+                       && (!victim_found_q[eng.level] || look_age > eng.best_age);
+
+  // VICTIM STAGING
+  // A better victim is written a cycle after its way is evaluated, so the victim registers' clock
+  // gates take their enable from a register. The next way is evaluated two cycles later, and the
+  // walk reads the victims only after the level's decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      victim_take_q <= 1'b0;
+    else
+      victim_take_q <= victim_take;
+    victim_stage_line <= look_line;
+    victim_stage_dirty <= eng.state_word[0] && eng.state_word[2];
+    victim_stage_index <= eng.tag_word[13:0];
+    victim_stage_age <= look_age;
+  end
 
   // SERVICED ENTRY
   // The engine fetches the serviced entry into a register for a cycle before it acts on it, so the
@@ -950,7 +973,12 @@ module mie_node_cache (
     task_entry.own_fail = ent[eng.entry].own_fail;
   end
 
-  assign create_state = (eng.state == S_DOWN) || (eng.state == S_FILL_TAG) || (eng.state == S_SPAWN);
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      create_state <= 1'b0;
+    else
+      create_state <= (eng_next.state == S_DOWN) || (eng_next.state == S_FILL_TAG) || (eng_next.state == S_SPAWN);
+  end
 
   // An L3 fill reads its root while its entry is fetched, a walk before it reaches L3.
   assign root_select = (eng.state == S_ENTRY_FETCH) ? {ent[eng.entry].slice, ent[eng.entry].index[19:18]}
@@ -1027,6 +1055,14 @@ module mie_node_cache (
 
     if (cfg_invalidate)
       eng_next.invalidate_pending = 1'b1;
+
+    if (victim_take_q) begin
+      victim_found_n[eng.level] = 1'b1;
+      victim_line_n[eng.level] = victim_stage_line;
+      victim_dirty_n[eng.level] = victim_stage_dirty;
+      victim_index_n[eng.level] = victim_stage_index;
+      eng_next.best_age = victim_stage_age;
+    end
 
     // RE-SIGN PROGRESS
     case (eng.resign)
@@ -1126,12 +1162,6 @@ module mie_node_cache (
               result_n[eng.level] = RESULT_WAIT_ANY;
             else
               result_n[eng.level] = RESULT_USABLE;
-          end else if (look_candidate && (!victim_found_q[eng.level] || look_age > eng.best_age)) begin
-            victim_found_n[eng.level] = 1'b1;
-            victim_line_n[eng.level] = look_line;
-            victim_dirty_n[eng.level] = eng.state_word[0] && eng.state_word[2];
-            victim_index_n[eng.level] = eng.tag_word[13:0];
-            eng_next.best_age = look_age;
           end
         end
         eng_next.step = eng.step + 4'd1;
