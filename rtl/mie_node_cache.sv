@@ -316,10 +316,12 @@ module mie_node_cache (
 
   // INPUT REGISTERS
   logic         clk_response;
-  logic         rsp_arrive;     // node response, beat 0 half written this cycle
-  logic         rsp_q_valid;
+  logic         rsp_arrive;     // node response at the port
+  logic         rsp_low_valid;  // bits 255:0 written this cycle
+  logic         rsp_q_valid;    // bits 511:256 written this cycle
   logic [3:0]   rsp_q_entry;
   logic [27:0]  rsp_q_mac;
+  logic [255:0] rsp_q_low;
   logic [255:0] rsp_q_high;
 
   logic [3:0]       returned_valid;   // job result of each slice waiting for its entry
@@ -334,8 +336,9 @@ module mie_node_cache (
   logic [15:0]      applied_match;
   logic [27:0]      applied_value;
 
-  // A response goes to the scratch line of its entry, bits 255:0 straight from the port and bits
-  // 511:256 one cycle later from the register. Fills copy it to their cache line before the check.
+  // A response is registered beside the data SRAMs and goes to the scratch line of its entry, bits
+  // 255:0 in the next cycle and bits 511:256 in the one after. Fills copy it to their cache line
+  // before the check. Responses come at least two cycles apart, so the registers are free by then.
   assign rsp_arrive = rsp_valid && rsp_tag[7] && (rsp_tag[6:4] == 3'd0);
 
   mie_clock_gate u_response_gate (
@@ -348,14 +351,18 @@ module mie_node_cache (
   always_ff @(posedge clk_response) begin
     rsp_q_entry <= rsp_tag[3:0];
     rsp_q_mac <= rsp_mac;
+    rsp_q_low <= rsp_line[255:0];
     rsp_q_high <= rsp_line[511:256];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      rsp_low_valid <= 1'b0;
       rsp_q_valid <= 1'b0;
-    else
-      rsp_q_valid <= rsp_arrive;
+    end else begin
+      rsp_low_valid <= rsp_arrive;
+      rsp_q_valid <= rsp_low_valid;
+    end
   end
 
   // JOB RESULTS
@@ -571,7 +578,7 @@ module mie_node_cache (
   assign line_free = !job_hold && !(dnq_valid && dnq_write);
 
   // LINE PORT
-  // A node response owns the data SRAMs in its arrival cycle and the next, so loads and stores of
+  // A node response owns the data SRAMs in the two cycles after its arrival, so loads and stores of
   // the engine wait for a free cycle.
   typedef enum logic [1:0] {
     PORT_IDLE,
@@ -594,7 +601,7 @@ module mie_node_cache (
   logic        rsp_match;
 
   assign rsp_match = rsp_q_valid && ent[rsp_q_entry].busy && (ent[rsp_q_entry].phase == PHASE_WAIT_DATA);
-  assign port_grant = !rsp_arrive && !rsp_q_valid && (port_state == PORT_STORE || port_row || line_free);
+  assign port_grant = !rsp_low_valid && !rsp_q_valid && (port_state == PORT_STORE || port_row || line_free);
   assign port_idle = (port_state == PORT_IDLE) && !line_load_low && !line_load_high;
   assign line_ready = port_idle && port_idle_q;
 
@@ -642,12 +649,12 @@ module mie_node_cache (
       data_wdata_a = '0;
       data_wdata_b = '0;
     end
-    if (rsp_arrive) begin
+    if (rsp_low_valid) begin
       data_enable = 1'b1;
       data_write = 1'b1;
-      data_addr = {3'b111, rsp_tag[3:0], 1'b0};
-      data_wdata_a = rsp_line[127:0];
-      data_wdata_b = rsp_line[255:128];
+      data_addr = {3'b111, rsp_q_entry, 1'b0};
+      data_wdata_a = rsp_q_low[127:0];
+      data_wdata_b = rsp_q_low[255:128];
     end else if (rsp_q_valid) begin
       data_enable = 1'b1;
       data_write = 1'b1;
@@ -1993,7 +2000,7 @@ module mie_node_cache (
     else
       idle <= eng.init_done && (eng.state == S_IDLE) && quiescent && !eng.invalidate_pending
               && (queue_not_empty == '0) && !ans_valid && !job_hold && !dnq_valid && !ev_valid
-              && !rsp_q_valid && port_idle && !replay_active;
+              && !rsp_low_valid && !rsp_q_valid && port_idle && !replay_active;
   end
 
 endmodule
