@@ -925,6 +925,8 @@ module mie_node_cache (
   logic [7:0]         ans_launch_tag;
 
   entry_t     task_entry;
+  logic       replay_busy;
+  phase_t     replay_phase;
   logic       victim_take;
   logic       victim_take_q;
   logic [6:0] victim_stage_line;
@@ -966,19 +968,18 @@ module mie_node_cache (
 
   // SERVICED ENTRY
   // The engine fetches the serviced entry into a register for a cycle before it acts on it, so the
-  // entry select does not reach addresses, the roots or the adder. Its phase and flags stay live.
+  // entry select does not reach addresses, the roots, the adder or the engine's decisions. Nothing
+  // but the engine moves an entry out of a serviced phase or sets its parent's failure, so the copy
+  // is exact when the service starts. A replay reads the live phase, which responses, acknowledges
+  // and channel resets move.
   always_ff @(posedge clk) begin
     task_q <= ent[eng.entry];
     root_q <= root;
   end
 
-  always_comb begin
-    task_entry = task_q;
-    task_entry.busy = ent[eng.entry].busy;
-    task_entry.phase = ent[eng.entry].phase;
-    task_entry.parent_failed = ent[eng.entry].parent_failed;
-    task_entry.own_fail = ent[eng.entry].own_fail;
-  end
+  assign task_entry = task_q;
+  assign replay_busy = ent[eng.entry].busy;
+  assign replay_phase = ent[eng.entry].phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -1673,9 +1674,9 @@ module mie_node_cache (
 
       S_REPLAY: begin
         eng_next.state = S_IDLE;
-        if (task_entry.busy && task_entry.phase == PHASE_WAIT_DATA) begin
+        if (replay_busy && replay_phase == PHASE_WAIT_DATA) begin
           dnq_launch = 1'b1;
-        end else if (task_entry.busy && task_entry.phase == PHASE_WAIT_ACK) begin
+        end else if (replay_busy && replay_phase == PHASE_WAIT_ACK) begin
           port_load_start = 1'b1;
           port_start_line = task_entry.line;
           eng_next.replay = 1'b1;
