@@ -564,3 +564,146 @@ The count falls by 282 cells although nine flip-flops were added, since ABC maps
 differently after any change (see the previous record). Not run: the mutants, coverage, the slice
 bench, and placement and timing of the changed top, so the slack gained on the ``up_rsp_`` outputs is
 not measured.
+
+Node cache registers
+--------------------
+
+After repair at global routing, T17 kept 1,205 endpoints in or into the node cache short (TNS
+-147 ns), nearly all of them at the end of five kinds of cone: the 64-way select of the slot's delta in the line register, the
+round-robin selects of the slice heads and the entry table into the engine record, the job results'
+comparison with every entry's MAC, the serviced entry's select into addresses, roots and the adder,
+and clock-gate enables of the entry table and the walk registers taken from the engine's decisions.
+The SRAMs' write data came through the line port's grant. We put a register at the end of each cone,
+next to its loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T17 family (endpoints, worst slack)
+     - Change
+     - Cycles added
+   * - ``u_line.slot`` to the line register (448, -279 ps), its gate (-275), the adder's operand gate
+       (-240) and ``y_q`` (-183), the engine (-120), the search gate (-119) and ``delta_max`` (-77)
+     - The line unit registers the delta at the slot, the delta plus one, its full flag and the one-hot
+       slot in every cycle. The engine reads them one cycle after a line load ends.
+     - 1 for each parent, use, data and spawn load
+   * - ``head_q`` to ``eng`` (19, -278), the queues' ``head`` to ``eng`` (-221), ``head_q`` to
+       ``ans_launch_tag`` (-156)
+     - The next child, entry or slice head is chosen in a register one cycle ahead and is taken only
+       if the engine stayed idle in that cycle, since only the engine can withdraw a choice.
+     - 1 for each dispatch
+   * - ``ans_launch_slice`` to ``head_q`` (6, -266), ``grant_q`` to ``answered`` (-96)
+     - Head updates and queue pops take a one-hot copy of the engine's slice. Answers and events start
+       only into an empty register, so ``ans_ready`` and ``ev_ready`` no longer reach the engine.
+     - 1 when an answer or event follows another at once
+   * - ``returned_mac`` to ``ent`` (73, -152), ``returned_valid`` to ``ent`` (-62)
+     - The chosen result, its entry and its comparison with every entry's MAC are registered before
+       they reach the entry table.
+     - 1 for each job result
+   * - ``broadcast_id`` (the engine's entry number) to ``u_add.x`` (64, -128), the tag SRAM (-95, -73),
+       ``ev_addr`` (-43) and ``dnq_addr`` (-22), ``ent`` to ``eng`` (-81)
+     - A fetch cycle loads the serviced entry into a register and the selected root into another
+       before the service starts. A replay still reads the live phase.
+     - 1 for each entry service and replay
+   * - ``eng`` and ``ent`` to about 30 clock gates of the entry table and walk (-217 to -76), ``eng`` to
+       ``result_q`` (-81)
+     - The owner, pin and tag-match searches of a way and the free-entry search are registered a cycle
+       before they are used, which is exact since only the engine creates or frees entries. Every
+       state that can create writes the first free entry and marks it busy only on a creation. A
+       better victim is written a cycle after its way is evaluated.
+     - none
+   * - ``dnq_write`` to the data SRAMs' ``wd_in`` (250, -227), ``bus_tag`` to ``wd_in`` (-98)
+     - The write data no longer depends on the port's grant, since the SRAM ignores it unless it
+       writes. Node responses are registered beside the SRAMs and written in the two cycles after
+       their arrival.
+     - 1 for each node response
+
+A miter of the data SRAMs' inputs before and after the grant change was proved with abc pdr (SBY)
+at full width: enable and write are equal in every case, the address whenever the SRAM is enabled,
+and the write data whenever it writes. A planted fault fails it. The miter is not kept in the
+repository. The registered searches keep the node cache's cycle behaviour at its ports, but they went
+in with the changes that add cycles, so no miter of the whole node cache was run. They were checked
+in simulation instead. A temporary copy of the node cache compared every registered search, the
+fetched entry and its flags, the root, the head and dispatch choices, the slot delta and the victims
+with their live values wherever they are used, and the spacing of node responses, in all 12 bench
+runs with three seeds each. No difference was found after the first reset.
+
+The added cycles fall on the cold walk and on node requests, not on the resident-line figures:
+a walk dispatches, services entries and reads slots many times. The cold walk of ``test=latency`` went
+from 476 to 492 cycles from request to status, and the streaming rate, where each leaf fill waits for
+a GET, from 264.6 to 261.0 lines per 1000 cycles. Both are reported only. No count in the plan's
+latency budget changes.
+
+We timed T17's own netlist and the new one with OpenSTA at SS, without wires, with every clock gate's
+clock 200 ps ahead of the flip-flops and macros as a rough stand-in for the top's tree. These figures
+show the logic that each change removed, not the slack at global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack into (ps)
+     - T17 netlist
+     - After (f78c4df)
+   * - line register
+     - 327.9
+     - 358.5
+   * - line register's clock gate
+     - 192.3
+     - 313.6
+   * - adder's operand gate, operands
+     - 150.2, 331.3
+     - 280.7, 472.3
+   * - search gate
+     - 209.2
+     - 398.1
+   * - engine record, slice heads
+     - 316.1, 327.6
+     - 426.4, 377.7
+   * - entry table's clock gates
+     - 96.0
+     - 328.6
+   * - walk registers' clock gates
+     - 104.0
+     - 338.8
+   * - data SRAMs' write data, tag SRAM inputs
+     - 357.1, 295.3
+     - 549.1, 403.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (4f6e1bc)
+     - After (f78c4df)
+   * - ``FIGURE lines_per_kcycle``
+     - 285.8
+     - 285.9
+   * - ``FIGURE data_latency_cycles``, ``status_latency_cycles``
+     - 7, 56
+     - 7, 56
+   * - cold walk: request to status, last beat to status and to data
+     - 476, 55, 6
+     - 492, 55, 6
+   * - random and streaming rates, ``raw_status_latency_cycles``
+     - 223.8, 264.6, 55
+     - 224.0, 261.0, 56
+   * - bench, node cache bench
+     - 12 of 12, 7 of 7
+     - 12 of 12, 7 of 7
+   * - four-state reset simulation (RTL)
+     - all nine outputs known
+     - all nine outputs known
+   * - top's own synthesis, cells
+     - 77,854
+     - 79,845
+
+The node cache holds 641 more flip-flops, most of them the response's low half (256), the slot
+registers (79), the fetched entry (74) and the root (64). The response registers rely on node
+responses at least two cycles apart, which the slice bus gives today, since a line crosses it in two
+beats. The downstream request
+register still takes its enable from the live phase of a replayed entry (198 ps in the estimate
+above), which was not among T17's misses.
+
+Not run: placement and timing of the changed top, so the slack gained at global routing is not
+measured. The top's own bench replaces the node cache with a stand-in and does not exercise these
+changes.
