@@ -693,6 +693,9 @@ show the logic that each change removed, not the slack at global routing:
    * - four-state reset simulation (RTL)
      - all nine outputs known
      - all nine outputs known
+   * - sign-off command: bench, mutants of the top
+     - 16 of 16, 27 of 30 and 16 of 20 (one more proved equivalent), as recorded in ``mutants.rst``
+     - 16 of 16, 27 of 30 and 16 of 20 (one more proved equivalent), the same survivors
    * - top's own synthesis, cells
      - 77,854
      - 79,845
