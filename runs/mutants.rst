@@ -40,6 +40,12 @@ four mutants drawn in the read table and the merge (two in the table's write dec
 slice tag and a bit of the count) are caught. The survivors are those listed below, drawn as 15 and 22
 where they were 16 and 21. The job select survivor (110 before) is not drawn.
 
+With all three sets of top timing changes of ``top_route.rst`` together (5104001: the read table and
+merge, the registers after the slice outputs, the node cache), the top gives 28 of 30 and 15 of 20,
+with one more proved equivalent, in 1256 s. Both thresholds are met. The survivors are 22, 25, 95,
+100, 101 and 110 of the table below and a new one, 102, in the read table's registered write decode.
+The bench has not yet been extended for 102.
+
 What the bench gained
 ---------------------
 
@@ -129,3 +135,9 @@ Survivors
      - 110 (control), ``select_buffer_job`` stuck at 0 as seen by ``select_direct_job``
      - the bench now buffers jobs, but a slice holds one JOB credit, so a new job's first beat never
        meets a buffered job and the two selects never compete.
+   * - ``mie_top``
+     - 102 (control), ``mie_top_read_table.sv:47``, ``write_slice_q == 2'(slice)`` stuck at 1 for
+       ``forward_q``
+     - a write of entry e by one slice also writes the forward bit of entry e of the other three
+       slices. It shows only while another slice has a read outstanding in entry e whose forward bit
+       differs. No bench run was found to make that overlap, and no test for it has been written yet.

@@ -92,3 +92,6 @@ goes from 3,348 to 2,464 cells, and the rest of the change is ABC mapping the fl
 The four copies of the merge's read position (11d3902) give 77,854 cells, with nine more flip-flops.
 The registered read table lookup, the merge's beat writes and its round robin (``top_route.rst``) give
 77,297 cells, with 17 more flip-flops and three more clock gates.
+With the node cache's registers (f78c4df) and the registers after the slice outputs (ac16dc6) as well,
+the top synthesizes to 83,789 cells (run T21, 5104001), with 22,713 flip-flops and 258 clock gates against
+20,001 and 239 before the three changes.

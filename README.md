@@ -33,16 +33,16 @@ has no routed database. Its figures are from global routing (runs T15 and T17, `
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S15 |
 | DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top not reached | S15 |
 | Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (11,192 clock-tree shapes below M5), the rest pass; top not reached | S15, `runs/slice_closure.rst` |
-| Sustained rate | at least 285 lines per 1000 cycles | 285.7 | bench `test=workload` |
-| Data latency | at most 12 cycles | 8 | bench `test=latency` |
-| Status latency | at most 58 cycles | 56 | bench `test=latency` |
-| Random and streaming rates | reported only | 212.2 and 263.0 | bench `test=rates` |
-| Cold-walk status latency | reported only | 476 cycles from request, 55 from the data's last beat | bench `test=latency` |
+| Sustained rate | at least 285 lines per 1000 cycles | 285.6 | bench `test=workload` |
+| Data latency | at most 12 cycles | 7 | bench `test=latency` |
+| Status latency | at most 58 cycles | 55 | bench `test=latency` |
+| Random and streaming rates | reported only | 219.0 and 260.8 | bench `test=rates` |
+| Cold-walk status latency | reported only | 495 cycles from request, 55 from the data's last beat | bench `test=latency` |
 | Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S15); top 97.27% and 96.48% | `runs/coverage.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 27 of 30 and 17 of 20 | `runs/mutants.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 28 of 30 and 15 of 20 | `runs/mutants.rst` |
 | Gate-level simulation | every bench run on both netlists | slice: all 24 runs pass on the synthesized and the final netlist | S15, `runs/signoff.rst` |
 | Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,562 routed, CB_DEPTH 11 | S15, `runs/size.rst` |
-| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,297 synthesized, not met | dbba9bb, `runs/size.rst` |
+| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 83,789 synthesized, not met | 5104001 (run T21), `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
 | Scan shift | every chain | both slice chains pass on S15's final netlist; the top's ten on T17's netlist after its tree | `runs/simulation_checks.rst`, S15, T17 |
 
