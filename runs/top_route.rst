@@ -564,3 +564,396 @@ The count falls by 282 cells although nine flip-flops were added, since ABC maps
 differently after any change (see the previous record). Not run: the mutants, coverage, the slice
 bench, and placement and timing of the changed top, so the slack gained on the ``up_rsp_`` outputs is
 not measured.
+
+The response path: read table and merge entries
+-----------------------------------------------
+
+T17's worst family after repair at global routing is the response store's bank 4 read, whose
+``response_tag`` (read data bits 277:270) went through the read table's 48-way select (four slices by
+``CB_DEPTH`` entries) into ``table_forward`` and on to the merge's push. The push chose each entry's
+new contents and enabled its clock gate, so the three gates of 268 flip-flops along the south edge,
+whose clock arrives about 330 ps ahead of their flip-flops, missed by up to 474 ps. The read table's
+47 gates of 8 flip-flops missed by up to 290 ps:
+
+.. code-block:: text
+
+   clk_core n=1 tns=-474.4 worst=-474.4 | u_crossing.u_response_store.g_bank[].u_regfile.u_ram/rdata_out[] -> _130627_
+   clk_core n=798 tns=-201516.3 worst=-324.0 | u_crossing.u_response_store.g_bank[].u_regfile.u_ram/rdata_out[] -> u_response_merge.entry_q[]
+   clk_core n=1 tns=-290.5 worst=-290.5 | u_slice0 -> _130590_
+   clk_core n=44 tns=-6805.5 worst=-185.1 | u_slice0 -> u_read_table.forward_q[][]
+   clk_core n=3 tns=-457.4 worst=-167.9 | u_response_merge.last_source_q[] -> u_response_merge.entry_q[]
+
+The same cone reached the merge's ``up_tag_q`` (-173 ps), ``used_q`` (-153 ps) and ``write_q``
+(-142 ps). The read table's own write came from the slice ports through the downstream queue's
+select straight into its entry decode. We changed both ends:
+
+- The read table registers its write (write, slice, entry, forward bit and upstream tag, 17
+  flip-flops without an enable) before it decodes the entry, and it registers ``response_tag`` every
+  cycle as it leaves the register file. The 48-way select then starts at flip-flops and answers for
+  beat 0 in beat 1's cycle. Both the write and the lookup move by one cycle, so every lookup sees the
+  table as before.
+- The merge writes each response beat into the ring at once, beat 0 at the write position and beat 1
+  at the next, whether or not the line goes upstream. The entries' write enables then depend only on
+  registers (``valid_q`` and ``index_q`` of the crossing, ``write_q``, ``used_q`` and the merge's
+  held responses). The forward bit arrives in beat 1's cycle, and only then do the write position and
+  the count take both beats, with the upstream tag written into both entries. The two slots are free,
+  because a line starts only with at most one entry in use and no other push is taken while its beats
+  arrive. ``merge_room`` is now low in any cycle with a response beat, since a line that is taken in
+  that cycle adds two entries at once. Before, such a start was refused anyway unless the line ending
+  there was not forwarded.
+
+- The merge's round robin over the four held slice responses and config done kept the number of the
+  source served last (``last_source_q``) and found the next one with a modulo sum. It now keeps a
+  mask of the sources after that one (``later_q``, reset to ``5'b11110``) and forms a one-hot grant
+  that selects the new entry's kind, tag and status with an AND-OR. The order of service is the same.
+
+The merge's ``forward_q`` and ``up_tag_q`` are gone. A forwarded line reaches ``up_rsp_`` one cycle
+later, so the data latency goes from 7 to 8 cycles (the plan's count gains the table's row). The
+status path does not pass the table and keeps 56.
+
+A miter of the old and the new read table (``CB_DEPTH`` 11) was proved with abc pdr in 110 s: from a
+reset in the first cycle, with every input free, the new ``lookup_forward`` equals the old one
+delayed by a register in every cycle after one out of reset, and the upstream tags are equal
+whenever it is high. A planted fault (the registered entry number off by one) fails at step 3. The
+merge's new write and commit change its cycle behaviour at ``up_rsp_``, so they are covered by the
+benches below and not by a miter. The round robin was proved on its own: a miter of the merge before
+and after it, every flip-flop of both starting at 0, reset in the first cycle and every input free,
+gives equal outputs (all ``up_rsp_`` fields, both readies, ``merge_room`` and ``empty``) in every
+later cycle with abc pdr in 20 s, and a planted fault (``later_q`` reset to ``5'b11111``) fails at
+step 3. The bench logs of the two versions print the same figures. No miter file is kept in the
+repository.
+
+We traced the synthesized netlists backwards from each endpoint to the first flip-flop, port or
+macro, and give the most cells on the way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - T17's netlist
+     - After
+   * - merge entry gates (3 of 268, now 3 of 260 and 3 of 8 for the tags)
+     - 13 cells from bank 4's read data
+     - 7 cells from ``u_config.state_q`` (config done)
+   * - read table entry gates (8 flip-flops each)
+     - 12 cells from the downstream queue's grant and the slice ports
+     - 6 cells from the table's write registers
+   * - merge ``entry_q`` D pins
+     - 18 cells from ``last_source_q`` and ``held_valid_q``, 17 from ``u_config.state_q``, 15 from
+       bank 4's read data
+     - 11 from ``later_q`` and ``held_valid_q``, 12 from ``u_config.state_q``, 15 from the registered
+       tag through the select
+   * - merge ``used_q`` D pins
+     - 15 cells from bank 4's read data
+     - 15 cells from the registered tag
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (4f6e1bc)
+     - After
+   * - ``FIGURE data_latency_cycles``, ``status_latency_cycles``
+     - 7, 56
+     - 8, 56
+   * - ``FIGURE cold_data_latency_cycles``, ``cold_status_latency_cycles``
+     - 6, 55
+     - 7, 55
+   * - ``FIGURE lines_per_kcycle``
+     - 285.8
+     - 285.7
+   * - random and streaming rates
+     - 223.8, 264.6
+     - 212.2, 263.0
+   * - bench runs (``tests/tb/run.sh``)
+     - 12 of 12
+     - 12 of 12
+   * - top bench (``make -C tests/top``)
+     - 8 of 8, data latency 7
+     - 8 of 8, data latency 8
+   * - four-state reset simulation (RTL)
+     - all nine outputs known
+     - all nine outputs known
+   * - mutants of the top (sign-off command)
+     - 27 of 30, 16 of 20, as recorded in ``mutants.rst``, not run again
+     - 27 of 30, 17 of 20 (one more proved equivalent)
+   * - top's own synthesis, cells (flip-flops, clock gates)
+     - 77,854 (20,001, 239)
+     - 77,297 (20,018, 242)
+
+The random rate moves with the simulator's seed more than with the change. Over the bench seeds 1 to 5
+it averages 219.8 before and 216.0 after, the streaming rate 263.6 and 263.2. A forwarded line now
+holds its two entries for one more cycle, so ``merge_room`` stays low one cycle longer after each.
+
+The top's count falls by 557 cells although 17 flip-flops were added. The read table and the merge's
+new write gave 78,133 cells (77c75ef), and the round robin then took off 836, more than it can hold
+itself, since ABC maps the flat top differently after any change. The placed top has not been timed with these changes, so the slack
+they gain is not measured. The enables of the merge's wide gates still come from one place, so we did
+not split them per data quarter. A registered enable for each quarter would need the config decoder's
+next state and the slices' response valid before its register, or one more cycle on the status path,
+and T16 lost 92 ps when the same gates were split with their enable left in one place.
+
+Registers after the slice outputs
+---------------------------------
+
+T17's repair at global routing left many families that start at a slice output port or at one
+flip-flop whose loads run along the whole strip. The slice's own output delay leaves the top 600 ps of
+the cycle, and these paths then ran through the top's arbiters and selects, often into clock-gate
+enables, whose gates see the clock 90 to 330 ps before their flip-flops. We registered each group
+before any logic and took the wide enables from flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - T17 families (endpoints, worst slack)
+     - Change
+   * - ``u_slice0/dn_data`` and ``u_slice3/dn_data`` to ``request_data`` (106 and 124, -288.6 and
+       -221.8 ps); slice outputs to ``last_grant_q`` (-180.0 ps), ``beat_source_q``, ``reserve_q``,
+       ``sink_q``, ``node_step_q``, ``dnq_ready`` (-146.8 ps) and ``dn_ready`` (-201.5 ps); slice 0 to the
+       read table's entry gates (47 gates, up to -290.7 ps) and the line register's two gates
+     - The downstream request queue takes each slice's transfers into a two-place buffer beside the
+       slice. Its ``dn_ready`` is a register that stays high while a place will be free, and a place
+       loads whenever it is free, so its gate enable comes from flip-flops. The arbiter, the line
+       register and the read table's write port see only the buffers.
+   * - ``u_slice3`` to ``u_config.state_q``, ``done_status``, ``cfg_roots_lo`` and ``_hi`` (-234.0 ps),
+       ``quiet_count_q`` (-113.7 ps)
+     - The config decoder registers all ten idle flags once before its quiet count. The flags are
+       delayed alike, so the seven-cycle window covers the same gaps as before.
+   * - ``count_q`` of the side-band queues to their entry gates (16 gates, -227.8 to -1.2 ps);
+       ``ev_ready`` to slice 3 (-93.4 ps)
+     - Each queue registers its event, and has a fifth place so that the place at its tail is always
+       free. That place is written every cycle, and a push only steps the tail, so the entry enables
+       are a decode of the tail. Synthesis had merged the five ready flip-flops into one
+       (``ev_ready``), and each now has its own. The output registers load from one flip-flop
+       that says an event waits.
+   * - ``u_distributor.port_slice`` to the queue entry gates (8 gates, -101.3 to -64.7 ps)
+     - The distributor registers the room of the port register's queue with the port register.
+   * - ``head_slice`` to ``bus_data`` (242, -165.2 ps) and ``bus_tag`` (-124.2 ps); ``grant_q`` to
+       ``bus_tag`` (-107.6 ps) and ``u_node_cache.answered`` (-95.7 ps); ``bus_tag`` to the node cache's
+       SRAM inputs (-97.6 ps)
+     - The slice bus keeps five copies of its grant as one-hot load selects: one for each 64-bit
+       quarter of the bus data, which also steers that quarter of the distributor's head mux, and one
+       for the other fields. ``ans_ready`` and the tag of a fetched tree line come from registers of
+       their own.
+
+Copies of equal registers must be written by a process with a keep attribute. A keep attribute on
+the variable alone did not stop synthesis from merging them, and the first netlist had one flip-flop
+and buffers for each group of copies. The arbiter's own ``grant_slice_q`` has no such attribute and
+is merged into one of the kept copies, which then also drives the arbiter.
+
+The first three changes move cycles at the ports. A transfer reaches the arbiter one cycle after the
+slice offers it, so a downstream request leaves a cycle later, and a slice can now hand over two
+transfers before its line is granted. Side-band events leave one cycle later, and initialization and
+every config request end one cycle later.
+The latency paths do not cross the buffers, so data and status latency are unchanged.
+
+The buffers needed one change to the clk_mc restart. A slice counts a transfer as sent once the
+buffer takes it, so a buffer can hold lines that the slice will send again after ``mc_restart``, and
+a slice can be part way through a line when the channel side goes down. While the restart is
+pending the buffers take no new line, finish the lines in progress, and the arbiter grants their lines
+and drops them. ``mc_restart`` is pulsed only when every buffer is empty and no slice is part way
+through a line. In the top bench's ``mc_reset_sweep`` run the arbiter dropped 13 lines this way, and
+a slice was part way through a line in 39 cycles while the reset was seen (counted with a temporary
+print, not kept).
+
+We proved the unchanged cycle behaviour of the last two changes with a miter of the old and new
+distributor and slice bus, with the 64-bit data quarters narrowed to 2 bits, every flip-flop of both
+starting at 0 and every input free, reset included. Every output is equal in every cycle, and
+``node_rsp_tag`` whenever ``node_rsp_valid`` is high. The final RTL passes by k-induction at depth 2
+with the state equalities as helper assertions (smtbmc yices), and the version before the copies
+moved into kept processes also passed abc pdr on the outputs alone. A copy of ``head_slice`` that lags
+the grant by a cycle fails at step 6 on ``bus_data``. Full-width runs (abc pdr, and k-induction) were
+stopped unfinished after a few minutes. A second miter compares the new side band against the old one
+fed with every accepted event one cycle later, with the address narrowed to 3 bits. All outputs and
+readies are equal (k-induction at depth 3, with the queue contents mapped between the four-place and
+five-place rings as helpers). With four places the same miter fails at step 9 on ``sb_addr``. Neither
+miter is kept in the repository, since both need the old modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (4f6e1bc)
+     - After
+   * - ``FIGURE data_latency_cycles``, ``status_latency_cycles``
+     - 7, 56
+     - 7, 56
+   * - ``FIGURE lines_per_kcycle``
+     - 285.8
+     - 285.6
+   * - random and streaming rates, cold walk
+     - 223.8, 264.6, 476 and 55
+     - 216.8, 263.6, 479 and 55
+   * - bench (``tests/tb/run.sh``), top bench
+     - 12 of 12, 8 of 8
+     - 12 of 12, 8 of 8
+   * - four-state reset simulation (RTL)
+     - all nine outputs known
+     - all nine outputs known
+   * - sign-off command: bench, mutants of the top
+     - 16 of 16; 27 of 30 and 16 of 20, as recorded in ``mutants.rst``
+     - 16 of 16; 28 of 30 and 16 of 20 (one more proved equivalent)
+   * - top's own synthesis: cells, flip-flops, clock gates
+     - 77,854, 20,001, 239
+     - 82,398, 22,063, 256
+
+With the downstream buffers alone the bench gave 285.8 lines per 1000 cycles, data and status
+latency 6 and 55, since the clk_mc phase of the responses moved. The config decoder's extra cycle
+shifts the whole run by one core cycle, which gives 285.6, 7 and 56. The random rate falls by 7 lines
+per 1000 cycles, most likely because a downstream read leaves a cycle later and so holds its
+commit-buffer entry a cycle longer. Of the 2,062 added flip-flops, 1,652 are the downstream buffers
+(two places of 205 bits for each slice) and about 350 the side-band queues' input registers and fifth
+places. The draw of mutants moved with the edits. Mutant 18 now sets the arbiter's restart grant
+(``drain``) to 0 and is caught by ``test=reset_mc``, and mutant 16 lies in the read table. The six
+survivors are 21, 25, 95, 100 and 101 of ``mutants.rst`` and ``select_buffer_job``, now numbered 109.
+
+Not run: placement and timing of the changed top, so the slack these changes gain is not measured.
+The bus register still drives all four slices' inputs from one place (``bus_data`` to slice 3's
+``in_data``, -69.7 ps in T17), and the response pointer's synchronizer still reaches the queue's source
+record (-54.6 ps), neither changed here.
+
+Node cache registers
+--------------------
+
+After repair at global routing, T17 kept 1,205 endpoints in or into the node cache short (TNS
+-147 ns), nearly all of them at the end of five kinds of cone: the 64-way select of the slot's delta in the line register, the
+round-robin selects of the slice heads and the entry table into the engine record, the job results'
+comparison with every entry's MAC, the serviced entry's select into addresses, roots and the adder,
+and clock-gate enables of the entry table and the walk registers taken from the engine's decisions.
+The SRAMs' write data came through the line port's grant. We put a register at the end of each cone,
+next to its loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T17 family (endpoints, worst slack)
+     - Change
+     - Cycles added
+   * - ``u_line.slot`` to the line register (448, -279 ps), its gate (-275), the adder's operand gate
+       (-240) and ``y_q`` (-183), the engine (-120), the search gate (-119) and ``delta_max`` (-77)
+     - The line unit registers the delta at the slot, the delta plus one, its full flag and the one-hot
+       slot in every cycle. The engine reads them one cycle after a line load ends.
+     - 1 for each parent, use, data and spawn load
+   * - ``head_q`` to ``eng`` (19, -278), the queues' ``head`` to ``eng`` (-221), ``head_q`` to
+       ``ans_launch_tag`` (-156)
+     - The next child, entry or slice head is chosen in a register one cycle ahead and is taken only
+       if the engine stayed idle in that cycle, since only the engine can withdraw a choice.
+     - 1 for each dispatch
+   * - ``ans_launch_slice`` to ``head_q`` (6, -266), ``grant_q`` to ``answered`` (-96)
+     - Head updates and queue pops take a one-hot copy of the engine's slice. Answers and events start
+       only into an empty register, so ``ans_ready`` and ``ev_ready`` no longer reach the engine.
+     - 1 when an answer or event follows another at once
+   * - ``returned_mac`` to ``ent`` (73, -152), ``returned_valid`` to ``ent`` (-62)
+     - The chosen result, its entry and its comparison with every entry's MAC are registered before
+       they reach the entry table.
+     - 1 for each job result
+   * - ``broadcast_id`` (the engine's entry number) to ``u_add.x`` (64, -128), the tag SRAM (-95, -73),
+       ``ev_addr`` (-43) and ``dnq_addr`` (-22), ``ent`` to ``eng`` (-81)
+     - A fetch cycle loads the serviced entry into a register and the selected root into another
+       before the service starts. A replay still reads the live phase.
+     - 1 for each entry service and replay
+   * - ``eng`` and ``ent`` to about 30 clock gates of the entry table and walk (-217 to -76), ``eng`` to
+       ``result_q`` (-81)
+     - The owner, pin and tag-match searches of a way and the free-entry search are registered a cycle
+       before they are used, which is exact since only the engine creates or frees entries. Every
+       state that can create writes the first free entry and marks it busy only on a creation. A
+       better victim is written a cycle after its way is evaluated.
+     - none
+   * - ``dnq_write`` to the data SRAMs' ``wd_in`` (250, -227), ``bus_tag`` to ``wd_in`` (-98)
+     - The write data no longer depends on the port's grant, since the SRAM ignores it unless it
+       writes. Node responses are registered beside the SRAMs and written in the two cycles after
+       their arrival.
+     - 1 for each node response
+
+A miter of the data SRAMs' inputs before and after the grant change was proved with abc pdr (SBY)
+at full width: enable and write are equal in every case, the address whenever the SRAM is enabled,
+and the write data whenever it writes. A planted fault fails it. The miter is not kept in the
+repository. The registered searches keep the node cache's cycle behaviour at its ports, but they went
+in with the changes that add cycles, so no miter of the whole node cache was run. They were checked
+in simulation instead. A temporary copy of the node cache compared every registered search, the
+fetched entry and its flags, the root, the head and dispatch choices, the slot delta and the victims
+with their live values wherever they are used, and the spacing of node responses, in all 12 bench
+runs with three seeds each. No difference was found after the first reset.
+
+The added cycles fall on the cold walk and on node requests, not on the resident-line figures:
+a walk dispatches, services entries and reads slots many times. The cold walk of ``test=latency`` went
+from 476 to 492 cycles from request to status, and the streaming rate, where each leaf fill waits for
+a GET, from 264.6 to 261.0 lines per 1000 cycles. Both are reported only. No count in the plan's
+latency budget changes.
+
+We timed T17's own netlist and the new one with OpenSTA at SS, without wires, with every clock gate's
+clock 200 ps ahead of the flip-flops and macros as a rough stand-in for the top's tree. These figures
+show the logic that each change removed, not the slack at global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack into (ps)
+     - T17 netlist
+     - After (f78c4df)
+   * - line register
+     - 327.9
+     - 358.5
+   * - line register's clock gate
+     - 192.3
+     - 313.6
+   * - adder's operand gate, operands
+     - 150.2, 331.3
+     - 280.7, 472.3
+   * - search gate
+     - 209.2
+     - 398.1
+   * - engine record, slice heads
+     - 316.1, 327.6
+     - 426.4, 377.7
+   * - entry table's clock gates
+     - 96.0
+     - 328.6
+   * - walk registers' clock gates
+     - 104.0
+     - 338.8
+   * - data SRAMs' write data, tag SRAM inputs
+     - 357.1, 295.3
+     - 549.1, 403.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (4f6e1bc)
+     - After (f78c4df)
+   * - ``FIGURE lines_per_kcycle``
+     - 285.8
+     - 285.9
+   * - ``FIGURE data_latency_cycles``, ``status_latency_cycles``
+     - 7, 56
+     - 7, 56
+   * - cold walk: request to status, last beat to status and to data
+     - 476, 55, 6
+     - 492, 55, 6
+   * - random and streaming rates, ``raw_status_latency_cycles``
+     - 223.8, 264.6, 55
+     - 224.0, 261.0, 56
+   * - bench, node cache bench
+     - 12 of 12, 7 of 7
+     - 12 of 12, 7 of 7
+   * - four-state reset simulation (RTL)
+     - all nine outputs known
+     - all nine outputs known
+   * - sign-off command: bench, mutants of the top
+     - 16 of 16, 27 of 30 and 16 of 20 (one more proved equivalent), as recorded in ``mutants.rst``
+     - 16 of 16, 27 of 30 and 16 of 20 (one more proved equivalent), the same survivors
+   * - top's own synthesis, cells
+     - 77,854
+     - 79,845
+
+The node cache holds 641 more flip-flops, most of them the response's low half (256), the slot
+registers (79), the fetched entry (74) and the root (64). The response registers rely on node
+responses at least two cycles apart, which the slice bus gives today, since a line crosses it in two
+beats. The downstream request
+register still takes its enable from the live phase of a replayed entry (198 ps in the estimate
+above), which was not among T17's misses.
+
+Not run: placement and timing of the changed top, so the slack gained at global routing is not
+measured. The top's own bench replaces the node cache with a stand-in and does not exercise these
+changes.
