@@ -591,13 +591,21 @@ module mie_top #(
   logic       table_forward;
   logic [7:0] table_up_tag;
 
+  // A slice's tag has bit 7 clear and an entry below CB_DEPTH, and the slice ties the other bits, so
+  // they would reach the queue's buffers as flip-flops without a timing arc. Only the live bits are
+  // queued.
+  localparam logic [7:0] SLICE_TAG_BITS = {1'b0, 2'b11, 5'((1 << $clog2(CB_DEPTH)) - 1)};
+  logic [31:0] queued_tag;
+
+  assign queued_tag = dn_tag & {4{SLICE_TAG_BITS}};
+
   mie_dn_queue u_dn_queue (
     .clk              (clk_core),
     .reset_n          (core_reset_n),
     .slice_valid      (dn_valid),
     .slice_ready      (dn_ready),
     .slice_write      (dn_write),
-    .slice_tag        (dn_tag),
+    .slice_tag        (queued_tag),
     .slice_addr       (dn_addr),
     .slice_mac        (dn_mac),
     .slice_data       (dn_data),
