@@ -89,13 +89,13 @@ repair_design
 route_changes 7_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup {*}$setup_repair
-# At the top, hold repair runs on the placement estimate. On the global routes each hold cell
-# routed its nets again and summed the whole grid's overflow, and T18's repair had not ended after
-# 100 minutes.
-if {$design eq "mie_top"} {
-  estimate_parasitics -placement
+# The top repairs hold only against the tree at the placement estimate, above. On the global routes
+# each hold cell routed its nets again and summed the whole grid's overflow. T17's round added 45
+# cells in a repair step of 36 minutes, and T18's had not ended after 100. On the placement estimate
+# instead, T19's round added no cell and the incremental routing after it crashed.
+if {$design ne "mie_top"} {
+  repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
 }
-repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
 route_changes 7_grt_congestion_timing.rpt
 # Incremental routing after repair lets some clock nets above the leaf level onto M3 and M4 (a 35 um
 # run on M3 of a gated line's root net in run S10). A closing full global route with every net's
