@@ -513,7 +513,7 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - T18
      - ``mie_top``
      - 43b5ca4 as T17; top target density 30%
-     - global routing, repair not ended
+     - global routing, stopped after 100 minutes in the hold round of its repair
      - 83,592 placed
      - 592.06 x 333.72
      - -361.2 after the tree and setup repair at the placement estimate (-153.1 placed)
@@ -524,4 +524,64 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 13,264.3 placed
      - not recorded
      - 989 s global placement
+     - ``top_route.rst``
+   * - T19
+     - ``mie_top``
+     - 527aae5 (merge read position copies); 30% density
+     - global routing, crashed in the incremental routing after its repair
+     - 83,292 placed
+     - 592.06 x 333.72
+     - -588.6 at global routing before repair (-162.1 placed)
+     - -53.6 placed
+     - -102.7 at global routing before repair
+     - none after 18 extra iterations
+     - not reached
+     - 13,238.4 placed
+     - 5.3% placed
+     - 1028 s global placement
+     - ``top_route.rst``
+   * - T20
+     - ``mie_top``
+     - 39d6246 (read table and merge, slice output registers)
+     - placement, stopped by the unconstrained-endpoint check
+     - 88,355
+     - 592.06 x 333.72
+     - -93.0 (clk_core), -67.1 (clk_mc), placed
+     - -8.0 (clk_core), -3.1 (clk_mc), placed
+     - not reached
+     - not reached
+     - not reached
+     - 14,228.5
+     - 9.2%
+     - 1910 s global placement
+     - ``top_route.rst``
+   * - T21
+     - ``mie_top``
+     - 5104001 (all three top timing changes)
+     - placement, stopped by the unconstrained-endpoint check
+     - 88,540
+     - 592.06 x 333.72
+     - +5.9 (clk_core), +95.8 (clk_mc), placed
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 14,247.2
+     - 3.1%
+     - 1716 s global placement
+     - ``top_route.rst``
+   * - T22
+     - ``mie_top``
+     - e7a4385 (T21 with the slice tag's live bits)
+     - placement
+     - 88,643
+     - 592.06 x 333.72
+     - -1.6 (clk_core), +51.5 (clk_mc), placed
+     - -0.002 (clk_core), placed
+     - not reached
+     - not reached
+     - not reached
+     - 14,264.3
+     - 3.9%
+     - 1451 s global placement
      - ``top_route.rst``
