@@ -614,6 +614,42 @@ module mie_tb;
     end
   end
 
+  // READ TABLE REACH
+  // Counts downstream reads sent while a read of another kind from another slice, under the same low
+  // five tag bits, is unanswered. Leaf fills carry no upstream data and data reads do, so each such
+  // pair has one engine tag index with two forward values at once.
+  bit watch_reads;
+  int shared_index_count;
+  bit read_open [256];
+  bit read_is_fill [256];
+
+  initial begin
+    watch_reads = 0;
+    shared_index_count = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      read_open[tag] = 0;
+      read_is_fill[tag] = 0;
+    end
+  end
+
+  always @(posedge clk_mc) begin
+    if (watch_reads && dn_req_valid && dn_req_ready && !dn_req_write && !dn_req_tag[7]) begin
+      bit fill;
+      fill = model.in_any_tree(dn_req_addr);
+      for (int other = 0; other < 128; other++) begin
+        if (read_open[other] && other[4:0] == dn_req_tag[4:0] && other[6:5] != dn_req_tag[6:5]
+            && read_is_fill[other] != fill) begin
+          shared_index_count++;
+        end
+      end
+      read_open[dn_req_tag] = 1;
+      read_is_fill[dn_req_tag] = fill;
+    end
+    if (dn_rsp_valid && dn_rsp_ready && dn_rsp_last) begin
+      read_open[dn_rsp_tag] = 0;
+    end
+  end
+
   function automatic real measured_rate(input int lines, input int window);
     return real'(lines) * 1000.0 / real'(window);
   endfunction
@@ -859,6 +895,35 @@ module mie_tb;
       void'(read_line(lines[i]));
     end
     wait_settled();
+
+    read_table_sharing();
+  endtask
+
+  // Twelve written leaf lines of one set in slice 1 evict one another, so reads of them fetch leaf lines
+  // while reads in the other slices wait for data under the same entry indices
+  task automatic read_table_sharing();
+    for (int way = 0; way < 12; way++) begin
+      void'(write_line(leaf_line(1, 300 + 32 * way, 0), random_line()));
+    end
+    wait_settled();
+
+    watch_reads = 1;
+    shared_index_count = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int way = 0; way < 12; way++) begin
+        void'(read_line(leaf_line(1, 300 + 32 * way, 1 + round)));
+        void'(read_line(line_at(0, 20 + way)));
+        void'(read_line(line_at(2, 20 + way)));
+        void'(read_line(line_at(3, 20 + way)));
+      end
+    end
+    wait_settled();
+    watch_reads = 0;
+    note($sformatf("%0d downstream reads shared an entry index with another slice's read of the other kind",
+                   shared_index_count));
+    if (shared_index_count == 0) begin
+      fail("no leaf fill and data read of two slices were unanswered under one entry index");
+    end
   endtask
 
   task automatic test_rebase();
