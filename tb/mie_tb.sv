@@ -615,40 +615,69 @@ module mie_tb;
   end
 
   // READ TABLE REACH
-  // Counts downstream reads sent while a read of another kind from another slice, under the same low
-  // five tag bits, is unanswered. Leaf fills carry no upstream data and data reads do, so each such
-  // pair has one engine tag index with two forward values at once.
+  // An entry index of a slice is covered when a downstream read of it is unanswered while another slice
+  // sends a read of the other kind under the same index. Leaf fills carry no upstream data and data
+  // reads do, so the read table then holds both forward values for one index.
   bit watch_reads;
-  int shared_index_count;
-  bit read_open [256];
-  bit read_is_fill [256];
+  bit read_open [4][32];
+  bit read_is_fill [4][32];
+  bit index_seen [4][32];
+  bit index_covered [4][32];
 
   initial begin
     watch_reads = 0;
-    shared_index_count = 0;
-    for (int tag = 0; tag < 256; tag++) begin
-      read_open[tag] = 0;
-      read_is_fill[tag] = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int entry = 0; entry < 32; entry++) begin
+        read_open[slice][entry] = 0;
+        read_is_fill[slice][entry] = 0;
+        index_seen[slice][entry] = 0;
+        index_covered[slice][entry] = 0;
+      end
     end
   end
 
   always @(posedge clk_mc) begin
-    if (watch_reads && dn_req_valid && dn_req_ready && !dn_req_write && !dn_req_tag[7]) begin
+    if (dn_req_valid && dn_req_ready && !dn_req_write && !dn_req_tag[7]) begin
       bit fill;
       fill = model.in_any_tree(dn_req_addr);
-      for (int other = 0; other < 128; other++) begin
-        if (read_open[other] && other[4:0] == dn_req_tag[4:0] && other[6:5] != dn_req_tag[6:5]
-            && read_is_fill[other] != fill) begin
-          shared_index_count++;
+      if (watch_reads) begin
+        index_seen[dn_req_tag[6:5]][dn_req_tag[4:0]] = 1;
+        for (int other = 0; other < 4; other++) begin
+          if (other != int'(dn_req_tag[6:5]) && read_open[other][dn_req_tag[4:0]]
+              && read_is_fill[other][dn_req_tag[4:0]] != fill) begin
+            index_covered[other][dn_req_tag[4:0]] = 1;
+          end
         end
       end
-      read_open[dn_req_tag] = 1;
-      read_is_fill[dn_req_tag] = fill;
+      read_open[dn_req_tag[6:5]][dn_req_tag[4:0]] = 1;
+      read_is_fill[dn_req_tag[6:5]][dn_req_tag[4:0]] = fill;
     end
-    if (dn_rsp_valid && dn_rsp_ready && dn_rsp_last) begin
-      read_open[dn_rsp_tag] = 0;
+    if (dn_rsp_valid && dn_rsp_ready && dn_rsp_last && !dn_rsp_tag[7]) begin
+      read_open[dn_rsp_tag[6:5]][dn_rsp_tag[4:0]] = 0;
     end
   end
+
+  function automatic int indices_open();
+    int count;
+    count = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int entry = 0; entry < 32; entry++) begin
+        count += int'(index_seen[slice][entry] && !index_covered[slice][entry]);
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int indices_covered();
+    int count;
+    count = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int entry = 0; entry < 32; entry++) begin
+        count += int'(index_covered[slice][entry]);
+      end
+    end
+    return count;
+  endfunction
 
   function automatic real measured_rate(input int lines, input int window);
     return real'(lines) * 1000.0 / real'(window);
@@ -899,30 +928,45 @@ module mie_tb;
     read_table_sharing();
   endtask
 
-  // Twelve written leaf lines of one set in slice 1 evict one another, so reads of them fetch leaf lines
-  // while reads in the other slices wait for data under the same entry indices
+  // Twelve written leaf lines of one set in each slice evict one another, so every read of one fetches
+  // its leaf line. Such reads and reads of resident lines go to the slices in random order, so each
+  // slice's entry indices fall out of step with the others'.
   task automatic read_table_sharing();
     for (int way = 0; way < 12; way++) begin
-      void'(write_line(leaf_line(1, 300 + 32 * way, 0), random_line()));
+      for (int slice = 0; slice < 4; slice++) begin
+        void'(write_line(leaf_line(slice, 300 + 32 * way, 0), random_line()));
+      end
     end
     wait_settled();
 
     watch_reads = 1;
-    shared_index_count = 0;
-    for (int round = 0; round < 2; round++) begin
-      for (int way = 0; way < 12; way++) begin
-        void'(read_line(leaf_line(1, 300 + 32 * way, 1 + round)));
-        void'(read_line(line_at(0, 20 + way)));
-        void'(read_line(line_at(2, 20 + way)));
-        void'(read_line(line_at(3, 20 + way)));
+    for (int round = 0; round < 6 && (round < 2 || indices_open() > 0) && !failed; round++) begin
+      int next_way [4];
+      next_way = '{0, 0, 0, 0};
+      for (int n = 0; n < 96; n++) begin
+        int slice;
+        slice = $urandom_range(3);
+        if ($urandom_range(1) == 0) begin
+          void'(read_line(leaf_line(slice, 300 + 32 * next_way[slice], 1 + round)));
+          next_way[slice] = (next_way[slice] + 1) % 12;
+        end else begin
+          void'(read_line(line_at(slice, 20 + $urandom_range(40))));
+        end
+      end
+      wait_settled();
+    end
+    watch_reads = 0;
+    note($sformatf("%0d entry indices held a read while another slice sent one of the other kind under the same index",
+                   indices_covered()));
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int entry = 0; entry < 32; entry++) begin
+        if (index_seen[slice][entry] && !index_covered[slice][entry]) begin
+          note($sformatf("entry %0d of slice %0d was never shared", entry, slice));
+        end
       end
     end
-    wait_settled();
-    watch_reads = 0;
-    note($sformatf("%0d downstream reads shared an entry index with another slice's read of the other kind",
-                   shared_index_count));
-    if (shared_index_count == 0) begin
-      fail("no leaf fill and data read of two slices were unanswered under one entry index");
+    if (indices_covered() == 0) begin
+      fail("no entry index held a leaf fill and a data read of two slices at once");
     end
   endtask
 
