@@ -44,7 +44,23 @@ With all three sets of top timing changes of ``top_route.rst`` together (5104001
 merge, the registers after the slice outputs, the node cache), the top gives 28 of 30 and 15 of 20,
 with one more proved equivalent, in 1256 s. Both thresholds are met. The survivors are 22, 25, 95,
 100, 101 and 110 of the table below and a new one, 102, in the read table's registered write decode.
-The bench has not yet been extended for 102.
+
+Mutant 102 is one cell of the unrolled write decode. Any slice's read from entry 5 then also writes
+the forward bit of slice 1's entry 5. Only slice reads write the table, and their forward bit is high
+for a data read and low for a leaf fill or a re-sign read. The mutant therefore shows only while
+slice 1's entry 5 waits for a response of one kind and another slice sends a read of the other kind
+from its own entry 5. Either slice 1's read data is then never sent upstream, or its fill goes upstream
+as read data under an old tag. A leaf line is read downstream only after it has been written back and
+evicted, because a leaf under a zero counter is taken as zeros without a read. We counted the
+overlap in the twelve runs as they were, with a scratch copy of the RTL that keeps a second forward
+table written the way the mutant writes every slice's entries. Lookups of the two tables differ in
+``rates`` (8), ``rebase`` (129, of which 128 are slice 2's entry 10) and ``reset_mc`` (7), but none is
+for slice 1's entry 5, so the cell that was drawn was never reached.
+
+The ``ordering`` run now ends with a case that makes this overlap for every slice (see below). With
+it the top gives 28 of 30 and 16 of 20, with one more proved equivalent, in 1190 s
+(``signoff run signoff/mie_top.toml --only lock,design,bench,mutants -j 4`` on a600a1a). Mutant 102 is
+caught by ``test=ordering``, and the survivors are 22, 25, 95, 100, 101 and 110 of the table below.
 
 What the bench gained
 ---------------------
@@ -55,6 +71,21 @@ What the bench gained
   unexpected mac_fail.
 - ``rates`` now reaches the slice's job buffer (see the record on coverage). This was aimed at mutant
   110 of the top, which still survives for the reason given below.
+- ``ordering`` ends with a read table case. It is part of that run because the sign-off command takes
+  twelve runs at most. In each slice twelve leaf lines of one set are written, so they evict one
+  another and every later read of one of them fetches its leaf line. Rounds of 96 reads then go to
+  random slices, half of them to these lines and half to resident lines, so each slice's entry indices
+  fall out of step with the others'. There are two to six rounds, ending early once every index is
+  shared. The bench watches ``dn_req_`` and counts an entry index of a slice (tag bits 6:0) as shared
+  when a read of it is unanswered while another slice sends a read of the other kind, fill or data
+  line, under the same entry. The run fails if no index
+  is shared. At seed 1, 43 of the 44 indices are shared (entry 1 of slice 1 is not), and the run takes
+  21,173 cycles against 6,935 before. The scoreboard checks, as in every run, that each read gets its
+  two data beats once, before its status and under its own tag, and that no data comes for any other
+  tag. Mutant 102 applied by hand to a copy of the RTL fails the run with a read status before its
+  data (tag 214). A first version, in which only slice 1 fetched leaf lines, failed on the mutant
+  applied to all four slices but not on the one drawn, which needs slice 1's own fill to be the
+  waiting one.
 
 An RTL fault found on the way
 -----------------------------
@@ -115,10 +146,12 @@ Survivors
      - it matters only if the request FIFO goes down and comes back within one line. A slice line takes
        four cycles from its grant, and a clk_mc reset keeps the FIFO down for at least 16 cycles.
    * - ``mie_top``
-     - 21, ``mie_top.sv:585``, ``response_available`` in the config idle check
+     - 22 (21 before), ``mie_top.sv:585``, ``response_available`` in the config idle check
      - every response in the FIFO belongs to a read whose slice entry or node cache entry is still
        live, so the engine is never idle while one waits. Only a response to no read would show it, and
-       the interface note does not allow one.
+       the interface note does not allow one. Responses to reads sent before a core reset do not reach
+       the FIFO either, because the channel side counts its unanswered reads and drops their responses
+       before the FIFO write.
    * - ``mie_top``
      - 25, ``mie_node_adder.sv:62``, ``ready`` inverted
      - ``ready`` toggles while the adder is idle, so a node-cache sum read two or more cycles after its
@@ -135,9 +168,3 @@ Survivors
      - 110 (control), ``select_buffer_job`` stuck at 0 as seen by ``select_direct_job``
      - the bench now buffers jobs, but a slice holds one JOB credit, so a new job's first beat never
        meets a buffered job and the two selects never compete.
-   * - ``mie_top``
-     - 102 (control), ``mie_top_read_table.sv:47``, ``write_slice_q == 2'(slice)`` stuck at 1 for
-       ``forward_q``
-     - a write of entry e by one slice also writes the forward bit of entry e of the other three
-       slices. It shows only while another slice has a read outstanding in entry e whose forward bit
-       differs. No bench run was found to make that overlap, and no test for it has been written yet.
