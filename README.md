@@ -39,7 +39,7 @@ has no routed database. Its figures are from global routing (runs T15 and T17, `
 | Random and streaming rates | reported only | 219.0 and 260.8 | bench `test=rates` |
 | Cold-walk status latency | reported only | 495 cycles from request, 55 from the data's last beat | bench `test=latency` |
 | Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S15); top 97.27% and 96.48% | `runs/coverage.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 28 of 30 and 15 of 20 | `runs/mutants.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 28 of 30 and 16 of 20 | `runs/mutants.rst` |
 | Gate-level simulation | every bench run on both netlists | slice: all 24 runs pass on the synthesized and the final netlist | S15, `runs/signoff.rst` |
 | Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,562 routed, CB_DEPTH 11 | S15, `runs/size.rst` |
 | Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 83,789 synthesized, not met | 5104001 (run T21), `runs/size.rst` |
