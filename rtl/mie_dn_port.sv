@@ -76,26 +76,30 @@ module mie_dn_port (
   logic          request_usable;
   logic          line_done;
 
-  request_beat_t port_beat;
-  request_beat_t spare_beat;
   request_beat_t landing_beat;
-  logic          port_valid;
-  logic          spare_valid;
+  logic          landed_q;                  // the read data holds a beat not yet in a place
+  logic          landed_second_q;           // that beat is beat 1 of a write
   logic          land_first_q;              // beat 0 read last cycle, its data is here now
-  logic          land_second_q;             // beat 1 read last cycle
   logic          need_second_q;             // beat 1 of fetch_line_q still to be read
   logic [4:0]    fetch_line_q;
 
+  request_beat_t port_beat;
+  logic          port_valid;
+  logic [1:0]    place_valid;
+  logic          head;
   logic          open_write;
-  logic          keep_spare;
-  logic          land_keep;
+  logic          keep_other;
+  logic          landed_keep;
+  logic          places_full;
+  logic          read_room;
   logic          need_second;
   logic          pop;
-  logic [1:0]    occupancy_after;
   logic          second_wanted;
   logic          read_second;
   logic          read_first;
+  logic          read;
   logic          line_available;
+  logic          landed_next;
 
   assign landing_beat = request_beat_t'(request_read_data[309:0]);
 
@@ -115,94 +119,136 @@ module mie_dn_port (
 
   // Under a core reset only the beat on the port and the second beat of its write are kept.
   assign open_write = port_valid && port_beat.write && !port_beat.last;
-  assign keep_spare = spare_valid && (!cutting || open_write);
-  assign land_keep = land_second_q ? (!cutting || open_write) : (land_first_q && !cutting);
+  assign keep_other = place_valid[!head] && (!cutting || open_write);
+  assign landed_keep = landed_q && (landed_second_q ? (!cutting || open_write) : !cutting);
   assign need_second = need_second_q && (!cutting || open_write);
 
   assign dn_req_valid = port_valid && reset_n;
   assign pop = dn_req_valid && dn_req_ready;
 
-  always_comb begin
-    occupancy_after = {1'b0, port_valid} + {1'b0, keep_spare} + {1'b0, land_keep} - {1'b0, pop};
-  end
+  // The register file keeps its read data until the next read, so a landed beat waits there while
+  // both places are full. A read is issued only when the beat there is sure to move on in this cycle,
+  // so that dn_req_ready reaches no register file input.
+  assign places_full = place_valid[0] && place_valid[1];
+  assign read_room = !landed_keep || !places_full;
 
-  // A read lands one cycle later, so it is issued only while a slot is certain then.
   assign second_wanted = need_second || (land_first_q && !cutting && landing_beat.write);
-  assign read_second = second_wanted && !occupancy_after[1];
+  assign read_second = second_wanted && read_room;
   assign line_available = write_pointer_sync != read_pointer;
   assign read_first = !second_wanted && !land_first_q && !draining && request_usable && line_available
-                      && !occupancy_after[1];
+                      && read_room;
+  assign read = read_first || read_second;
 
   assign line_done = (land_first_q && !landing_beat.write) || read_second;
-  assign request_read = read_first || read_second;
+  assign request_read = read;
   assign request_read_address = read_second ? {fetch_line_q, 1'b1} : {read_pointer[4:0], 1'b0};
+
+  assign landed_next = read || (landed_keep && places_full);
 
   always_ff @(posedge clk) begin
     if (mc_down) begin
+      landed_q <= 1'b0;
       land_first_q <= 1'b0;
-      land_second_q <= 1'b0;
       need_second_q <= 1'b0;
     end else begin
+      landed_q <= landed_next;
       land_first_q <= read_first;
-      land_second_q <= read_second;
       need_second_q <= second_wanted && !read_second;
     end
+    if (read)
+      landed_second_q <= read_second;
     if (read_first)
       fetch_line_q <= read_pointer[4:0];
   end
 
-  // PORT REGISTER AND SPARE
-  logic          port_load;
-  logic          spare_load;
-  logic          port_valid_next;
-  logic          spare_valid_next;
-  request_beat_t port_next;
+  // OUTPUT PLACES
+  // Two places hold the next beats, and dn_req_ selects the older one. A pop only clears its valid
+  // flag and steps the head. A free place loads the read data in every cycle that holds a beat, so its
+  // enable is a register. Each data quarter and the other fields have their own copy of the head and
+  // of the enables, since the places stretch along the whole port. The copies are kept, because
+  // synthesis merges equal registers.
+  localparam int COPIES = 5;
+  localparam int CONTROL = 4;
+
+  request_beat_t [1:0]             place_beat;
+  logic [COPIES-1:0]               head_q;
+  logic [COPIES-1:0][1:0]          load_q;
+  logic [1:0]                      place_valid_next;
+  logic                            head_next;
+  logic                            target;
+
+  assign head = head_q[CONTROL];
+  assign port_valid = place_valid[head];
+  assign port_beat = place_beat[head];
+
+  // A landed beat goes to the head when both places are empty, else to the other place.
+  assign target = port_valid ? !head : head;
 
   always_comb begin
-    port_valid_next = port_valid;
-    spare_valid_next = keep_spare;
-    port_next = landing_beat;
-    port_load = 1'b0;
-    spare_load = 1'b0;
+    place_valid_next = place_valid;
+    head_next = head;
+    if (!keep_other)
+      place_valid_next[!head] = 1'b0;
     if (pop) begin
-      port_valid_next = keep_spare || land_keep;
-      port_next = keep_spare ? spare_beat : landing_beat;
-      port_load = 1'b1;
-      spare_valid_next = keep_spare && land_keep;
-      spare_load = keep_spare && land_keep;
-    end else if (!port_valid) begin
-      port_valid_next = land_keep;
-      port_load = land_keep;
-    end else if (!keep_spare) begin
-      spare_valid_next = land_keep;
-      spare_load = land_keep;
+      place_valid_next[head] = 1'b0;
+      head_next = !head;
     end
+    if (landed_keep && !places_full)
+      place_valid_next[target] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (mc_down) begin
-      port_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else begin
-      port_valid <= port_valid_next;
-      spare_valid <= spare_valid_next;
+    if (mc_down)
+      place_valid <= '0;
+    else
+      place_valid <= place_valid_next;
+  end
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_head
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (mc_down) begin
+        head_q[copy] <= 1'b0;
+        load_q[copy] <= '0;
+      end else begin
+        head_q[copy] <= head_next;
+        load_q[copy] <= ~place_valid_next & {2{landed_next}};
+      end
     end
-    if (port_load)
-      port_beat <= port_next;
-    if (spare_load)
-      spare_beat <= landing_beat;
-    if (mc_down) begin
-      port_beat.write <= 1'b0;
-      port_beat.last <= 1'b0;
+  end
+
+  for (genvar place = 0; place < 2; place++) begin : g_place
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      always_ff @(posedge clk) begin
+        if (load_q[quarter][place])
+          place_beat[place].data[64*quarter +: 64] <= landing_beat.data[64*quarter +: 64];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_q[CONTROL][place]) begin
+        place_beat[place].last <= landing_beat.last;
+        place_beat[place].write <= landing_beat.write;
+        place_beat[place].tag <= landing_beat.tag;
+        place_beat[place].addr <= landing_beat.addr;
+        place_beat[place].mac <= landing_beat.mac;
+      end
+      if (mc_down) begin
+        place_beat[place].write <= 1'b0;
+        place_beat[place].last <= 1'b0;
+      end
     end
   end
 
   assign dn_req_write = port_beat.write;
   assign dn_req_tag = port_beat.tag;
   assign dn_req_addr = port_beat.addr;
-  assign dn_req_data = port_beat.data;
   assign dn_req_mac = port_beat.mac;
   assign dn_req_last = port_beat.last;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_data
+    assign dn_req_data[64*quarter +: 64] = place_beat[head_q[quarter]].data[64*quarter +: 64];
+  end
 
   // CUT AND DRAIN
   logic       pipeline_busy_next;
@@ -210,7 +256,7 @@ module mie_dn_port (
   logic [7:0] outstanding_next;
   logic       response_end;
 
-  assign pipeline_busy_next = port_valid_next || spare_valid_next || (second_wanted && !read_second) || read_second;
+  assign pipeline_busy_next = place_valid_next[0] || place_valid_next[1] || landed_next || (second_wanted && !read_second);
 
   always_comb begin
     outstanding_next = outstanding_q;
