@@ -40,6 +40,11 @@ four mutants drawn in the read table and the merge (two in the table's write dec
 slice tag and a bit of the count) are caught. The survivors are those listed below, drawn as 15 and 22
 where they were 16 and 21. The job select survivor (110 before) is not drawn.
 
+On the branch with the read table, the slice output registers and the node cache registers together
+(5104001) the top gives 28 of 30 and 15 of 20, with one more proved equivalent, in 1234 s. The
+survivors are 22 and 25 over all modules and 95, 100, 101, 102 and 110 in control. The downstream
+port's output places (``top_route.rst``) leave the draw and every verdict as they were, in 1248 s.
+
 What the bench gained
 ---------------------
 
