@@ -45,6 +45,8 @@ merge, the registers after the slice outputs, the node cache), the top gives 28 
 with one more proved equivalent, in 1256 s. Both thresholds are met. The survivors are 22, 25, 95,
 100, 101 and 110 of the table below and a new one, 102, in the read table's registered write decode.
 The bench has not yet been extended for 102.
+The downstream port's output places (``top_route.rst``) leave the draw and every verdict as they
+were, in 1248 s.
 
 What the bench gained
 ---------------------
