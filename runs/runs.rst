@@ -573,15 +573,30 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - T22
      - ``mie_top``
      - e7a4385 (T21 with the slice tag's live bits)
-     - placement
-     - 88,643
+     - detailed routing, not finished when this row was written
+     - 88,643 placed
      - 592.06 x 333.72
-     - -1.6 (clk_core), +51.5 (clk_mc), placed
-     - -0.002 (clk_core), placed
-     - not reached
-     - not reached
+     - -239.7 (clk_core), -70.9 (clk_mc) after repair at global routing (-1.6 and +51.5 placed)
+     - -44.8 (clk_core), -0.2 (clk_mc) after repair at global routing (-0.002 placed)
+     - -142.8 at global routing, no hold round after it
+     - none after 21 extra iterations
      - not reached
      - 14,264.3
      - 3.9%
      - 1451 s global placement
+     - ``top_route.rst``
+   * - T23
+     - ``mie_top``
+     - b83a1d1 (T22 with the downstream port's output places)
+     - placement
+     - 89,015
+     - 592.06 x 333.72
+     - -18.7 (clk_core), +151.2 (clk_mc), placed
+     - -0.03 (clk_core), placed
+     - not reached
+     - not reached
+     - not reached
+     - 14,298.4
+     - 4.1%
+     - 1729 s global placement
      - ``top_route.rst``
