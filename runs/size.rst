@@ -95,3 +95,5 @@ The registered read table lookup, the merge's beat writes and its round robin (`
 With the node cache's registers (f78c4df) and the registers after the slice outputs (ac16dc6) as well,
 the top synthesizes to 83,789 cells (run T21, 5104001), with 22,713 flip-flops and 258 clock gates against
 20,001 and 239 before the three changes.
+With only the live bits of a slice tag queued (e7a4385, run T22) the count is 83,933, and with the
+downstream port's output places (b83a1d1, run T23) 84,012.

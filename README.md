@@ -9,25 +9,26 @@ at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, a
 ![mie_slice after routing, run S15](runs/images/mie_slice_route.png)
 
 The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S15. The top has no
-routed database yet: with its strip 100 um tall it routes globally without overflow (run T15), but its
-detailed routing had not converged when the runs stopped. The state of every target is in the table
-below and every open item is listed in `signoff/pending`.
+routed database yet. With registers added to its own RTL for its timing, it places with clk_core at
+-1.6 ps and routes globally without overflow (run T22), but its detailed routing was not finished when
+this was written. The state of every target is in the table below and every open item is listed in
+`signoff/pending`.
 
 ## Targets
 
 Figures from the sign-off command are from the whole run of `mie_slice` on run S15, which gives
 SIGNOFF PASS (`runs/signoff.rst`, recorded in `runs/signoff.csv`). S15 was built stage by stage with
 its two ECO rounds run outside make; `make signoff` from a clean checkout has not rebuilt it. The top
-has no routed database. Its figures are from global routing (runs T15 and T17, `runs/top_route.rst`).
+has no routed database. Its figures are from global routing (run T22, `runs/top_route.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +5.7 ps at SS; top after repair at global routing: -474.4 ps, TNS -467 ns | S15, T17 |
-| clk_mc | 800 MHz | top after repair at global routing: -352.1 ps | T17 |
-| Hold | 10 ps uncertainty | slice routed: +4.3 ps at FF; top after repair at global routing: -51.3 ps at FF | S15, T17 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +5.7 ps at SS; top after repair at global routing: -239.7 ps, TNS -44.8 ns | S15, T22 |
+| clk_mc | 800 MHz | top after repair at global routing: -70.9 ps | T22 |
+| Hold | 10 ps uncertainty | slice routed: +4.3 ps at FF; top at global routing: -142.8 ps at FF | S15, T22 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 24.4 ps | S15 |
-| SLVT share | at most 25% of instances | slice 9.1% routed (rule report); top 5.4% placed | S15, T17 |
+| SLVT share | at most 25% of instances | slice 9.1% routed (rule report); top 3.9% placed | S15, T22 |
 | Skew | 80 ps within a slice, 100 ps over the block | slice 58.5 ps (sign-off figure); block not measured, the top has no routed tree | S15 |
 | Clock-pin slew | 60 ps at TT | slice 57.7 ps at TT (the clocks check passes) | S15 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S15 |
@@ -42,7 +43,7 @@ has no routed database. Its figures are from global routing (runs T15 and T17, `
 | Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 28 of 30 and 16 of 20 | `runs/mutants.rst` |
 | Gate-level simulation | every bench run on both netlists | slice: all 24 runs pass on the synthesized and the final netlist | S15, `runs/signoff.rst` |
 | Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,562 routed, CB_DEPTH 11 | S15, `runs/size.rst` |
-| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 83,789 synthesized, not met | 5104001 (run T21), `runs/size.rst` |
+| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 84,012 synthesized, not met | b83a1d1 (run T23), `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
 | Scan shift | every chain | both slice chains pass on S15's final netlist; the top's ten on T17's netlist after its tree | `runs/simulation_checks.rst`, S15, T17 |
 
@@ -85,11 +86,14 @@ need a reason from a report, a review or a failing test. The slice's RTL has not
 freeze. The top's changed twice, for its own misses recorded in `runs/top_route.rst`. At 8b9d85f the
 slices' scan chains pass an AND with `scan_en` at the top, and the response merge keeps its entries in
 a ring that `up_rsp_ready` does not steer. At 527aae5 the merge holds its read position in four
-copies, one for each quarter of the response data (run T17). Two reports give reasons for
-changes that are not made yet: the top's paths from slice outputs through its own logic into
-clock-gate enables (`runs/top_route.rst`, runs T10 and T15), and in the slice the clock-gate enables
-that an input reaches late, which the ready inputs' budget now covers instead
-(`runs/slice_closure.rst`).
+copies, one for each quarter of the response data (run T17). At 08260dd, for the misses of T17 after
+repair at global routing, the top registers the read table's write and lookup, writes the merge's
+entries on every response beat, buffers each slice's downstream transfers beside the slice, registers
+the config decoder's idle flags, the side band's events and the slice bus's grant copies, and
+pipelines the node cache's line port, dispatch, results and SRAM write data. At e7a4385 it queues only
+the live bits of a slice's engine tag, and at b83a1d1 the downstream port holds two output places so
+that `dn_req_ready` reaches no register file. The slice's clock-gate enables that an input reaches
+late are covered by the ready inputs' budget instead of an RTL change (`runs/slice_closure.rst`).
 
 ## Tools
 
@@ -118,22 +122,19 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top has no routed database. Its global routing overflowed in the south strip, where the
-  slices leave it every east-west wire. The strip and the node cache column are now larger, the
-  top places at 40% density and keeps no routing reserve above M2; run T13 still kept 682
-  overflowed edges on M6 around a crossing register-file pair in the middle of the strip, and run
-  T14, with the register files at the strip's south edge, kept 843 in a band at the same pair, most
-  of them on edges that carry a clock net (`runs/top_route.rst`). After the top's tree and repair at the placement estimate, 2,477
-  endpoints miss setup at SS by up to 333 ps, on paths from slice outputs through the top's own
-  logic into clock-gate enables, the node cache's line select, the slice bus's head select and the
-  slices' scan outputs; these want RTL changes in the top. Flat timing, block skew, the top's rule
-  report and its sign-off run wait on the routed top, and so does `make signoff` from a clean
-  checkout, which has not run.
+- The top has no routed database. With its strip 100 um tall and its cells placed at 30% density it
+  routes globally without overflow (run T22), and its detailed routing had not finished when this was
+  written. After repair at global routing it misses setup at SS by 239.7 ps (TNS -44.8 ns) on
+  clk_core, mostly slice outputs and `up_req_valid` into clock-gate enables, and by 70.9 ps on
+  clk_mc. Hold misses by 142.8 ps at FF on the upstream request inputs and the slice bus into the
+  slices, since the top has no hold round after global routing and its ECO stage mends no hold
+  (`runs/top_route.rst`). Flat timing, block skew, the top's rule report and its sign-off run wait on
+  the routed top, and so does `make signoff` from a clean checkout, which has not run.
 - The slice's signed-off run S15 was built stage by stage, not by `make signoff` from a clean
   checkout.
 - Rule 1 fails in the routed slice: 11,192 clock-tree shapes below M5, mostly jogs next to the pins
   of clock buffers and delay chains of abutting buffers, the longest 38.9 um (run S15).
-- The top's own logic is about 77,000 cells against a size bound of 39,000 (`runs/size.rst`).
+- The top's own logic is about 84,000 cells against a size bound of 39,000 (`runs/size.rst`).
 - Mutant survivors that the bars allow are listed in `runs/mutants.rst`.
 - The reset epoch that the protocol models call for on read tags is not built. Until it is, the
   controller must drop reads that it accepted before a clk_mc reset (`doc/interface.rst`).
