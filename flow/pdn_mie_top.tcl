@@ -18,7 +18,25 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# The M5 straps end 2 um short of the slices' south edge, where the wires to the slices' pins jog on
+# M5. Ending at the outline, they left 328 shorts and spacing faults after T22's 12th iteration of
+# detailed routing, all at the straps' ends. An obstruction holds them off while pdngen runs.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keep_out [expr {round(2.0 * $dbu)}]
+set strap_stops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(BLOCKS)} continue
+  set box [$inst getBBox]
+  lappend strap_stops [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+    [$box xMin] [expr {[$box yMin] - $keep_out}] [$box xMax] [$box yMin]]
+}
+
 pdngen -skip_trim
+
+foreach obstruction $strap_stops {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # NARROW STRAPS
 # M7 runs over the whole die and meets the slices' M6 supply pins. M6 runs over the strip and the
