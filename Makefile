@@ -104,6 +104,7 @@ $$($(1)_OUT)/6_cts.odb: $$($(1)_OUT)/keys/6_cts.key $$($(1)_OUT)/5_place.odb
 
 $$($(1)_OUT)/7_grt.odb: $$($(1)_OUT)/keys/7_grt.key $$($(1)_OUT)/6_cts.odb
 	$$(call run,$(1),7_grt,$$($(1)_ENV) $(OPENROAD) flow/7_grt.tcl)
+	$$(if $$(filter mie_top,$(1)),$$(call run,$(1),7_grt_repair,$$($(1)_ENV) GRT_RESUME=1 $(OPENROAD) flow/7_grt.tcl))
 
 $$($(1)_OUT)/8_route.odb: $$($(1)_OUT)/keys/8_route.key $$($(1)_OUT)/7_grt.odb
 	$$(call run,$(1),8_route,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/8_route.tcl)

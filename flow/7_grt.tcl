@@ -1,7 +1,9 @@
 source flow/common.tcl
 source flow/repair.tcl
 
-read_db $out/6_cts.odb
+# The top's stage runs in two sessions, the second on the first's routes (see THE BLOCKS' CLOCK TRUNK).
+set resume [expr {$design eq "mie_top" && [info exists ::env(GRT_RESUME)]}]
+read_db $out/[expr {$resume ? "7_grt_routes" : "6_cts"}].odb
 read_timing_views {SS FF}
 set_parasitic_estimates
 source flow/wire_rc.tcl
@@ -74,27 +76,52 @@ set setup_repair [dict get {
   mie_top {-skip_last_gasp -repair_tns 0 -max_passes 4}
 } $design]
 
-set started [clock seconds]
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup {*}$setup_repair
-# T25's hold fell from -10.5 ps here to -77.6 ps on the first global routes, but a margin of 40 ps
-# at the top stopped this repair at its buffer limit (RSZ-0060, 20% of the cells).
-repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
-detailed_placement
-check_placement -verbose
-dict set step_seconds placed_repair [expr {[clock seconds] - $started}]
+if {!$resume} {
+  set started [clock seconds]
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup {*}$setup_repair
+  # T25's hold fell from -10.5 ps here to -77.6 ps on the first global routes, but a margin of 40 ps
+  # at the top stopped this repair at its buffer limit (RSZ-0060, 20% of the cells).
+  repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
+  detailed_placement
+  check_placement -verbose
+  dict set step_seconds placed_repair [expr {[clock seconds] - $started}]
 
-# GLOBAL ROUTE
-set started [clock seconds]
-file delete $out/reports/7_grt_congestion.rpt
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/7_grt_congestion.rpt -verbose
-check_overflow 7_grt_congestion.rpt
-dict set step_seconds global_route [expr {[clock seconds] - $started}]
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > $out/reports/7_grt_before_repair.rpt
-report_worst_slack -min -digits 1 >> $out/reports/7_grt_before_repair.rpt
+  # GLOBAL ROUTE
+  set started [clock seconds]
+  file delete $out/reports/7_grt_congestion.rpt
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/7_grt_congestion.rpt -verbose
+  check_overflow 7_grt_congestion.rpt
+  dict set step_seconds global_route [expr {[clock seconds] - $started}]
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1 > $out/reports/7_grt_before_repair.rpt
+  report_worst_slack -min -digits 1 >> $out/reports/7_grt_before_repair.rpt
+
+  # THE BLOCKS' CLOCK TRUNK
+  # In the full global route the trunk's east-west runs leave M6 for M4 (up to 96.3 um a net in T29),
+  # although the layer range holds them to M5 and up. Routed alone they keep to M5 and M6, so the top
+  # routes its trunk nets again by themselves, which leaves every other net's guides as they were.
+  # The router then holds routes for the trunk alone and every other net would be estimated without
+  # wire, so the repair runs in a second session, whose estimates come from the database's guides.
+  # On T29's routes the slices' clock pins then read 514 to 562 ps, against 549 to 578 ps with the
+  # trunk on M4.
+  if {$design eq "mie_top"} {
+    set_nets_to_route [lmap net [[ord::get_db_block] getNets] {
+      if {![string match clktrunk* [$net getName]]} continue
+      $net getName
+    }]
+    global_route
+    write_db $out/7_grt_routes.odb
+    exit
+  }
+}
+if {$resume} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1 > $out/reports/7_grt_before_repair.rpt
+  report_worst_slack -min -digits 1 >> $out/reports/7_grt_before_repair.rpt
+}
 
 # REPAIR
 set started [clock seconds]
