@@ -394,6 +394,11 @@ if {[dict size $block_clocks]} {
     lappend block_pins $name/clk
     lappend taps $tap
   }
+  # The taps are balanced with the clock wires estimated on M6, where the trunk's east-west runs lie.
+  # Balanced on M5's resistance, T30's eastern slices saw the clock 35 to 49 ps before the western ones
+  # on the trunk's global routes, and their outputs missed hold at the top's registers by up to
+  # 69.5 ps. The register tree is aligned to the trunk on M5 again below.
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
 
   # The delay of one buffer in front of a tap is measured after each round, since it depends on the
@@ -424,6 +429,8 @@ if {[dict size $block_clocks]} {
     }
     set tap_step [expr {max(5.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
   }
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
 
   set inside 0.0
   foreach name $::env(BLOCKS) {

@@ -108,10 +108,7 @@ if {!$resume} {
   # On T29's routes the slices' clock pins then read 514 to 562 ps, against 549 to 578 ps with the
   # trunk on M4.
   if {$design eq "mie_top"} {
-    set_nets_to_route [lmap net [[ord::get_db_block] getNets] {
-      if {![string match clktrunk* [$net getName]]} continue
-      $net getName
-    }]
+    set_nets_to_route [block_clock_nets]
     global_route
     write_db $out/7_grt_routes.odb
     exit

@@ -97,15 +97,49 @@ proc mend_hold {cells floor rounds margin} {
 # the slice (S15's database) added 61 ps at FF and took 130 ps of setup at SS.
 set top_mend_cells {HB4xp67_ASAP7_75t_R 35 130 HB3xp67_ASAP7_75t_R 25 100 HB2xp67_ASAP7_75t_R 15 75 HB1xp67_ASAP7_75t_R 0 45}
 
-# The blocks' clock trunk keeps to the clock layers: a trunk net with more than 5 um of global route
-# below M5 for each of its pins stops the stage, since the trunk was aligned on M5's resistance.
-# Every other net above the leaf level is listed, the longest first.
+# BLOCK CLOCK TRUNK
+# The blocks' clock pins, and the nets from the clock port to them: the trunk, its taps and their
+# delay cells.
+proc block_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(BLOCKS) && [set iterm [$inst findITerm clk]] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc block_clock_nets {} {
+  set names {}
+  foreach pin [block_clock_pins] {
+    set net [$pin getNet]
+    while {$net ne "NULL" && [$net getName] ni $names} {
+      lappend names [$net getName]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [set input [$driver findITerm A]] eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  return $names
+}
+
+# The blocks' clock trunk keeps to the clock layers: a net from the clock port to a block's pin with
+# more than 5 um of global route below M5 for each of its pins stops the stage, since the trunk was
+# balanced and aligned on the resistance of M5 and M6. Every other net above the leaf level is listed,
+# the longest first.
 proc check_trunk_layers {report} {
   set lengths [clock_routes_below_m5]
+  set trunk [block_clock_nets]
   set faults {}
   foreach name [dict keys $lengths] {
     lassign [dict get $lengths $name] below pins
-    if {[string match clktrunk* $name] && $below > 5.0 * $pins} {
+    if {$name in $trunk && $below > 5.0 * $pins} {
       lappend faults [format "%s %.1f um below M5 for %d pins" $name $below $pins]
     }
   }
