@@ -71,16 +71,27 @@ proc scan_trace {chain} {
     set net [[$inst findITerm QN] getNet]
   }
 
-  # Back from scan_out through buffers to a QN net: the last load passed is the one to move.
+  # Back from scan_out through buffers to a QN net. The load to move is the last one passed while every
+  # net on the way has no other load: a buffer whose net also feeds logic stays on its flip-flop. In a
+  # clean build of the slice, placement's repair had put a wire buffer on a last flip-flop's QN net that
+  # fed both its logic and the way to scan_out, and moving that buffer took the logic along to the new
+  # last flip-flop (4 registers differed from the RTL).
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
   set net [$out_bterm getNet]
   set tail_load $out_bterm
+  set exclusive 1
   while {1} {
     set driver ""
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } else {
+        incr loads
       }
+    }
+    if {$loads > 1} {
+      set exclusive 0
     }
     if {$driver eq ""} {
       error "scan_out\[$chain\] has no driver"
@@ -89,8 +100,10 @@ proc scan_trace {chain} {
     if {![scan_is_buffer $driver]} {
       error "scan_out\[$chain\] is driven by [$driver getName], neither a buffer nor a scan flip-flop"
     }
-    set tail_load [$driver findITerm A]
-    set net [$tail_load getNet]
+    if {$exclusive} {
+      set tail_load [$driver findITerm A]
+    }
+    set net [[$driver findITerm A] getNet]
   }
   if {[llength $members] == 0 || $driver ne [lindex $members end]} {
     error "scan chain $chain does not end on the flip-flop that drives scan_out\[$chain\]"
