@@ -22,6 +22,7 @@ pad_crowded_cells
 # placement estimate. Slice 3's outputs then missed setup by 240 ps and its inputs hold by 126 ps.
 if {$design eq "mie_top"} {
   fix_clock_buffers
+  hold_block_clock
 }
 
 # ROUTING LAYERS

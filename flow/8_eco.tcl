@@ -23,6 +23,9 @@ set block [ord::get_db_block]
 # The placers keep no padding in the database, so this stage sets it again: without it, four padded
 # cells that repair resized or added touched a neighbour in run S11.
 pad_crowded_cells
+if {$design eq "mie_top"} {
+  hold_block_clock
+}
 
 proc extract_both_corners {name} {
   global out kit_dir

@@ -129,6 +129,21 @@ proc block_clock_nets {} {
   return $names
 }
 
+# Repair leaves the trunk's cells and nets alone. In T31 the global-routing stage's setup repair
+# swapped the threshold of trunk cells, the incremental routing then routed their nets again among
+# all the others, and one trunk net took 26.8 um below M5.
+proc hold_block_clock {} {
+  set names [block_clock_nets]
+  set_dont_touch [get_nets $names]
+  foreach name $names {
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+      }
+    }
+  }
+}
+
 # The blocks' clock trunk keeps to the clock layers: a net from the clock port to a block's pin with
 # more than 5 um of global route below M5 for each of its pins stops the stage, since the trunk was
 # balanced and aligned on the resistance of M5 and M6. Every other net above the leaf level is listed,
