@@ -23,9 +23,6 @@ set block [ord::get_db_block]
 # The placers keep no padding in the database, so this stage sets it again: without it, four padded
 # cells that repair resized or added touched a neighbour in run S11.
 pad_crowded_cells
-if {$design eq "mie_top"} {
-  hold_block_clock
-}
 
 proc extract_both_corners {name} {
   global out kit_dir
@@ -47,7 +44,8 @@ proc slack_line {label} {
       incr count
     }
     foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
-      set worst [get_property $path slack]
+      set slack [get_property $path slack]
+      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
     }
     append line [format " %s %s wns %s ps tns %.1f ps endpoints %d;" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total $count]
   }
@@ -74,6 +72,21 @@ if {$found == 0} {
   exit
 }
 
+# THE TOP'S ROUND
+# The top's routed database goes on unchanged, and its last misses are listed. On T30, a round with
+# repair and routing cleared the wires of the nets on the cells that it changed (299 buffers and 157
+# resized cells from slew repair, 1,355 threshold swaps, and the hold cells), and the detailed
+# router's first pass found 7.4 million violations and 21,540 nets whose guides missed a pin, then
+# stopped on a broken net (dn_req_data[225]). A round of threshold swaps alone, which keeps every wire,
+# swapped 2,538 cells, and on its own extraction setup went from -46.0 to -72.1 ns of TNS at SS and
+# hold from -8.1 to -54.5 ns at FF.
+if {$design eq "mie_top"} {
+  puts $report "the top's round repairs nothing"
+  close $report
+  write_db $out/$to.odb
+  exit
+}
+
 # Masters and places of every cell before repair, to find what repair changed
 set before {}
 foreach inst [$block getInsts] {
@@ -81,12 +94,10 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
-set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
+set_routing_layers -signal M2-M6 -clock M5-M6
 # The reserves are those of the stage's global routing (7_grt).
-lassign [dict get {mie_slice {0.2 0.4} mie_top {0.0 0.15}} $design] adjustment pin_adjustment
-set_global_routing_layer_adjustment M2-$top_layer $adjustment
-set_global_routing_layer_adjustment M2 $pin_adjustment
+set_global_routing_layer_adjustment M2-M6 0.2
+set_global_routing_layer_adjustment M2 0.4
 global_route -start_incremental
 
 # Slew and capacitance first: the routed extraction put 52 pins over the slew limit at SS that the
@@ -100,12 +111,7 @@ set_dont_use $weak_cells
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-# The top works on the worst path of each group for a few passes, as at global routing.
-set setup_repair [dict get {
-  mie_slice {-setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 20}
-  mie_top {-skip_last_gasp -repair_tns 0 -max_passes 4}
-} $design]
-repair_timing -setup {*}$setup_repair
+repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 20
 unset_dont_use $weak_cells
 
 # HOLD MENDING
@@ -114,11 +120,7 @@ unset_dont_use $weak_cells
 # repair: in S14 it put a large delay cell halfway along the 140 um wire from in_valid's port buffer
 # to its register, where it drove the rest of the wire at 283 ps of slew and the path missed setup
 # by 202 ps once routed.
-if {$design eq "mie_top"} {
-  lassign [mend_hold $top_mend_cells 20.0 4 0] mended unmendable
-} else {
-  lassign [mend_hold {HB1xp67_ASAP7_75t_R 0 0} 40.0 4 0] mended unmendable
-}
+lassign [mend_hold {HB1xp67_ASAP7_75t_R 0 0} 40.0 4 0] mended unmendable
 puts $report [format "hold mending: %d delay cells, %d endpoints left for want of setup slack" $mended $unmendable]
 
 # Only new and resized cells move in legalization.
@@ -152,24 +154,8 @@ foreach inst [$block getInsts] {
 # fresh global route brought a third of the repaired misses back (S11).
 global_route -end_incremental -allow_congestion
 puts $report [format "repair changed %d cells" [llength $changed]]
-# The top's detailed routing ran 100 minutes to its twelfth iteration in run T22, so there only
-# the nets on changed cells lose their wires.
-if {$design eq "mie_top"} {
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        lappend nets $net
-      }
-    }
-  }
-  set nets [lsort -unique $nets]
-} else {
-  set nets [$block getNets]
-}
 set cleared 0
-foreach net $nets {
+foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -91,12 +91,6 @@ proc mend_hold {cells floor rounds margin} {
   return [list $mended [dict size $unmendable]]
 }
 
-# The top's hold misses reach beyond what one small cell mends, so there a pin takes the largest
-# delay cell that its miss and its setup slack allow. Needs are about each cell's fast-corner delay.
-# Costs are what the cell takes from setup at the slow corner: an HB4 in front of an SRAM data pin of
-# the slice (S15's database) added 61 ps at FF and took 130 ps of setup at SS.
-set top_mend_cells {HB4xp67_ASAP7_75t_R 35 130 HB3xp67_ASAP7_75t_R 25 100 HB2xp67_ASAP7_75t_R 15 75 HB1xp67_ASAP7_75t_R 0 45}
-
 # BLOCK CLOCK TRUNK
 # The blocks' clock pins, and the nets from the clock port to them: the trunk, its taps and their
 # delay cells.
