@@ -26,6 +26,7 @@ name = "mie_slice"
 lef = "$build/mie_slice/abstract/mie_slice.lef"
 gds = "$build/mie_slice/final.gds"
 lib = { slow = "$build/mie_slice/abstract/mie_slice_SS.lib", typical = "$build/mie_slice/abstract/mie_slice_TT.lib", fast = "$build/mie_slice/abstract/mie_slice_FF.lib" }
+report = "$build/signoff/mie_slice/report.json"
 
 # MACROS
 [[macro]]
@@ -74,12 +75,10 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.u_request_pointer.near_gray", "u_crossing.u_request_pointer.near_up",
-        "u_crossing.u_response_pointer.near_gray", "u_crossing.u_response_pointer.near_up",
-        "u_crossing.u_dn_port.u_request_pointer.near_gray", "u_crossing.u_dn_port.u_request_pointer.near_up",
-        "u_crossing.u_dn_port.u_response_pointer.near_gray", "u_crossing.u_dn_port.u_response_pointer.near_up",
-        "u_crossing.u_dn_port.accepted_gray"]
-reason = "Gray-coded FIFO pointers and accepted-line count, which change one bit per step, and the ready flag of each FIFO end"
+from = ["u_crossing.request_core_gray", "u_crossing.request_core_up", "u_crossing.request_mc_gray", "u_crossing.request_mc_up",
+        "u_crossing.response_core_gray", "u_crossing.response_mc_gray", "u_crossing.accepted_gray",
+        "u_crossing.request_pointer[5]", "u_crossing.response_pointer[5]", "u_crossing.u_dn_port.read_pointer[5]"]
+reason = "Gray-coded FIFO pointers and accepted-line count, which change one bit per step, and the ready flag of each FIFO end. The netlist names the pointer registers by the nets they drive in the crossing, and synthesis merges each Gray code's top bit with its binary pointer's (equal registers) and the two FIFOs' ready flags of each side"
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
@@ -96,3 +95,9 @@ reason = "each state register is reset and loaded only with its own enumerated s
 module = "mie_config"
 text = ["default: state_q <= INIT;"]
 reason = "the sequence register is reset and loaded only with its seven enumerated states, and every state has its own arm"
+
+# REGISTERS THAT SYNTHESIS REPLACES
+[[retimed]]
+registers = ["u_node_cache.victim_index_q", "dnq_tag[7]", "ev_kind[1]", "u_sideband.g_queue[4].u_queue.kind_q",
+             "u_sideband.g_queue[4].u_queue.kind_in_q"]
+reason = "synthesis removes these registers or ties them: the node cache's downstream tag bit 7 and event kind bit 1 always load 1 (node tags are 1000 and the entry, node events are kinds 2 and 3), so the side band's node queue holds kind bit 1 at 1 too, and a victim index above bit 7 is never read at levels 2 and 3. None of them is reset, so the RTL starts them at any value"
