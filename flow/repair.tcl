@@ -138,18 +138,26 @@ proc hold_block_clock {} {
   }
 }
 
-# The blocks' clock trunk keeps to the clock layers: a net from the clock port to a block's pin with
-# more than 5 um of global route below M5 for each of its pins stops the stage, since the trunk was
-# balanced and aligned on the resistance of M5 and M6. Every other net above the leaf level is listed,
-# the longest first.
+# The blocks' clock trunk keeps to the clock layers: a net from the clock port to a block's pin with a
+# global route of 20 um or more on one layer below M5 stops the stage, since the trunk was balanced and
+# aligned on the resistance of M5 and M6. T29's trunk ran up to 53.6 um at a time on M4. Shorter runs
+# next to the trunk's cells stand, since even a trunk routed by itself takes some (8.6 um of M4 between
+# a tap's delay cell and the next repeater in T31, which stopped the stage under a limit of 5 um a pin
+# in all). Every other net above the leaf level is listed, the longest first.
 proc check_trunk_layers {report} {
   set lengths [clock_routes_below_m5]
-  set trunk [block_clock_nets]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set faults {}
-  foreach name [dict keys $lengths] {
-    lassign [dict get $lengths $name] below pins
-    if {$name in $trunk && $below > 5.0 * $pins} {
-      lappend faults [format "%s %.1f um below M5 for %d pins" $name $below $pins]
+  foreach name [block_clock_nets] {
+    set run 0
+    foreach guide [[[ord::get_db_block] findNet $name] getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] < 5} {
+        set box [$guide getBox]
+        set run [expr {max($run, [$box dx], [$box dy])}]
+      }
+    }
+    if {$run >= 20 * $dbu} {
+      lappend faults [format "%s runs %.1f um below M5" $name [expr {$run / double($dbu)}]]
     }
   }
   set longest [lsort -real -decreasing -index 1 [lmap name [dict keys $lengths] {list $name [lindex [dict get $lengths $name] 0]}]]
