@@ -40,18 +40,29 @@ def main():
     for path in args.cells:
         layout.read(path)
 
-    # A block's cells map onto the kit's cells by name, so that no standard cell is drawn twice.
+    # A block's GDS is read into the layout with every cell that the layout already holds skipped, so that
+    # its instances take the kit's standard cells and no standard cell is drawn twice. The block's own
+    # empty cell from the DEF steps aside first, and its instances then take the block as read. Copying
+    # the block's shapes by a cell mapping instead left out every standard cell placed in the block.
+    skip = db.LoadLayoutOptions()
+    skip.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for path in args.block:
-        block_layout = db.Layout()
-        block_layout.read(path)
-        block_top = block_layout.top_cell()
-        target = layout.cell(block_top.name)
-        if target is None:
-            print(f"block {block_top.name} is not in {args.def_file}")
+        names = db.Layout()
+        names.read(path)
+        name = names.top_cell().name
+        placeholder = layout.cell(name)
+        if placeholder is None:
+            print(f"block {name} is not in {args.def_file}")
             return 1
-        mapping = db.CellMapping()
-        mapping.from_names_full(target, block_top)
-        target.copy_tree_shapes(block_top, mapping)
+        placeholder.name = f"{name}__from_def"
+        layout.read(path, skip)
+        block = layout.cell(name)
+        for parent_index in placeholder.each_parent_cell():
+            parent = layout.cell(parent_index)
+            for instance in parent.each_inst():
+                if instance.cell_index == placeholder.cell_index():
+                    instance.cell_index = block.cell_index()
+        layout.delete_cell(placeholder.cell_index())
 
     result = db.Layout()
     result.dbu = layout.dbu
