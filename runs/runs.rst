@@ -345,6 +345,21 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 9.1% routed
      - second ECO round with detailed routing 2200 s
      - ``slice_closure.rst``
+   * - S16
+     - ``mie_slice``
+     - 7062da2 (7499a2b's flow, from a clean clone by ``make signoff``)
+     - GDS and views, sign-off run, SIGNOFF FAIL
+     - not recorded
+     - 117.07 x 231.12
+     - -23.9 signed off
+     - -0.13 signed off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 775 s placement
+     - ``signoff.rst``
    * - T7
      - ``mie_top``
      - 7062da2
@@ -688,5 +703,35 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - not reached
      - 14,297.6 placed
      - 6.4% placed
+     - not recorded
+     - ``top_route.rst``
+   * - T30
+     - ``mie_top``
+     - 5f7dfd3 (T29's tree), global routing of 3426966 (the trunk routed by itself)
+     - detailed routing, GDS, sign-off run
+     - 101,873 routed
+     - 592.06 x 333.72
+     - -164.6 after repair at global routing; -164.2 routed
+     - -40.0 at global routing; -46.0 routed
+     - -69.5 at global routing; -65.9 routed
+     - none after 8 extra iterations
+     - 0 after 8 iterations (3,777 s on 8 threads)
+     - not recorded
+     - 9.5% routed (rule report)
+     - 539 s and 208 s global routing
+     - ``top_route.rst``
+   * - T31
+     - ``mie_top``
+     - T29's placement, the taps balanced on M6 (a8d10c3)
+     - global routing, stopped by the trunk check
+     - 88,658 placed
+     - 592.06 x 333.72
+     - -214.8 before repair, -117.6 after the repair's last pass
+     - not recorded
+     - not recorded
+     - not recorded
+     - not reached
+     - not recorded
+     - not recorded
      - not recorded
      - ``top_route.rst``

@@ -181,3 +181,147 @@ S15 was built stage by stage: S12's tree (flow c25b9db), global routing and deta
 (d0f7a7f), S14's ECO round (5bdf65c) and the second round (d5d8e8f), the two ECO rounds run by the
 stage's own commands outside make. ``make signoff`` from a clean checkout has not rebuilt it.
 
+
+Run S16: the slice from a clean checkout
+----------------------------------------
+
+S16 is the slice as ``make signoff`` builds it from a clean clone of 7499a2b, with 4 threads and 8
+for detailed routing: 1_synth 94 s, placement 775 s, tree 145 s, global routing 685 s, detailed
+routing 1508 s, the first ECO round 1897 s. The top's build was stopped after the slice's views, and
+the slice's run was started by hand: ``signoff run signoff/mie_slice.toml -D build=build -j 4`` in
+the clone, 32 minutes. SIGNOFF FAIL, 20 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - equiv, rtl
+     - 4 registers' next states differ from the synthesized netlist and the RTL: ``dn_data[29]``,
+       ``install_buffer[157]`` and ``head[157]`` and ``tail[157]`` of the MAC's first message
+   * - gatesim
+     - 13 of 24; the final netlist fails all twelve runs, with a downstream write whose data is not
+       the expected one (``test=workload`` at 851 ns)
+   * - power, ir
+     - error, since the workload run fails on the final netlist
+   * - slack
+     - setup -23.9 ps at SS, ``mc_restart_q`` to ``dn_data[112]``, 10 endpoints, -127.3 ps in all
+   * - electrical
+     - 3 pins over the slew limit at SS, the worst ``clkbuf_0_u_leaf_cache.u_line.clk_line/A`` at
+       342.2 ps against 320 ps
+   * - record
+     - the figures differ from S15's
+
+The functional fault is the tree stage's scan restitch. Placement's repair had put a wire buffer
+(``wire9771``) on the QN net of chain 0's last flip-flop, ``line[413]`` of commit buffer line 4, and
+that buffer fed both the flip-flop's logic and the way to ``scan_out[0]``. The restitch moved the
+last buffer before the flip-flop to the chain's new last flip-flop, and the logic went with it: in
+S16's tree database the commit buffer's two loads of ``line[413]`` hang on ``third_half[5]`` of the
+first G unit. S15 had no shared buffer at either chain's tail, so it kept its function. The restitch
+now moves only buffers that serve ``scan_out`` alone (611b5e8). On the placement of S16 the chain's
+tail becomes ``wire9770``, the buffer after the shared one. The top's T30 has no shared buffer at
+any tail.
+
+The slack and slew misses are those of this build's placement and routing, which differ from the
+stage-by-stage build of S15. They have not been worked on. The slice has not been rebuilt with the
+restitch fix.
+
+Run T30: the first sign-off run of the top
+------------------------------------------
+
+T30 is the first top with a routed database, a final netlist and a GDS (``top_route.rst``). Its
+sign-off run read T30's final database and netlists with S15's slice views and GDS, from a build
+folder that links both: ``signoff run signoff/mie_top.toml -D build=build/h30 -j 8``. The run stopped
+after 67 minutes, at the IR drop check, when the disk filled, so the remaining checks were run again
+on their own (``--only``, each with its own ``--out``), together with crossings, rtl and lvs after the
+configuration fixes below and drc and lvs on the corrected GDS.
+
+Fixes that the run called for:
+
+- The top's GDS had lost every standard cell placed in the slices. The stream copied the slice's
+  shapes by a cell mapping, which leaves out the instances of cells that the layout already holds
+  (lvs: ``mie_slice is not drawn as in its library``). The stream now reads the slice's GDS with
+  existing cells skipped and points the slices' instances at it (7274640). In the new GDS the slice
+  cell holds 1,474,319 instances of 203 cells, as in S15's own GDS.
+- The crossings named the Gray pointers by their registers inside the pointer modules, but the
+  netlist names them by the nets they drive in the crossing, and synthesis merges each Gray code's top
+  bit with its binary pointer's. The entry now names the netlist's registers (323cffb).
+- The rtl check found registers that synthesis removes or ties: the node cache's downstream tag bit 7
+  and event kind bit 1, which always load 1, the side band's node queue kind bit 1 behind them, and
+  victim index bits that levels 2 and 3 never read. None is reset. They are listed under
+  ``[[retimed]]`` with that reason (323cffb), and rtl then passes.
+- The slice's layout is judged by S15's sign-off report (``report`` under the slice's macro entry).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on T30
+   * - lock, design, bench, coverage, mutants
+     - pass; mutants 28 of 30 and 15 of 20 drawn on the final RTL, survivors as in ``mutants.rst``
+   * - gatesim
+     - pass, all runs on the synthesized and final netlists
+   * - equiv, rtl, structure, crossings
+     - pass (rtl and crossings after the configuration fixes)
+   * - placement, grid, power, parasitics, corners
+     - pass
+   * - size
+     - open: 77,082 cells, buffers and ties aside, against 39,000
+   * - slack
+     - open: setup -164.2 ps at SS (``port_zero`` into the node cache's data SRAM), 1,000 of 48,220
+       endpoints, -45.7 ns in all; output setup -38.4 ps on 27 of 619 (``up_rsp_data[127]``); hold
+       -65.9 ps at FF (``node_rsp_mac[17]`` into the node cache's response register), 731 endpoints,
+       -8.3 ns in all, and -68.8 ps at SS
+   * - electrical
+     - open: 367 pins over the slew limit at SS, 77 at FF, 33 at TT. The worst is the ``test_mode``
+       net (3.64 ns at its port buffer), a 627 um net from the port to the four slices that no
+       repair buffered, since the mode holds it by case analysis; one pin 0.1 fF over its
+       capacitance limit in shift
+   * - ir
+     - open: 3.89% drop on VDD (limit 2%), 27.2 mV at a request-store register file at the strip's
+       south edge
+
+The project's own checks on T30's final database and netlist, with S15's slices:
+
+- Scan shift (``scripts/scan_shift``): all ten chains return their pattern, chains 0 to 7 of
+  8,115 flip-flops each in the slices, chain 8 of 21,697 and chain 9 of 1,016 at the top, and all
+  87,633 scan flip-flops lie on the chains.
+- Rule report (``scripts/rule_report mie_top``): rule 1 fails (``top_route.rst``), the rest pass.
+- Flat timing (``scripts/flat_timing -c "SS FF"``, both netlists and their parasitics in one session
+  per mode and corner; the sign-off run extracts no TT parasitics for the top). It fails:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode and corner
+       - Setup
+       - Hold
+       - Block skew, clk_core
+       - Block skew, clk_mc
+     * - func, SS
+       - -529.9 ps, -128.0 ns
+       - -95.4 ps, -27.7 ns
+       - 172.9 ps
+       - 242.9 ps
+     * - func, FF
+       - -55.7 ps
+       - -65.9 ps, -14.5 ns
+       - 133.0 ps
+       - 184.0 ps
+     * - shift, SS
+       - +1144.1 ps
+       - -44.1 ps, -0.5 ns
+       - not measured
+       - not measured
+     * - shift, FF
+       - +1458.8 ps
+       - -45.1 ps, -1.2 ns
+       - not measured
+       - not measured
+
+  Skew within each slice is at most 61.6 ps (limit 80). The worst setup path runs from the slice
+  bus's ``bus_level[0]`` into slice 3's ``in_level_q[0]``, 1,246 ps of data path, where the
+  sign-off command, timing the slices by their views, finds no path worse than -164.2 ps. In shift
+  mode the skew items fail, since 80,218 register clock pins see no clk_core edge there: the mode
+  holds the clock gates' test enable at 1, and the timer then passes no edge through the gate. The
+  shift mode's hold figures leave those registers out for the same reason.

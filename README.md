@@ -8,32 +8,35 @@ at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, a
 
 ![mie_slice after routing, run S15](runs/images/mie_slice_route.png)
 
-The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S15. The top has no
-routed database yet. With registers added to its own RTL for its timing, it places with clk_core at
--1.6 ps and routes globally without overflow (run T22), but its detailed routing was not finished when
-this was written. The state of every target is in the table below and every open item is listed in
-`signoff/pending`.
+![mie_top after routing, run T30, with the four slices as abstracts](runs/images/mie_top_route.png)
+
+The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S15. The top has its
+first routed database, final netlist and GDS (run T30, with S15's slices): detailed routing ends with
+no violation, and its sign-off run passes the functional, equivalence, crossing, LVS and grid checks,
+but misses setup by 164.2 ps and hold by 65.9 ps, and the slew, IR drop and size limits. The state of
+every target is in the table below and every open item is listed in `signoff/pending`.
 
 ## Targets
 
 Figures from the sign-off command are from the whole run of `mie_slice` on run S15, which gives
-SIGNOFF PASS (`runs/signoff.rst`, recorded in `runs/signoff.csv`). S15 was built stage by stage with
-its two ECO rounds run outside make; `make signoff` from a clean checkout has not rebuilt it. The top
-has no routed database. Its figures are from global routing (run T22, `runs/top_route.rst`).
+SIGNOFF PASS (`runs/signoff.rst`, recorded in `runs/signoff.csv`), and from the top's run on T30, whose
+whole run stopped when the disk filled and whose remaining checks ran on their own (`runs/signoff.rst`).
+S15 was built stage by stage with its two ECO rounds run outside make. The slice as `make signoff`
+builds it from a clean checkout (run S16) fails sign-off (`runs/signoff.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +5.7 ps at SS; top after repair at global routing: -239.7 ps, TNS -44.8 ns | S15, T22 |
-| clk_mc | 800 MHz | top after repair at global routing: -70.9 ps | T22 |
-| Hold | 10 ps uncertainty | slice routed: +4.3 ps at FF; top at global routing: -142.8 ps at FF | S15, T22 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +5.7 ps at SS; top routed: -164.2 ps, 1,000 endpoints, -45.7 ns (sign-off); flat -529.9 ps | S15, T30 |
+| clk_mc | 800 MHz | top routed: output setup -38.4 ps on `up_rsp_data` (sign-off) | T30 |
+| Hold | 10 ps uncertainty | slice routed: +4.3 ps at FF; top routed: -65.9 ps at FF, 731 endpoints (sign-off) | S15, T30 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 24.4 ps | S15 |
-| SLVT share | at most 25% of instances | slice 9.1% routed (rule report); top 6.4% placed | S15, T28 |
-| Skew | 80 ps within a slice, 100 ps over the block | slice 58.5 ps (sign-off figure); block not measured, the top has no routed tree | S15 |
+| SLVT share | at most 25% of instances | slice 9.1%, top 9.5%, block 9.2%, routed (rule report) | S15, T30 |
+| Skew | 80 ps within a slice, 100 ps over the block | within each slice 61.6 ps at most; over the block 172.9 ps (clk_core) and 242.9 ps (clk_mc) at SS, flat | T30 with S15's slices |
 | Clock-pin slew | 60 ps at TT | slice 57.7 ps at TT (the clocks check passes) | S15 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52% | S15 |
-| DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top not reached | S15 |
-| Rule report | zero rule 1, 2 and 3 findings, pin order as written | slice: rule 1 fails (11,192 clock-tree shapes below M5), the rest pass; top not reached | S15, `runs/slice_closure.rst` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.89% on VDD | S15, T30 |
+| DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top: LVS passes, DRC open (`signoff/pending`) | S15, T30 |
+| Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 11,192, top 33,038 clock shapes below M5), the rest pass | S15, T30 |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.6 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 55 | bench `test=latency` |
@@ -41,11 +44,11 @@ has no routed database. Its figures are from global routing (run T22, `runs/top_
 | Cold-walk status latency | reported only | 495 cycles from request, 55 from the data's last beat | bench `test=latency` |
 | Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S15); top 97.27% and 96.48% | `runs/coverage.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 28 of 30 and 15 of 20 (5c5b6e6) | `runs/mutants.rst` |
-| Gate-level simulation | every bench run on both netlists | slice: all 24 runs pass on the synthesized and the final netlist | S15, `runs/signoff.rst` |
+| Gate-level simulation | every bench run on both netlists | all runs pass on both levels' synthesized and final netlists | S15, T30, `runs/signoff.rst` |
 | Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,562 routed, CB_DEPTH 11 | S15, `runs/size.rst` |
-| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 83,587 synthesized, not met | 5c5b6e6 (run T28), `runs/size.rst` |
+| Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,082 by the size check, not met | 5c5b6e6 (run T30), `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
-| Scan shift | every chain | both slice chains pass on S15's final netlist; the top's ten on T17's netlist after its tree | `runs/simulation_checks.rst`, S15, T17 |
+| Scan shift | every chain | every chain passes: both of S15's final netlist, all ten of T30's with S15's slices | S15, T30 |
 
 ## Test command
 
@@ -125,22 +128,20 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top has no routed database. T22's detailed routing stalled near 330 violations where the top's
-  M5 straps ended at the slices' south edge; the straps now end 2 um short of it. On that grid, runs
-  T25 and T29 stop at the end of global routing: the slices' clock trunk runs below M5 (up to
-  103.2 um on one trunk net), which the stage's trunk check refuses, since it made slices 2 and 3
-  see the clock 150 and 170 ps late in T22. Before repair on those routes setup misses by 334.8 ps at
-  SS and hold by 77.6 ps at FF. After the tree the worst misses are clock-gate enables, whose gates
-  see the clock about 300 ps ahead of their flip-flops; the RTL now keeps inputs and slice outputs
-  off gate enables and late selects, and the node cache's line and downstream queue gates remain
-  (-193.7 and -166.1 ps at the tree stage of T28). Flat timing, block skew, the top's rule report and
-  its sign-off run wait on the routed top, and so does `make signoff` from a clean checkout, which has
-  not run (`runs/top_route.rst`).
-- The slice's signed-off run S15 was built stage by stage, not by `make signoff` from a clean
-  checkout.
-- Rule 1 fails in the routed slice: 11,192 clock-tree shapes below M5, mostly jogs next to the pins
-  of clock buffers and delay chains of abutting buffers, the longest 38.9 um (run S15).
-- The top's own logic is about 83,600 cells against a size bound of 39,000 (`runs/size.rst`).
+- The top (run T30) misses timing: setup by 164.2 ps at SS on 1,000 endpoints and hold by 65.9 ps
+  at FF on 731, by the sign-off command with the slice's views, and setup by 529.9 ps in flat timing,
+  on slice bus registers into slice 3's inputs. The block's clock skew is 172.9 ps for clk_core and
+  242.9 ps for clk_mc against 100 ps. The top's ECO round repairs nothing, since routing after repair
+  broke the detailed router and threshold swaps alone made both setup and hold worse. Slew (367
+  pins, among them the unbuffered `test_mode` net), IR drop (3.89%) and the size bound are missed
+  too (`runs/top_route.rst`, `runs/signoff.rst`).
+- The slice built by `make signoff` from a clean checkout (run S16) fails sign-off: setup -23.9 ps,
+  3 slew pins, and a broken netlist from the scan restitch, which is fixed (611b5e8) but not yet
+  rebuilt. `make signoff` has not run from a clean checkout to the end.
+- Rule 1 fails on both levels: 11,192 clock-tree shapes below M5 in the slice (run S15), mostly jogs
+  next to the pins of clock buffers and delay chains of abutting buffers, and 33,038 at the top (run
+  T30), the longest 106.3 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
+- The top's own logic is 77,082 cells by the size check against a bound of 39,000 (`runs/size.rst`).
 - Mutant survivors that the bars allow are listed in `runs/mutants.rst`.
 - The reset epoch that the protocol models call for on read tags is not built. Until it is, the
   controller must drop reads that it accepted before a clk_mc reset (`doc/interface.rst`).
