@@ -280,6 +280,14 @@ Fixes that the run called for:
    * - ir
      - open: 3.89% drop on VDD (limit 2%), 27.2 mV at a request-store register file at the strip's
        south edge
+   * - lvs, routing
+     - pass, on the corrected GDS (``--only drc,lvs,routing``, 63 minutes)
+   * - drc
+     - open: 1,765 faults of V7 spacing (45 nm) in the 408 of 2,040 windows that the deck ran on,
+       all in the grid's M7 to M8 via arrays, which need a wider cut pitch; 178,092 markers of 15
+       rules that stock blocks break too are not judged
+   * - clocks, sdc, constrained, exceptions, macros
+     - run again on their own (``--only``); not ended when this was written
 
 The project's own checks on T30's final database and netlist, with S15's slices:
 

@@ -35,7 +35,7 @@ builds it from a clean checkout (run S16) fails sign-off (`runs/signoff.rst`).
 | Skew | 80 ps within a slice, 100 ps over the block | within each slice 61.6 ps at most; over the block 172.9 ps (clk_core) and 242.9 ps (clk_mc) at SS, flat | T30 with S15's slices |
 | Clock-pin slew | 60 ps at TT | slice 57.7 ps at TT (the clocks check passes) | S15 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.89% on VDD | S15, T30 |
-| DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top: LVS passes, DRC open (`signoff/pending`) | S15, T30 |
+| DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top: LVS and the routing check pass, DRC finds 1,765 V7 spacing faults in the grid's via arrays | S15, T30 |
 | Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 11,192, top 33,038 clock shapes below M5), the rest pass | S15, T30 |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.6 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
