@@ -286,8 +286,12 @@ Fixes that the run called for:
      - open: 1,765 faults of V7 spacing (45 nm) in the 408 of 2,040 windows that the deck ran on,
        all in the grid's M7 to M8 via arrays, which need a wider cut pitch; 178,092 markers of 15
        rules that stock blocks break too are not judged
-   * - clocks, sdc, constrained, exceptions, macros
-     - run again on their own (``--only``); not ended when this was written
+   * - sdc, constrained, exceptions, macros
+     - pass (``--only``, 73 minutes with clocks)
+   * - clocks
+     - open: clock-pin slew 258.9 ps at TT against 60 ps on 888 of 22,713 register clock pins;
+       port-register skew of clk_mc 146.0 ps at SS against 62.5 ps on 348 of 953 registers, and of
+       clk_core 54.7 ps at FF against 50 ps on one
 
 The project's own checks on T30's final database and netlist, with S15's slices:
 
