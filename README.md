@@ -33,7 +33,7 @@ builds it from a clean checkout (run S16) fails sign-off (`runs/signoff.rst`).
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 24.4 ps | S15 |
 | SLVT share | at most 25% of instances | slice 9.1%, top 9.5%, block 9.2%, routed (rule report) | S15, T30 |
 | Skew | 80 ps within a slice, 100 ps over the block | within each slice 61.6 ps at most; over the block 172.9 ps (clk_core) and 242.9 ps (clk_mc) at SS, flat | T30 with S15's slices |
-| Clock-pin slew | 60 ps at TT | slice 57.7 ps at TT (the clocks check passes) | S15 |
+| Clock-pin slew | 60 ps at TT | slice 57.7 ps at TT (the clocks check passes); top 258.9 ps, 888 of 22,713 pins over | S15, T30 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.89% on VDD | S15, T30 |
 | DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top: LVS and the routing check pass, DRC finds 1,765 V7 spacing faults in the grid's via arrays | S15, T30 |
 | Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 11,192, top 33,038 clock shapes below M5), the rest pass | S15, T30 |
@@ -131,7 +131,8 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
 - The top (run T30) misses timing: setup by 164.2 ps at SS on 1,000 endpoints and hold by 65.9 ps
   at FF on 731, by the sign-off command with the slice's views, and setup by 529.9 ps in flat timing,
   on slice bus registers into slice 3's inputs. The block's clock skew is 172.9 ps for clk_core and
-  242.9 ps for clk_mc against 100 ps. The top's ECO round repairs nothing, since routing after repair
+  242.9 ps for clk_mc against 100 ps, and 888 register clock pins exceed the clock slew limit
+  (258.9 ps at TT against 60 ps). The top's ECO round repairs nothing, since routing after repair
   broke the detailed router and threshold swaps alone made both setup and hold worse. Slew (367
   pins, among them the unbuffered `test_mode` net), IR drop (3.89%) and the size bound are missed
   too (`runs/top_route.rst`, `runs/signoff.rst`).
