@@ -48,3 +48,54 @@ foreach {net slot} {VDD 1 VSS 3} {
   connect_layers $net M6 M7 VIA67
   connect_layers $net M7 M8 VIA78
 }
+
+# V7 CUT PAIRS
+# connect_layers puts two cuts 58 nm apart along a wide crossing, which V5 and V6 allow. A V7 cut is
+# 32 nm wide and the rule deck wants 45 nm between cuts: run T30's GDS had 1,765 V7 spacing faults,
+# all in these pairs. Each pair moves apart to 80 nm, 48 nm between cuts, which still lies inside both
+# straps, since the narrow M7 strap runs along the pair and the M8 strap is 1.6 um wide.
+proc spread_cut_pairs {via_name pitch} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set half [expr {round($pitch * $dbu / 2)}]
+  set pair_pitch [expr {round(0.058 * $dbu)}]
+  set moved 0
+  foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+      set cuts {}
+      foreach box [$wire getWires] {
+        if {[$box isVia] && [$box getTechVia] ne "NULL" && [[$box getTechVia] getName] eq $via_name} {
+          dict set cuts [join [$box getViaXY] ,] $box
+        }
+      }
+      foreach key [dict keys $cuts] {
+        if {![dict exists $cuts $key]} continue
+        set box [dict get $cuts $key]
+        lassign [split $key ,] x y
+        foreach {dx dy} [list 0 $pair_pitch $pair_pitch 0] {
+          set partner [join [list [expr {$x + $dx}] [expr {$y + $dy}]] ,]
+          if {![dict exists $cuts $partner]} continue
+          set via [$box getTechVia]
+          set mid_x [expr {$x + $dx / 2}]
+          set mid_y [expr {$y + $dy / 2}]
+          odb::dbSBox_destroy [dict get $cuts $partner]
+          odb::dbSBox_destroy $box
+          dict unset cuts $partner
+          dict unset cuts $key
+          set step_x [expr {$dx ? $half : 0}]
+          set step_y [expr {$dy ? $half : 0}]
+          odb::dbSBox_create $wire $via [expr {$mid_x - $step_x}] [expr {$mid_y - $step_y}] STRIPE
+          odb::dbSBox_create $wire $via [expr {$mid_x + $step_x}] [expr {$mid_y + $step_y}] STRIPE
+          incr moved
+          break
+        }
+      }
+    }
+  }
+  return $moved
+}
+set spread [spread_cut_pairs VIA78 0.080]
+if {!$spread} {
+  error "pdn_mie_top.tcl: no VIA78 cut pair found to spread"
+}
+puts "V7 cut pairs spread to 80 nm: $spread"
