@@ -73,18 +73,13 @@ if {$found == 0} {
 }
 
 # THE TOP'S ROUND
-# The top's routed database goes on unchanged, and its last misses are listed. On T30, a round with
-# repair and routing cleared the wires of the nets on the cells that it changed (299 buffers and 157
-# resized cells from slew repair, 1,355 threshold swaps, and the hold cells), and the detailed
-# router's first pass found 7.4 million violations and 21,540 nets whose guides missed a pin, then
-# stopped on a broken net (dn_req_data[225]). A round of threshold swaps alone, which keeps every wire,
-# swapped 2,538 cells, and on its own extraction setup went from -46.0 to -72.1 ns of TNS at SS and
-# hold from -8.1 to -54.5 ns at FF.
+# The top's round clears every wire, as the slice's does. On T30 a round that cleared only the wires
+# of the nets on changed cells (299 buffers and 157 resized cells from slew repair, 1,355 threshold
+# swaps and the hold cells) left 7.4 million violations in the detailed router's first pass and
+# 21,540 nets whose guides missed a pin, and the router stopped on a broken net (dn_req_data[225]).
+# The blocks' clock trunk stays as built: repair leaves its cells and nets alone.
 if {$design eq "mie_top"} {
-  puts $report "the top's round repairs nothing"
-  close $report
-  write_db $out/$to.odb
-  exit
+  hold_block_clock
 }
 
 # Masters and places of every cell before repair, to find what repair changed
@@ -94,10 +89,12 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set_routing_layers -signal M2-M6 -clock M5-M6
+set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
 # The reserves are those of the stage's global routing (7_grt).
-set_global_routing_layer_adjustment M2-M6 0.2
-set_global_routing_layer_adjustment M2 0.4
+lassign [dict get {mie_slice {0.2 0.4} mie_top {0.0 0.15}} $design] adjustment pin_adjustment
+set_global_routing_layer_adjustment M2-$top_layer $adjustment
+set_global_routing_layer_adjustment M2 $pin_adjustment
 global_route -start_incremental
 
 # Slew and capacitance first: the routed extraction put 52 pins over the slew limit at SS that the
@@ -106,12 +103,21 @@ global_route -start_incremental
 # sat behind a weak delay cell that an earlier repair had used as a repeater on a 68 um wire, so
 # repair of slew and setup may use neither delay cells nor the weakest drives. Slew is repaired with
 # a margin, since the second routing moves every wire a little.
+# The inputs that the functional mode holds at 0 lose their case while drivers are repaired, since
+# repair leaves a net under case analysis unbuffered: the top's test_mode net ran 627 um from its port
+# buffer to the four slices unbuffered, at 3.64 ns of slew in run T30. At the top, setup repair works
+# on the worst 30% of its endpoints: T30 routed with 1,000 of them missing.
 set weak_cells [get_lib_cells {HB*_ASAP7* *xp*_ASAP7* *x1p*_ASAP7*}]
 set_dont_use $weak_cells
-unset_case_analysis [get_ports scan_en]
+set held_inputs [get_ports [dict get {mie_slice {scan_en} mie_top {scan_en test_mode}} $design]]
+unset_case_analysis $held_inputs
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 20
+set_case_analysis 0 $held_inputs
+set setup_repair [dict get {
+  mie_slice {-setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 20}
+  mie_top {-setup_margin 10 -skip_last_gasp -repair_tns 30 -max_passes 10}
+} $design]
+repair_timing -setup {*}$setup_repair
 unset_dont_use $weak_cells
 
 # HOLD MENDING

@@ -40,9 +40,11 @@ foreach obstruction $strap_stops {
 
 # NARROW STRAPS
 # M7 runs over the whole die and meets the slices' M6 supply pins. M6 runs over the strip and the
-# node cache column only, since the slices block it.
+# node cache column only, since the slices block it. M7 straps stand 1.024 um apart: at 2.048 um, run
+# T30 read 2.4% of static drop at the slices' supply pins and 3.89% at the register files on the
+# strip's south edge, against 2%, while signal routes used 0.19% of M7.
 foreach {net slot} {VDD 1 VSS 3} {
-  add_narrow_straps M7 $net $slot 2.048
+  add_narrow_straps M7 $net $slot 1.024
   add_narrow_straps M6 $net $slot 2.048
   connect_layers $net M5 M6 VIA56
   connect_layers $net M6 M7 VIA67
