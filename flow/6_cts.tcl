@@ -185,99 +185,6 @@ proc split_flops {net} {
   return [$buffer findITerm A]
 }
 
-# WIDE LEAVES
-# At the top the tree builder leaves some leaf buffers with their flip-flops spread far wider than its
-# clustering limit: on run T30's placement 165 BUFx8 leaves drove 10 to 12 flip-flops each over 80
-# to 180 um (half perimeter), most in the distributor's and the response merge's gated registers, and
-# the routed clock pins reached 258.9 ps of slew at TT on 888 pins, against 60 ps. A leaf net whose
-# flip-flops span more than 40 um is halved along its longer side until each part spans 30 um at
-# most. Each part but the first gets a buffer of the leaf driver's master, driven from the leaf
-# driver's input, so that every part keeps the leaf's level; the leaf driver moves to the first
-# part. The slice's leaves passed at 57.7 ps in run S15 and are left as built.
-proc flop_centre {iterm} {
-  return [centre [[$iterm getInst] getBBox]]
-}
-
-proc pins_span {pins} {
-  set xs {}
-  set ys {}
-  foreach iterm $pins {
-    lassign [flop_centre $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
-}
-
-proc halve_pins {pins limit} {
-  lassign [pins_span $pins] span_x span_y
-  if {[llength $pins] < 2 || $span_x + $span_y <= $limit} {
-    return [list $pins]
-  }
-  set axis [expr {$span_x >= $span_y ? 0 : 1}]
-  set keyed {}
-  foreach iterm $pins {
-    lappend keyed [list [lindex [flop_centre $iterm] $axis] $iterm]
-  }
-  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [halve_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] [halve_pins [lrange $sorted $half end] $limit]]
-}
-
-proc pins_centre {pins} {
-  set sx 0
-  set sy 0
-  foreach iterm $pins {
-    lassign [flop_centre $iterm] x y
-    incr sx $x
-    incr sy $y
-  }
-  return [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
-}
-
-set leaf_report {}
-if {$design eq "mie_top"} {
-  set wide_limit [expr {round(40.0 * $dbu)}]
-  set part_limit [expr {round(30.0 * $dbu)}]
-  set split_nets 0
-  set leaf_buffers 0
-  foreach net [dict keys [leaf_groups]] {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![only_flops $net]} continue
-    set iterms {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend iterms $iterm
-      }
-    }
-    if {[tcl::mathop::+ {*}[pins_span $iterms]] <= $wide_limit} continue
-    set parts [halve_pins $iterms $part_limit]
-    set upstream [[$driver findITerm A] getNet]
-    $driver setLocation {*}[pins_centre [lindex $parts 0]]
-    foreach part [lrange $parts 1 end] {
-      set name clkleaf_$leaf_buffers
-      incr leaf_buffers
-      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-      set below [odb::dbNet_create $block ${name}_net]
-      $below setSigType CLOCK
-      [$buffer findITerm A] connect $upstream
-      [$buffer findITerm Y] connect $below
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $below
-      }
-      $buffer setLocation {*}[pins_centre $part]
-      $buffer setPlacementStatus PLACED
-    }
-    incr split_nets
-  }
-  global_connect
-  estimate_parasitics -placement
-  lappend leaf_report "wide leaves: $split_nets nets over 40 um split, $leaf_buffers leaf buffers added"
-}
-
 # SKEW TRIM
 # The tree builder balances the branches behind clock gates only coarsely: at the slow corner the
 # groups' mean latencies spread over 80 ps in the slice. On each clock, every group more than 45 ps
@@ -597,7 +504,6 @@ dict for {net pins} [leaf_groups] {
 }
 set latencies [lsort -real $latencies]
 set report [open $out/reports/6_cts.rpt w]
-puts $report [join $leaf_report \n]
 puts $report [join $trim_report \n]
 puts $report "delay buffers $delay_buffers"
 puts $report [join $sram_report \n]
