@@ -106,7 +106,10 @@ global_route -start_incremental
 # The inputs that the functional mode holds at 0 lose their case while drivers are repaired, since
 # repair leaves a net under case analysis unbuffered: the top's test_mode net ran 627 um from its port
 # buffer to the four slices unbuffered, at 3.64 ns of slew in run T30. At the top, setup repair works
-# on the worst 30% of its endpoints: T30 routed with 1,000 of them missing.
+# on the worst 30% of its endpoints: T30 routed with 1,000 of them missing. Setup repair aims 30 ps
+# above zero: in the slice's rebuild S17 each round's repair reached +10.95 and +10.6 ps on its own
+# estimate with a margin of 10, and the routing after it read -17.0 and -17.3 ps, on paths through
+# the long select nets into dn_data.
 set weak_cells [get_lib_cells {HB*_ASAP7* *xp*_ASAP7* *x1p*_ASAP7*}]
 set_dont_use $weak_cells
 set held_inputs [get_ports [dict get {mie_slice {scan_en} mie_top {scan_en test_mode}} $design]]
@@ -114,8 +117,8 @@ unset_case_analysis $held_inputs
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $held_inputs
 set setup_repair [dict get {
-  mie_slice {-setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 20}
-  mie_top {-setup_margin 10 -skip_last_gasp -repair_tns 30 -max_passes 10}
+  mie_slice {-setup_margin 30 -skip_last_gasp -repair_tns 100 -max_passes 20}
+  mie_top {-setup_margin 30 -skip_last_gasp -repair_tns 30 -max_passes 10}
 } $design]
 repair_timing -setup {*}$setup_repair
 unset_dont_use $weak_cells
