@@ -128,9 +128,12 @@ unset_dont_use $weak_cells
 # least 40 ps of setup slack, for up to four rounds. The round does not run the repair tool's hold
 # repair: in S14 it put a large delay cell halfway along the 140 um wire from in_valid's port buffer
 # to its register, where it drove the rest of the wire at 283 ps of slew and the path missed setup
-# by 202 ps once routed.
-lassign [mend_hold {HB1xp67_ASAP7_75t_R 0 0} 40.0 4 0] mended unmendable
-puts $report [format "hold mending: %d delay cells, %d endpoints left for want of setup slack" $mended $unmendable]
+# by 202 ps once routed. The fast corner goes first, then the slow one: the slice's rebuild S17 met
+# hold at FF and missed it at SS by 3.9 ps on two scan inputs, where the clock's skew outgrew the path.
+foreach corner {FF SS} {
+  lassign [mend_hold {HB1xp67_ASAP7_75t_R 0 0} 40.0 4 0 $corner] mended unmendable
+  puts $report [format "hold mending at %s: %d delay cells, %d endpoints left for want of setup slack" $corner $mended $unmendable]
+}
 
 # Only new and resized cells move in legalization.
 set changed {}

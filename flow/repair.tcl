@@ -47,19 +47,19 @@ proc clock_routes_below_m5 {} {
 }
 
 # HOLD MENDING
-# Each hold miss at the fast corner (slack under margin ps) gets a delay cell right in front of its
+# Each hold miss at the given corner (slack under margin ps) gets a delay cell right in front of its
 # pin, for up to rounds rounds; the pins are taken first in each round, since a path found before an
 # insertion is stale after it. Cells lists {master need cost}: a pin takes the first master whose need
 # its miss reaches and whose cost, in ps at the slow corner, its setup slack can pay while keeping
 # floor ps. A pin that no master fits is left, and so are ports. Returns the cells inserted and the
 # pins left.
-proc mend_hold {cells floor rounds margin} {
+proc mend_hold {cells floor rounds margin corner} {
   set mended 0
   set unmendable {}
   for {set round 0} {$round < $rounds} {incr round} {
     set inserted 0
     set pins {}
-    foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_property $path endpoint]
       if {![get_property $pin is_port]} {
         lappend pins $pin [get_property $path slack]
