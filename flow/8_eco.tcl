@@ -52,6 +52,25 @@ proc slack_line {label} {
   return $line
 }
 
+# CLOCK LEAVES
+# The drivers of the clock nets whose flip-flop pins reach limit (in seconds) at SS. The clock-pin slew
+# limit is 60 ps at TT; the slice's rebuild S17 read 60.2 ps at TT on one pin, which was 71.6 ps at SS
+# and 55.3 ps at FF.
+proc slow_clock_leaves {limit} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+    if {max([$vertex slew rise max], [$vertex slew fall max]) <= $limit} continue
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+
 proc misses {} {
   set count 0
   foreach {corner delay} {SS max FF min} {
@@ -65,6 +84,9 @@ extract_both_corners ${to}_before
 puts $report [slack_line "routed:"]
 
 set found [misses]
+set slow_leaves [slow_clock_leaves 65e-12]
+incr found [llength $slow_leaves]
+puts $report "clock leaves over 65 ps at SS: [llength $slow_leaves]"
 if {$found == 0} {
   puts $report "nothing to repair"
   close $report
@@ -96,6 +118,18 @@ lassign [dict get {mie_slice {0.2 0.4} mie_top {0.0 0.15}} $design] adjustment p
 set_global_routing_layer_adjustment M2-$top_layer $adjustment
 set_global_routing_layer_adjustment M2 $pin_adjustment
 global_route -start_incremental
+
+# Each of those leaves' drivers takes the next drive up, since the limit at TT is 60 ps.
+set clock_drives {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set upsized 0
+foreach name $slow_leaves {
+  set index [lsearch -exact $clock_drives [[[$block findInst $name] getMaster] getName]]
+  if {$index >= 0 && $index + 1 < [llength $clock_drives]} {
+    replace_cell $name [lindex $clock_drives [expr {$index + 1}]]
+    incr upsized
+  }
+}
+puts $report "clock leaf drivers upsized: $upsized"
 
 # Slew and capacitance first: the routed extraction put 52 pins over the slew limit at SS that the
 # global-routing estimate had not (run S10). Then setup, and hold after, keeping setup slack. All
