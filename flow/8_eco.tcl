@@ -169,13 +169,21 @@ foreach corner {FF SS} {
   puts $report [format "hold mending at %s: %d delay cells, %d endpoints left for want of setup slack" $corner $mended $unmendable]
 }
 
-# Only new and resized cells move in legalization.
+# Only new and resized cells move in legalization. The top's tree cells are FIRM from its global
+# routing on, so a resized clock buffer is let go for the legalization and fixed again after it: in
+# T32's first attempt the 139 upsized leaf buffers stayed where they were and overlapped their
+# neighbours.
 set changed {}
 set locked {}
+set refixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend refixed $inst
+    }
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -184,6 +192,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $refixed {
+  $inst setPlacementStatus FIRM
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]

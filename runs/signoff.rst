@@ -226,6 +226,44 @@ The slack and slew misses are those of this build's placement and routing, which
 stage-by-stage build of S15. They have not been worked on. The slice has not been rebuilt with the
 restitch fix.
 
+Run S17: the slice from a clean checkout, with the restitch fix
+--------------------------------------------------------------
+
+S17 is S16's clean clone brought to f7d250a, which holds the restitch fix, and built on by ``make``:
+the tree stage and every later one ran again (6_cts 206 s, global routing 1,135 s, detailed routing
+1,966 s, the two ECO rounds 3,036 and 2,463 s, final 128 s, GDS 19 s, the three views 310 s; 4
+threads, 8 for detailed routing). The sign-off run was started by hand in the clone:
+``signoff run signoff/mie_slice.toml -D build=build -j 6``, 40 minutes. SIGNOFF FAIL, 25 checks
+passed, among them equiv, rtl, gatesim (24 of 24), lvs, drc, routing, electrical, ir and power, so the
+restitch fix holds on a full build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -17.3 ps at SS, ``mc_restart_q`` to ``dn_data[78]``, 7 endpoints, -54.8 ps in all;
+       hold -3.9 ps at SS (not at FF), ``c_max[4]`` into the scan input of ``line[260]`` of the leaf
+       cache, 2 endpoints, -5.6 ps in all, in both modes
+   * - clocks
+     - clock-pin slew 60.184 ps at TT against 60 on one pin, ``line[232]`` of commit buffer line 10
+       (71.6 ps at SS, 55.3 ps at FF)
+   * - record
+     - bench figures recorded with S15 differ from today's bench (cold data latency 7 against 6, cold
+       request to status 495 against 476, random lines 219 against 223.8 per kcycle), and the setup
+       slack from S15's
+
+The ECO stage's own reports show how the setup miss stays. Its first round found -29.3 ps on the
+routed extraction, repaired to +10.95 ps on its estimate (margin 10 ps), and read -17.0 ps after
+routing again; the second round repaired 15 cells to +10.6 ps and read -17.3 ps. The worst path runs
+from ``mc_restart_q`` through the select nets of the downstream data multiplexer, one of them with 28
+loads, whose wires change with each routing. Its launch clock is 82 ps later than its capture clock.
+Hold mending works at FF only, and S17's two hold misses are at SS. The ECO stage now repairs setup
+to 30 ps above zero, mends hold at FF and then at SS, and takes each clock leaf driver whose
+flip-flop pins pass 65 ps of slew at SS one drive up (four such leaves in S17). The slice is being
+built again with these changes (S18).
+
 Run T30: the first sign-off run of the top
 ------------------------------------------
 
