@@ -171,8 +171,8 @@ foreach corner {FF SS} {
 
 # Only new and resized cells move in legalization. The top's tree cells are FIRM from its global
 # routing on, so a resized clock buffer is let go for the legalization and fixed again after it: in
-# T32's first attempt the 139 upsized leaf buffers stayed where they were and overlapped their
-# neighbours.
+# T32's first attempt the upsized leaf buffers stayed where they were, and the placement check found
+# 139 overlaps.
 set changed {}
 set locked {}
 set refixed {}
