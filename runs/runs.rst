@@ -360,6 +360,21 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - not recorded
      - 775 s placement
      - ``signoff.rst``
+   * - S17
+     - ``mie_slice``
+     - 7062da2 (f7d250a's flow with the restitch fix, S16's clone built on by ``make``)
+     - GDS and views, sign-off run, SIGNOFF FAIL
+     - not recorded
+     - 117.07 x 231.12
+     - -17.3 signed off
+     - -0.05 signed off
+     - -3.9 at SS signed off (FF met)
+     - not recorded
+     - 0 (second ECO round)
+     - 12,126 (sign-off)
+     - not recorded
+     - 1,966 s detailed routing
+     - ``signoff.rst``
    * - T7
      - ``mie_top``
      - 7062da2
@@ -734,4 +749,19 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - not recorded
      - not recorded
      - not recorded
+     - ``top_route.rst``
+   * - T32
+     - ``mie_top``
+     - 5c5b6e6 (T31's tree), the grid of ad8f633 (VIA78 pairs at 80 nm, M7 straps at 1.024 um)
+     - detailed routing; ECO round running
+     - 88,658 placed
+     - 592.06 x 333.72
+     - -104.6 after repair at global routing
+     - -28.9 at global routing
+     - -79.7 at global routing
+     - none
+     - 0 after 8 iterations (4,932 s on 8 threads)
+     - not recorded
+     - not recorded
+     - 741 s and 414 s global routing
      - ``top_route.rst``

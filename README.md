@@ -21,8 +21,8 @@ every target is in the table below and every open item is listed in `signoff/pen
 Figures from the sign-off command are from the whole run of `mie_slice` on run S15, which gives
 SIGNOFF PASS (`runs/signoff.rst`, recorded in `runs/signoff.csv`), and from the top's run on T30, whose
 whole run stopped when the disk filled and whose remaining checks ran on their own (`runs/signoff.rst`).
-S15 was built stage by stage with its two ECO rounds run outside make. The slice as `make signoff`
-builds it from a clean checkout (run S16) fails sign-off (`runs/signoff.rst`).
+S15 was built stage by stage with its two ECO rounds run outside make. The slice as `make` builds it
+from a clean checkout fails sign-off (runs S16 and S17, `runs/signoff.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -136,9 +136,16 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   broke the detailed router and threshold swaps alone made both setup and hold worse. Slew (367
   pins, among them the unbuffered `test_mode` net), IR drop (3.89%) and the size bound are missed
   too (`runs/top_route.rst`, `runs/signoff.rst`).
-- The slice built by `make signoff` from a clean checkout (run S16) fails sign-off: setup -23.9 ps,
-  3 slew pins, and a broken netlist from the scan restitch, which is fixed (611b5e8) but not yet
-  rebuilt. `make signoff` has not run from a clean checkout to the end.
+- Run T32 (T31's tree, a grid with the V7 cut pairs spread and M7 straps twice as dense) routed
+  with no router violation; after repair at global routing its setup was -104.6 ps against T30's
+  -164.6 ps. Its sign-off grid check passes. The ECO stage now repairs and reroutes the top as it
+  does the slice (with `test_mode` buffered and clock leaf drivers upsized), and T32's round had not
+  ended when this was written; no sign-off run of T32 has ended (`runs/top_route.rst`).
+- The slice built by `make` from a clean checkout with the restitch fix (run S17) fails sign-off on
+  setup (-17.3 ps, 7 endpoints), hold at SS (-3.9 ps, 2 endpoints) and one clock pin at 60.2 ps,
+  and passes the other 25 checks, gatesim, equiv, LVS and DRC among them (`runs/signoff.rst`). The
+  ECO stage's changes for these misses are being built as run S18. `make signoff` has not run from a
+  clean checkout to the end.
 - Rule 1 fails on both levels: 11,192 clock-tree shapes below M5 in the slice (run S15), mostly jogs
   next to the pins of clock buffers and delay chains of abutting buffers, and 33,038 at the top (run
   T30), the longest 106.3 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
