@@ -261,8 +261,35 @@ from ``mc_restart_q`` through the select nets of the downstream data multiplexer
 loads, whose wires change with each routing. Its launch clock is 82 ps later than its capture clock.
 Hold mending works at FF only, and S17's two hold misses are at SS. The ECO stage now repairs setup
 to 30 ps above zero, mends hold at FF and then at SS, and takes each clock leaf driver whose
-flip-flop pins pass 65 ps of slew at SS one drive up (four such leaves in S17). The slice is being
-built again with these changes (S18).
+flip-flop pins pass 65 ps of slew at SS one drive up (four such leaves in S17).
+
+S18 is the same clone at 3e11c1e, built on by ``make`` from global routing, whose key the hold mending's
+change moved (global routing 1,006 s, detailed routing 2,719 s, the ECO rounds 3,008 and 2,798 s; the
+runs were niced beside the top's ECO round). Global and detailed routing came out as S17's (-29.3 ps
+routed). The ECO stage's own extractions read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before (SS setup / FF hold)
+     - Changes
+     - After (SS setup / FF hold)
+   * - 1
+     - -29.3 ps, 15 endpoints / -20.4 ps, 219 endpoints
+     - 3 clock leaf drivers upsized, 278 delay cells at FF and 2 at SS, 418 cells changed
+     - -8.9 ps, 2 endpoints / -0.37 ps, 2 endpoints
+   * - 2
+     - -8.9 ps / -0.37 ps
+     - 2 delay cells at FF and 1 at SS, 28 cells changed
+     - -29.9 ps, 10 endpoints, -107.3 ps in all / +0.70 ps
+
+No clock leaf passed 65 ps at SS after the first round, and hold met at FF after the second. The
+second round's routing undid its repair and more: each round removes every wire and routes the whole
+slice again on the kept guides, and its setup moved by +20.4 and then -21.0 ps for a repair of a few
+cells. A sign-off run of S18 was not started. A round that keeps the wires of the nets that repair did
+not touch would not have this spread, but S11's attempt at it left four million violations in the
+router's first pass (``flow/8_eco.tcl``).
 
 Run T30: the first sign-off run of the top
 ------------------------------------------

@@ -143,9 +143,11 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   ended when this was written; no sign-off run of T32 has ended (`runs/top_route.rst`).
 - The slice built by `make` from a clean checkout with the restitch fix (run S17) fails sign-off on
   setup (-17.3 ps, 7 endpoints), hold at SS (-3.9 ps, 2 endpoints) and one clock pin at 60.2 ps,
-  and passes the other 25 checks, gatesim, equiv, LVS and DRC among them (`runs/signoff.rst`). The
-  ECO stage's changes for these misses are being built as run S18. `make signoff` has not run from a
-  clean checkout to the end.
+  and passes the other 25 checks, gatesim, equiv, LVS and DRC among them (`runs/signoff.rst`). With
+  the ECO stage's changes for these misses (run S18) hold and the clock leaves met on the stage's own
+  extraction, but setup went from -29.3 to -8.9 ps in the first round and back to -29.9 ps in the
+  second, since each round routes the whole slice again. `make signoff` has not run from a clean
+  checkout to the end.
 - Rule 1 fails on both levels: 11,192 clock-tree shapes below M5 in the slice (run S15), mostly jogs
   next to the pins of clock buffers and delay chains of abutting buffers, and 33,038 at the top (run
   T30), the longest 106.3 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
