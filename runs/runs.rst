@@ -753,7 +753,7 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - T32
      - ``mie_top``
      - 5c5b6e6 (T31's tree), the grid of ad8f633 (VIA78 pairs at 80 nm, M7 straps at 1.024 um)
-     - detailed routing; ECO round running
+     - detailed routing; ECO round stopped in its detailed routing (9 to 18 violations)
      - 88,658 placed
      - 592.06 x 333.72
      - -104.6 after repair at global routing

@@ -139,8 +139,9 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
 - Run T32 (T31's tree, a grid with the V7 cut pairs spread and M7 straps twice as dense) routed
   with no router violation; after repair at global routing its setup was -104.6 ps against T30's
   -164.6 ps. Its sign-off grid check passes. The ECO stage now repairs and reroutes the top as it
-  does the slice (with `test_mode` buffered and clock leaf drivers upsized), and T32's round had not
-  ended when this was written; no sign-off run of T32 has ended (`runs/top_route.rst`).
+  does the slice (with `test_mode` buffered and clock leaf drivers upsized). T32's round was stopped
+  in its detailed routing, which kept 9 to 18 violations at slice 1's south-east corner for over 30
+  iterations, so T32 has no ECO database and no sign-off run (`runs/top_route.rst`).
 - The slice built by `make` from a clean checkout with the restitch fix (run S17) fails sign-off on
   setup (-17.3 ps, 7 endpoints), hold at SS (-3.9 ps, 2 endpoints) and one clock pin at 60.2 ps,
   and passes the other 25 checks, gatesim, equiv, LVS and DRC among them (`runs/signoff.rst`). With
