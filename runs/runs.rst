@@ -375,6 +375,21 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - not recorded
      - 1,966 s detailed routing
      - ``signoff.rst``
+   * - S18
+     - ``mie_slice``
+     - 7062da2 (3e11c1e's flow, S17's clone built on by ``make`` from global routing)
+     - GDS and views, sign-off run, SIGNOFF FAIL (slack, record)
+     - not recorded
+     - 117.07 x 231.12
+     - -29.9 signed off
+     - -0.11 signed off
+     - met signed off
+     - not recorded
+     - 0 (second ECO round)
+     - not recorded
+     - not recorded
+     - 2,719 s detailed routing
+     - ``signoff.rst``
    * - T7
      - ``mie_top``
      - 7062da2

@@ -287,7 +287,11 @@ routed). The ECO stage's own extractions read:
 No clock leaf passed 65 ps at SS after the first round, and hold met at FF after the second. The
 second round's routing undid its repair and more: each round removes every wire and routes the whole
 slice again on the kept guides, and its setup moved by +20.4 and then -21.0 ps for a repair of a few
-cells. A sign-off run of S18 was not started. A round that keeps the wires of the nets that repair did
+cells. The sign-off run of S18 (``signoff run signoff/mie_slice.toml -D build=build -j 12`` in the
+clone, 31 minutes) gives SIGNOFF FAIL with 26 checks passed: clocks now pass (the clock-pin slew
+included) and so does hold in every mode and corner, and only slack (setup -29.9 ps at SS,
+``mc_restart_q`` to ``install_buffer[106]`` of the leaf cache, 10 endpoints, -107.3 ps in all) and
+the record (the bench figures recorded with S15) fail. A round that keeps the wires of the nets that repair did
 not touch would not have this spread, but S11's attempt at it left four million violations in the
 router's first pass (``flow/8_eco.tcl``).
 

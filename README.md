@@ -147,8 +147,9 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   and passes the other 25 checks, gatesim, equiv, LVS and DRC among them (`runs/signoff.rst`). With
   the ECO stage's changes for these misses (run S18) hold and the clock leaves met on the stage's own
   extraction, but setup went from -29.3 to -8.9 ps in the first round and back to -29.9 ps in the
-  second, since each round routes the whole slice again. `make signoff` has not run from a clean
-  checkout to the end.
+  second, since each round routes the whole slice again. S18's sign-off run fails only slack (setup
+  -29.9 ps, 10 endpoints) and the record, and passes 26 checks, clocks and hold among them. `make
+  signoff` has not run from a clean checkout to the end.
 - Rule 1 fails on both levels: 11,192 clock-tree shapes below M5 in the slice (run S15), mostly jogs
   next to the pins of clock buffers and delay chains of abutting buffers, and 33,038 at the top (run
   T30), the longest 106.3 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
