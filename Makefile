@@ -78,7 +78,10 @@ $$($(1)_OUT)/keys/8_route.key: $$($(1)_OUT)/keys/7_grt.key FORCE
 $$($(1)_OUT)/keys/8_eco.key: $$($(1)_OUT)/keys/8_route.key FORCE
 	@scripts/content_key $$@ "$(ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_eco.tcl flow/repair.tcl flow/wire_rc.tcl flow/routing.tcl constraints/$(1).func.sdc
 
-$$($(1)_OUT)/keys/9_final.key: $$($(1)_OUT)/keys/8_eco.key $$(call block_gds,$(1)) FORCE
+$$($(1)_OUT)/keys/8_trim.key: $$($(1)_OUT)/keys/8_eco.key FORCE
+	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/8_trim.tcl constraints/$(1).func.sdc
+
+$$($(1)_OUT)/keys/9_final.key: $$($(1)_OUT)/keys/8_trim.key $$(call block_gds,$(1)) FORCE
 	@scripts/content_key $$@ "" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/9_final.tcl scripts/stream_gds.py
 
 $$($(1)_OUT)/keys/abstract.key: $$($(1)_OUT)/keys/9_final.key FORCE
@@ -113,7 +116,13 @@ $$($(1)_OUT)/8_eco.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_route.odb
 	$$(call run,$(1),8_eco_1,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) ECO_FROM=8_route ECO_TO=8_eco_1 $(OPENROAD) flow/8_eco.tcl)
 	$$(call run,$(1),8_eco_2,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
 
-$$($(1)_OUT)/final.gds: $$($(1)_OUT)/keys/9_final.key $$($(1)_OUT)/8_eco.odb
+# The threshold trim chooses its swaps on the routed extraction in one session and applies them in
+# another, since extraction drops the router's patches from the database in memory.
+$$($(1)_OUT)/8_trim.odb: $$($(1)_OUT)/keys/8_trim.key $$($(1)_OUT)/8_eco.odb
+	$$(call run,$(1),8_trim_choose,$$($(1)_ENV) TRIM=choose TRIM_FROM=8_eco TRIM_TO=8_trim $(OPENROAD) flow/8_trim.tcl)
+	$$(call run,$(1),8_trim_apply,$$($(1)_ENV) TRIM=apply TRIM_FROM=8_eco TRIM_TO=8_trim $(OPENROAD) flow/8_trim.tcl)
+
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/keys/9_final.key $$($(1)_OUT)/8_trim.odb
 	$$(call run,$(1),9_final,$$($(1)_ENV) $(OPENROAD) flow/9_final.tcl)
 	$$(call run,$(1),9_gds,$(PYTHON_EXE) scripts/stream_gds.py --tech $(KIT)/KLayout/asap7.lyt --def $$($(1)_OUT)/final.def \
 	  --top $(1) --out $$($(1)_OUT)/final.gds --lef $(KIT_LEFS) $$(call block_lefs,$(1)) --cells $(KIT_GDS) \
@@ -128,7 +137,7 @@ $$($(1)_OUT)/abstract/$(1).lef: $$($(1)_OUT)/keys/abstract.key $$($(1)_OUT)/fina
 
 $$(foreach corner,SS TT FF,$$($(1)_OUT)/abstract/$(1)_$$(corner).lib): $$($(1)_OUT)/abstract/$(1).lef
 
-.PHONY: $(addsuffix -$(1),synth floorplan pdn scan place cts grt route eco final abstract images)
+.PHONY: $(addsuffix -$(1),synth floorplan pdn scan place cts grt route eco trim final abstract images)
 synth-$(1): $$($(1)_OUT)/1_synth.v
 floorplan-$(1): $$($(1)_OUT)/2_floorplan.odb
 pdn-$(1): $$($(1)_OUT)/3_pdn.odb
@@ -138,6 +147,7 @@ cts-$(1): $$($(1)_OUT)/6_cts.odb
 grt-$(1): $$($(1)_OUT)/7_grt.odb
 route-$(1): $$($(1)_OUT)/8_route.odb
 eco-$(1): $$($(1)_OUT)/8_eco.odb
+trim-$(1): $$($(1)_OUT)/8_trim.odb
 final-$(1): $$($(1)_OUT)/final.gds
 abstract-$(1): $$($(1)_OUT)/abstract/$(1).lef
 images-$(1): $$($(1)_OUT)/5_place.odb

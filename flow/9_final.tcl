@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $out/8_eco.odb
+read_db $out/8_trim.odb
 global_connect
 check_supplies
 
