@@ -189,7 +189,27 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# At the top, no new or moved cell lands within 4 um of a block's corner while it is legalized. T32's
+# round placed repair and hold cells at slice 1's south-east corner, where the slice's pins, the
+# clock trunk's delay cells and the cells along the slice's two edges meet, and its detailed routing
+# kept 9 to 18 violations within 1 um of that corner for over 30 iterations.
+set corner_blockages {}
+if {$design eq "mie_top"} {
+  set half [expr {4 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(BLOCKS)} continue
+    set box [$inst getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+      foreach y [list [$box yMin] [$box yMax]] {
+        lappend corner_blockages [odb::dbBlockage_create $block [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      }
+    }
+  }
+}
 detailed_placement
+foreach blockage $corner_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
