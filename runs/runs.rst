@@ -390,6 +390,21 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - not recorded
      - 2,719 s detailed routing
      - ``signoff.rst``
+   * - S19
+     - ``mie_slice``
+     - 7062da2 (adcfb1b's flow, S18's clone built on by ``make`` from the threshold trim)
+     - GDS and views, sign-off run, SIGNOFF PASS
+     - 73,356 routed (trim report)
+     - 117.07 x 231.12
+     - +7.8 signed off
+     - 0 signed off
+     - +0.70 at FF, +2.5 at SS, signed off
+     - not recorded
+     - 0 (second ECO round; the trim keeps every wire)
+     - 12,127 (sign-off)
+     - 9.13% (trim report)
+     - 313 s trim, 116 s final
+     - ``signoff.rst``
    * - T7
      - ``mie_top``
      - 7062da2

@@ -295,6 +295,41 @@ the record (the bench figures recorded with S15) fail. A round that keeps the wi
 not touch would not have this spread, but S11's attempt at it left four million violations in the
 router's first pass (``flow/8_eco.tcl``).
 
+Run S19: the slice built by make, with the threshold trim
+--------------------------------------------------------
+
+S19 is S18's clone brought to adcfb1b, which adds the threshold trim (``flow/8_trim.tcl``) between the
+ECO rounds and the final stage, and built on by ``make final-mie_slice abstract-mie_slice``: only the
+trim (choose 313 s, apply 6 s), final (116 s), GDS (16 s) and the three views (423 s) ran, and make
+found every earlier stage's key equal to adcfb1b's content. The trim read S18's second ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - SS setup
+     - Hold (FF, TT, SS)
+   * - routed (S18's ``8_eco``)
+     - -29.9 ps, 10 endpoints, -107.3 ps in all
+     - +0.70, +7.79, +2.48 ps
+   * - one pass: 13 paths under 5 ps, 36 cells swapped (27 to L, 9 to SL), none taken back for hold
+     - +7.8 ps, no endpoint under zero
+     - +0.70, +7.79, +2.48 ps
+
+The swapped cells are the OA22, OA211, AO32 and AND5 gates and repair buffers of the paths from
+``mc_restart_q`` into the downstream data and the leaf cache's install buffer; SL cells stay at 9.13%
+of the slice's cells. The trim keeps every wire, so its extraction is the final one.
+
+``signoff run signoff/mie_slice.toml -D build=build -j 5 --record --out build/so_s19`` in the clone,
+53 minutes beside the top's run: SIGNOFF PASS, 27 checks passed, none failed or open. Setup +7.8 ps at
+SS and hold +2.5 ps, power 37.4 mW, wire 790,396 um, clock-pin slew 53.3 ps at TT, port skew 26.7 ps at SS, IR drop 0.515%,
+no DRC finding beyond a stock block's classes; slack (36 of 36), clocks, electrical, drc,
+lvs, routing, ir, gatesim (24 of 24), equiv, rtl, coverage and mutants pass. Its figures replace
+S15's in ``signoff.csv``. S19 is the first slice that ``make`` built in a clean clone and that passes;
+its stages ran at 7499a2b (synthesis to placement), f7d250a (tree), 3e11c1e (global routing to the
+ECO rounds) and adcfb1b, and at adcfb1b make rebuilds none of them.
+
+
 Run T30: the first sign-off run of the top
 ------------------------------------------
 

@@ -10,31 +10,32 @@ at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, a
 
 ![mie_top after routing, run T30, with the four slices as abstracts](runs/images/mie_top_route.png)
 
-The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S15. The top has its
-first routed database, final netlist and GDS (run T30, with S15's slices): detailed routing ends with
-no violation, and its sign-off run passes the functional, equivalence, crossing, LVS and grid checks,
-but misses setup by 164.2 ps and hold by 65.9 ps, and the slew, IR drop and size limits. The state of
+The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S19, which `make`
+built in a clean clone (`runs/signoff.rst`). The top has its first routed database, final netlist and
+GDS (run T30, with S15's slices): detailed routing ends with no violation, and its sign-off run passes
+the functional, equivalence, crossing, LVS and grid checks, but misses setup by 164.2 ps and hold by
+65.9 ps, and the slew, IR drop and size limits. The state of
 every target is in the table below and every open item is listed in `signoff/pending`.
 
 ## Targets
 
-Figures from the sign-off command are from the whole run of `mie_slice` on run S15, which gives
+Figures from the sign-off command are from the whole run of `mie_slice` on run S19, which gives
 SIGNOFF PASS (`runs/signoff.rst`, recorded in `runs/signoff.csv`), and from the top's run on T30, whose
 whole run stopped when the disk filled and whose remaining checks ran on their own (`runs/signoff.rst`).
-S15 was built stage by stage with its two ECO rounds run outside make. The slice as `make` builds it
-from a clean checkout fails sign-off (runs S16 and S17, `runs/signoff.rst`).
+S19 was built by `make` in a clean clone: its stages ran at four commits whose stage inputs are equal,
+and at adcfb1b make rebuilds none of them. The top's figures still come with S15's slices.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +5.7 ps at SS; top routed: -164.2 ps, 1,000 endpoints, -45.7 ns (sign-off); flat -529.9 ps | S15, T30 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.8 ps at SS; top routed: -164.2 ps, 1,000 endpoints, -45.7 ns (sign-off); flat -529.9 ps | S19, T30 |
 | clk_mc | 800 MHz | top routed: output setup -38.4 ps on `up_rsp_data` (sign-off) | T30 |
-| Hold | 10 ps uncertainty | slice routed: +4.3 ps at FF; top routed: -65.9 ps at FF, 731 endpoints (sign-off) | S15, T30 |
+| Hold | 10 ps uncertainty | slice routed: +2.5 ps (worst corner); top routed: -65.9 ps at FF, 731 endpoints (sign-off) | S19, T30 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
-| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 24.4 ps | S15 |
+| Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 26.7 ps | S19 |
 | SLVT share | at most 25% of instances | slice 9.1%, top 9.5%, block 9.2%, routed (rule report) | S15, T30 |
 | Skew | 80 ps within a slice, 100 ps over the block | within each slice 61.6 ps at most; over the block 172.9 ps (clk_core) and 242.9 ps (clk_mc) at SS, flat | T30 with S15's slices |
-| Clock-pin slew | 60 ps at TT | slice 57.7 ps at TT (the clocks check passes); top 258.9 ps, 888 of 22,713 pins over | S15, T30 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.89% on VDD | S15, T30 |
+| Clock-pin slew | 60 ps at TT | slice 53.3 ps at TT (the clocks check passes); top 258.9 ps, 888 of 22,713 pins over | S19, T30 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.89% on VDD | S19, T30 |
 | DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top: LVS and the routing check pass, DRC finds 1,765 V7 spacing faults in the grid's via arrays | S15, T30 |
 | Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 11,192, top 33,038 clock shapes below M5), the rest pass | S15, T30 |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.6 | bench `test=workload` |
@@ -142,14 +143,12 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   does the slice (with `test_mode` buffered and clock leaf drivers upsized). T32's round was stopped
   in its detailed routing, which kept 9 to 18 violations at slice 1's south-east corner for over 30
   iterations, so T32 has no ECO database and no sign-off run (`runs/top_route.rst`).
-- The slice built by `make` from a clean checkout with the restitch fix (run S17) fails sign-off on
-  setup (-17.3 ps, 7 endpoints), hold at SS (-3.9 ps, 2 endpoints) and one clock pin at 60.2 ps,
-  and passes the other 25 checks, gatesim, equiv, LVS and DRC among them (`runs/signoff.rst`). With
-  the ECO stage's changes for these misses (run S18) hold and the clock leaves met on the stage's own
-  extraction, but setup went from -29.3 to -8.9 ps in the first round and back to -29.9 ps in the
-  second, since each round routes the whole slice again. S18's sign-off run fails only slack (setup
-  -29.9 ps, 10 endpoints) and the record, and passes 26 checks, clocks and hold among them. `make
-  signoff` has not run from a clean checkout to the end.
+- The slice is signed off as `make` builds it (run S19): the ECO rounds route the whole slice again,
+  which moved setup by about 20 ps either way a round (S18 ended at -29.9 ps), and the threshold
+  trim after them (`flow/8_trim.tcl`) swapped 36 cells to faster flavours on the routed extraction
+  without touching a wire, for +7.8 ps. `make signoff` has not run from a clean checkout to the end:
+  S19's stages ran in one clone at four commits with equal stage inputs, and the top has been built
+  by make only up to detailed routing, with its ECO round run by hand.
 - Rule 1 fails on both levels: 11,192 clock-tree shapes below M5 in the slice (run S15), mostly jogs
   next to the pins of clock buffers and delay chains of abutting buffers, and 33,038 at the top (run
   T30), the longest 106.3 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
