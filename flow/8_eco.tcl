@@ -246,7 +246,10 @@ puts $report "wires cleared on $cleared nets, guides kept"
 source flow/routing.tcl
 fill_rows
 set started [clock seconds]
-set violations [route_detailed $out/reports/${to}_drc.rpt]
+# The top's round ends its routing after 24 iterations: T32's round fell to 11 violations by the 16th
+# and kept 9 to 18 from there to the 46th, at up to 15 minutes an iteration, so later iterations cost
+# hours and mend nothing; sign-off's routing check lists what is left.
+set violations [route_detailed $out/reports/${to}_drc.rpt [dict get {mie_slice 64 mie_top 24} $design]]
 puts $report "detailed_route [expr {[clock seconds] - $started}] s, router violations $violations"
 
 # The database is written before extraction, which drops the router's patches: written after it, in

@@ -19,15 +19,15 @@ proc fill_rows {} {
 # DETAILED ROUTE
 # Routes with the level's layers and writes the router's own markers to drc_report. Returns the
 # number of violations that the router left; they do not stop the flow, since the routing check of
-# sign-off lists them.
-proc route_detailed {drc_report} {
+# sign-off lists them. End_iteration bounds the router's iterations.
+proc route_detailed {drc_report {end_iteration 64}} {
   global design
   set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
   set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
   file delete $drc_report
   # The router writes its markers every fourth iteration as well, so that a run that stalls shows
   # where its last violations stand.
-  detailed_route -droute_end_iter 64 -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
+  detailed_route -droute_end_iter $end_iteration -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
     set source [open $drc_report]
