@@ -20,10 +20,13 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # The M5 straps end 2 um short of the slices' south edge, where the wires to the slices' pins jog on
 # M5. Ending at the outline, they left 328 shorts and spacing faults after T22's 12th iteration of
-# detailed routing, all at the straps' ends. An obstruction holds them off while pdngen runs.
+# detailed routing, all at the straps' ends. An obstruction holds them off while pdngen runs. It ends
+# 1.8 um below the edge, so that the straps still cover the VSS rail of the last row, 2.016 um below
+# it, with the enclosure of their via stacks: at 2.0 um that rail lost its stacks under all four slices
+# (23 against 110 on the rails below) and run T32's sign-off read 21.9% of static drop on VSS there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set keep_out [expr {round(2.0 * $dbu)}]
+set keep_out [expr {round(1.8 * $dbu)}]
 set strap_stops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $::env(BLOCKS)} continue

@@ -23,3 +23,28 @@ mie_slice,setup_slack_ns,0.00782
 mie_slice,synth_cells,68183
 mie_slice,timed_endpoints,66386
 mie_slice,wire_length_um,790396
+mie_top,bench_cold_data_latency_cycles,7
+mie_top,bench_cold_request_to_status_cycles,495
+mie_top,bench_cold_status_latency_cycles,55
+mie_top,bench_cycles,18728
+mie_top,bench_data_latency_cycles,7
+mie_top,bench_lines_per_kcycle,285.6
+mie_top,bench_random_lines_per_kcycle,219
+mie_top,bench_raw_status_latency_cycles,55
+mie_top,bench_status_latency_cycles,55
+mie_top,bench_stream_lines_per_kcycle,260.8
+mie_top,bench_window_end_ns,18407.5
+mie_top,bench_window_start_ns,4407.5
+mie_top,cell_area_um2,16099.5
+mie_top,core_area_um2,195586
+mie_top,die_area_um2,197581
+mie_top,excepted_endpoints,296
+mie_top,exceptions,10
+mie_top,hold_slack_ns,-0.061052
+mie_top,max_delays_ns,13
+mie_top,period_ns,1
+mie_top,power_mw,256.315
+mie_top,setup_slack_ns,-0.168412
+mie_top,synth_cells,83570
+mie_top,timed_endpoints,97694
+mie_top,wire_length_um,1.87583e+06

@@ -441,3 +441,54 @@ The project's own checks on T30's final database and netlist, with S15's slices:
   mode the skew items fail, since 80,218 register clock pins see no clk_core edge there: the mode
   holds the clock gates' test enable at 1, and the timer then passes no edge through the gate. The
   shift mode's hold figures leave those registers out for the same reason.
+
+Run T32: the top's first whole sign-off run
+-------------------------------------------
+
+``signoff run signoff/mie_top.toml -D build=build/h32r -j 6 --record --out build/so_t32w``, 3 h 4 min
+(11,028 s to the last check, beside the slice's S19 run and an ECO attempt), on T32 as routed
+(``top_route.rst``, "Run T32"): its detailed routing's database through the final stage and GDS
+without an ECO round, with S15's slices. This is the first sign-off run of the top that ran every
+check; its figures are in ``signoff.csv``. SIGNOFF FAIL, 22 checks passed, among them bench, equiv,
+rtl, gatesim (24 of 24), crossings, placement, grid, lvs, routing, macros, power (256.3 mW), sdc,
+constrained, exceptions, corners, coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - drc
+     - no finding beyond a stock block's classes in the 408 of 2,040 windows that the deck ran on;
+       the V7 faults of T30 are gone with the spread VIA78 pairs. It fails only on its pending row,
+       which is now removed
+   * - record
+     - fails only on its pending row (no whole run of the top was on record), now removed
+   * - levels
+     - the slice's report is S15's, which predates later changes to RTL files that the check lists;
+       S19's report is current, and T32 has not been run with it
+   * - slack
+     - setup -168.4 ps at SS (``u_dn_queue.last_grant_q[1]`` into ``request_data[32]``), 846 of 48,220
+       endpoints, -36.2 ns in all; output setup -41.1 ps (``up_rsp_data[93]``, 21 endpoints); hold
+       -61.1 ps at SS (``u_slice3/dn_up_tag[1]`` into a place of the downstream queue, 455
+       endpoints), -49.6 ps at TT, -47.7 ps at FF (``up_req_data[112]`` into ``config_data[112]``)
+   * - clocks
+     - clock-pin slew 215.1 ps at TT on 904 of 22,713 pins (T30: 258.9 ps on 888); port skew of
+       clk_mc 106.1 ps at SS against 62.5 (215 of 953 registers; T30: 146.0 ps), of clk_core 53.1 ps
+       at SS, 59.8 ps at TT and 63.6 ps at FF against 50 (one register, ``u_response_merge.entry_q[387]``)
+   * - electrical
+     - 356 pins over the slew limit at SS, 46 at TT, 60 at FF; the worst ``_078613_/A`` at 3.23 ns and
+       the ``test_mode`` net at 1.03 ns at SS, which only the ECO round buffers
+   * - ir
+     - VDD 3.33% against 2% (23.3 mV at a request-store register file on the strip's south edge; T30:
+       3.89%); VSS 21.9% (153 mV at ``clkbuf_1_0_0__078465_``, 397.9, 99.36)
+   * - size
+     - 77,082 cells against 39,000 (its pending row)
+
+The VSS drop lies along one rail: all of the 1,899 nodes above 20 mV sit at y = 99.36 um, the VSS
+rail at the top of the last row below the slices, 2.016 um under their south edge. On T32's grid
+that rail has 23 via stacks from M2 to M5, against 110 on each rail below it (read from T32's grid
+database), since the M5 straps end 2.0 um below the slices (ff9a239) and pdngen leaves out a stack
+whose enclosure the strap's end does not cover. Under each slice the rail is then fed only from its
+two ends, 117 um apart. The grid script now ends the straps 1.8 um below the slices; the top has
+not been built with it.
