@@ -11,33 +11,32 @@ at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, a
 ![mie_top after routing, run T30, with the four slices as abstracts](runs/images/mie_top_route.png)
 
 The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S19, which `make`
-built in a clean clone (`runs/signoff.rst`). The top has its first routed database, final netlist and
-GDS (run T30, with S15's slices): detailed routing ends with no violation, and its sign-off run passes
-the functional, equivalence, crossing, LVS and grid checks, but misses setup by 164.2 ps and hold by
-65.9 ps, and the slew, IR drop and size limits. The state of
-every target is in the table below and every open item is listed in `signoff/pending`.
+built in a clean clone (`runs/signoff.rst`). The top has a routed database, final netlist and GDS
+(run T32, with S15's slices) and a whole sign-off run: it passes the functional, equivalence, crossing,
+LVS, DRC, routing and grid checks, but misses setup by 168.4 ps and hold by 61.1 ps, and the clock,
+slew, IR drop and size limits. The state of every target is in the table below and every open item is listed in `signoff/pending`.
 
 ## Targets
 
 Figures from the sign-off command are from the whole run of `mie_slice` on run S19, which gives
-SIGNOFF PASS (`runs/signoff.rst`, recorded in `runs/signoff.csv`), and from the top's run on T30, whose
-whole run stopped when the disk filled and whose remaining checks ran on their own (`runs/signoff.rst`).
+SIGNOFF PASS (`runs/signoff.rst`, recorded in `runs/signoff.csv`), and from the top's whole run on T32 as routed,
+before an ECO round (`runs/signoff.rst`); flat timing and the top's rule report are from T30.
 S19 was built by `make` in a clean clone: its stages ran at four commits whose stage inputs are equal,
 and at adcfb1b make rebuilds none of them. The top's figures still come with S15's slices.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.8 ps at SS; top routed: -164.2 ps, 1,000 endpoints, -45.7 ns (sign-off); flat -529.9 ps | S19, T30 |
-| clk_mc | 800 MHz | top routed: output setup -38.4 ps on `up_rsp_data` (sign-off) | T30 |
-| Hold | 10 ps uncertainty | slice routed: +2.5 ps (worst corner); top routed: -65.9 ps at FF, 731 endpoints (sign-off) | S19, T30 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.8 ps at SS; top routed: -168.4 ps, 846 endpoints, -36.2 ns (sign-off); flat -529.9 ps (T30) | S19, T32 |
+| clk_mc | 800 MHz | top routed: output setup -41.1 ps on `up_rsp_data`, 21 endpoints (sign-off) | T32 |
+| Hold | 10 ps uncertainty | slice routed: +2.5 ps (worst corner); top routed: -61.1 ps at SS, 455 endpoints, -47.7 ps at FF (sign-off) | S19, T32 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 26.7 ps | S19 |
 | SLVT share | at most 25% of instances | slice 9.1%, top 9.5%, block 9.2%, routed (rule report) | S15, T30 |
 | Skew | 80 ps within a slice, 100 ps over the block | within each slice 61.6 ps at most; over the block 172.9 ps (clk_core) and 242.9 ps (clk_mc) at SS, flat | T30 with S15's slices |
-| Clock-pin slew | 60 ps at TT | slice 53.3 ps at TT (the clocks check passes); top 258.9 ps, 888 of 22,713 pins over | S19, T30 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.89% on VDD | S19, T30 |
-| DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top: LVS and the routing check pass, DRC finds 1,765 V7 spacing faults in the grid's via arrays | S15, T30 |
-| Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 11,192, top 33,038 clock shapes below M5), the rest pass | S15, T30 |
+| Clock-pin slew | 60 ps at TT | slice 53.3 ps at TT (the clocks check passes); top 215.1 ps, 904 of 22,713 pins over | S19, T32 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.33% on VDD, 21.9% on VSS along one rail under the slices | S19, T32 |
+| DRC, LVS | no error beyond a stock block's | both levels: DRC, LVS and the routing check pass | S19, T32 |
+| Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 13,362 in S19, top 33,038 in T30 clock shapes below M5), the rest pass | S15, T30 |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.6 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 55 | bench `test=latency` |
@@ -45,11 +44,11 @@ and at adcfb1b make rebuilds none of them. The top's figures still come with S15
 | Cold-walk status latency | reported only | 495 cycles from request, 55 from the data's last beat | bench `test=latency` |
 | Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S15); top 97.27% and 96.48% | `runs/coverage.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 28 of 30 and 15 of 20 (5c5b6e6) | `runs/mutants.rst` |
-| Gate-level simulation | every bench run on both netlists | all runs pass on both levels' synthesized and final netlists | S15, T30, `runs/signoff.rst` |
+| Gate-level simulation | every bench run on both netlists | all runs pass on both levels' synthesized and final netlists | S19, T32, `runs/signoff.rst` |
 | Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,562 routed, CB_DEPTH 11 | S15, `runs/size.rst` |
 | Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,082 by the size check, not met | 5c5b6e6 (run T30), `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
-| Scan shift | every chain | every chain passes: both of S15's final netlist, all ten of T30's with S15's slices | S15, T30 |
+| Scan shift | every chain | every chain passes: both of S19's final netlist, all ten of T30's with S15's slices | S19, T30 |
 
 ## Test command
 
@@ -129,27 +128,25 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top (run T30) misses timing: setup by 164.2 ps at SS on 1,000 endpoints and hold by 65.9 ps
-  at FF on 731, by the sign-off command with the slice's views, and setup by 529.9 ps in flat timing,
-  on slice bus registers into slice 3's inputs. The block's clock skew is 172.9 ps for clk_core and
-  242.9 ps for clk_mc against 100 ps, and 888 register clock pins exceed the clock slew limit
-  (258.9 ps at TT against 60 ps). The top's ECO round repairs nothing, since routing after repair
-  broke the detailed router and threshold swaps alone made both setup and hold worse. Slew (367
-  pins, among them the unbuffered `test_mode` net), IR drop (3.89%) and the size bound are missed
-  too (`runs/top_route.rst`, `runs/signoff.rst`).
-- Run T32 (T31's tree, a grid with the V7 cut pairs spread and M7 straps twice as dense) routed
-  with no router violation; after repair at global routing its setup was -104.6 ps against T30's
-  -164.6 ps. Its sign-off grid check passes. The ECO stage now repairs and reroutes the top as it
-  does the slice (with `test_mode` buffered and clock leaf drivers upsized). T32's round was stopped
-  in its detailed routing, which kept 9 to 18 violations at slice 1's south-east corner for over 30
-  iterations, so T32 has no ECO database and no sign-off run (`runs/top_route.rst`).
+- The top (run T32, routed, before an ECO round) misses setup by 168.4 ps at SS on 846 endpoints
+  and hold by 61.1 ps at SS on 455, by the sign-off command with the slice's views; T30's flat timing
+  gave -529.9 ps on slice bus registers into slice 3's inputs. 904 register clock pins exceed the
+  clock slew limit (215.1 ps at TT against 60 ps), from leaf buffers whose flip-flops span 80 to
+  180 um, and clk_mc's port registers spread 106.1 ps against 62.5. Slew (356 pins, the unbuffered
+  `test_mode` net among them), IR drop (VDD 3.33%; VSS 21.9% on the last row's rail under the
+  slices, whose via stacks the M5 straps' end left out, now changed in the grid script and not yet
+  built) and the size bound are missed too (`runs/signoff.rst`, `runs/top_route.rst`).
+- T32's ECO round (repair, hold mending and a full reroute) stopped in its detailed routing with 9
+  to 18 violations at slice 1's south-east corner. The round now keeps new cells 4 um clear of the
+  blocks' corners and ends its routing after 24 iterations; its rerun on T32 had not ended when this
+  was written (`runs/top_route.rst`).
 - The slice is signed off as `make` builds it (run S19): the ECO rounds route the whole slice again,
   which moved setup by about 20 ps either way a round (S18 ended at -29.9 ps), and the threshold
   trim after them (`flow/8_trim.tcl`) swapped 36 cells to faster flavours on the routed extraction
   without touching a wire, for +7.8 ps. `make signoff` has not run from a clean checkout to the end:
   S19's stages ran in one clone at four commits with equal stage inputs, and the top has been built
   by make only up to detailed routing, with its ECO round run by hand.
-- Rule 1 fails on both levels: 11,192 clock-tree shapes below M5 in the slice (run S15), mostly jogs
+- Rule 1 fails on both levels: 13,362 clock-tree shapes below M5 in the slice (run S19; S15 had 11,192), mostly jogs
   next to the pins of clock buffers and delay chains of abutting buffers, and 33,038 at the top (run
   T30), the longest 106.3 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
 - The top's own logic is 77,082 cells by the size check against a bound of 39,000 (`runs/size.rst`).
