@@ -36,7 +36,7 @@ and at adcfb1b make rebuilds none of them. The top's figures still come with S15
 | Clock-pin slew | 60 ps at TT | slice 53.3 ps at TT (the clocks check passes); top 215.1 ps, 904 of 22,713 pins over | S19, T32 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.33% on VDD, 21.9% on VSS along one rail under the slices | S19, T32 |
 | DRC, LVS | no error beyond a stock block's | both levels: DRC, LVS and the routing check pass | S19, T32 |
-| Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 13,362 in S19, top 33,038 in T30 clock shapes below M5), the rest pass | S15, T30 |
+| Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 13,362 in S19, top 33,038 in T30 clock shapes below M5), the rest pass | S19, T30 |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.6 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 55 | bench `test=latency` |
