@@ -490,5 +490,7 @@ rail at the top of the last row below the slices, 2.016 um under their south edg
 that rail has 23 via stacks from M2 to M5, against 110 on each rail below it (read from T32's grid
 database), since the M5 straps end 2.0 um below the slices (ff9a239) and pdngen leaves out a stack
 whose enclosure the strap's end does not cover. Under each slice the rail is then fed only from its
-two ends, 117 um apart. The grid script now ends the straps 1.8 um below the slices; the top has
-not been built with it.
+two ends, 117 um apart. The grid script now ends the straps 1.8 um below the slices. Its grid stage,
+run on T32's floorplan by itself (``build/x33pdn``), puts 110 stacks on that rail, as on the rails
+below, and pdngen reports both nets connected; no top has been placed or routed on it, and its drop
+has not been analysed.
