@@ -6,7 +6,7 @@ MAC (keyed BLAKE3 compression) and a counter tree, signs every line written ther
 upstream before the check ends, with the verdict as a separate status response. It is built for ASAP7
 at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, and a top (`mie_top`).
 
-![mie_slice after routing, run S15](runs/images/mie_slice_route.png)
+![mie_slice after routing, run S19](runs/images/mie_slice_route.png)
 
 ![mie_top after routing, run T30, with the four slices as abstracts](runs/images/mie_top_route.png)
 
