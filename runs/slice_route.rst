@@ -127,4 +127,4 @@ no layer range per net. Routing the tree first on M5 and M6 alone, with the othe
 the rest, is the next step. The scan shift simulation passes on S9's final netlist: both chains of
 8,124 flip-flops return the pattern after 8,124 cycles.
 
-The routed slice's picture is ``images/mie_slice_route.png``.
+The routed slice's picture, ``images/mie_slice_route.png``, now shows run S19 (``signoff.rst``).
