@@ -78,15 +78,18 @@ proc setup_line {} {
     set total [expr {$total + [get_property $path slack]}]
     incr count
   }
+  # One path a path group: the worst is the least of them.
   set worst ""
   foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 1] {
-    set worst [get_property $path slack]
+    set slack [get_property $path slack]
+    set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
   }
   set hold {}
   foreach corner {FF TT SS} {
     set slack ""
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
-      set slack [get_property $path slack]
+      set path_slack [get_property $path slack]
+      set slack [expr {$slack eq "" ? $path_slack : min($slack, $path_slack)}]
     }
     lappend hold "$corner $slack"
   }
