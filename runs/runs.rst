@@ -795,3 +795,18 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - not recorded
      - 741 s and 414 s global routing
      - ``top_route.rst``
+   * - T33e
+     - ``mie_top``
+     - 5c5b6e6 (T32's routed database), the ECO round of 9718b37 and the trim, S19's slice views
+     - ECO round and threshold trim; no final database
+     - 103,495 (trim report)
+     - 592.06 x 333.72
+     - -239.3 after the ECO round (its extraction); worst after the trim not known
+     - -15.1 after the ECO round, -1.49 after the trim
+     - -27.4 after the ECO round
+     - none
+     - 2 after 24 iterations (7,336 s on 8 threads)
+     - not recorded
+     - 11.22% (trim report)
+     - 8,437 s ECO round, 1,075 s trim
+     - ``top_route.rst``

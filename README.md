@@ -138,8 +138,10 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   built) and the size bound are missed too (`runs/signoff.rst`, `runs/top_route.rst`).
 - T32's ECO round (repair, hold mending and a full reroute) stopped in its detailed routing with 9
   to 18 violations at slice 1's south-east corner. The round now keeps new cells 4 um clear of the
-  blocks' corners and ends its routing after 24 iterations; its rerun on T32 had not ended when this
-  was written (`runs/top_route.rst`).
+  blocks' corners and ends its routing after 24 iterations. Its rerun on T32 (run T33e) routed
+  with 2 violations left at slice corners, and read setup -239.3 ps (TNS -15.1 ns) and hold -27.4 ps
+  at FF after routing; the threshold trim then brought the setup TNS to -1.49 ns on 56 endpoints.
+  T33e has no final database or sign-off run (`runs/top_route.rst`).
 - The slice is signed off as `make` builds it (run S19): the ECO rounds route the whole slice again,
   which moved setup by about 20 ps either way a round (S18 ended at -29.9 ps), and the threshold
   trim after them (`flow/8_trim.tcl`) swapped 36 cells to faster flavours on the routed extraction
