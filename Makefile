@@ -112,8 +112,12 @@ $$($(1)_OUT)/7_grt.odb: $$($(1)_OUT)/keys/7_grt.key $$($(1)_OUT)/6_cts.odb
 $$($(1)_OUT)/8_route.odb: $$($(1)_OUT)/keys/8_route.key $$($(1)_OUT)/7_grt.odb
 	$$(call run,$(1),8_route,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/8_route.tcl)
 
-$$($(1)_OUT)/8_eco.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_route.odb
+# Two ECO rounds, each a target of its own, so that a build stopped in the second round resumes
+# there: a top's round takes over two hours.
+$$($(1)_OUT)/8_eco_1.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_route.odb
 	$$(call run,$(1),8_eco_1,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) ECO_FROM=8_route ECO_TO=8_eco_1 $(OPENROAD) flow/8_eco.tcl)
+
+$$($(1)_OUT)/8_eco.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_eco_1.odb
 	$$(call run,$(1),8_eco_2,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
 
 # The threshold trim chooses its swaps on the routed extraction in one session and applies them in
