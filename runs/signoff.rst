@@ -494,3 +494,72 @@ two ends, 117 um apart. The grid script now ends the straps 1.8 um below the sli
 run on T32's floorplan by itself (``build/x33pdn``), puts 110 stacks on that rail, as on the rails
 below, and pdngen reports both nets connected; no top has been placed or routed on it, and its drop
 has not been analysed.
+
+Run T33e: timing, clock, electrical and drop checks after the ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T33e's trimmed database (``runs/top_route.rst``) went through the final stage and the GDS stream
+with main's scripts at 2f463c2 and S19's slice views and GDS (``build/r33e_final.sh``, the Makefile's
+commands; 9_final 206 s, GDS 54 s). Only the checks that the ECO round changes were
+run: ``signoff run signoff/mie_top.toml -D build=build/h33e -j 4 --only
+parasitics,slack,clocks,electrical,ir,power,levels --out build/so_t33e``, 1 h 32 min (ir the last), beside T34's
+stages. SIGNOFF PARTIAL: parasitics and power pass (108.0 mW); the rest stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T32 (routed, before an ECO round)
+     - T33e (one ECO round and the trim)
+   * - setup, SS
+     - -168.4 ps, 846 endpoints, -36.2 ns
+     - -90.2 ps (``u_node_cache.port_zero`` into the node data SRAM's ``wd_in[49]``), 56 of 48,220
+       endpoints, -1.49 ns
+   * - hold
+     - -61.1 ps at SS, 455 endpoints
+     - -45.3 ps at SS (20 endpoints), -32.4 ps at TT (10), -27.4 ps at FF (130, -0.70 ns); the worst
+       is a scan path (``u_sideband`` queue register into ``u_read_table.up_tag_q[2][10]/SI``), the
+       next ones ``up_req_data`` into ``config_data`` at FF
+   * - clock-pin slew, TT
+     - 215.1 ps, 904 of 22,713 pins
+     - 202.1 ps (``u_distributor.high_q[2][592]``), 588 pins
+   * - port skew
+     - clk_mc 106.1 ps (215 registers); clk_core 53.1 to 63.6 ps (one register)
+     - clk_mc 110.6 ps at SS (220 of 953), 99.1 ps at TT, 95.1 ps at FF; clk_core passes at SS and TT
+       and reads 57.8 ps at FF (``u_response_merge.entry_q[387]``)
+   * - slew
+     - 356 pins at SS, 46 at TT, 60 at FF
+     - 101 at SS, 49 at TT, 51 at FF; the worst 0.430 ns (``load_slew31214/A``), repair buffers of the
+       round
+   * - ir
+     - VDD 3.33%, VSS 21.9%
+     - VDD 3.33%, VSS 22.6% (T32's grid, built before the strap fix)
+   * - levels
+     - S15's report, stale
+     - fails: the slice's GDS was read from a copy of S19's (``s19/mie_slice``), which no slice
+       report names
+
+The VDD drop comes from the ten register files alone. In T33e's drop map (``ir/VDD.voltage.csv``,
+2.16 million nodes) they read 15.0 to 23.3 mV (2.1 to 3.3%), all at y = 17.0 um on the strip's south
+edge, and the worst standard cell reads 7.6 mV (1.1%). A register file's supply pins are M4 bars,
+which the grid reaches only where the core's M5 straps (0.12 um at a 5.4 um pitch) cross the
+macro's 8.3 um width, once or twice. More M5 over the register files in their macro grid is the
+next change to the grid; it has not been built.
+
+Flat timing on T33e (``scripts/flat_timing`` on the sign-off run's netlist and SPEF of T33e and of
+S19, whose parasitics came from ``signoff run signoff/mie_slice.toml --only parasitics``): func
+setup -442.0 ps at SS (TNS -53.8 ns), -172.3 ps at TT, +19.9 ps at FF; hold -55.7 ps at SS, -39.7 ps
+at TT, -32.9 ps at FF; shift hold -24.8, -18.3 and -22.6 ps. Skew within each slice 76.5 ps at SS
+(limit 80); over the block 134.6 ps for clk_core and 180.2 ps for clk_mc at SS, 108.3 and 140.3 ps at
+FF (limit 100). In shift the skew items fail as before, since no register clock pin sees a clock
+edge in that mode's constraints. The worst setup path is the slice bus into slice 3's inputs, as in
+T30: ``bus_tag[1]`` into ``u_slice3/in_tag_q[1]``, 980 ps of it in ``u_slice3/hold10559``, an
+HB4xp67 delay cell that the slice's hold mending put between the input pin and the input buffer,
+which then drives the wire inside the slice. The slice's views time the path far better (-90.2 ps is
+the worst of the whole top with them), so the views do not show what an input pin's slew does to
+that cell.
+
+Rule report on T33e (``scripts/rule_report mie_top`` on T33e's final database with S19's): routing,
+padding, reserved tracks, the south pin order and the SLVT share pass (top 11.2% of 103,495 cells,
+block 9.7% of 396,919); rule 1 fails with 32,938 clock shapes below M5 outside pin access (M2 6,800,
+M3 13,572, M4 12,566), the longest 106.4 um on ``clksram_7_wire_1``.

@@ -14,29 +14,32 @@ The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run 
 built in a clean clone (`runs/signoff.rst`). The top has a routed database, final netlist and GDS
 (run T32, with S15's slices) and a whole sign-off run: it passes the functional, equivalence, crossing,
 LVS, DRC, routing and grid checks, but misses setup by 168.4 ps and hold by 61.1 ps, and the clock,
-slew, IR drop and size limits. The state of every target is in the table below and every open item is listed in `signoff/pending`.
+slew, IR drop and size limits. After one ECO round and the threshold trim (run T33e, with S19's
+slices) the sign-off command's timing checks read setup -90.2 ps on 56 endpoints and hold -45.3 ps. The state of every target is in the table below and every open item is listed in `signoff/pending`.
 
 ## Targets
 
 Figures from the sign-off command are from the whole run of `mie_slice` on run S19, which gives
 SIGNOFF PASS (`runs/signoff.rst`, recorded in `runs/signoff.csv`), and from the top's whole run on T32 as routed,
-before an ECO round (`runs/signoff.rst`); flat timing and the top's rule report are from T30.
+before an ECO round, and from the timing, clock, electrical and drop checks on T33e, T32 after one ECO
+round and the trim (`runs/signoff.rst`); flat timing and the top's rule report are from T33e with S19's
+slices.
 S19 was built by `make` in a clean clone: its stages ran at four commits whose stage inputs are equal,
 and at adcfb1b make rebuilds none of them. The top's figures still come with S15's slices.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.8 ps at SS; top routed: -168.4 ps, 846 endpoints, -36.2 ns (sign-off); flat -529.9 ps (T30) | S19, T32 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.8 ps at SS; top routed: -90.2 ps, 56 endpoints, -1.49 ns (sign-off's slack check; T32 before the ECO round -168.4 ps); flat -442.0 ps | S19, T33e |
 | clk_mc | 800 MHz | top routed: output setup -41.1 ps on `up_rsp_data`, 21 endpoints (sign-off) | T32 |
-| Hold | 10 ps uncertainty | slice routed: +2.5 ps (worst corner); top routed: -61.1 ps at SS, 455 endpoints, -47.7 ps at FF (sign-off) | S19, T32 |
+| Hold | 10 ps uncertainty | slice routed: +2.5 ps (worst corner); top routed: -45.3 ps at SS on 20 endpoints, -27.4 ps at FF on 130 (sign-off's slack check) | S19, T33e |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 26.7 ps | S19 |
-| SLVT share | at most 25% of instances | slice 9.1%, top 9.5%, block 9.2%, routed (rule report) | S15, T30 |
-| Skew | 80 ps within a slice, 100 ps over the block | within each slice 61.6 ps at most; over the block 172.9 ps (clk_core) and 242.9 ps (clk_mc) at SS, flat | T30 with S15's slices |
-| Clock-pin slew | 60 ps at TT | slice 53.3 ps at TT (the clocks check passes); top 215.1 ps, 904 of 22,713 pins over | S19, T32 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.33% on VDD, 21.9% on VSS along one rail under the slices | S19, T32 |
+| SLVT share | at most 25% of instances | slice 9.1%, top 11.2%, block 9.7%, routed (rule report) | S19, T33e |
+| Skew | 80 ps within a slice, 100 ps over the block | within each slice 76.5 ps at most; over the block 134.6 ps (clk_core) and 180.2 ps (clk_mc) at SS, flat | T33e with S19's slices |
+| Clock-pin slew | 60 ps at TT | slice 53.3 ps at TT (the clocks check passes); top 202.1 ps, 588 of 22,713 pins over | S19, T33e |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.33% on VDD (the ten register files; standard cells 1.1% at most), 22.6% on VSS along one rail under the slices (T32's grid) | S19, T33e |
 | DRC, LVS | no error beyond a stock block's | both levels: DRC, LVS and the routing check pass | S19, T32 |
-| Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 13,362 in S19, top 33,038 in T30 clock shapes below M5), the rest pass | S19, T30 |
+| Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 13,362 in S19, top 32,938 in T33e clock shapes below M5), the rest pass | S19, T33e |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.6 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 55 | bench `test=latency` |
@@ -128,29 +131,30 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top (run T32, routed, before an ECO round) misses setup by 168.4 ps at SS on 846 endpoints
-  and hold by 61.1 ps at SS on 455, by the sign-off command with the slice's views; T30's flat timing
-  gave -529.9 ps on slice bus registers into slice 3's inputs. 904 register clock pins exceed the
-  clock slew limit (215.1 ps at TT against 60 ps), from leaf buffers whose flip-flops span 80 to
-  180 um, and clk_mc's port registers spread 106.1 ps against 62.5. Slew (356 pins, the unbuffered
-  `test_mode` net among them), IR drop (VDD 3.33%; VSS 21.9% on the last row's rail under the
-  slices, whose via stacks the M5 straps' end left out, now changed in the grid script and not yet
-  built) and the size bound are missed too (`runs/signoff.rst`, `runs/top_route.rst`).
-- T32's ECO round (repair, hold mending and a full reroute) stopped in its detailed routing with 9
-  to 18 violations at slice 1's south-east corner. The round now keeps new cells 4 um clear of the
-  blocks' corners and ends its routing after 24 iterations. Its rerun on T32 (run T33e) routed
-  with 2 violations left at slice corners, and read setup -239.3 ps (TNS -15.1 ns) and hold -27.4 ps
-  at FF after routing; the threshold trim then brought the setup TNS to -1.49 ns on 56 endpoints.
-  T33e has no final database or sign-off run (`runs/top_route.rst`).
+- The top after one ECO round and the threshold trim (run T33e, T32 with S19's slices) misses setup by
+  90.2 ps at SS on 56 endpoints (`u_node_cache.port_zero` into the node data SRAM) and hold by 45.3
+  ps at SS, by the sign-off command with the slice's views. Flat timing gives -442.0 ps on the slice
+  bus into slice 3's inputs, where a hold delay cell that the slice put between its input pin and
+  input buffer drives the wire inside the slice, and the block's skew is 134.6 ps (clk_core) and
+  180.2 ps (clk_mc) against 100. 588 register clock pins exceed the clock slew limit (202.1 ps at
+  TT): the tree builder's clustering lets leaves stretch along long, narrow gated nets, and a leaf
+  partition step that shares flip-flops out among a parent's leaves by location cut the leaves over
+  60 um from 615 to 194 on T34's placement; it is not merged or routed (`runs/top_route.rst`).
+  clk_mc's port registers spread 110.6 ps against 62.5. Slew (101 pins), IR drop (VDD 3.33% at the
+  ten register files, whose M4 supply bars meet only one or two M5 straps each; VSS 22.6% on T32's
+  grid, fixed in the grid script) and the size bound are missed too (`runs/signoff.rst`).
+- Run T34, the top built by `make` from its grid stage on in a clean clone at 2f463c2 (S19's slices,
+  the new grid), routed with no violation; its ECO rounds were running when this was written.
 - The slice is signed off as `make` builds it (run S19): the ECO rounds route the whole slice again,
   which moved setup by about 20 ps either way a round (S18 ended at -29.9 ps), and the threshold
   trim after them (`flow/8_trim.tcl`) swapped 36 cells to faster flavours on the routed extraction
   without touching a wire, for +7.8 ps. `make signoff` has not run from a clean checkout to the end:
-  S19's stages ran in one clone at four commits with equal stage inputs, and the top has been built
-  by make only up to detailed routing, with its ECO round run by hand.
+  S19's stages ran in one clone at four commits with equal stage inputs, and at 2f463c2 make would
+  route the slice again, since `flow/routing.tcl` changed (the slice's routing is the same). The
+  top is built by make in run T34, which was in its ECO rounds when this was written.
 - Rule 1 fails on both levels: 13,362 clock-tree shapes below M5 in the slice (run S19; S15 had 11,192), mostly jogs
-  next to the pins of clock buffers and delay chains of abutting buffers, and 33,038 at the top (run
-  T30), the longest 106.3 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
+  next to the pins of clock buffers and delay chains of abutting buffers, and 32,938 at the top (run
+  T33e; T30 had 33,038), the longest 106.4 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
 - The top's own logic is 77,082 cells by the size check against a bound of 39,000 (`runs/size.rst`).
 - Mutant survivors that the bars allow are listed in `runs/mutants.rst`.
 - The reset epoch that the protocol models call for on read tags is not built. Until it is, the
