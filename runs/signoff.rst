@@ -563,3 +563,7 @@ Rule report on T33e (``scripts/rule_report mie_top`` on T33e's final database wi
 padding, reserved tracks, the south pin order and the SLVT share pass (top 11.2% of 103,495 cells,
 block 9.7% of 396,919); rule 1 fails with 32,938 clock shapes below M5 outside pin access (M2 6,800,
 M3 13,572, M4 12,566), the longest 106.4 um on ``clksram_7_wire_1``.
+
+Scan shift on T33e (``scripts/scan_shift mie_top`` on T33e's final netlist with S19's): all ten
+chains pass, 87,633 scan flops (chain 8 21,697 flip-flops of clk_core, inverting; chain 9 1,016 of
+clk_mc); built in 400 s, 43,458 cycles shifted in 53 s.

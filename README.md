@@ -51,7 +51,7 @@ and at adcfb1b make rebuilds none of them. The top's figures still come with S15
 | Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,562 routed, CB_DEPTH 11 | S15, `runs/size.rst` |
 | Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,082 by the size check, not met | 5c5b6e6 (run T30), `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
-| Scan shift | every chain | every chain passes: both of S19's final netlist, all ten of T30's with S15's slices | S19, T30 |
+| Scan shift | every chain | every chain passes: both of S19's final netlist, all ten of T33e's with S19's slices | S19, T33e |
 
 ## Test command
 
