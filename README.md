@@ -8,7 +8,7 @@ at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, a
 
 ![mie_slice after routing, run S19](runs/images/mie_slice_route.png)
 
-![mie_top after routing, run T30, with the four slices as abstracts](runs/images/mie_top_route.png)
+![mie_top after its ECO round and trim, run T33e, with the four slices as abstracts](runs/images/mie_top_route.png)
 
 The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S19, which `make`
 built in a clean clone (`runs/signoff.rst`). The top has a routed database, final netlist and GDS
