@@ -144,7 +144,10 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   ten register files, whose M4 supply bars meet only one or two M5 straps each; VSS 22.6% on T32's
   grid, fixed in the grid script) and the size bound are missed too (`runs/signoff.rst`).
 - Run T34, the top built by `make` from its grid stage on in a clean clone at 2f463c2 (S19's slices,
-  the new grid), routed with no violation; its ECO rounds were running when this was written.
+  the new grid), routed with no violation. Its first ECO round took setup from -189.5 to -156.8 ps
+  (TNS -39.2 to -11.3 ns) and hold at FF from -64.2 to -22.1 ps on its own extraction, with 2 router
+  violations at slice corners; the second round, the trim, the final stage and a whole sign-off run
+  are still to come (`runs/top_route.rst`).
 - The slice is signed off as `make` builds it (run S19): the ECO rounds route the whole slice again,
   which moved setup by about 20 ps either way a round (S18 ended at -29.9 ps), and the threshold
   trim after them (`flow/8_trim.tcl`) swapped 36 cells to faster flavours on the routed extraction
