@@ -75,8 +75,97 @@ class as 95 below), 99 and 100 in the leaf cache's victim choice (as 100 and 101
 one, 105: a node queue's ready flag after a push (``ready_if_push``) stuck at 0. The queue then
 drops ready for a cycle after every push that no pop meets, so a slice's node requests are taken at
 most every other cycle. Requests and sums stay correct, and no specified figure covers the node
-cache's request rate (see 25 below), so no run fails. It stays a survivor without a test that
-kills it.
+cache's request rate (see 25 below), so no run fails.
+
+Mutant 105 cannot be seen at the top's ports. A slice's node sender loads a new request only while
+``node_valid`` is low, so after each request is taken ``node_valid`` stays low for at least one cycle,
+and the queue's ready in the cycle after a push is never sampled. With the mutant applied by hand to
+all four queues in a scratch copy of the RTL, the twelve runs of the top-level testbench (built as
+``tests/tb/run.sh`` builds them, on two threads) give the same verdicts, figures and cycle counts as
+the RTL as it stands, among them 285.6 lines per 1000 cycles, a data latency of 7 cycles and a status
+latency of 55. The sign-off command has not proved that it changes no output, so 105 stays a
+survivor in its draw, and no run of the top-level testbench can kill it.
+
+The node cache's own testbench (``tests/node``) now kills it. Its slice model may offer a request in
+the cycle after one was taken, which the port allows. A GET or INC that the bench has not yet seen
+answered may still hold a place in its slice's queue, so while a slice has fewer than 16 of them
+unanswered, its port must take every request offered, DONE included. Each test also counts the offers
+made in the cycle after a GET or INC was taken, and fails if there are none. A copy of the bench whose
+slice model never offers in that cycle fails ``walk`` and ``overflow`` on this count.
+
+The testbench was run with ``make -C tests/node run`` (``BUILD`` and ``VERILATOR_FLAGS`` set on the
+command line to build outside the checkout on two threads), on the RTL as it stands and with ``RTL``
+naming a scratch copy of the node cache's files in which ``ready_if_push`` is tied to 0. The drawn
+mutant sits in one queue of the flattened design, so the same Verilator command was also run on four
+more copies, each with the mutant in one slice's queue alone. The table gives the failed checks of each
+test. Every failure printed (596 lines, at most 20 of each run) is a refusal in the cycle after a GET
+or INC was taken, for example
+``FAIL cycle 134: slice 0 refused a request with 1 GET and INC unanswered, one cycle after taking one``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - RTL as it stands
+     - All four queues
+     - Slice 0 only
+     - Slice 1 only
+     - Slice 2 only
+     - Slice 3 only
+   * - ``zero``
+     - pass
+     - 111
+     - 24
+     - 23
+     - 32
+     - 32
+   * - ``walk``
+     - pass
+     - 87
+     - 20
+     - 21
+     - 25
+     - 21
+   * - ``fail``
+     - pass
+     - 59
+     - 16
+     - 13
+     - 15
+     - 15
+   * - ``overflow``
+     - pass
+     - 99
+     - pass
+     - 99
+     - pass
+     - pass
+   * - ``upper``
+     - pass
+     - 610
+     - 12
+     - 16
+     - 571
+     - 11
+   * - ``restart``
+     - pass
+     - 90
+     - 27
+     - 22
+     - 18
+     - 23
+   * - ``invalidate``
+     - pass
+     - 184
+     - 44
+     - 50
+     - 45
+     - 45
+
+``overflow`` sends requests from slice 1 alone, so it passes with the mutant in another slice's
+queue. Note that the check never fills a queue, because the slice model keeps at most 12 GET and INC
+outstanding, so the refusal at 16 places is not tested. Neither CI nor ``make test`` runs
+``tests/node``, and the sign-off command does not count it.
 
 What the bench gained
 ---------------------

@@ -3,6 +3,7 @@ module node_tb;
 
   localparam logic [6:0] TREE_BASE = 7'd37;
   localparam int OUTSTANDING_LIMIT = 12;   // GET and INC per slice not yet DONE, as a slice's commit buffer
+  localparam int QUEUE_PLACES = 16;        // GET and INC places per slice
   localparam int INIT_LIMIT = 260;
 
   // CLOCK AND DUT
@@ -364,6 +365,10 @@ module node_tb;
   int       answers = 0;
   int       fail_answers = 0;
   bit       done_hold = 1'b0;    // hold every DONE back
+  bit       port_open [4];       // req_ready seen high since the last reset
+  bit       pushed [4];          // GET or INC taken at the last edge
+  int       offers_checked = 0;
+  int       offers_after_push = 0;
 
   function automatic void issue(input int slice, input logic [1:0] op, input logic [19:0] leaf);
     request_t request;
@@ -527,6 +532,22 @@ module node_tb;
     for (int slice = 0; slice < 4; slice++) begin
       if (rst_n)
         feed(slice, feed_fail);
+
+      // Every GET or INC still unanswered may hold a place, so below QUEUE_PLACES of them the port
+      // must take what is offered, in the cycle after it took a GET or INC too.
+      if (!rst_n)
+        port_open[slice] = 1'b0;
+      else if (req_ready[slice])
+        port_open[slice] = 1'b1;
+      if (rst_n && port_open[slice] && req_valid[slice] && accepted_at[slice].size() < QUEUE_PLACES) begin
+        check(req_ready[slice], $sformatf("slice %0d refused a request with %0d GET and INC unanswered%s", slice,
+                                          accepted_at[slice].size(), pushed[slice] ? ", one cycle after taking one" : ""));
+        offers_checked++;
+        if (pushed[slice])
+          offers_after_push++;
+      end
+      pushed[slice] = rst_n && req_valid[slice] && req_ready[slice] && presented[slice].op != 2'd2;
+
       if (req_valid[slice] && req_ready[slice]) begin
         present[slice] = 1'b0;
         if (presented[slice].op == 2'd2) begin
@@ -1007,11 +1028,14 @@ module node_tb;
       default:      check(1'b0, {"unknown test ", test_name});
     endcase
     check(lost.size() == 0, $sformatf("%0d lost requests never replayed", lost.size()));
+    check(offers_after_push > 0, "no request offered in the cycle after a GET or INC was taken");
     $display("node_tb %s: %0d answers (%0d fail), %0d jobs, %0d reads, %0d writes, %0d cycles",
              test_name, answers, fail_answers, jobs, reads, writes, cycle);
     if (answers > 0)
       $display("node_tb %s: answer latency %0d to %0d cycles, mean %0d, %0d replayed requests",
                test_name, latency_low, latency_high, latency_total / answers, replay_checked);
+    $display("node_tb %s: %0d offers with a free place, %0d of them in the cycle after a GET or INC was taken",
+             test_name, offers_checked, offers_after_push);
     if (failed == 0)
       $display("PASS node_tb %s (%0d checks)", test_name, passed);
     else
