@@ -164,8 +164,8 @@ or INC was taken, for example
 
 ``overflow`` sends requests from slice 1 alone, so it passes with the mutant in another slice's
 queue. Note that the check never fills a queue, because the slice model keeps at most 12 GET and INC
-outstanding, so the refusal at 16 places is not tested. Neither CI nor ``make test`` runs
-``tests/node``, and the sign-off command does not count it.
+outstanding, so the refusal at 16 places is not tested. ``make test``, and so CI, runs the node
+cache's testbench with its self-check, but the sign-off command does not count it.
 
 What the bench gained
 ---------------------

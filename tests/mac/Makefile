@@ -20,6 +20,7 @@ run: $(BUILD)/Vmac_tb
 	$(BUILD)/Vmac_tb +vectors=$(VECTORS)
 
 $(BUILD)/Vmac_tb: $(RTL) mac_tb.sv
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD) $(RTL) mac_tb.sv
 
 vectors:

@@ -30,6 +30,7 @@ $(TESTS): $(BUILD)/Vnode_tb
 	grep -q '^PASS' $(BUILD)/$@.log
 
 $(BUILD)/Vnode_tb: $(RTL) node_tb.sv
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD) $(RTL) node_tb.sv
 
 # One wrong MAC from the slice model must fail the run.

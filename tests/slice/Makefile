@@ -34,6 +34,7 @@ $(TESTS): $(BUILD)/Vslice_tb
 	$(BUILD)/Vslice_tb +test=$@
 
 $(BUILD)/Vslice_tb: $(RTL) slice_tb.sv
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD) $(RTL) slice_tb.sv
 
 # A MAC bit flipped on every read answer must fail the bench.
