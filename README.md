@@ -59,8 +59,8 @@ and at adcfb1b make rebuilds none of them. The top's figures still come with S15
 make test
 ```
 
-It runs the unit tests of the reference model, the sign-off command's lock, design, bench and mutant
-checks on both levels, the flow of `mie_slice` through placement with its floorplan checks, and the
+It runs the unit tests of the reference model, the MAC, node cache and slice testbenches with their
+self-checks, the sign-off command's lock, design, bench and mutant checks on both levels, the flow of `mie_slice` through placement with its floorplan checks, and the
 early constraint checks of both levels. `.ci/run` installs what it needs and calls it.
 
 Other targets:
