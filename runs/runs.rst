@@ -798,7 +798,7 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - T33e
      - ``mie_top``
      - 5c5b6e6 (T32's routed database), the ECO round of 9718b37 and the trim, S19's slice views
-     - ECO round and threshold trim; no final database
+     - ECO round, threshold trim, final database and GDS (206 s and 54 s)
      - 103,495 (trim report)
      - 592.06 x 333.72
      - -239.3 after the ECO round (its extraction); worst after the trim not known
@@ -810,3 +810,19 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 11.22% (trim report)
      - 8,437 s ECO round, 1,075 s trim
      - ``top_route.rst``
+   * - T34
+     - ``mie_top``
+     - 5c5b6e6, built by make at 2f463c2 (grid with straps ending 1.8 um below the slices), S19's
+       slice views
+     - two ECO rounds, threshold trim, final database and GDS
+     - 103,717 (trim report)
+     - 592.06 x 333.72
+     - -131.4 after the second ECO round (its extraction), -88.6 after the trim and at sign-off
+     - -7.39 after the second ECO round, -0.90 after the trim
+     - -14.6 after the trim; -21.0 at sign-off
+     - none
+     - 0 after routing (4,472 s); 7 after the second ECO round's 24 iterations
+     - not recorded
+     - 12.77% (trim report)
+     - 1,114 s; ECO rounds 9,201 s and 8,957 s, trim 697 s
+     - ``top_route.rst``, ``signoff.rst``

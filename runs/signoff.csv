@@ -35,16 +35,16 @@ mie_top,bench_status_latency_cycles,55
 mie_top,bench_stream_lines_per_kcycle,260.8
 mie_top,bench_window_end_ns,18407.5
 mie_top,bench_window_start_ns,4407.5
-mie_top,cell_area_um2,16099.5
+mie_top,cell_area_um2,16248.1
 mie_top,core_area_um2,195586
 mie_top,die_area_um2,197581
 mie_top,excepted_endpoints,296
 mie_top,exceptions,10
-mie_top,hold_slack_ns,-0.061052
+mie_top,hold_slack_ns,-0.021033
 mie_top,max_delays_ns,13
 mie_top,period_ns,1
-mie_top,power_mw,256.315
-mie_top,setup_slack_ns,-0.168412
+mie_top,power_mw,257.324
+mie_top,setup_slack_ns,-0.08859
 mie_top,synth_cells,83570
 mie_top,timed_endpoints,97694
-mie_top,wire_length_um,1.87583e+06
+mie_top,wire_length_um,1.87314e+06

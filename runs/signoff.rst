@@ -567,3 +567,74 @@ M3 13,572, M4 12,566), the longest 106.4 um on ``clksram_7_wire_1``.
 Scan shift on T33e (``scripts/scan_shift mie_top`` on T33e's final netlist with S19's): all ten
 chains pass, 87,633 scan flops (chain 8 21,697 flip-flops of clk_core, inverting; chain 9 1,016 of
 clk_mc); built in 400 s, 43,458 cycles shifted in 53 s.
+
+Run T34: the top built by make, whole sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T34 is the top that ``make final-mie_top`` built in a clean clone, with S19's slice views and GDS
+(``runs/top_route.rst``, "Run T34"). Its build folder was then moved into the clone's own
+``build``, next to S19's slice and S19's sign-off report, and the whole run read it from there:
+``signoff run signoff/mie_top.toml -D build=build -j 8 --record`` in the clone at 7fcf1c1, 7,010 s,
+beside a slice rebuild and the own checks below. SIGNOFF FAIL: 21 checks pass, routing, lvs and
+levels fail, and size, ir, slack, clocks and electrical stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T33e (one ECO round and the trim, partial run)
+     - T34 (two ECO rounds and the trim, whole run)
+   * - setup, SS
+     - -90.2 ps, 56 endpoints, -1.49 ns
+     - -88.6 ps (``u_sideband.g_queue[2].u_queue.out_valid`` into ``sb_addr[28]``), 35 of 48,220
+       endpoints, -0.90 ns
+   * - hold
+     - -45.3 ps at SS, -32.4 ps at TT, -27.4 ps at FF (130)
+     - -11.7 ps at SS (3), -8.7 ps at TT (2), -21.0 ps at FF (134, -0.29 ns); ``up_req_data`` into
+       ``config_data`` the worst
+   * - clock-pin slew, TT
+     - 202.1 ps, 588 pins
+     - 178.5 ps (``u_crossing.response_write_data[162]``), 521 pins
+   * - port skew, SS
+     - clk_mc 110.6 ps; clk_core passes (57.8 ps at FF)
+     - clk_mc 120.5 ps (250 of 953); clk_core 84.9 ps (107 of 1,167), 57.1 ps at FF
+   * - slew
+     - 101 pins at SS, 49 at TT, 51 at FF
+     - 68 at SS, 42 at TT, 59 at FF; the worst 0.443 ns (``load_slew33588/A``)
+   * - ir
+     - VDD 3.33%, VSS 22.6%
+     - VDD 3.33%, VSS 3.30%, both at ``u_crossing.u_request_store.g_bank[1]``
+   * - routing and lvs
+     - not run
+     - 7 router violations at slice 1's south-east corner; LVS finds one short, ``bus_data[45]`` to
+       ``net31236`` on M2
+   * - levels
+     - fails (a copied slice GDS)
+     - passes; the pending row is removed
+   * - power
+     - 108.0 mW (T32's whole run: 256.3 mW)
+     - 257.3 mW, 225.6 mW of it in the macros' own figures
+
+The grid's straps now end 1.8 um below the slices, and the VSS drop under the slices' last row
+is gone: both nets read 3.3% at the register files alone, as the drop map of T33e showed for VDD.
+Bench, coverage, gate-level simulation, equivalence, crossings, mutants, DRC, grid, placement,
+macros, the constraint checks and the goals pass. ``--record`` wrote the run's figures to
+``signoff.csv``, in place of T32's.
+
+Flat timing on T34 (``scripts/flat_timing -j 2`` on the run's netlist and SPEF and on S19's, 18
+minutes): func setup -362.1 ps at SS, -117.5 ps at TT, +51.7 ps at FF; hold -38.3 ps at SS, -27.3 ps
+at TT, -31.5 ps at FF; shift hold -38.3, -25.4 and -22.3 ps. Skew within each slice 76.5 ps at SS
+(limit 80); over the block 230.0 ps for clk_core and 174.0 ps for clk_mc at SS (limit 100). The worst
+setup path is again the slice bus into slice 3: ``bus_aux[52]`` into ``u_slice3/in_aux_q[52]``, 889
+ps of it in the HB4xp67 ``u_slice3/hold10629`` behind the input pin. The branch
+``slice-input-hold`` (``runs/top_route.rst``) moves those cells behind the input buffers.
+
+Rule report on T34 (``scripts/rule_report mie_top`` with S19's database): routing, padding, reserved
+tracks, the south pin order and SLVT pass (top 12.8% of 103,717 cells, block 10.1% of 397,141);
+rule 1 fails with 29,090 clock shapes below M5 outside pin access (M4 12,133, M3 11,639, M2 5,318),
+the longest 108.0 um on ``clksram_5_wire_1``.
+
+Scan shift on T34 (``scripts/scan_shift mie_top`` with S19's final netlist): the first attempt
+stopped with no simulation model for ``ICGx1_ASAP7_75t_SL``, since the trim swapped two clock gates
+to SL. With models for the L and SL flavours made from the R one (ee06466), all ten chains pass,
+87,633 scan flops, built in 337 s, 43,458 cycles shifted in 22 s.

@@ -8,38 +8,37 @@ at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, a
 
 ![mie_slice after routing, run S19](runs/images/mie_slice_route.png)
 
-![mie_top after its ECO round and trim, run T33e, with the four slices as abstracts](runs/images/mie_top_route.png)
+![mie_top after two ECO rounds and the trim, run T34, with the four slices as abstracts](runs/images/mie_top_route.png)
 
 The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S19, which `make`
-built in a clean clone (`runs/signoff.rst`). The top has a routed database, final netlist and GDS
-(run T32, with S15's slices) and a whole sign-off run: it passes the functional, equivalence, crossing,
-LVS, DRC, routing and grid checks, but misses setup by 168.4 ps and hold by 61.1 ps, and the clock,
-slew, IR drop and size limits. After one ECO round and the threshold trim (run T33e, with S19's
-slices) the sign-off command's timing checks read setup -90.2 ps on 56 endpoints and hold -45.3 ps. The state of every target is in the table below and every open item is listed in `signoff/pending`.
+built in a clean clone (`runs/signoff.rst`). The top, run T34, was built by `make` in a clean clone
+with S19's slices, through two ECO rounds and the threshold trim to GDS, and had a whole sign-off run
+(SIGNOFF FAIL): it passes the functional, equivalence, crossing, DRC, grid and level checks, misses
+setup by 88.6 ps on 35 endpoints and hold by 21.0 ps, fails routing and LVS on one short at a slice
+corner, and misses the clock, slew, IR drop and size limits. The state of every target is in the
+table below and every open item is listed in `signoff/pending`.
 
 ## Targets
 
 Figures from the sign-off command are from the whole run of `mie_slice` on run S19, which gives
-SIGNOFF PASS (`runs/signoff.rst`, recorded in `runs/signoff.csv`), and from the top's whole run on T32 as routed,
-before an ECO round, and from the timing, clock, electrical and drop checks on T33e, T32 after one ECO
-round and the trim (`runs/signoff.rst`); flat timing and the top's rule report are from T33e with S19's
-slices.
-S19 was built by `make` in a clean clone: its stages ran at four commits whose stage inputs are equal,
-and at adcfb1b make rebuilds none of them. The top's figures still come with S15's slices.
+SIGNOFF PASS, and from the top's whole run on T34 (`runs/signoff.rst`, both recorded in
+`runs/signoff.csv`); flat timing, the top's rule report and its scan shift are from T34 with S19's
+slices. Both were built by `make` in a clean clone, whose stage keys matched those of earlier commits
+with equal stage inputs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.8 ps at SS; top routed: -90.2 ps, 56 endpoints, -1.49 ns (sign-off's slack check; T32 before the ECO round -168.4 ps); flat -442.0 ps | S19, T33e |
-| clk_mc | 800 MHz | top routed: output setup -41.1 ps on `up_rsp_data`, 21 endpoints (sign-off) | T32 |
-| Hold | 10 ps uncertainty | slice routed: +2.5 ps (worst corner); top routed: -45.3 ps at SS on 20 endpoints, -27.4 ps at FF on 130 (sign-off's slack check) | S19, T33e |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.8 ps at SS; top routed: -88.6 ps, 35 endpoints, -0.90 ns (sign-off's slack check); flat -362.1 ps | S19, T34 |
+| clk_mc | 800 MHz | top routed: output setup -41.1 ps on `up_rsp_data`, 21 endpoints (sign-off, T32); in T34 the five worst setup paths that the report lists are all clk_core, and clk_mc's own worst was not read | T32, T34 |
+| Hold | 10 ps uncertainty | slice routed: +2.5 ps (worst corner); top routed: -11.7 ps at SS on 3 endpoints, -21.0 ps at FF on 134 (sign-off's slack check) | S19, T34 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 26.7 ps | S19 |
-| SLVT share | at most 25% of instances | slice 9.1%, top 11.2%, block 9.7%, routed (rule report) | S19, T33e |
-| Skew | 80 ps within a slice, 100 ps over the block | within each slice 76.5 ps at most; over the block 134.6 ps (clk_core) and 180.2 ps (clk_mc) at SS, flat | T33e with S19's slices |
-| Clock-pin slew | 60 ps at TT | slice 53.3 ps at TT (the clocks check passes); top 202.1 ps, 588 of 22,713 pins over | S19, T33e |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.33% on VDD (the ten register files; standard cells 1.1% at most), 22.6% on VSS along one rail under the slices (T32's grid) | S19, T33e |
-| DRC, LVS | no error beyond a stock block's | both levels: DRC, LVS and the routing check pass | S19, T32 |
-| Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 13,362 in S19, top 32,938 in T33e clock shapes below M5), the rest pass | S19, T33e |
+| SLVT share | at most 25% of instances | slice 9.1%, top 12.8%, block 10.1%, routed (rule report) | S19, T34 |
+| Skew | 80 ps within a slice, 100 ps over the block | within each slice 76.5 ps at most; over the block 230.0 ps (clk_core) and 174.0 ps (clk_mc) at SS, flat | T34 with S19's slices |
+| Clock-pin slew | 60 ps at TT | slice 53.3 ps at TT (the clocks check passes); top 178.5 ps, 521 of 22,713 pins over | S19, T34 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.33% on VDD and 3.30% on VSS, both at a register file | S19, T34 |
+| DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top: DRC passes, LVS and the routing check fail on one short at slice 1's south-east corner (7 router violations there) | S19, T34 |
+| Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 13,362 in S19, top 29,090 in T34 clock shapes below M5), the rest pass | S19, T34 |
 | Sustained rate | at least 285 lines per 1000 cycles | 285.6 | bench `test=workload` |
 | Data latency | at most 12 cycles | 7 | bench `test=latency` |
 | Status latency | at most 58 cycles | 55 | bench `test=latency` |
@@ -47,11 +46,11 @@ and at adcfb1b make rebuilds none of them. The top's figures still come with S15
 | Cold-walk status latency | reported only | 495 cycles from request, 55 from the data's last beat | bench `test=latency` |
 | Coverage | 90% of lines and of branches | slice 98.87% and 98.64% (S15); top 97.27% and 96.48% | `runs/coverage.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 28 of 30 and 17 of 20 (S15); top 28 of 30 and 15 of 20 (5c5b6e6) | `runs/mutants.rst` |
-| Gate-level simulation | every bench run on both netlists | all runs pass on both levels' synthesized and final netlists | S19, T32, `runs/signoff.rst` |
+| Gate-level simulation | every bench run on both netlists | all runs pass on both levels' synthesized and final netlists | S19, T34, `runs/signoff.rst` |
 | Slice size | about 27,000 cells (estimate) | 68,183 synthesized, 72,562 routed, CB_DEPTH 11 | S15, `runs/size.rst` |
 | Top's own size | about 13,000 cells (estimate), 39,000 at most by the size check | 77,082 by the size check, not met | 5c5b6e6 (run T30), `runs/size.rst` |
 | Control outputs after reset | none unknown (four-state simulation) | all nine known on the RTL and on the synthesized netlists | `runs/simulation_checks.rst` |
-| Scan shift | every chain | every chain passes: both of S19's final netlist, all ten of T33e's with S19's slices | S19, T33e |
+| Scan shift | every chain | every chain passes: both of S19's final netlist, all ten of T34's with S19's slices | S19, T34 |
 
 ## Test command
 
@@ -131,33 +130,26 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top after one ECO round and the threshold trim (run T33e, T32 with S19's slices) misses setup by
-  90.2 ps at SS on 56 endpoints (`u_node_cache.port_zero` into the node data SRAM) and hold by 45.3
-  ps at SS, by the sign-off command with the slice's views. Flat timing gives -442.0 ps on the slice
-  bus into slice 3's inputs, where a hold delay cell that the slice put between its input pin and
-  input buffer drives the wire inside the slice, and the block's skew is 134.6 ps (clk_core) and
-  180.2 ps (clk_mc) against 100. 588 register clock pins exceed the clock slew limit (202.1 ps at
-  TT): the tree builder's clustering lets leaves stretch along long, narrow gated nets, and a leaf
-  partition step that shares flip-flops out among a parent's leaves by location cut the leaves over
-  60 um from 615 to 194 on T34's placement; it is not merged or routed (`runs/top_route.rst`).
-  clk_mc's port registers spread 110.6 ps against 62.5. Slew (101 pins), IR drop (VDD 3.33% at the
-  ten register files, whose M4 supply bars meet only one or two M5 straps each; VSS 22.6% on T32's
-  grid, fixed in the grid script) and the size bound are missed too (`runs/signoff.rst`).
-- Run T34, the top built by `make` from its grid stage on in a clean clone at 2f463c2 (S19's slices,
-  the new grid), routed with no violation. Its first ECO round took setup from -189.5 to -156.8 ps
-  (TNS -39.2 to -11.3 ns) and hold at FF from -64.2 to -22.1 ps on its own extraction, with 2 router
-  violations at slice corners; the second round, the trim, the final stage and a whole sign-off run
-  are still to come (`runs/top_route.rst`).
-- The slice is signed off as `make` builds it (run S19): the ECO rounds route the whole slice again,
-  which moved setup by about 20 ps either way a round (S18 ended at -29.9 ps), and the threshold
-  trim after them (`flow/8_trim.tcl`) swapped 36 cells to faster flavours on the routed extraction
-  without touching a wire, for +7.8 ps. `make signoff` has not run from a clean checkout to the end:
-  S19's stages ran in one clone at four commits with equal stage inputs, and at 2f463c2 make would
-  route the slice again, since `flow/routing.tcl` changed (the slice's routing is the same). The
-  top is built by make in run T34, which was in its ECO rounds when this was written.
-- Rule 1 fails on both levels: 13,362 clock-tree shapes below M5 in the slice (run S19; S15 had 11,192), mostly jogs
-  next to the pins of clock buffers and delay chains of abutting buffers, and 32,938 at the top (run
-  T33e; T30 had 33,038), the longest 106.4 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
+- The top, run T34, built by `make` in a clean clone with S19's slices through two ECO rounds and
+  the threshold trim, misses setup by 88.6 ps at SS on 35 endpoints and hold by 21.0 ps at FF, by the
+  sign-off command with the slice's views. Its routing keeps 7 violations at slice 1's south-east
+  corner after the second ECO round, one of them a short that LVS reports. Flat timing gives -362.1
+  ps on the slice bus into slice 3's inputs, where a hold delay cell that the slice put between its
+  input pin and input buffer drives the wire inside the slice, and the block's skew is 230.0 ps
+  (clk_core) and 174.0 ps (clk_mc) against 100. 521 register clock pins exceed the clock slew limit
+  (178.5 ps at TT), since the tree builder's clustering lets leaves stretch along long, narrow gated
+  nets. Port registers spread 120.5 ps (clk_mc) and 84.9 ps (clk_core), slew misses on 68 pins, and
+  both supply nets drop 3.3% at the register files (`runs/signoff.rst`).
+- Fixes for the slice inputs, the clock leaves and the register files' supply are merged on the
+  branch `t35`, each tried at one stage (runs X35, X38 and X39 in `runs/top_route.rst`); neither
+  level has been rebuilt with them.
+- `make signoff` has not run from a clean checkout to the end in one go. The slice (S19) and the top
+  (T34) were built by `make` in one clone, stage by stage at commits with equal stage inputs. At main
+  the slice's routing key differs (`flow/routing.tcl` gained an argument whose slice value is
+  unchanged); rerouting it in a copy of that build gave byte-identical routed and first-ECO databases.
+- Rule 1 fails on both levels: 13,362 clock-tree shapes below M5 in the slice (run S19), mostly jogs
+  next to the pins of clock buffers and delay chains of abutting buffers, and 29,090 at the top (run
+  T34), the longest 108.0 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
 - The top's own logic is 77,082 cells by the size check against a bound of 39,000 (`runs/size.rst`).
 - Mutant survivors that the bars allow are listed in `runs/mutants.rst`.
 - The reset epoch that the protocol models call for on read tags is not built. Until it is, the
