@@ -250,10 +250,10 @@ rule-report-faults: $(mie_slice_OUT)/final.gds $(mie_top_OUT)/final.gds
 
 # Flat timing reads the netlists and parasitics that the sign-off command writes for each level.
 flat-timing:
-	scripts/flat_timing -s build/signoff/mie_slice -t build/signoff/mie_top -o $(BUILD)/flat_timing
+	scripts/flat_timing -s $(BUILD)/signoff/mie_slice -t $(BUILD)/signoff/mie_top -o $(BUILD)/flat_timing
 
 flat-timing-faults:
-	scripts/flat_timing_faults $(BUILD)/flat_timing_faults -s build/signoff/mie_slice -t build/signoff/mie_top
+	scripts/flat_timing_faults $(BUILD)/flat_timing_faults -s $(BUILD)/signoff/mie_slice -t $(BUILD)/signoff/mie_top
 
 # Both levels to GDS, the sign-off command on the slice and then the top, and the project's own checks.
 # It takes hours and runs outside CI.
