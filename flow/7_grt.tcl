@@ -77,6 +77,37 @@ set setup_repair [dict get {
   mie_top {-skip_last_gasp -repair_tns 0 -max_passes 4}
 } $design]
 
+# INPUT PINS
+# Hold repair put its delay cell between the input pin and the input buffer on 373 of the slice's 381
+# inputs (run S19). At the top that cell then takes the slice bus's slow edge: flat timing of T33e
+# gave 980 ps for one HB4xp67 at slice 3's in_tag[1] and -442 ps of setup, which the slice's views do
+# not show. The nets from the input pins to their buffers are held while hold is repaired, so the
+# delay goes behind the input buffer.
+proc hold_input_nets {hold} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [set net [$bterm getNet]] eq "NULL"} continue
+    if {[$net getSigType] in {CLOCK POWER GROUND}} continue
+    lappend nets [$net getName]
+  }
+  if {$hold} {
+    set_dont_touch [get_nets $nets]
+  } else {
+    unset_dont_touch [get_nets $nets]
+  }
+}
+
+proc repair_hold {} {
+  global design
+  if {$design eq "mie_slice"} {
+    hold_input_nets 1
+  }
+  repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
+  if {$design eq "mie_slice"} {
+    hold_input_nets 0
+  }
+}
+
 if {!$resume} {
   set started [clock seconds]
   unset_case_analysis [get_ports scan_en]
@@ -85,7 +116,7 @@ if {!$resume} {
   repair_timing -setup {*}$setup_repair
   # T25's hold fell from -10.5 ps here to -77.6 ps on the first global routes, but a margin of 40 ps
   # at the top stopped this repair at its buffer limit (RSZ-0060, 20% of the cells).
-  repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
+  repair_hold
   detailed_placement
   check_placement -verbose
   dict set step_seconds placed_repair [expr {[clock seconds] - $started}]
@@ -135,7 +166,7 @@ repair_timing -setup {*}$setup_repair
 # (the router's callback met nets that it did not know). So the top leaves its last hold misses to
 # the ECO stage.
 if {$design ne "mie_top"} {
-  repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
+  repair_hold
 }
 route_changes 7_grt_congestion_timing.rpt
 # Incremental routing after repair lets some clock nets above the leaf level onto M3 and M4 (a 35 um
