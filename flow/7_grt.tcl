@@ -82,13 +82,22 @@ set setup_repair [dict get {
 # inputs (run S19). At the top that cell then takes the slice bus's slow edge: flat timing of T33e
 # gave 980 ps for one HB4xp67 at slice 3's in_tag[1] and -442 ps of setup, which the slice's views do
 # not show. The nets from the input pins to their buffers are held while hold is repaired, so the
-# delay goes behind the input buffer.
+# delay goes behind the input buffer. Scan inputs reach their first flip-flop without a buffer and
+# stay open to repair: held as well, they kept -98.2 ps of hold at SS (run X36).
 proc hold_input_nets {hold} {
   set nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [set net [$bterm getNet]] eq "NULL"} continue
     if {[$net getSigType] in {CLOCK POWER GROUND}} continue
-    lappend nets [$net getName]
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      lappend nets [$net getName]
+    }
   }
   if {$hold} {
     set_dont_touch [get_nets $nets]
