@@ -41,6 +41,90 @@ foreach obstruction $strap_stops {
   odb::dbObstruction_destroy $obstruction
 }
 
+# REGISTER FILE STRAPS
+# The register files' supply is eighteen M4 bars per net across each file, and the core's M5 straps at
+# a 5.4 um pitch cross a file once or twice: run T33e's sign-off read 3.33% of static drop on VDD at
+# the ten files against 2%, and 1.1% at the worst standard cell. Each file gets its own M5 straps, as
+# wide as the core's, one net every 0.54 um in turn on the M5 track grid, each with two VIA45 cuts 58
+# nm apart (as pdngen puts them on the core's straps) on every bar of its net. A strap keeps 72 nm,
+# the wide-metal spacing, from any other supply strap. The M6 straps reach them through connect_layers
+# below. With such straps every 1.08 um per net over T33e's files, a drop what-if read 1.58%.
+proc add_regfile_straps {master_name step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set m5 [$tech findLayer M5]
+  set via [$tech findVia VIA45]
+  set grid [$block findTrackGrid $m5]
+  lassign [$grid getGridPatternX 0] track_origin track_count track_pitch
+  set half_width [expr {round(0.06 * $dbu)}]
+  set keep [expr {2 * $half_width + round(0.072 * $dbu)}]
+  set cut_offset [expr {round(0.029 * $dbu)}]
+  set step [expr {round($step * $dbu)}]
+  # Centres of the supply straps already on M5.
+  set taken {}
+  foreach net_name {VDD VSS} {
+    foreach shape [supply_shapes $net_name M5] {
+      lassign $shape x0 y0 x1 y1
+      lappend taken [list [expr {($x0 + $x1) / 2}] $y0 $y1]
+    }
+  }
+  set straps 0
+  set cuts 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set box [$inst getBBox]
+    set bars {}
+    foreach net_name {VDD VSS} {
+      set iterm [$inst findITerm $net_name]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "M4"} continue
+          dict lappend bars $net_name [placed_box $inst [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+        }
+      }
+    }
+    # The bars of both nets span the same width; straps stay inside it.
+    lassign [lindex [dict get $bars VDD] 0] bar_x0 - bar_x1 -
+    set low [expr {$bar_x0 + $half_width}]
+    set high [expr {$bar_x1 - $half_width}]
+    set index 0
+    for {set target $low} {$target <= $high} {incr target $step} {
+      set net_name [lindex {VDD VSS} [expr {$index % 2}]]
+      incr index
+      set track [expr {int(ceil(double($target - $track_origin) / $track_pitch))}]
+      set center [expr {$track_origin + $track * $track_pitch}]
+      if {$center > $high} continue
+      set clear 1
+      foreach strap $taken {
+        lassign $strap x y0 y1
+        if {abs($x - $center) < $keep && $y1 > [$box yMin] && $y0 < [$box yMax]} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} continue
+      set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+      odb::dbSBox_create $wire $m5 [expr {$center - $half_width}] [$box yMin] [expr {$center + $half_width}] [$box yMax] STRIPE
+      lappend taken [list $center [$box yMin] [$box yMax]]
+      incr straps
+      foreach bar [dict get $bars $net_name] {
+        lassign $bar - y0 - y1
+        set y [expr {($y0 + $y1) / 2}]
+        odb::dbSBox_create $wire $via [expr {$center - $cut_offset}] $y STRIPE
+        odb::dbSBox_create $wire $via [expr {$center + $cut_offset}] $y STRIPE
+        incr cuts 2
+      }
+    }
+  }
+  return [list $straps $cuts]
+}
+lassign [add_regfile_straps fakeregfile_64x64 0.54] regfile_straps regfile_cuts
+if {!$regfile_straps} {
+  error "pdn_mie_top.tcl: no register file strap was added"
+}
+puts "Register file straps: $regfile_straps M5 straps, $regfile_cuts VIA45 cuts"
+
 # NARROW STRAPS
 # M7 runs over the whole die and meets the slices' M6 supply pins. M6 runs over the strip and the
 # node cache column only, since the slices block it. M7 straps stand 1.024 um apart: at 2.048 um, run
