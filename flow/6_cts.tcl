@@ -22,6 +22,37 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  }
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A net that drives clock buffers or gates besides flip-flops feeds other groups, which a delay in
+# front of its driver would make late too.
+proc only_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![is_flop [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # MACRO CLOCK PINS
 # The tree builder puts SRAMs and hardened blocks on a tree of their own, which clocks the SRAMs
 # well ahead of the registers. Their clock pins leave the net while the tree is built. The SRAMs
@@ -54,6 +85,14 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 dict set step_seconds clock_tree_synthesis [expr {[clock seconds] - $started}]
+
+# LEVEL STEPS
+# A level's own steps on the built tree, before it is timed and balanced, stand in flow/cts_LEVEL.tcl,
+# which the stage's key hashes for that level alone. They add their report lines to level_report.
+set level_report {}
+if {[file exists flow/cts_$design.tcl]} {
+  source flow/cts_$design.tcl
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -75,17 +114,6 @@ proc mean_latency {pins} {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$total / [llength $pins]}]
-}
-
-proc clock_input {inst} {
-  set master [[$inst getMaster] getName]
-  if {[string match BUF* $master]} {
-    return [$inst findITerm A]
-  }
-  if {[string match ICG* $master]} {
-    return [$inst findITerm CLK]
-  }
-  return ""
 }
 
 # The clock port that a net's clock comes from, through buffers and clock gates.
@@ -131,26 +159,6 @@ proc insert_delay {input count {cell ""}} {
     set input [$buffer findITerm A]
     incr delay_buffers
   }
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# A net that drives clock buffers or gates besides flip-flops feeds other groups, which a delay in
-# front of its driver would make late too.
-proc only_flops {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && ![is_flop [$iterm getInst]]} {
-      return 0
-    }
-  }
-  return 1
 }
 
 # Moves the flip-flops on a clock net behind a new buffer placed among them, and returns that
@@ -504,6 +512,7 @@ dict for {net pins} [leaf_groups] {
 }
 set latencies [lsort -real $latencies]
 set report [open $out/reports/6_cts.rpt w]
+puts $report [join $level_report \n]
 puts $report [join $trim_report \n]
 puts $report "delay buffers $delay_buffers"
 puts $report [join $sram_report \n]

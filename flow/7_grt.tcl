@@ -38,6 +38,12 @@ lassign [dict get {mie_slice {0.2 0.4} mie_top {0.0 0.15}} $design] adjustment p
 set_global_routing_layer_adjustment M2-$top_layer $adjustment
 set_global_routing_layer_adjustment M2 $pin_adjustment
 
+# A level's own global-routing settings (region reserves and the like) stand in flow/grt_LEVEL.tcl,
+# which the keys of this stage and of the ECO stage hash for that level alone; both stages read it.
+if {[file exists flow/grt_$design.tcl]} {
+  source flow/grt_$design.tcl
+}
+
 # A routing left with overflow is kept under another name for inspection, and stops the stage. The
 # router writes its congestion report only when edges overflow.
 proc check_overflow {report} {

@@ -117,6 +117,12 @@ set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
 lassign [dict get {mie_slice {0.2 0.4} mie_top {0.0 0.15}} $design] adjustment pin_adjustment
 set_global_routing_layer_adjustment M2-$top_layer $adjustment
 set_global_routing_layer_adjustment M2 $pin_adjustment
+
+# A level's own global-routing settings (region reserves and the like) stand in flow/grt_LEVEL.tcl,
+# read by the global-routing stage as well (flow/7_grt.tcl).
+if {[file exists flow/grt_$design.tcl]} {
+  source flow/grt_$design.tcl
+}
 global_route -start_incremental
 
 # Each of those leaves' drivers takes the next drive up, since the limit at TT is 60 ps.
