@@ -235,7 +235,17 @@ foreach inst [$block getInsts] {
 # layout again on those guides. Routing only the changed nets on the routed layout left four million
 # violations in the router's first pass and stopped on a broken net (S11's first ECO attempt), and a
 # fresh global route brought a third of the repaired misses back (S11).
-global_route -end_incremental -allow_congestion
+# The router writes its congestion report only where edges overflow; the count goes into the round's
+# report, since the detailed router's last violations at the top sat where the guides were crowded.
+file delete $out/reports/${to}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/${to}_congestion.rpt
+set overflow 0
+if {[file exists $out/reports/${to}_congestion.rpt]} {
+  set source [open $out/reports/${to}_congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $source]]
+  close $source
+}
+puts $report "global routing after repair: $overflow overflowed edges"
 puts $report [format "repair changed %d cells" [llength $changed]]
 set cleared 0
 foreach net [$block getNets] {
