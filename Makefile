@@ -18,6 +18,12 @@ LEVELS := mie_slice mie_top
 mie_slice_BLOCKS :=
 mie_top_BLOCKS := mie_slice
 
+# The stage whose routed database the threshold trim reads: the top's last ECO round is followed by a
+# routing repair (flow/8_reroute.tcl), with its own bound on the router's iterations.
+mie_slice_ROUTED := 8_eco
+mie_top_ROUTED := 8_reroute
+REROUTE_ITERATIONS ?= 32
+
 KIT_SCRIPTS := flow/kit.tcl flow/common.tcl
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -c
@@ -78,7 +84,10 @@ $$($(1)_OUT)/keys/8_route.key: $$($(1)_OUT)/keys/7_grt.key FORCE
 $$($(1)_OUT)/keys/8_eco.key: $$($(1)_OUT)/keys/8_route.key FORCE
 	@scripts/content_key $$@ "$(ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_eco.tcl flow/repair.tcl flow/wire_rc.tcl flow/routing.tcl constraints/$(1).func.sdc $(wildcard flow/grt_$(1).tcl)
 
-$$($(1)_OUT)/keys/8_trim.key: $$($(1)_OUT)/keys/8_eco.key FORCE
+$$($(1)_OUT)/keys/8_reroute.key: $$($(1)_OUT)/keys/8_eco.key FORCE
+	@scripts/content_key $$@ "$(ROUTE_THREADS) $(REROUTE_ITERATIONS)" $$< $(KIT_SCRIPTS) flow/8_reroute.tcl flow/routing.tcl
+
+$$($(1)_OUT)/keys/8_trim.key: $$($(1)_OUT)/keys/$($(1)_ROUTED).key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/8_trim.tcl constraints/$(1).func.sdc
 
 $$($(1)_OUT)/keys/9_final.key: $$($(1)_OUT)/keys/8_trim.key $$(call block_gds,$(1)) FORCE
@@ -120,11 +129,14 @@ $$($(1)_OUT)/8_eco_1.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_route.odb
 $$($(1)_OUT)/8_eco.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_eco_1.odb
 	$$(call run,$(1),8_eco_2,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
 
+$$($(1)_OUT)/8_reroute.odb: $$($(1)_OUT)/keys/8_reroute.key $$($(1)_OUT)/8_eco.odb
+	$$(call run,$(1),8_reroute,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) REROUTE_FROM=8_eco REROUTE_TO=8_reroute REROUTE_ITERATIONS=$(REROUTE_ITERATIONS) $(OPENROAD) flow/8_reroute.tcl)
+
 # The threshold trim chooses its swaps on the routed extraction in one session and applies them in
 # another, since extraction drops the router's patches from the database in memory.
-$$($(1)_OUT)/8_trim.odb: $$($(1)_OUT)/keys/8_trim.key $$($(1)_OUT)/8_eco.odb
-	$$(call run,$(1),8_trim_choose,$$($(1)_ENV) TRIM=choose TRIM_FROM=8_eco TRIM_TO=8_trim $(OPENROAD) flow/8_trim.tcl)
-	$$(call run,$(1),8_trim_apply,$$($(1)_ENV) TRIM=apply TRIM_FROM=8_eco TRIM_TO=8_trim $(OPENROAD) flow/8_trim.tcl)
+$$($(1)_OUT)/8_trim.odb: $$($(1)_OUT)/keys/8_trim.key $$($(1)_OUT)/$($(1)_ROUTED).odb
+	$$(call run,$(1),8_trim_choose,$$($(1)_ENV) TRIM=choose TRIM_FROM=$($(1)_ROUTED) TRIM_TO=8_trim $(OPENROAD) flow/8_trim.tcl)
+	$$(call run,$(1),8_trim_apply,$$($(1)_ENV) TRIM=apply TRIM_FROM=$($(1)_ROUTED) TRIM_TO=8_trim $(OPENROAD) flow/8_trim.tcl)
 
 $$($(1)_OUT)/final.gds: $$($(1)_OUT)/keys/9_final.key $$($(1)_OUT)/8_trim.odb
 	$$(call run,$(1),9_final,$$($(1)_ENV) $(OPENROAD) flow/9_final.tcl)
@@ -141,7 +153,7 @@ $$($(1)_OUT)/abstract/$(1).lef: $$($(1)_OUT)/keys/abstract.key $$($(1)_OUT)/fina
 
 $$(foreach corner,SS TT FF,$$($(1)_OUT)/abstract/$(1)_$$(corner).lib): $$($(1)_OUT)/abstract/$(1).lef
 
-.PHONY: $(addsuffix -$(1),synth floorplan pdn scan place cts grt route eco trim final abstract images)
+.PHONY: $(addsuffix -$(1),synth floorplan pdn scan place cts grt route eco reroute trim final abstract images)
 synth-$(1): $$($(1)_OUT)/1_synth.v
 floorplan-$(1): $$($(1)_OUT)/2_floorplan.odb
 pdn-$(1): $$($(1)_OUT)/3_pdn.odb
@@ -151,6 +163,7 @@ cts-$(1): $$($(1)_OUT)/6_cts.odb
 grt-$(1): $$($(1)_OUT)/7_grt.odb
 route-$(1): $$($(1)_OUT)/8_route.odb
 eco-$(1): $$($(1)_OUT)/8_eco.odb
+reroute-$(1): $$($(1)_OUT)/8_reroute.odb
 trim-$(1): $$($(1)_OUT)/8_trim.odb
 final-$(1): $$($(1)_OUT)/final.gds
 abstract-$(1): $$($(1)_OUT)/abstract/$(1).lef
