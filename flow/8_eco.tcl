@@ -170,8 +170,11 @@ unset_dont_use $weak_cells
 # to its register, where it drove the rest of the wire at 283 ps of slew and the path missed setup
 # by 202 ps once routed. The fast corner goes first, then the slow one: the slice's rebuild S17 met
 # hold at FF and missed it at SS by 3.9 ps on two scan inputs, where the clock's skew outgrew the path.
+# The top's last round mends to 10 ps above zero: its routing moves every wire, and in run T34 the
+# second round's mending to zero read -14.6 ps at FF on 111 endpoints once routed again.
+set hold_margin [expr {$design eq "mie_top" && $to eq "8_eco" ? 10.0 : 0.0}]
 foreach corner {FF SS} {
-  lassign [mend_hold {HB1xp67_ASAP7_75t_R 0 0} 40.0 4 0 $corner] mended unmendable
+  lassign [mend_hold {HB1xp67_ASAP7_75t_R 0 0} 40.0 4 $hold_margin $corner] mended unmendable
   puts $report [format "hold mending at %s: %d delay cells, %d endpoints left for want of setup slack" $corner $mended $unmendable]
 }
 
