@@ -66,9 +66,10 @@ Other targets:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels to GDS, the sign-off command on the slice and then the top, and the project's own checks below; hours, outside CI |
+| `make signoff` | both levels to GDS, the sign-off command on the slice (beside the top's build) and then on the top, and the project's own checks below; hours, outside CI |
 | `make place-mie_slice`, `make final-mie_slice`, `make abstract-mie_slice` | one level through placement, to GDS, and the slice's LEF and Liberty views (one corner a session) |
 | `make eco-mie_slice` | two ECO rounds on the routed slice: repair on the routed extraction, hold mending, routing again on the kept global routes |
+| `make reroute-mie_top` | the top's routing repair after its last ECO round: the detailed router again on the routed database, wires and guides kept |
 | `make BLOCK_BUILD=DIR ...` | take the top's hardened blocks as they stand in another build folder |
 | `make rule-report` | rules 1 to 3, the south pin order, SLVT share and utilization on both routed levels |
 | `make flat-timing` | both levels flat in one session per mode and corner, with skew within each slice and over the block |
@@ -119,7 +120,7 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 | `tb/` | the top-level self-checking testbench |
 | `model/` | BLAKE3 and transaction-level reference models in Python, Murphi models in `model/murphi/` |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's own steps in files named after the level (`floorplan_`, `pdn_`, `cts_`; the routing stages also read a `grt_` file where one exists) |
 | `designs/`, `signoff/` | sign-off configuration, locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, protocol models |
