@@ -17,8 +17,6 @@ set_parasitic_estimates
 source flow/wire_rc.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_mode func
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 # The placers keep no padding in the database, so this stage sets it again: without it, four padded
 # cells that repair resized or added touched a neighbour in run S11.
@@ -79,8 +77,14 @@ proc misses {} {
   return $count
 }
 
+# The port budgets are set against the register whose clock arrives nearest the mean, so the mode is
+# read on the routed extraction, as sign-off reads it. Read on the estimate, with no wire on the tree,
+# it took another reference, and S20's round saw +1.1 ps of hold at FF where sign-off found -9.6 ps
+# on the slice's inputs.
 set report [open $out/reports/$to.rpt w]
 extract_both_corners ${to}_before
+read_mode func
+set_propagated_clock [all_clocks]
 puts $report [slack_line "routed:"]
 
 set found [misses]

@@ -62,14 +62,16 @@ if {$::env(TRIM) eq "apply"} {
 read_db $out/$from.odb
 read_timing_views {SS TT FF}
 set ::clock_tree_built 1
-read_mode func
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out/8_trim.spef
 foreach corner {SS TT FF} {
   read_spef -corner $corner $out/8_trim.spef
 }
+# The mode is read on the extraction, since the port budgets take their reference register from the
+# routed clock arrivals (see the ECO stage).
+read_mode func
+set_propagated_clock [all_clocks]
 
 proc setup_line {} {
   set total 0.0
