@@ -1,13 +1,11 @@
 source flow/common.tcl
 
-# ROUTING REPAIR ON THE ROUTED DATABASE
-# The top's ECO rounds end their detailed routing after 24 iterations, and in run T34 the second round
-# left 7 violations at slice 1's south-east corner, which no later stage routed again. This stage runs
-# the detailed router once more on the last round's routed database (REROUTE_FROM), wires and guides
-# kept: the router reads the routed nets as they stand, checks the whole layout in its first iteration
-# and searches and repairs where its markers are, and it stops after the first iteration that leaves
-# none. It runs whatever the last round's count, since a round that found nothing to repair writes no
-# count of its own.
+# ROUTING REPAIR
+# The top's ECO rounds stop their detailed routing after 24 iterations, and in run T34 the second
+# round left 7 violations at slice 1's south-east corner. Here the detailed router runs once more on
+# the last round's routed database, with its wires, fill and guides as they stand, as
+# OpenROAD-flow-scripts does after antenna repair. The stage runs whatever the round's count, since
+# a round that found nothing to repair writes no count.
 
 set from $::env(REROUTE_FROM)
 set to $::env(REROUTE_TO)
