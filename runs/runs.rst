@@ -826,3 +826,18 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 12.77% (trim report)
      - 1,114 s; ECO rounds 9,201 s and 8,957 s, trim 697 s
      - ``top_route.rst``, ``signoff.rst``
+   * - S20
+     - ``mie_slice``
+     - 16585a9, built by ``make signoff`` in an empty build folder
+     - two ECO rounds, threshold trim, final database, GDS and views; whole sign-off run
+     - 73,455 (trim report)
+     - 117.07 x 231.12
+     - -4.0 after the trim (its extraction); +7.1 at sign-off
+     - -0.004 after the trim
+     - +1.05 in the flow; -9.6 at sign-off (10 input endpoints)
+     - none
+     - 0 after routing and after both ECO rounds
+     - 12,131.2
+     - 9.04% (trim report)
+     - 1,056 s; ECO rounds 2,396 s and 2,270 s
+     - ``signoff.rst``

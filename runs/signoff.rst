@@ -638,3 +638,76 @@ Scan shift on T34 (``scripts/scan_shift mie_top`` with S19's final netlist): the
 stopped with no simulation model for ``ICGx1_ASAP7_75t_SL``, since the trim swapped two clock gates
 to SL. With models for the L and SL flavours made from the R one (ee06466), all ten chains pass,
 87,633 scan flops, built in 337 s, 43,458 cycles shifted in 22 s.
+
+Run S20: the slice built by ``make signoff`` in an empty build folder
+--------------------------------------------------------------------
+
+The machine was replaced and every earlier build folder was lost, so ``make signoff`` ran in a clean
+clone at 16585a9 with an empty build folder. That commit adds the slice's input hold (hold repair
+at global routing leaves the nets from the input pins to their input buffers alone, run X39 in
+``runs/top_route.rst``), the top's register-file straps and leaf partition, a routing-repair stage
+for the top, and runs the slice's sign-off beside the top's build. The slice's stages, on 4 threads
+and 8 for routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - synthesis to scan
+     - 241 s
+     - 16,230 flip-flops on two chains of 8,115
+   * - 5_place
+     - 1,056 s
+     - 68,247 cells, 48.7% utilization, SL 8.9%; +0.9 ps at SS (ideal clocks)
+   * - 6_cts
+     - 243 s
+     - 1,659 delay buffers; flip-flops at 532.2 to 588.7 ps, spread 56.5 ps (placement estimate)
+   * - 7_grt
+     - 1,047 s
+     - no overflow; after repair +7.6 ps setup at SS, hold +11.9 ps at SS and -3.2 ps at FF
+   * - 8_route
+     - 2,428 s
+     - no violation
+   * - 8_eco_1, 8_eco_2
+     - 2,396 s and 2,270 s
+     - after the second round's routing -4.8 ps setup at SS on 3 endpoints, hold +1.05 ps at FF; no
+       router violation in either round
+   * - trim, final, GDS and views
+     - 561 s
+     - 6 cells swapped, -4.0 ps on one endpoint; SL 9.04% of 73,455 cells
+
+``signoff run signoff/mie_slice.toml -D build=build --out build/signoff/mie_slice -j 6``, 1,707 s
+beside the top's build: SIGNOFF FAIL, 26 checks pass and slack fails. Setup +7.1 ps at SS, clock-pin
+slew 52.9 ps at TT, port skew 28.9 ps, IR drop 0.52%, power 37.7 mW, wire 788,400 um; DRC, LVS,
+routing, gate-level simulation, equivalence, coverage (98.87% lines, 98.47% branches) and mutants
+pass. The lock check did not run (the clone had no lock folder beside it); the lock passes in CI.
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.009579 ns (at least 0), in_addr[3] to in_addr_q[3]$_DFF_P_/D; 10 of 32874 endpoints miss, by 0.02697 ns in all
+   fail hold/func/SS: -0.004223 ns (at least 0), in_addr[3] to in_addr_q[3]$_DFF_P_/D; 1 of 32874 endpoints miss, by 0.004223 ns in all
+
+The misses are the input bus's hold paths, which S19 met through the delay cells at its input pins.
+The ECO rounds saw +1.05 ps on the same layout. The port budgets are set against the register whose
+clock arrives nearest the mean (``at_mean_arrival``), and the ECO stage and the trim read the mode
+before the routed extraction, when the clock tree has no wire, so they took another reference
+register than sign-off does. Run X41 read S20's trimmed database and extraction at FF both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode read
+     - Reference register
+     - Hold at ``in_addr_q[3]``
+   * - before the extraction (the stages at 16585a9)
+     - ``u_commit_buffer.g_line[5].u_line.line[108]``
+     - +1.82 ps
+   * - after it (e8c13e5)
+     - ``u_mac.g_message[0].u_message.head[209]``
+     - -9.98 ps
+
+Both stages now read the mode after the extraction (e8c13e5), so their hold mending sees what
+sign-off sees. Run S21 takes S20's routed database through the two ECO rounds, the trim and the
+views at that commit; the top that is being built beside it (T35) still takes S20's views.

@@ -18,6 +18,13 @@ setup by 88.6 ps on 35 endpoints and hold by 21.0 ps, fails routing and LVS on o
 corner, and misses the clock, slew, IR drop and size limits. The state of every target is in the
 table below and every open item is listed in `signoff/pending`.
 
+`make signoff` has since run from an empty build folder at 16585a9, which adds the slice's input
+hold, the top's register-file straps and leaf partition, and a routing-repair stage for the top. Its
+slice, run S20, fails only hold in its whole sign-off run (-9.6 ps at FF on 10 input-bus endpoints),
+because the ECO rounds and the trim took the port budgets' reference register before the routed
+extraction. They read it after the extraction from e8c13e5 (`runs/signoff.rst`, "Run S20"). The top
+of that build, T35, had not finished when these records were written.
+
 ## Targets
 
 Figures from the sign-off command are from the whole run of `mie_slice` on run S19, which gives
@@ -30,7 +37,7 @@ with equal stage inputs.
 |---|---|---|---|
 | clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.8 ps at SS; top routed: -88.6 ps, 35 endpoints, -0.90 ns (sign-off's slack check); flat -362.1 ps | S19, T34 |
 | clk_mc | 800 MHz | top routed: output setup -41.1 ps on `up_rsp_data`, 21 endpoints (sign-off, T32); in T34 the five worst setup paths that the report lists are all clk_core, and clk_mc's own worst was not read | T32, T34 |
-| Hold | 10 ps uncertainty | slice routed: +2.5 ps (worst corner); top routed: -11.7 ps at SS on 3 endpoints, -21.0 ps at FF on 134 (sign-off's slack check) | S19, T34 |
+| Hold | 10 ps uncertainty | slice routed: +2.5 ps (worst corner), -9.6 ps at FF on 10 input endpoints in S20; top routed: -11.7 ps at SS on 3 endpoints, -21.0 ps at FF on 134 (sign-off's slack check) | S19, S20, T34 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 26.7 ps | S19 |
 | SLVT share | at most 25% of instances | slice 9.1%, top 12.8%, block 10.1%, routed (rule report) | S19, T34 |
@@ -141,13 +148,12 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   (178.5 ps at TT), since the tree builder's clustering lets leaves stretch along long, narrow gated
   nets. Port registers spread 120.5 ps (clk_mc) and 84.9 ps (clk_core), slew misses on 68 pins, and
   both supply nets drop 3.3% at the register files (`runs/signoff.rst`).
-- Fixes for the slice inputs, the clock leaves and the register files' supply are merged on the
-  branch `t35`, each tried at one stage (runs X35, X38 and X39 in `runs/top_route.rst`); neither
-  level has been rebuilt with them.
-- `make signoff` has not run from a clean checkout to the end in one go. The slice (S19) and the top
-  (T34) were built by `make` in one clone, stage by stage at commits with equal stage inputs. At main
-  the slice's routing key differs (`flow/routing.tcl` gained an argument whose slice value is
-  unchanged); rerouting it in a copy of that build gave byte-identical routed and first-ECO databases.
+- The fixes for the slice inputs, the clock leaves and the register files' supply are on main
+  (runs X35, X38 and X39 in `runs/top_route.rst`). The slice built with them, S20, misses hold on its
+  input bus at sign-off, and the flow fix for that (e8c13e5) has not yet been through a slice's sign-off.
+  The top's routing-repair stage (`flow/8_reroute.tcl`) has not yet run on a top.
+- `make signoff` has not yet run to its end in one go. At 16585a9 it built the slice and ran its
+  sign-off (S20), and the top T35 was still being built when these records were written.
 - Rule 1 fails on both levels: 13,362 clock-tree shapes below M5 in the slice (run S19), mostly jogs
   next to the pins of clock buffers and delay chains of abutting buffers, and 29,090 at the top (run
   T34), the longest 108.0 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
