@@ -156,7 +156,11 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   sign-off (S20), and the top T35 was still being built when these records were written.
 - Rule 1 fails on both levels: 13,362 clock-tree shapes below M5 in the slice (run S19), mostly jogs
   next to the pins of clock buffers and delay chains of abutting buffers, and 29,090 at the top (run
-  T34), the longest 108.0 um on an SRAM clock wire. The slices' clock trunk keeps to M5 and M6.
+  T34), the longest 108.0 um on an SRAM clock wire; S20's slice has 15,133. The slices' clock trunk
+  keeps to M5 and M6. The branch `clock-layers` routes the slice's trunk nets first and alone, with M2
+  to M4 obstructed outside the cells they reach, and holds their wires while the rest is routed. On a
+  clock-only copy of the slice that left 3,132 shapes, none longer than 1.7 um, so the rule still
+  fails; the full slice has not been routed that way (`runs/slice_clock_trunks.rst` on that branch).
 - The top's own logic is 77,082 cells by the size check against a bound of 39,000 (`runs/size.rst`).
 - Mutant survivors that the bars allow are listed in `runs/mutants.rst`.
 - The reset epoch that the protocol models call for on read tags is not built. Until it is, the
