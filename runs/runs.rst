@@ -841,3 +841,18 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 9.04% (trim report)
      - 1,056 s; ECO rounds 2,396 s and 2,270 s
      - ``signoff.rst``
+   * - T35
+     - ``mie_top``
+     - 16585a9, built by ``make signoff`` in an empty build folder, S20's slice views
+     - detailed routing; the first ECO round was running when this row was written
+     - 88,658 at placement
+     - 592.06 x 333.72
+     - -119.6 after repair at global routing
+     - -24.0 at global routing
+     - -90.3 at SS and -60.8 at FF after repair at global routing
+     - none
+     - 0 after routing (3,998 s on 8 threads)
+     - 14,294.5 at placement
+     - 7.6% at placement
+     - 1,079 s
+     - ``signoff.rst``
