@@ -50,7 +50,9 @@ up_req_last      in    1     Last beat of the request
 
 A read and a reserved request are one beat. A write and a config request are two beats, beat 1 with
 last high. Opcode, tag and address are taken from beat 0. The beats of one request are accepted in
-order, and the home agent may insert idle cycles between them.
+order, and the home agent may insert idle cycles between them. Once up_req_valid is high the home agent
+holds it high, with the beat unchanged, until the beat is accepted. A tag must not be reused until the
+last response to its request has been sent.
 
 Upstream response (clk_core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,8 +112,13 @@ dn_rsp_last      in    1     Last beat of the response
 ================ ===== ===== ============================================================
 
 The controller answers every accepted read with two beats, in any order between different tags, but
-never interleaves the beats of two responses. Outside reset the engine keeps dn_rsp_ready high except
-for short stalls while its response buffer is full.
+never interleaves the beats of two responses. It may leave idle cycles between the two beats of a
+response. Once dn_rsp_valid is high the controller holds it high, with the beat unchanged, until the
+beat is accepted.
+
+Outside reset the engine keeps dn_rsp_ready high, except that it takes no first beat while its 32-line
+response buffer is full. Such a stall has no bound, because up_rsp_ready held low keeps the buffer
+full.
 
 Side band (clk_core)
 ~~~~~~~~~~~~~~~~~~~~
@@ -125,11 +132,13 @@ sb_addr      out   30    Line address of the event
 sb_lost      out   1     At least one event from the same source was dropped before this one
 ============ ===== ===== ================================================================
 
-The side band has no back-pressure. Each slice and the node cache queue up to four events. An event
-that finds its queue full is dropped, and the next event reported from that source carries sb_lost.
-For mac_fail sb_addr is the data line address. For rebase_fail it is the address of the line whose
-counter overflowed (a data line, or a child tree line for an upper-tree overflow). For tree_fail it is
-the address of the tree line that failed.
+The side band has no back-pressure. Each slice and the node cache queue up to four events. A slice
+raises mac_fail and rebase_fail for its data lines and tree_fail for the leaf lines that it fills. The
+node cache raises tree_fail for L1 to L3 lines and for the leaf lines that it re-signs, and rebase_fail
+for upper-tree overflows. An event that finds its queue full is dropped, and the next event reported
+from that source carries sb_lost. For mac_fail sb_addr is the data line address. For rebase_fail it is
+the address of the line whose counter overflowed (a data line, or a child tree line for an upper-tree
+overflow). For tree_fail it is the address of the tree line that failed.
 
 Configuration
 -------------
@@ -144,22 +153,22 @@ Register Name       Contents
 1        RANGE      Beat 0: bits 1:0 protected region (the range starts at line address
                     region * 2^28), bits 60:32 range size in lines (0 to 2^28, 0 disables
                     protection), bits 102:96 tree base (the tree region starts at line address
-                    tree base * 2^23). Beat 1 is ignored.
+                    tree base * 2^23). Other bits and beat 1 are ignored.
 2        ROOTS_LO   Root counters 0 to 7. Root k is in bits 64k+63 to 64k of the 512-bit
                     request data, so roots 0 to 3 are in beat 0 and roots 4 to 7 in beat 1.
 3        ROOTS_HI   Root counters 8 to 15, in the same layout
 ======== ========== =======================================================================
 
-Any other register number is answered with config done and status error, and changes nothing. A
-reserved request (opcode 3) is answered the same way. A size above 2^28 lines is taken as 2^28. Any KEY
-write counts as a loaded key, including an all-zero one. Software must place the tree region outside the
-protected range and must not access it upstream. An upstream access to it is handled as an unprotected
-line, with no order against the engine's own tree traffic.
+Any other register number is answered with config done and status error, and changes nothing. A reserved
+request (opcode 3) is ordered and answered like a config request to an unknown register. A size above
+2^28 lines is taken as 2^28. Any KEY write counts as a loaded key, including an all-zero one. Software
+must place the tree region outside the protected range and must not access it upstream. An upstream
+access to it is handled as an unprotected line, with no order against the engine's own tree traffic.
 
 A config request waits until every older request in every slice has received its last response, and
-younger requests wait until its config done has been sent. Loading KEY or RANGE invalidates every cached
-tree line without writing it back, and resets the four slices' counter caches. Loading roots alone keeps
-the caches. After reset the key, range and roots are zero.
+younger requests wait until its config done has been sent. Loading KEY or RANGE leaves the roots
+unchanged, invalidates every cached tree line without writing it back, and resets the four slices'
+counter caches. Loading roots alone keeps the caches. After reset the key, range and roots are zero.
 
 Counter tree and MAC
 --------------------
@@ -183,8 +192,9 @@ line). Every tree line has one format. Bits 63:0 hold the base and bits 64 + 7k 
 delta k, for k from 0 to 63. Counter k of the line is base + delta k, a 64-bit sum.
 
 A counter of zero means that the line below was never written. A data line under a zero counter is
-returned with status ok and is not checked. A tree line under a zero counter is taken as all zeros
-without being read. Zero roots therefore start an empty tree.
+returned with status ok and is not checked. A tree line under a zero counter is taken as all zeros. Its
+read may still be issued while its parent line is being fetched, and that data is then dropped. Zero
+roots therefore start an empty tree.
 
 The MAC of a line is bits 27:0 of output word 0 of the BLAKE3 compression function (7 rounds)
 with these inputs:
@@ -223,11 +233,12 @@ a tree line on its path fails its check  poison, tree_fail for the tree line
 Writes
 ~~~~~~
 
-A write outside the protected range is sent downstream unchanged and answered with write done ok. A
-write inside it raises its counter by one, signs the line with the new counter and sends it downstream,
-then answers write done ok. A write under a tree line that fails its check, at any level of its path, is
-not sent and is answered with status error. Each failed check of a fetched tree line raises one tree_fail
-event, and the line is not installed, so a later request fetches and checks it again.
+A write outside the protected range is sent downstream unchanged and answered with write done ok once it
+has been accepted at dn_req_. A write inside it raises its counter by one, signs the line with the new
+counter and sends it downstream, then answers write done ok once the write has been accepted at dn_req_.
+A write under a tree line that fails its check, at any level of its path, is not sent and is answered
+with status error. Each failed check of a fetched tree line raises one tree_fail event, and the line is
+not installed, so a later request fetches and checks it again.
 
 When a delta would pass 127 its leaf line is rebased. The base rises by the smallest delta and every
 delta falls by it, so no counter changes and no other request sees the rebase. When the smallest delta
@@ -296,16 +307,19 @@ be asserted in any order and overlap.
 Event                           Behaviour
 =============================== ============================================================
 rst_core_n alone                Clears the engine's state, key, range and roots. Requests in
-                                flight are lost without responses. up_req_ready and
-                                up_rsp_valid stay low, and sb_valid stays low, from the first
-                                synchronized reset cycle until initialization ends, at most
-                                300 clk_core cycles after the reset pin rises. The channel
-                                side finishes a downstream write whose beat 0 has been
-                                accepted, drops responses to reads issued before the reset,
-                                and sends no new downstream read until those responses have
-                                arrived.
-rst_mc_n alone                  Clears the channel side. dn_req_valid and dn_rsp_ready stay
-                                low while it is in reset. The core side finishes a read data
+                                flight are lost without responses. up_req_ready, up_rsp_valid
+                                and sb_valid are low from the second clk_core edge after
+                                rst_core_n falls until initialization ends, at most 300
+                                clk_core cycles after the reset pin rises. The channel side
+                                finishes a downstream write whose beat 0 has been accepted,
+                                drops responses to reads issued before the reset, and sends
+                                no new downstream read until those responses have arrived. A
+                                read counts as issued before the reset if it leaves dn_req_
+                                at or before the second clk_mc edge after rst_core_n falls,
+                                or is offered at dn_req_ in the cycle after that edge.
+rst_mc_n alone                  Clears the channel side. dn_req_valid and dn_rsp_ready are
+                                low from the second clk_mc edge after rst_mc_n falls and
+                                while it stays low. The core side finishes a read data
                                 response whose beat 0 has been sent, keeps every request that
                                 was not accepted at dn_req_ and every read whose response did
                                 not arrive, and sends them again after the reset. Nothing is
@@ -313,6 +327,6 @@ rst_mc_n alone                  Clears the channel side. dn_req_valid and dn_rsp
 both                            As rst_core_n alone, and the channel side holds no state.
 =============================== ============================================================
 
-A request accepted at dn_req_ is never sent again. A read sent again after a clk_mc reset returns the
+A write accepted at dn_req_ is never sent again. A read sent again after a clk_mc reset returns the
 data of the line as it was when the read was first issued, because a later write to the same line is
 not sent until every older read of that line has been answered.

@@ -212,8 +212,6 @@ We also had to settle these points, which the models then held.
   signed under the new counter. The line becomes a written line with unknown data.
 - The node cache re-signs a child whose old counter is zero as an all-zero line under
   the new counter, because a nonzero counter makes the next fill read DRAM.
-- After a ``clk_mc`` reset a write whose accept did not reach the core is sent again.
-  The second copy is harmless, because no younger request to that line has left.
 - The controller discards a half write on its own reset. A write counts as accepted at
   its second beat.
 - The signing order that matters is the order in which lines leave for DRAM, not the
@@ -232,3 +230,6 @@ What the models leave out
   the 14-cycle start rate are not modeled.
 - The pipeline model has no fills, evicts or resets. The message model does not time
   the pipeline.
+- At a ``clk_mc`` reset the message model loses the write accepts still in the crossing
+  and sends those writes again. The design keeps its count of accepted lines through
+  ``rst_mc_n``, and that count is not modeled.

@@ -143,12 +143,14 @@ node_tag             out   8      Returned with the NODE answer
 job_done             out   1      Upper-tree job result valid (pulse, no back-pressure)
 job_id               out   8      Job id
 job_mac              out   28     MAC of the job's line
-event_valid,         out/in 1     Side-band event
+event_valid,         out/in 1     Side-band event. The top holds event_ready high outside reset.
 event_ready
 event_kind           out   2      1 mac_fail, 2 tree_fail, 3 rebase_fail
 event_addr           out   30     Line address
 idle                 out   1      No entry in use, no buffered message, no job
 ==================== ===== ====== ===================================================================
+
+After ``rst_n`` rises the top sends a slice no message until its ``idle`` output is high.
 
 Input bus
 ~~~~~~~~~
@@ -170,14 +172,16 @@ Kind  Name      Beats  Rule
 4     CONFIG    2      KEY or RANGE register, broadcast. Sent only while every slice is idle.
 ===== ========= ====== ==============================================================================
 
+Fields not listed for a kind are ignored.
+
 Downstream request bus
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each slice has its own 128-bit bus to the downstream request queue. A read is one transfer and a write
 four, sent back to back. The top acknowledges lines in the order the slice sent them, with one
 ``dn_accept`` pulse per line once that line's last beat has been accepted at ``dn_req_``. After a clk_mc
-reset the top pulses ``mc_restart`` once the crossing is usable again. The slice then sends again every
-line that it has not seen acknowledged, in its original order, and every read whose DATA has not
+reset the top pulses ``mc_restart`` once the crossing is usable again. The slice then sends again,
+oldest entry first, every line that it has not seen acknowledged and every read whose DATA has not
 arrived. Such a read is sent with ``dn_forward`` high, because its data never went upstream.
 
 The top takes every transfer into a two-place buffer beside its slice, ahead of the arbiter, because
@@ -185,7 +189,8 @@ the slice outputs arrive late in the cycle. ``dn_ready`` is high while the buffe
 in the next cycle, so a slice can hand over up to two transfers before its line is granted. While the
 channel side restarts, ``dn_ready`` stays low between lines and the lines left in the buffers are granted
 and dropped, since the slices send them again. ``mc_restart`` is pulsed only when every buffer is empty
-and no slice is part way through a line.
+and no slice is part way through a line. ``dn_ready`` is low in the cycle of the ``mc_restart`` pulse
+and in the four cycles after it.
 
 Engine tags
 ~~~~~~~~~~~
