@@ -6,6 +6,7 @@ module mie_leaf_cache (
   input  logic [1:0]   slice_id,
 
   // CONFIGURATION
+  input  logic         key_loaded,
   input  logic [1:0]   range_region,
   input  logic [28:0]  range_size,
   input  logic [6:0]   tree_base,
@@ -84,6 +85,10 @@ module mie_leaf_cache (
   localparam logic [1:0] COPY_NONE = 2'd0;
   localparam logic [1:0] COPY_REQUEST = 2'd1;
   localparam logic [1:0] COPY_LEAF = 2'd2;
+
+  function automatic logic in_range(input logic [29:0] address);
+    return (address[29:28] == range_region) && ({1'b0, address[27:0]} < range_size);
+  endfunction
 
   // COUNTER STAGE STATE SEEN BY OTHER STEPS
   typedef enum logic [4:0] {
@@ -504,7 +509,7 @@ module mie_leaf_cache (
   assign t_set = t_addr[12:8];
   assign t_line_tag = t_addr[27:13];
   assign pin_set = t_set;
-  assign request_protected = (request_addr[29:28] == range_region) && ({1'b0, request_addr[27:0]} < range_size);
+  assign request_protected = key_loaded && in_range(request_addr);
   assign request_take = (tag_state == TAG_IDLE) & !invalidate_pending & request_valid & init_done;
   assign fill_failed_ready = !invalidate_pending;
 

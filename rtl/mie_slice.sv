@@ -140,6 +140,7 @@ module mie_slice #(
 
   // CONFIGURATION
   logic [255:0] key;
+  logic         key_loaded;
   logic [1:0]   range_region;
   logic [28:0]  range_size;
   logic [6:0]   tree_base;
@@ -148,14 +149,17 @@ module mie_slice #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       key <= '0;
+      key_loaded <= 1'b0;
       range_region <= '0;
       range_size <= '0;
       tree_base <= '0;
       reinit <= 1'b0;
     end else begin
       reinit <= config_beat && (in_addr_q[3:0] == REGISTER_KEY || in_addr_q[3:0] == REGISTER_RANGE);
-      if (config_beat && in_addr_q[3:0] == REGISTER_KEY)
+      if (config_beat && in_addr_q[3:0] == REGISTER_KEY) begin
         key <= in_data_q;
+        key_loaded <= 1'b1;
+      end
       if (config_beat && in_addr_q[3:0] == REGISTER_RANGE) begin
         range_region <= in_data_q[1:0];
         range_size <= in_data_q[60:32];
@@ -366,6 +370,7 @@ module mie_slice #(
     .rst_n                (reset_n),
     .scan_en              (scan_en),
     .slice_id             (slice_id),
+    .key_loaded           (key_loaded),
     .range_region         (range_region),
     .range_size           (range_size),
     .tree_base            (tree_base),
