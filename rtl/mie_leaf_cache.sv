@@ -781,6 +781,7 @@ module mie_leaf_cache (
   logic [7:0]  c_difference;
   logic [7:0]  c_small;
   logic [5:0]  c_index;             // scan, rebase and re-sign position
+  logic        c_resign_more;       // the next index of the re-sign is inside the range
   logic [5:0]  c_pipe_index;
   logic        c_pipe_valid;
   logic [6:0]  c_pipe_delta;
@@ -860,7 +861,7 @@ module mie_leaf_cache (
         c_release_port = (c_min == 7'd0) & (slot_in_use | resign_live);
       end
       COUNTER_RESIGN_ALLOC: begin
-        c_release_engine = allocated & (c_index != 6'd63) & (free_entries < 5'd2);
+        c_release_engine = allocated & c_resign_more & (free_entries < 5'd2);
       end
       COUNTER_FINAL_WRITEBACK: begin
         c_release_engine = c_writeback_sent & held_by_counter;
@@ -1102,8 +1103,11 @@ module mie_leaf_cache (
           if (held_by_counter)
             counter_state <= COUNTER_RESIGN_EXTRACT;
         end
+        // The lines of a group inside the range are its first indices, because the range starts on
+        // a region boundary, so the re-sign ends at the last of them and skips the rest.
         COUNTER_RESIGN_EXTRACT: begin
           c_delta <= line_delta;
+          c_resign_more <= (c_index != 6'd63) && in_range({c_addr[29:8], c_index + 6'd1, c_addr[1:0]});
           alloc_kind <= KIND_RESIGN;
           alloc_address <= {c_addr[29:8], c_index, c_addr[1:0]};
           alloc_up_tag <= '0;
@@ -1123,7 +1127,7 @@ module mie_leaf_cache (
         COUNTER_RESIGN_ALLOC: begin
           if (allocated) begin
             c_index <= c_index + 6'd1;
-            if (c_index == 6'd63)
+            if (!c_resign_more)
               counter_state <= COUNTER_RESIGN_FINAL;
             else if (free_entries >= 5'd2)
               counter_state <= COUNTER_RESIGN_EXTRACT;
