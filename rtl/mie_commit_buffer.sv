@@ -50,6 +50,7 @@ module mie_commit_buffer #(
   input  logic [6:0]   query_slot,
   output logic         slot_fill_pending,
   output logic         slot_fill_failed,
+  output logic         slot_fill_unverified, // a fill on the slot has not passed its check
   output logic         slot_in_use,
   input  logic [4:0]   pin_set,
   output logic [3:0]   pinned_ways,
@@ -915,6 +916,7 @@ module mie_commit_buffer #(
   always_ff @(posedge clk) begin
     slot_fill_pending <= |(slot_match & live & is_fill & ~installed & ~fill_failed) || (allocate && alloc_kind == KIND_FILL && alloc_slot == query_slot);
     slot_fill_failed <= |(slot_match & live & fill_failed);
+    slot_fill_unverified <= |(slot_match & live & is_fill & (~checked | fill_failed)) || (allocate && alloc_kind == KIND_FILL && alloc_slot == query_slot);
     slot_in_use <= |(slot_match & has_slot) || (alloc_has_slot && alloc_slot == query_slot);
     resign_live <= |(live & is_resign) || (allocate && alloc_kind == KIND_RESIGN);
     for (int way = 0; way < 4; way++) begin
@@ -1020,6 +1022,7 @@ module mie_commit_buffer #(
   vector_t retire_vector;
   vector_t link_vector;
   logic    link_kind;
+  logic    link_failed;
 
   // A NODE answer writes a counter through the same port as an allocation, which then waits a cycle.
   logic [63:0] counter_value;
@@ -1030,6 +1033,7 @@ module mie_commit_buffer #(
   assign free_entries = 5'((INDEX_BITS+1)'(CB_DEPTH) - count);
   assign retire_vector = head_vector & {CB_DEPTH{retire}};
   assign link_kind = (alloc_kind == KIND_READ || alloc_kind == KIND_WRITE) && alloc_protected;
+  assign link_failed = |(link_vector & fill_failed);
 
   always_comb begin
     for (int entry = 0; entry < CB_DEPTH; entry++) begin
@@ -1109,7 +1113,8 @@ module mie_commit_buffer #(
         signed_line[entry] <= 1'b0;
         fill_link[entry] <= link_kind && (|link_vector);
         fill_vector[entry] <= first_one(link_vector);
-        tree_poisoned[entry] <= alloc_poisoned;
+        // A fill that has already failed can retire on this edge and take the link with it.
+        tree_poisoned[entry] <= alloc_poisoned || (link_kind && link_failed);
         mac_failed[entry] <= 1'b0;
         superseded[entry] <= 1'b0;
         low_present[entry] <= 1'b0;

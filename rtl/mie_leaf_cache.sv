@@ -46,6 +46,7 @@ module mie_leaf_cache (
   output logic [6:0]   query_slot,
   input  logic         slot_fill_pending,
   input  logic         slot_fill_failed,
+  input  logic         slot_fill_unverified,
   input  logic         slot_in_use,
   output logic [4:0]   pin_set,
   input  logic [3:0]   pinned_ways,
@@ -494,6 +495,7 @@ module mie_leaf_cache (
   logic [6:0]      t_slot;
   logic [14:0]     t_victim_tag;
   logic            t_evict;
+  logic            t_hit;
   logic [3:0]      t_write_mask;
   logic [3:0][63:0] t_new_word;
   logic            invalidate_pending;
@@ -643,6 +645,7 @@ module mie_leaf_cache (
               t_slot <= {t_set, decide_way};
               t_victim_tag <= t_tag[decide_way];
               t_evict <= !decide_hit && valid_now[decide_way] && t_dirty[decide_way];
+              t_hit <= decide_hit;
               t_write_mask <= decide_mask;
               for (int way = 0; way < 4; way++) begin
                 if (2'(way) == decide_way) begin
@@ -691,7 +694,9 @@ module mie_leaf_cache (
             end
             if (t_write_mask == '0)
               tag_state <= TAG_HOLD;
-            if (t_write_mask != '0 && invalidate_pending && t_write_way_slot == invalidate_slot && t_write_way_slot == t_slot)
+            // Only a new line replaces the one being invalidated. A hit on the failed line keeps the
+            // invalidation pending, or the line would stay valid.
+            if (t_write_mask != '0 && invalidate_pending && t_write_way_slot == invalidate_slot && t_write_way_slot == t_slot && !t_hit)
               invalidate_pending <= 1'b0;
           end
           TAG_HOLD: begin
@@ -774,6 +779,7 @@ module mie_leaf_cache (
   logic [7:0]  c_up_tag;
   logic        c_request_slot;
   logic        c_poison;
+  logic        c_failure;            // fill failure reported on the counter stage's slot
   logic        c_settle;
   logic [6:0]  c_delta;
   logic        c_forward_valid;
@@ -805,6 +811,7 @@ module mie_leaf_cache (
   assign counter_port_request = (counter_state == COUNTER_PORT) | c_fast;
   assign counter_engine_request = (counter_state == COUNTER_LOOKUP) | (counter_state == COUNTER_RESIGN_LOOKUP);
   assign c_difference = c_forward_valid ? (c_forward_low - line_base[7:0]) : {1'b0, c_delta};
+  assign c_failure = fill_failed_valid & c_active & c_protected & (c_slot == fill_failed_slot);
 
   always_comb begin
     case (counter_state)
@@ -857,8 +864,8 @@ module mie_leaf_cache (
         c_release_port = allocated;
       end
       COUNTER_SCAN_DECIDE: begin
-        c_release_engine = (c_min == 7'd0) & (slot_in_use | resign_live);
-        c_release_port = (c_min == 7'd0) & (slot_in_use | resign_live);
+        c_release_engine = !c_poison & ((c_min == 7'd0) | slot_fill_unverified) & (slot_in_use | resign_live);
+        c_release_port = !c_poison & ((c_min == 7'd0) | slot_fill_unverified) & (slot_in_use | resign_live);
       end
       COUNTER_RESIGN_ALLOC: begin
         c_release_engine = allocated & c_resign_more & (free_entries < 5'd2);
@@ -903,7 +910,7 @@ module mie_leaf_cache (
       if (rebase_event_taken)
         rebase_event_valid <= 1'b0;
 
-      if (fill_failed_valid && c_active && c_protected && c_slot == fill_failed_slot)
+      if (c_failure)
         c_poison <= 1'b1;
 
       if (allocated)
@@ -953,7 +960,8 @@ module mie_leaf_cache (
             c_request_slot <= t_request_slot;
             c_slot <= t_slot;
             c_protected <= t_protected;
-            c_poison <= t_poison;
+            // The tag stage misses a failure reported in the cycle it hands over the request.
+            c_poison <= t_protected && (t_poison || (fill_failed_valid && t_slot == fill_failed_slot));
             c_settle <= 1'b1;
             if (c_fast) begin
               alloc_kind <= t_write ? KIND_WRITE : KIND_READ;
@@ -1035,12 +1043,12 @@ module mie_leaf_cache (
         COUNTER_ADD: begin
           alloc_counter <= adder_sum;
           alloc_unchecked <= adder_sum == 64'd0;
-          alloc_poisoned <= c_poison;
+          alloc_poisoned <= c_poison || c_failure;
           alloc_armed <= 1'b1;
           counter_state <= COUNTER_ALLOC;
         end
         COUNTER_ALLOC: begin
-          alloc_poisoned <= c_poison;
+          alloc_poisoned <= c_poison || c_failure;
           if (allocated)
             counter_state <= COUNTER_IDLE;
         end
@@ -1056,8 +1064,14 @@ module mie_leaf_cache (
           else
             counter_state <= COUNTER_SCAN_DECIDE;
         end
+        // A rebase or re-sign waits until the leaf line has passed its check, and a failed line
+        // ends the write with its poisoned allocation.
         COUNTER_SCAN_DECIDE: begin
-          if (c_min != 7'd0) begin
+          if (c_poison) begin
+            alloc_poisoned <= 1'b1;
+            alloc_armed <= 1'b1;
+            counter_state <= COUNTER_ALLOC;
+          end else if (c_min != 7'd0 && !slot_fill_unverified) begin
             c_index <= '0;
             c_rebasing <= 1'b1;
             counter_state <= COUNTER_REBASE;

@@ -340,6 +340,7 @@ module mie_slice #(
   logic [6:0]   query_slot;
   logic         slot_fill_pending;
   logic         slot_fill_failed;
+  logic         slot_fill_unverified;
   logic         slot_in_use;
   logic [4:0]   pin_set;
   logic [3:0]   pinned_ways;
@@ -404,6 +405,7 @@ module mie_slice #(
     .query_slot           (query_slot),
     .slot_fill_pending    (slot_fill_pending),
     .slot_fill_failed     (slot_fill_failed),
+    .slot_fill_unverified (slot_fill_unverified),
     .slot_in_use          (slot_in_use),
     .pin_set              (pin_set),
     .pinned_ways          (pinned_ways),
@@ -512,6 +514,7 @@ module mie_slice #(
     .query_slot           (query_slot),
     .slot_fill_pending    (slot_fill_pending),
     .slot_fill_failed     (slot_fill_failed),
+    .slot_fill_unverified (slot_fill_unverified),
     .slot_in_use          (slot_in_use),
     .pin_set              (pin_set),
     .pinned_ways          (pinned_ways),
