@@ -22,7 +22,8 @@ RTL := \
   $(REPO)/rtl/mie_commit_buffer.sv \
   $(REPO)/rtl/mie_slice.sv
 
-TESTS := basic ordering fill_evict rate latency integrity rebase resign jobs restart random reconfigure
+TESTS := basic ordering fill_evict rate latency integrity rebase resign jobs restart random reconfigure \
+  fill_fail leaf_fail_overflow resign_range_end key_missing
 
 VERILATOR_FLAGS := --binary --timing -j 4 --top-module slice_tb -Wno-fatal -Wno-LATCH -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -O2 --unroll-count 8
 

@@ -174,25 +174,27 @@ module slice_tb;
   longint cycle = 0;
   int     passed = 0;
   int     failed = 0;
+  int     failures_shown = 20;
 
   function automatic void check(input bit condition, input string message);
     if (condition) begin
       passed++;
     end else begin
       failed++;
-      if (failed <= 20)
+      if (failed <= failures_shown)
         $display("FAIL cycle %0d: %s", cycle, message);
     end
   endfunction
 
   // CONFIGURATION MODEL
   logic [255:0] key_model = '0;
+  bit           key_loaded_model = 1'b0;
   logic [1:0]   region_model = '0;
   logic [28:0]  size_model = '0;
   logic [6:0]   tree_base_model = '0;
 
   function automatic bit is_protected(input logic [29:0] address);
-    return address[29:28] == region_model && {1'b0, address[27:0]} < size_model;
+    return key_loaded_model && address[29:28] == region_model && {1'b0, address[27:0]} < size_model;
   endfunction
 
   function automatic logic [29:0] leaf_address(input logic [19:0] index);
@@ -294,6 +296,8 @@ module slice_tb;
         rebase_fail_expected++;
         for (int k = 0; k < 64; k++) begin
           sibling = {address[29:8], 6'(k), address[1:0]};
+          if (!is_protected(sibling))
+            continue;
           entry.data = latest(sibling);
           entry.counter = new_base;
           entry.optional = resign_skip.exists(sibling);
@@ -422,8 +426,10 @@ module slice_tb;
     message.data = data;
     message.beats = 2;
     config_queue.push_back(message);
-    if (register_number == 4'd0)
+    if (register_number == 4'd0) begin
       key_model = data[255:0];
+      key_loaded_model = 1'b1;
+    end
     if (register_number == 4'd1) begin
       region_model = data[1:0];
       size_model = data[60:32];
@@ -511,6 +517,12 @@ module slice_tb;
 
   // EVENTS
   int event_counts [4];
+
+  // TRAFFIC WATCH
+  bit dn_forbidden [logic [29:0]];    // lines that must not be read or written downstream
+  bit dn_write_forbidden [logic [29:0]];
+  int tree_traffic = 0;               // node requests and tree lines sent downstream
+  int forbidden_sent = 0;
 
   // NODE MODEL
   typedef struct {
@@ -612,6 +624,13 @@ module slice_tb;
         quarters++;
         dn_burst_open = dn_write && !dn_last;
         if (dn_last) begin
+          bit barred;
+          barred = dn_forbidden.exists(building.addr) || building.write && dn_write_forbidden.exists(building.addr);
+          if (barred)
+            forbidden_sent++;
+          check(!barred, $sformatf("downstream line %08h (write %0d), which must not be sent", building.addr, building.write));
+          if (building.addr[29:23] == tree_base_model)
+            tree_traffic++;
           quarters = 0;
           if (last_accept_due < cycle + accept_delay)
             last_accept_due = cycle + accept_delay;
@@ -686,6 +705,7 @@ module slice_tb;
       // node requests
       if (node_valid && node_ready) begin
         node_request_t request;
+        tree_traffic++;
         request.op = node_op;
         request.index = node_index;
         request.tag = node_tag;
@@ -927,6 +947,32 @@ module slice_tb;
     return data_address(leaf * 64 + k);
   endfunction
 
+  // Leaf line with every delta at common except delta index at single.
+  function automatic logic [511:0] leaf_line(input logic [63:0] base, input logic [6:0] common, input int index, input logic [6:0] single);
+    logic [511:0] line;
+    line[63:0] = base;
+    for (int k = 0; k < 64; k++) begin
+      line[64 + 7*k +: 7] = k == index ? single : common;
+    end
+    return line;
+  endfunction
+
+  // A leaf in memory under a nonzero parent, its data lines signed with its counters.
+  // A broken leaf keeps its contents and has bit 0 of its stored MAC flipped.
+  task automatic place_leaf(input int leaf, input logic [63:0] parent, input logic [511:0] line, input bit broken);
+    logic [29:0] address;
+    logic [29:0] data_line;
+    parent_counter[20'(leaf)] = parent;
+    address = leaf_address(20'(leaf));
+    memory_data[address] = line;
+    memory_mac[address] = reference_mac(key_model, line, parent, address, 3'd1) ^ 28'(broken);
+    for (int k = 0; k < 64; k++) begin
+      data_line = group_address(leaf, k);
+      memory_data[data_line] = memory_read(data_line);
+      memory_mac[data_line] = reference_mac(key_model, memory_data[data_line], line[63:0] + 64'(line[64 + 7*k +: 7]), data_line, 3'd0);
+    end
+  endtask
+
   task automatic test_events();
     int earlier;
     // six failures while the side band is held off: four are kept, two dropped
@@ -1090,12 +1136,142 @@ module slice_tb;
     wait_quiet(20000);
   endtask
 
+  // A second request to the group of a failing leaf fill, swept across the fill's check and retire.
+  // The window is about a cycle wide and moves with latency, so every spacing from 40 to 240 is tried.
+  task automatic test_fill_fail();
+    int          misses;
+    int          earlier_failed;
+    int          earlier_tree;
+    int          leaf;
+    bit          write;
+    logic [29:0] second;
+    for (int variant = 0; variant < 2; variant++) begin
+      write = variant == 1;
+      misses = 0;
+      for (int spacing = 40; spacing <= 240; spacing++) begin
+        leaf = 4096 * (variant + 1) + spacing;
+        place_leaf(leaf, 64'd1048, leaf_line(64'd50000 + 64'(leaf), 7'd9, 11, 7'd30), 1'b1);
+        second = group_address(leaf, 11);
+        if (write)
+          dn_forbidden[second] = 1'b1;
+        earlier_failed = failed;
+        earlier_tree = event_counts[2];
+        issue(1'b0, group_address(leaf, 7), '0, 2'd1);
+        idle_cycles(spacing);
+        issue(write, second, write ? random_line() : '0, write ? 2'd2 : 2'd1);
+        wait_quiet(5000);
+        check(event_counts[2] > earlier_tree, $sformatf("no tree_fail for leaf %0d", leaf));
+        if (failed != earlier_failed) begin
+          misses++;
+          $display("FAIL fill_fail: second request (write %0d) %0d cycles after the read, %0d checks failed", write, spacing, failed - earlier_failed);
+        end
+      end
+      $display("fill_fail: second request (write %0d) missed at %0d of 201 spacings", write, misses);
+    end
+  endtask
+
+  // A write whose delta would pass 127 under a leaf line that fails its check.
+  task automatic test_leaf_fail_overflow();
+    int          leaf;
+    int          earlier_tree;
+    int          earlier_mac;
+    int          earlier_failed;
+    int          earlier_sent;
+    int          earlier_rebase;
+    logic [6:0]  common;
+    for (int variant = 0; variant < 2; variant++) begin
+      leaf = 3000 + variant;
+      common = variant == 0 ? 7'd0 : 7'd5;
+      place_leaf(leaf, 64'd5052, leaf_line(64'd70000, common, 43, 7'd127), 1'b1);
+      for (int k = 0; k < 64; k++) begin
+        dn_forbidden[group_address(leaf, k)] = 1'b1;
+      end
+      earlier_tree = event_counts[2];
+      earlier_mac = event_counts[1];
+      earlier_failed = failed;
+      earlier_sent = forbidden_sent;
+      earlier_rebase = event_counts[3];
+      dn_write_forbidden[leaf_address(20'(leaf))] = 1'b1;
+      issue(1'b1, group_address(leaf, 43), random_line(), 2'd2);
+      wait_quiet(20000);
+      for (int k = 0; k < 64; k++) begin
+        dn_forbidden.delete(group_address(leaf, k));
+        dn_write_forbidden[group_address(leaf, k)] = 1'b1;
+      end
+      check(event_counts[3] == earlier_rebase, $sformatf("%0d rebase_fail events from a leaf that failed its check", event_counts[3] - earlier_rebase));
+      check(event_counts[2] == earlier_tree + 1, $sformatf("%0d tree_fail events for leaf %0d, expected 1", event_counts[2] - earlier_tree, leaf));
+
+      // the failed leaf was not installed, so it is fetched and fails again
+      issue(1'b0, group_address(leaf, 0), '0, 2'd1);
+      issue(1'b1, group_address(leaf, 43), random_line(), 2'd2);
+      issue(1'b0, group_address(leaf, 43), '0, 2'd1);
+      for (int way = 1; way <= 4; way++) begin
+        issue(1'b1, group_address(leaf + 32 * way, 0), random_line(), 2'd0);
+      end
+      wait_quiet(20000);
+      check(event_counts[2] >= earlier_tree + 2, $sformatf("leaf %0d not fetched and checked again", leaf));
+      check(event_counts[1] == earlier_mac, $sformatf("%0d mac_fail events under leaf %0d", event_counts[1] - earlier_mac, leaf));
+      if (failed != earlier_failed)
+        $display("FAIL leaf_fail_overflow: smallest delta %0d, %0d checks failed, %0d group lines sent downstream",
+                 common, failed - earlier_failed, forbidden_sent - earlier_sent);
+    end
+  endtask
+
+  // A range whose end leaves 20 lines of group 10 inside and 44 beyond, and a re-sign of that group.
+  task automatic test_resign_range_end();
+    configure(4'd1, {409'd0, 7'd5, 35'd0, 29'(4 * (64 * 10 + 20)), 30'd0, 2'd2});
+    wait_quiet(2000);
+    for (int k = 20; k < 64; k++) begin
+      dn_forbidden[group_address(10, k)] = 1'b1;
+    end
+    for (int count = 0; count < 130; count++) begin
+      issue(1'b1, group_address(10, 3), random_line(), 2'd0);
+      if (count % 32 == 0)
+        issue(1'b0, group_address(10, 3), '0, 2'd0);
+    end
+    for (int k = 0; k < 20; k++) begin
+      issue(1'b0, group_address(10, k), '0, 2'd0);
+    end
+    wait_quiet(60000);
+    check(rebase_fail_expected == 1, $sformatf("model expects %0d impossible rebases", rebase_fail_expected));
+    check(forbidden_sent == 0, $sformatf("%0d downstream requests for lines beyond the range", forbidden_sent));
+  endtask
+
+  // RANGE loaded after reset with no KEY, then an all-zero KEY.
+  task automatic test_key_missing();
+    int earlier_tree;
+    rst_n <= 1'b0;
+    idle_cycles(4);
+    rst_n <= 1'b1;
+    idle_cycles(2);
+    key_model = '0;
+    key_loaded_model = 1'b0;
+    parent_counter.delete();
+    configure(4'd1, {409'd0, 7'd5, 35'd0, 29'h0100_0000, 30'd0, 2'd2});
+    wait_quiet(2000);
+    earlier_tree = tree_traffic;
+    issue(1'b1, group_address(2, 1), random_line(), 2'd0);
+    issue(1'b0, group_address(2, 1), '0, 2'd0);
+    issue(1'b0, group_address(6, 0), '0, 2'd0);
+    wait_quiet(5000);
+    check(tree_traffic == earlier_tree, $sformatf("%0d tree requests with no key loaded", tree_traffic - earlier_tree));
+
+    configure(4'd0, '0);
+    wait_quiet(2000);
+    earlier_tree = tree_traffic;
+    issue(1'b1, group_address(12, 1), random_line(), 2'd0);
+    issue(1'b0, group_address(12, 1), '0, 2'd0);
+    wait_quiet(5000);
+    check(tree_traffic > earlier_tree, "no tree requests after an all-zero KEY load");
+  endtask
+
   // SEQUENCE
   initial begin
     string test_name;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "basic";
     corrupt_mac = $test$plusargs("corrupt_mac");
+    void'($value$plusargs("failures_shown=%d", failures_shown));
     idle_cycles(2);
     reset_and_configure();
     case (test_name)
@@ -1111,6 +1287,10 @@ module slice_tb;
       "restart":    test_restart();
       "random":     test_random();
       "reconfigure": test_reconfigure();
+      "fill_fail":  test_fill_fail();
+      "leaf_fail_overflow": test_leaf_fail_overflow();
+      "resign_range_end": test_resign_range_end();
+      "key_missing": test_key_missing();
       default:      check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
     check(outstanding == 0, "requests left without responses");
@@ -1120,6 +1300,7 @@ module slice_tb;
     $display("slice %s: %0d reads, %0d writes, %0d jobs, %0d lines written, events %0d/%0d/%0d",
              test_name, reads_done, writes_done, jobs_done, lines_written, event_counts[1], event_counts[2], event_counts[3]);
     $display("slice %s: %0d cycles, %0d passed, %0d failed", test_name, cycle, passed, failed);
+    $display("slice %s: %s", test_name, failed == 0 ? "PASS" : "FAIL");
     if (failed != 0)
       $fatal(1, "slice testbench failed");
     $finish;
