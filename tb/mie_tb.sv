@@ -1643,6 +1643,83 @@ module mie_tb;
     note("REVIEW C6 pass: the read sent again returned the data of its time");
   endtask
 
+  // LINES THAT MUST NOT BE SENT
+  bit barred [address_t];
+  int barred_seen = 0;
+
+  always @(posedge clk_mc) begin
+    if (dn_req_valid && dn_req_ready && dn_req_last && barred.exists(dn_req_addr)) begin
+      barred_seen++;
+      fail($sformatf("downstream request (write %0d) for %h, which must not be sent", dn_req_write, dn_req_addr));
+    end
+  end
+
+  // A range end that cuts leaf group 10 in every slice, and a re-sign of that group in slice 1
+  task automatic test_range_end();
+    address_t hot;
+    int earlier;
+    queue_configuration(run_key, 2'd0, 29'(4 * (64 * 10 + 20)));
+    wait_idle();
+    for (int slot = 20; slot < 64; slot++) begin
+      barred[leaf_line(1, 10, slot)] = 1;
+    end
+    hot = leaf_line(1, 10, 3);
+    for (int n = 0; n < 127; n++) begin
+      void'(write_line(hot, random_line()));
+      if (n % 32 == 31) begin
+        wait_idle();
+      end
+    end
+    wait_settled();
+    earlier = model.resign_count;
+    void'(write_line(hot, random_line()));
+    void'(read_line(hot));
+    for (int slot = 0; slot < 20; slot++) begin
+      void'(read_line(leaf_line(1, 10, slot)));
+    end
+    wait_settled();
+    model.check_events();
+    if (model.resign_count == earlier) begin
+      fail("the group was not re-signed");
+    end
+    note($sformatf("range end: %0d downstream requests for lines beyond the range", barred_seen));
+  endtask
+
+  // RANGE loaded after reset without KEY, then an all-zero KEY
+  task automatic test_key_missing();
+    line_t range;
+    int earlier;
+    assert_core_reset();
+    rst_mc_n = 1'b0;
+    #(reset_length);
+    rst_mc_n = 1'b1;
+    release_core_reset();
+    range = '0;
+    range[60:32] = FULL_RANGE;
+    range[102:96] = TREE_BASE;
+    config_write(REGISTER_RANGE, range);
+    wait_idle();
+    earlier = model.tree_reads_seen + model.tree_writes_seen;
+    void'(write_line(30'h04f5_9da3, random_line()));
+    void'(read_line(30'h04f5_9da3));
+    for (int slice = 0; slice < 4; slice++) begin
+      void'(read_line(line_at(slice, 900)));
+    end
+    wait_settled();
+    if (model.tree_reads_seen + model.tree_writes_seen != earlier) begin
+      fail($sformatf("%0d tree lines sent with no key loaded", model.tree_reads_seen + model.tree_writes_seen - earlier));
+    end
+
+    // the model expects these writes signed under the zero key
+    config_write(REGISTER_KEY, '0);
+    wait_idle();
+    for (int slice = 0; slice < 4; slice++) begin
+      void'(write_line(line_at(slice, 77), random_line()));
+      void'(read_line(line_at(slice, 77)));
+    end
+    wait_settled();
+  endtask
+
   // MAIN
   initial begin
     bench_init();
@@ -1702,6 +1779,8 @@ module mie_tb;
       "reset_both": test_reset(2);
       "power_up": test_power_up();
       "review": test_review();
+      "range_end": test_range_end();
+      "key_missing": test_key_missing();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
