@@ -12,8 +12,10 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 
 # TEST CONTROLS
-# Shift mode times the chains, so scan_en is held high.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode times the chains, so the scan flops' SE pins are held high. The clock gates' SE pins stay
+# free on scan_en: the timer passes no clock edge through an ICG whose SE is held at 1, which would
+# leave every flop behind a gate untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

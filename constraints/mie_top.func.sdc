@@ -27,16 +27,22 @@ set_load 10 [all_outputs]
 # Between the clocks only two-flop synchronizers sample: the FIFO pointers, their ready flags and the
 # reset copies. Their first stages are bounded to one clk_core period, so that the bits of a Gray
 # pointer land within one cycle of each other, and hold is not checked across asynchronous clocks.
+# The exceptions name only the other clock, so each first stage's scan input keeps its setup and hold
+# checks against the previous flop of its chain, which runs on the first stage's own clock.
+set core_first_stages [get_cells -of_objects [all_registers -clock clk_core -clock_pins] -filter "name =~ *first_stage*"]
+set mc_first_stages [get_cells -of_objects [all_registers -clock clk_mc -clock_pins] -filter "name =~ *first_stage*"]
 set first_stages [get_cells *first_stage*]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_core clk_mc}] -to $first_stages
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $mc_first_stages
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_mc] -to $core_first_stages
 # The same synchronizers take the reset pins, which are asynchronous. A reset pin's budget counts
 # from the mean clock arrival at the registers, about 1 ns at SS once the tree is built, and that
 # arrival stays in the path when clock latency is ignored: with a bound of one period the release
 # missed by 738 ps after the tree (run T10). Two periods bound the path; the release has the
 # synchronizer's two stages after it either way.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_core_n rst_mc_n}] -to $first_stages
-# Hold has no meaning between asynchronous clocks, and the bound above covers these paths.
-set_false_path -hold -from [get_clocks {clk_core clk_mc}] -to $first_stages
+# Hold has no meaning between asynchronous clocks, and the bounds above cover these paths.
+set_false_path -hold -from [get_clocks clk_core] -to $mc_first_stages
+set_false_path -hold -from [get_clocks clk_mc] -to $core_first_stages
 # Hold has no meaning for an asynchronous reset pin, and the bound above covers these paths.
 set_false_path -hold -from [get_ports {rst_core_n rst_mc_n}] -to $first_stages
 

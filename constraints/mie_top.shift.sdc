@@ -14,8 +14,10 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
 
 # TEST CONTROLS
-# Shift mode times the chains, so scan_en is held high.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode times the chains, so the scan flops' SE pins are held high. The clock gates' SE pins stay
+# free on scan_en: the timer passes no clock edge through an ICG whose SE is held at 1, which would
+# leave every flop behind a gate untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
 # The tester drives the resets directly in shift mode, so test_mode is held high.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -25,11 +27,22 @@ set_load 10 [all_outputs]
 
 # CLOCK CROSSINGS
 # Between the clocks only two-flop synchronizers sample, and their first stages are bounded to one
-# shift period. Chains never cross between the clocks.
+# shift period. Chains never cross between the clocks, so the exceptions name only the other clock,
+# and each first stage's scan input keeps its setup and hold checks against the previous flop of its
+# chain.
+set core_first_stages [get_cells -of_objects [all_registers -clock clk_core -clock_pins] -filter "name =~ *first_stage*"]
+set mc_first_stages [get_cells -of_objects [all_registers -clock clk_mc -clock_pins] -filter "name =~ *first_stage*"]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to $mc_first_stages
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_mc] -to $core_first_stages
+# The reset pins reach the first stages' data inputs too, which shift does not capture, and keep the
+# bound that they have in functional mode.
 set first_stages [get_cells *first_stage*]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks {clk_core clk_mc}] -to $first_stages
-# Hold has no meaning between asynchronous clocks, and the bound above covers these paths.
-set_false_path -hold -from [get_clocks {clk_core clk_mc}] -to $first_stages
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_mc_n}] -to $first_stages
+# Hold has no meaning between asynchronous clocks, and the bounds above cover these paths.
+set_false_path -hold -from [get_clocks clk_core] -to $mc_first_stages
+set_false_path -hold -from [get_clocks clk_mc] -to $core_first_stages
+# Hold has no meaning for an asynchronous reset pin, and the bound above covers these paths.
+set_false_path -hold -from [get_ports {rst_core_n rst_mc_n}] -to $first_stages
 
 # PORT BUDGETS
 # The tester takes 40% of the shift period on each side of every port, against the port's own clock.
@@ -51,3 +64,9 @@ set_input_delay {*}$core -max $tester $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $tester $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# scan_en reaches the clock gates of both clocks, so it is timed against each.
+set_input_delay {*}$core -max $tester [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$mc -max $tester -add_delay [get_ports scan_en]
+set_input_delay {*}$mc -min 0 -add_delay [get_ports scan_en]
