@@ -76,13 +76,13 @@ $$($(1)_OUT)/keys/6_cts.key: $$($(1)_OUT)/keys/5_place.key $$(call block_libs,$(
 	@scripts/content_key $$@ "" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/6_cts.tcl flow/scan_order.tcl constraints/$(1).func.sdc $(wildcard flow/cts_$(1).tcl)
 
 $$($(1)_OUT)/keys/7_grt.key: $$($(1)_OUT)/keys/6_cts.key FORCE
-	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/7_grt.tcl flow/repair.tcl flow/wire_rc.tcl $(wildcard flow/grt_$(1).tcl)
+	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/7_grt.tcl flow/repair.tcl flow/wire_rc.tcl constraints/$(1).shift.sdc $(wildcard flow/grt_$(1).tcl)
 
 $$($(1)_OUT)/keys/8_route.key: $$($(1)_OUT)/keys/7_grt.key FORCE
 	@scripts/content_key $$@ "$(ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_route.tcl flow/routing.tcl
 
 $$($(1)_OUT)/keys/8_eco.key: $$($(1)_OUT)/keys/8_route.key FORCE
-	@scripts/content_key $$@ "$(ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_eco.tcl flow/repair.tcl flow/wire_rc.tcl flow/routing.tcl constraints/$(1).func.sdc $(wildcard flow/grt_$(1).tcl)
+	@scripts/content_key $$@ "$(ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_eco.tcl flow/repair.tcl flow/wire_rc.tcl flow/routing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(wildcard flow/grt_$(1).tcl)
 
 $$($(1)_OUT)/keys/8_reroute.key: $$($(1)_OUT)/keys/8_eco.key FORCE
 	@scripts/content_key $$@ "$(ROUTE_THREADS) $(REROUTE_ITERATIONS)" $$< $(KIT_SCRIPTS) flow/8_reroute.tcl flow/routing.tcl

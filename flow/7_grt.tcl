@@ -112,8 +112,11 @@ proc hold_input_nets {hold} {
   }
 }
 
-proc repair_hold {} {
-  global design
+# Shift hold is mended after each functional repair, with the same setup margin in both modes, on the
+# estimate that the repair used (placement or global_routing).
+set shift_mending {}
+proc repair_hold {estimate} {
+  global design shift_mending
   if {$design eq "mie_slice"} {
     hold_input_nets 1
   }
@@ -121,6 +124,11 @@ proc repair_hold {} {
   if {$design eq "mie_slice"} {
     hold_input_nets 0
   }
+  lassign [mend_shift_hold HB1xp67_ASAP7_75t_R 30.0 4 "estimate_parasitics -$estimate"] mended unmendable
+  set line [format "shift hold mending on the %s estimate: %d delay cells, %d endpoints left for want of setup slack" \
+    $estimate $mended $unmendable]
+  puts $line
+  lappend shift_mending $line
 }
 
 if {!$resume} {
@@ -131,7 +139,7 @@ if {!$resume} {
   repair_timing -setup {*}$setup_repair
   # T25's hold fell from -10.5 ps here to -77.6 ps on the first global routes, but a margin of 40 ps
   # at the top stopped this repair at its buffer limit (RSZ-0060, 20% of the cells).
-  repair_hold
+  repair_hold placement
   detailed_placement
   check_placement -verbose
   dict set step_seconds placed_repair [expr {[clock seconds] - $started}]
@@ -181,7 +189,7 @@ repair_timing -setup {*}$setup_repair
 # (the router's callback met nets that it did not know). So the top leaves its last hold misses to
 # the ECO stage.
 if {$design ne "mie_top"} {
-  repair_hold
+  repair_hold global_routing
 }
 route_changes 7_grt_congestion_timing.rpt
 # Incremental routing after repair lets some clock nets above the leaf level onto M3 and M4 (a 35 um
@@ -215,11 +223,20 @@ foreach corner {SS FF} {
 dict for {step seconds} $step_seconds {
   puts $report "$step $seconds s"
 }
+foreach line $shift_mending {
+  puts $report $line
+}
 if {$design eq "mie_top"} {
   check_trunk_layers $report
 }
 close $report
 report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > $out/reports/7_grt_paths.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded >> $out/reports/7_grt_paths.rpt
+
+change_mode shift {estimate_parasitics -global_routing}
+set report [open $out/reports/7_grt.rpt a]
+puts $report [mode_slack_line "shift:"]
+close $report
+report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded > $out/reports/7_grt_shift_paths.rpt
 
 write_db $out/7_grt.odb

@@ -22,13 +22,18 @@ set block [ord::get_db_block]
 # cells that repair resized or added touched a neighbour in run S11.
 pad_crowded_cells
 
+proc read_extraction {name} {
+  global out
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
 proc extract_both_corners {name} {
   global out kit_dir
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $out/$name.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $out/$name.spef
-  }
+  read_extraction $name
 }
 
 proc slack_line {label} {
@@ -87,7 +92,18 @@ read_mode func
 set_propagated_clock [all_clocks]
 puts $report [slack_line "routed:"]
 
+# Shift hold misses at ports are left out of the count, since mending never takes a port.
 set found [misses]
+change_mode shift [list read_extraction ${to}_before]
+puts $report [mode_slack_line "routed, shift:"]
+foreach corner {FF SS} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    if {![get_property [get_property $path endpoint] is_port]} {
+      incr found
+    }
+  }
+}
+change_mode func [list read_extraction ${to}_before]
 set slow_leaves [slow_clock_leaves 65e-12]
 incr found [llength $slow_leaves]
 puts $report "clock leaves over 65 ps at SS: [llength $slow_leaves]"
@@ -128,6 +144,13 @@ if {[file exists flow/grt_$design.tcl]} {
   source flow/grt_$design.tcl
 }
 global_route -start_incremental
+
+# SHIFT HOLD
+# Shift hold is mended first, while the extraction is still the layout's own, and functional repair
+# then sees the delay cells. The delay cells keep 40 ps of setup slack in both modes, as the functional
+# mending below does.
+lassign [mend_shift_hold HB1xp67_ASAP7_75t_R 40.0 4 [list read_extraction ${to}_before]] mended unmendable
+puts $report [format "shift hold mending: %d delay cells, %d endpoints left for want of setup slack" $mended $unmendable]
 
 # Each of those leaves' drivers takes the next drive up, since the limit at TT is 60 ps.
 set clock_drives {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -280,4 +303,6 @@ puts $report "detailed_route [expr {[clock seconds] - $started}] s, router viola
 write_db $out/$to.odb
 extract_both_corners ${to}_after
 puts $report [slack_line "after repair:"]
+change_mode shift [list read_extraction ${to}_after]
+puts $report [mode_slack_line "after repair, shift:"]
 close $report

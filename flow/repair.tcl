@@ -91,6 +91,79 @@ proc mend_hold {cells floor rounds margin corner} {
   return [list $mended [dict size $unmendable]]
 }
 
+# SHIFT MODE
+# The stages time the functional mode, which holds scan_en at 0 (and test_mode at the top), so the
+# paths that only shift uses get no hold repair there: scan_en into the clock gates, and at the top the
+# reset pins past the bypassed synchronizers and the chains through the gates at the slices' scan
+# ports. Clearing the timer drops one mode's constraints for the other's and keeps the netlist, the
+# Liberty views and the corners, but not the parasitics, which the script in parasitics restores
+# before the mode is read: the port budgets' reference register is chosen as the mode is read, and
+# chosen without parasitics it moved the slice's worst hold at SS from -102.2 to -107.3 ps.
+# The sign-off helper that the SDCs source keeps a record of the ports whose input delay has a
+# reference pin, and refuses a second such delay on a port; clearing the timer deletes those delays,
+# so their record is emptied as well.
+proc change_mode {mode parasitics} {
+  sta::clear_sta
+  set ::clock_arrival::referenced {}
+  uplevel #0 $parasitics
+  read_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+# Each shift hold miss at FF or SS gets a delay cell (master cell) right in front of its pin, for up
+# to rounds rounds, where the pin keeps floor ps of setup slack in both modes; a pin that only one mode
+# times takes that mode's slack. Each round finds the misses in the shift mode and inserts the cells in
+# the functional one, in which the session ends. Returns the cells inserted and the pins left.
+proc mend_shift_hold {cell floor rounds parasitics} {
+  set mended 0
+  set unmendable {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    change_mode shift $parasitics
+    set names {}
+    foreach corner {FF SS} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path endpoint]
+        if {![get_property $pin is_port]} {
+          dict set names [get_full_name $pin] 1
+        }
+      }
+    }
+    # The paths are stale once a slack is asked for, so the pins' setup slacks are read after them.
+    set misses {}
+    foreach name [dict keys $names] {
+      if {![dict exists $unmendable $name]} {
+        dict set misses $name [get_property [get_pins $name] slack_max]
+      }
+    }
+    change_mode func $parasitics
+    if {![dict size $misses]} break
+    dict for {name shift_setup} $misses {
+      set setup [lsearch -all -inline -regexp [list $shift_setup [get_property [get_pins $name] slack_max]] {^[-0-9.e+]+$}]
+      if {![llength $setup] || [tcl::mathfunc::min {*}$setup] < $floor} {
+        dict set unmendable $name $setup
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list [get_pins $name]] -buffer_name shiftmend_$mended -net_name shiftmend_net_$mended
+      incr mended
+    }
+  }
+  return [list $mended [dict size $unmendable]]
+}
+
+# Worst setup and hold slack and the count of misses at FF and SS in the mode that is read
+proc mode_slack_line {label} {
+  set line $label
+  foreach corner {SS FF} {
+    foreach {kind delay} {setup max hold min} {
+      set count [llength [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+      set slacks [lmap path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {get_property $path slack}]
+      set worst [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : ""}]
+      append line [format " %s %s wns %s ps misses %d;" $corner $kind $worst $count]
+    }
+  }
+  return $line
+}
+
 # BLOCK CLOCK TRUNK
 # The blocks' clock pins, and the nets from the clock port to them: the trunk, its taps and their
 # delay cells.
