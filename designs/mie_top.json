@@ -91,7 +91,9 @@
       "+test=reset_mc",
       "+test=reset_both",
       "+test=power_up",
-      "+test=review"
+      "+test=review",
+      "+test=range_end",
+      "+test=key_missing"
     ]
   },
   "spec": "doc/interface.rst",
