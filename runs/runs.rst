@@ -844,7 +844,7 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - T35
      - ``mie_top``
      - 16585a9, built by ``make signoff`` in an empty build folder, S20's slice views
-     - detailed routing; the first ECO round was running when this row was written
+     - detailed routing; the first ECO round was cut off and the build was lost with the machine
      - 88,658 at placement
      - 592.06 x 333.72
      - -119.6 after repair at global routing

@@ -709,5 +709,8 @@ register than sign-off does. Run X41 read S20's trimmed database and extraction 
      - -9.98 ps
 
 Both stages now read the mode after the extraction (e8c13e5), so their hold mending sees what
-sign-off sees. Run S21 takes S20's routed database through the two ECO rounds, the trim and the
-views at that commit; the top that is being built beside it (T35) still takes S20's views.
+sign-off sees. Run S21 took S20's routed database through the two ECO rounds, the trim and the
+views at that commit. Its first round mended 2 hold endpoints (-1.07 ps at FF on its own extraction)
+and left setup +10.2 ps and hold +0.78 ps, and the second found nothing to repair. Its sign-off run
+was killed by the kernel's out-of-memory handler beside the top's first ECO round (T35), so S21 has no
+verdict, and both builds were lost when the machine was replaced.
