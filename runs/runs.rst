@@ -856,3 +856,19 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 7.6% at placement
      - 1,079 s
      - ``signoff.rst``
+   * - S22
+     - ``mie_slice``
+     - 9ba978c (the four slice defects mended, shift SDCs holding only the scan flops' SE), built in an
+       empty build folder
+     - first ECO round; the second was running when this row was written
+     - 67,712 at placement
+     - 117.07 x 231.12
+     - +8.5 after the first ECO round (its extraction)
+     - 0.0
+     - -2.26 at FF on 1 endpoint after the first ECO round
+     - none
+     - 0 after routing and after the first ECO round
+     - 11,261.0 at placement
+     - 9.2% at placement
+     - 1,916 s; ECO round 5,430 s
+     - ``signoff.rst``

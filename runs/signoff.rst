@@ -714,3 +714,90 @@ views at that commit. Its first round mended 2 hold endpoints (-1.07 ps at FF on
 and left setup +10.2 ps and hold +0.78 ps, and the second found nothing to repair. Its sign-off run
 was killed by the kernel's out-of-memory handler beside the top's first ECO round (T35), so S21 has no
 verdict, and both builds were lost when the machine was replaced.
+
+Run S22: the slice after the four RTL defects and the shift-mode constraints
+-----------------------------------------------------------------------------
+
+Four defects in the slice broke the interface specification with legal input (Reads, Writes,
+Configuration). Each now has a test in the slice bench that failed before the mend and passes after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Fault
+     - Mend
+   * - ``fill_fail``
+     - A read or write allocated against a leaf fill that had failed its check, or failed in that
+       cycle, was linked to the fill and lost the failure when the fill retired on the same edge. The
+       read returned status ok and the write was signed and sent.
+     - The commit buffer poisons a request linked to a fill that has failed. The leaf cache passes a
+       failure of its own slot to the allocation in the same cycle, and a failure reported while the
+       tag stage writes a hit no longer clears the pending invalidation (``t_hit``).
+   * - ``leaf_fail_overflow``
+     - A write at delta 127 under a leaf line that failed its check started the re-sign or rebase
+       from the unchecked line: a rebase_fail event and 64 reads and writes of the group.
+     - ``COUNTER_SCAN_DECIDE`` answers a poisoned write with error, and starts a rebase or re-sign only
+       once the leaf fill has passed its check (``slot_fill_unverified``), scanning again otherwise.
+   * - ``resign_range_end``
+     - A leaf re-sign read, checked and wrote the lines of its group beyond the protected range.
+     - The re-sign ends after the last line of the group inside the range.
+   * - ``key_missing``
+     - A RANGE load without a KEY load protected the range under the all-zero key.
+     - The slice records a KEY load, and a line is protected only with a key loaded.
+
+The top bench has ``range_end`` and ``key_missing`` for the last two, both failing before the mends.
+The bench figures did not change: 285.6 lines per 1000 cycles, data latency 7, status latency 55.
+
+The shift SDCs held ``scan_en`` at 1, which the scan stage ties to every clock gate's SE too. OpenSTA
+passes no clock edge through an ICG whose SE is held at 1, so the flow's shift timing and flat timing
+left the flops behind gates without a clock. On the slice's clock-tree database the old shift SDC left
+15,191 of 16,230 scan flops unclocked and timed 2,490 endpoints; the new one holds only the scan
+flops' SE pins at 1 and times 33,304, the functional mode 33,193. Both modes miss hold on the same
+1,337 endpoints there, because the SDFH's scan-input hold arc has no condition, so the functional
+mode had always timed the scan links. The sign-off command's own copy of the clock gate's Liberty
+drops the condition on its clock arc, so its slack check had already timed the gated flops with the
+old SDC. The flow now reads the shift mode in the global-routing and ECO stages and mends its hold
+misses with delay cells that leave 30 ps (40 ps in the ECO rounds) of setup slack in both modes.
+
+S22 is ``make final-mie_slice abstract-mie_slice`` at 9ba978c in a clean clone with an empty build
+folder, 4 threads and 8 for routing, beside the CI runs for its first hour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - synthesis to scan
+     - 346 s
+     - 16,234 flip-flops on two chains of 8,117 (four more than S20)
+   * - 5_place
+     - 1,916 s
+     - 67,712 cells, 48.7% utilization, SL 9.2%; +4.5 ps at SS (ideal clocks)
+   * - 6_cts
+     - 295 s
+     - 1,343 delay buffers
+   * - 7_grt
+     - 2,189 s
+     - no overflow; setup +4.0 ps at SS, hold +0.02 ps at FF; shift hold mending 231 delay cells on
+       the placement estimate and 77 on the global-routing one; shift hold +14.8 ps at SS, 0.0 ps at FF
+   * - 8_route
+     - 3,654 s
+     - no violation
+   * - 8_eco_1
+     - 5,430 s
+     - on its extraction before the round: setup +3.5 ps, hold -1.07 ps at FF on 1 endpoint in both
+       modes; 1 shift delay cell, 148 cells changed; after its routing (3,873 s, no violation) setup
+       +8.5 ps, hold -2.26 ps at FF on 1 endpoint
+   * - 8_eco_2
+     - not finished
+     - repairing the one hold endpoint (2 buffers inserted) and routing again when the session ended
+
+S22 has no sign-off run yet: the second ECO round, the trim, the views and the whole sign-off run
+are still to come. The shift mending of the flow's first version (9ba978c) also took the shift misses
+that the functional mode shares, in effect a second functional hold repair. In a trial build of the
+same flow on the earlier RTL all 310 of its cells at global routing sat on flip-flop D pins and the
+SRAMs' write-data pins; S22's 308 were not traced to their pins. A later version that leaves
+those misses to the functional repair is kept off main, since it would change S22's stage keys from
+global routing on.

@@ -23,7 +23,14 @@ hold, the top's register-file straps and leaf partition, and a routing-repair st
 slice, run S20, fails only hold in its whole sign-off run (-9.6 ps at FF on 10 input-bus endpoints),
 because the ECO rounds and the trim took the port budgets' reference register before the routed
 extraction. They read it after the extraction from e8c13e5 (`runs/signoff.rst`, "Run S20"). The top
-of that build, T35, had not finished when these records were written.
+of that build, T35, was lost in its first ECO round.
+
+Since then the slice's RTL has four mends (see "RTL freeze"), the shift SDCs hold only the scan
+flops' SE pins at 1, so that every flop behind a clock gate is clocked in shift, the top's
+first-stage exceptions cover only the pairs between the two clocks, and the global-routing and ECO
+stages mend shift-mode hold. Run S22 builds the slice on these and had reached its second ECO round
+(`runs/signoff.rst`, "Run S22"); it has no sign-off run yet. The top has not been laid out on them,
+so every figure of the top below is from T34, on the earlier slice RTL and constraints.
 
 ## Targets
 
@@ -38,6 +45,7 @@ with equal stage inputs.
 | clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.8 ps at SS; top routed: -88.6 ps, 35 endpoints, -0.90 ns (sign-off's slack check); flat -362.1 ps | S19, T34 |
 | clk_mc | 800 MHz | top routed: output setup -41.1 ps on `up_rsp_data`, 21 endpoints (sign-off, T32); in T34 the five worst setup paths that the report lists are all clk_core, and clk_mc's own worst was not read | T32, T34 |
 | Hold | 10 ps uncertainty | slice routed: +2.5 ps (worst corner), -9.6 ps at FF on 10 input endpoints in S20; top routed: -11.7 ps at SS on 3 endpoints, -21.0 ps at FF on 134 (sign-off's slack check) | S19, S20, T34 |
+| Shift-mode setup and hold | every mode, every flop clocked | slice: shift hold -2.3 ps at FF on 1 endpoint (the same endpoint in the functional mode), setup +3,646 ps, after the first ECO round on its own extraction, with the new shift SDC; top: not yet timed with the new shift SDC, which clocks the flops behind gates (T34's flat timing left 80,218 register clock pins without a clk_core edge in shift) | S22, T34 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 26.7 ps | S19 |
 | SLVT share | at most 25% of instances | slice 9.1%, top 12.8%, block 10.1%, routed (rule report) | S19, T34 |
