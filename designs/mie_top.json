@@ -91,9 +91,7 @@
       "+test=reset_mc",
       "+test=reset_both",
       "+test=power_up",
-      "+test=review",
-      "+test=range_end",
-      "+test=key_missing"
+      "+test=review"
     ]
   },
   "spec": "doc/interface.rst",

@@ -91,7 +91,7 @@ Other targets:
 | `make scan-shift-mie_slice`, `make scan-shift-mie_top` | a pattern flushed through every scan chain of the final netlists |
 | `make reset-sim-rtl`, `make reset-sim-netlist` | the four-state reset simulation in Icarus |
 | `make model` | the Murphi models of the protocol and the lookup-commit pipeline (needs `rumur`) |
-| `tests/tb/run.sh` | the fourteen runs of the top-level testbench in Verilator |
+| `tests/tb/run.sh` | the fourteen runs of the top-level testbench in Verilator: the sign-off bench's twelve, and `range_end` and `key_missing`, which the sign-off command's limit of twelve bench runs leaves out |
 
 Each of the project's own checks has a target that plants faults and must see it fail
 (`rule-report-faults`, `flat-timing-faults`, `check-simulation-faults`, `check-floorplan-faults`,
