@@ -273,3 +273,14 @@ Survivors
      - 110 (control), ``select_buffer_job`` stuck at 0 as seen by ``select_direct_job``
      - the bench now buffers jobs, but a slice holds one JOB credit, so a new job's first beat never
        meets a buffered job and the two selects never compete.
+
+Draw on the slice after the four RTL mends
+------------------------------------------
+
+The CI dry runs of d44847d and a0d02e5 (``signoff run --only lock,design,bench,mutants``) pass the
+slice's mutant check with six survivors: 1, 6, 92, 103, 106 and 107. Survivor 106 sits in the new
+logic: ``slot_fill_unverified`` stuck at 0, which lets a rebase or re-sign start on a leaf line whose
+check has not yet passed. The sign-off bench never reaches that wait, because the check of a leaf
+fill always ends before the 64-cycle scan does, and the slice bench's ``leaf_fail_overflow`` does not
+either. A test that delays the fill's check past the scan is still to be written, so 106 stands as a
+listed survivor. The others were not traced on this RTL.
