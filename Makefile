@@ -4,9 +4,11 @@ SHELL := /bin/bash
 BUILD ?= build
 DESIGNS ?= designs
 NUM_THREADS ?= 4
-# Detailed routing runs on a thread count of its own, which its key records, since its result
-# depends on the count.
+# Detailed routing runs on a thread count of its own for each level, which its key records, since its
+# result depends on the count. The top routes after its slices are done, with the machine to itself.
 ROUTE_THREADS ?= 8
+mie_slice_ROUTE_THREADS ?= $(ROUTE_THREADS)
+mie_top_ROUTE_THREADS ?= 12
 FLAVOURS ?= L R SL
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -79,13 +81,13 @@ $$($(1)_OUT)/keys/7_grt.key: $$($(1)_OUT)/keys/6_cts.key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/7_grt.tcl flow/repair.tcl flow/wire_rc.tcl constraints/$(1).shift.sdc $(wildcard flow/grt_$(1).tcl)
 
 $$($(1)_OUT)/keys/8_route.key: $$($(1)_OUT)/keys/7_grt.key FORCE
-	@scripts/content_key $$@ "$(ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_route.tcl flow/routing.tcl
+	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_route.tcl flow/routing.tcl
 
 $$($(1)_OUT)/keys/8_eco.key: $$($(1)_OUT)/keys/8_route.key FORCE
-	@scripts/content_key $$@ "$(ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_eco.tcl flow/repair.tcl flow/wire_rc.tcl flow/routing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(wildcard flow/grt_$(1).tcl)
+	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_eco.tcl flow/repair.tcl flow/wire_rc.tcl flow/routing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(wildcard flow/grt_$(1).tcl)
 
 $$($(1)_OUT)/keys/8_reroute.key: $$($(1)_OUT)/keys/8_eco.key FORCE
-	@scripts/content_key $$@ "$(ROUTE_THREADS) $(REROUTE_ITERATIONS)" $$< $(KIT_SCRIPTS) flow/8_reroute.tcl flow/routing.tcl
+	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS) $(REROUTE_ITERATIONS)" $$< $(KIT_SCRIPTS) flow/8_reroute.tcl flow/routing.tcl
 
 $$($(1)_OUT)/keys/8_trim.key: $$($(1)_OUT)/keys/$($(1)_ROUTED).key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/8_trim.tcl constraints/$(1).func.sdc
@@ -119,18 +121,18 @@ $$($(1)_OUT)/7_grt.odb: $$($(1)_OUT)/keys/7_grt.key $$($(1)_OUT)/6_cts.odb
 	$$(if $$(filter mie_top,$(1)),$$(call run,$(1),7_grt_repair,$$($(1)_ENV) GRT_RESUME=1 $(OPENROAD) flow/7_grt.tcl))
 
 $$($(1)_OUT)/8_route.odb: $$($(1)_OUT)/keys/8_route.key $$($(1)_OUT)/7_grt.odb
-	$$(call run,$(1),8_route,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/8_route.tcl)
+	$$(call run,$(1),8_route,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) $(OPENROAD) flow/8_route.tcl)
 
 # Two ECO rounds, each a target of its own, so that a build stopped in the second round resumes
 # there: a top's round takes over two hours.
 $$($(1)_OUT)/8_eco_1.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_route.odb
-	$$(call run,$(1),8_eco_1,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) ECO_FROM=8_route ECO_TO=8_eco_1 $(OPENROAD) flow/8_eco.tcl)
+	$$(call run,$(1),8_eco_1,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) ECO_FROM=8_route ECO_TO=8_eco_1 $(OPENROAD) flow/8_eco.tcl)
 
 $$($(1)_OUT)/8_eco.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_eco_1.odb
-	$$(call run,$(1),8_eco_2,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
+	$$(call run,$(1),8_eco_2,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
 
 $$($(1)_OUT)/8_reroute.odb: $$($(1)_OUT)/keys/8_reroute.key $$($(1)_OUT)/8_eco.odb
-	$$(call run,$(1),8_reroute,$$($(1)_ENV) NUM_THREADS=$(ROUTE_THREADS) REROUTE_FROM=8_eco REROUTE_TO=8_reroute REROUTE_ITERATIONS=$(REROUTE_ITERATIONS) $(OPENROAD) flow/8_reroute.tcl)
+	$$(call run,$(1),8_reroute,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) REROUTE_FROM=8_eco REROUTE_TO=8_reroute REROUTE_ITERATIONS=$(REROUTE_ITERATIONS) $(OPENROAD) flow/8_reroute.tcl)
 
 # The threshold trim chooses its swaps on the routed extraction in one session and applies them in
 # another, since extraction drops the router's patches from the database in memory.
