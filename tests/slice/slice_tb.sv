@@ -516,7 +516,10 @@ module slice_tb;
   bit     measure_latency = 1'b0;
 
   // EVENTS
-  int event_counts [4];
+  int     event_counts [4];
+  int     tree_fail_count [logic [29:0]];
+  longint tree_fail_cycle [logic [29:0]];   // first tree_fail of each line
+  longint data_cycle [logic [29:0]];        // first DATA of each line, last beat
 
   // TRAFFIC WATCH
   bit dn_forbidden [logic [29:0]];    // lines that must not be read or written downstream
@@ -586,8 +589,14 @@ module slice_tb;
       end
 
       // events
-      if (event_valid && event_ready)
+      if (event_valid && event_ready) begin
         event_counts[event_kind]++;
+        if (event_kind == 2'd2) begin
+          if (!tree_fail_cycle.exists(event_addr))
+            tree_fail_cycle[event_addr] = cycle;
+          tree_fail_count[event_addr]++;
+        end
+      end
 
       // jobs
       if (job_done) begin
@@ -762,6 +771,8 @@ module slice_tb;
         in_last <= current_beat == current.beats - 1;
         if (current.kind == MESSAGE_DATA && current_beat == current.beats - 1 && data_up_tag[int'(current.tag)] >= 0)
           data_last_cycle[data_up_tag[int'(current.tag)]] = cycle + 1;
+        if (current.kind == MESSAGE_DATA && current_beat == current.beats - 1 && !data_cycle.exists(current.addr))
+          data_cycle[current.addr] = cycle + 1;
         current_beat++;
         if (current_beat == current.beats)
           sending = 1'b0;
@@ -1170,50 +1181,82 @@ module slice_tb;
     end
   endtask
 
-  // A write whose delta would pass 127 under a leaf line that fails its check.
-  task automatic test_leaf_fail_overflow();
-    int          leaf;
-    int          earlier_tree;
+  // A write whose delta would pass 127 under a leaf line that fails its check. With behind set, a
+  // read of a line never written waits behind the write.
+  task automatic leaf_fail_write(input int leaf, input logic [6:0] common, input bit behind);
+    logic [29:0] tree_line;
     int          earlier_mac;
     int          earlier_failed;
     int          earlier_sent;
     int          earlier_rebase;
-    logic [6:0]  common;
-    for (int variant = 0; variant < 2; variant++) begin
-      leaf = 3000 + variant;
-      common = variant == 0 ? 7'd0 : 7'd5;
-      place_leaf(leaf, 64'd5052, leaf_line(64'd70000, common, 43, 7'd127), 1'b1);
-      for (int k = 0; k < 64; k++) begin
-        dn_forbidden[group_address(leaf, k)] = 1'b1;
-      end
-      earlier_tree = event_counts[2];
-      earlier_mac = event_counts[1];
-      earlier_failed = failed;
-      earlier_sent = forbidden_sent;
-      earlier_rebase = event_counts[3];
-      dn_write_forbidden[leaf_address(20'(leaf))] = 1'b1;
-      issue(1'b1, group_address(leaf, 43), random_line(), 2'd2);
-      wait_quiet(20000);
-      for (int k = 0; k < 64; k++) begin
-        dn_forbidden.delete(group_address(leaf, k));
-        dn_write_forbidden[group_address(leaf, k)] = 1'b1;
-      end
-      check(event_counts[3] == earlier_rebase, $sformatf("%0d rebase_fail events from a leaf that failed its check", event_counts[3] - earlier_rebase));
-      check(event_counts[2] == earlier_tree + 1, $sformatf("%0d tree_fail events for leaf %0d, expected 1", event_counts[2] - earlier_tree, leaf));
+    tree_line = leaf_address(20'(leaf));
+    place_leaf(leaf, 64'd5052, leaf_line(64'd70000, common, 43, 7'd127), 1'b1);
+    for (int k = 0; k < 64; k++) begin
+      dn_forbidden[group_address(leaf, k)] = 1'b1;
+    end
+    earlier_mac = event_counts[1];
+    earlier_failed = failed;
+    earlier_sent = forbidden_sent;
+    earlier_rebase = event_counts[3];
+    dn_write_forbidden[tree_line] = 1'b1;
+    issue(1'b1, group_address(leaf, 43), random_line(), 2'd2);
+    if (behind)
+      issue(1'b0, group_address(leaf + 1000, 0), '0, 2'd0);
+    wait_quiet(20000);
+    for (int k = 0; k < 64; k++) begin
+      dn_forbidden.delete(group_address(leaf, k));
+      dn_write_forbidden[group_address(leaf, k)] = 1'b1;
+    end
+    check(event_counts[3] == earlier_rebase, $sformatf("%0d rebase_fail events from a leaf that failed its check", event_counts[3] - earlier_rebase));
+    check(tree_fail_count[tree_line] == 1, $sformatf("%0d tree_fail events for leaf %0d, expected 1", tree_fail_count[tree_line], leaf));
 
-      // the failed leaf was not installed, so it is fetched and fails again
-      issue(1'b0, group_address(leaf, 0), '0, 2'd1);
-      issue(1'b1, group_address(leaf, 43), random_line(), 2'd2);
-      issue(1'b0, group_address(leaf, 43), '0, 2'd1);
-      for (int way = 1; way <= 4; way++) begin
-        issue(1'b1, group_address(leaf + 32 * way, 0), random_line(), 2'd0);
-      end
-      wait_quiet(20000);
-      check(event_counts[2] >= earlier_tree + 2, $sformatf("leaf %0d not fetched and checked again", leaf));
-      check(event_counts[1] == earlier_mac, $sformatf("%0d mac_fail events under leaf %0d", event_counts[1] - earlier_mac, leaf));
-      if (failed != earlier_failed)
-        $display("FAIL leaf_fail_overflow: smallest delta %0d, %0d checks failed, %0d group lines sent downstream",
-                 common, failed - earlier_failed, forbidden_sent - earlier_sent);
+    // the failed leaf was not installed, so it is fetched and fails again
+    issue(1'b0, group_address(leaf, 0), '0, 2'd1);
+    issue(1'b1, group_address(leaf, 43), random_line(), 2'd2);
+    issue(1'b0, group_address(leaf, 43), '0, 2'd1);
+    for (int way = 1; way <= 4; way++) begin
+      issue(1'b1, group_address(leaf + 32 * way, 0), random_line(), 2'd0);
+    end
+    wait_quiet(20000);
+    check(tree_fail_count[tree_line] >= 2, $sformatf("leaf %0d not fetched and checked again", leaf));
+    check(event_counts[1] == earlier_mac, $sformatf("%0d mac_fail events under leaf %0d", event_counts[1] - earlier_mac, leaf));
+    if (failed != earlier_failed)
+      $display("FAIL leaf %0d: smallest delta %0d, %0d checks failed, %0d group lines sent downstream",
+               leaf, common, failed - earlier_failed, forbidden_sent - earlier_sent);
+  endtask
+
+  task automatic test_leaf_fail_overflow();
+    leaf_fail_write(3000, 7'd0, 1'b0);
+    leaf_fail_write(3001, 7'd5, 1'b0);
+  endtask
+
+  // Upper-tree jobs take two of the MAC unit's three starts in each 42-cycle round, and a good leaf
+  // fetched just ahead takes the third. The failing leaf's check then starts a round late and ends
+  // after the write has scanned its deltas, which ends about 80 cycles after the leaf's data arrives.
+  task automatic test_leaf_fail_late();
+    logic [29:0] tree_line;
+    place_leaf(3100, 64'd5060, leaf_line(64'd90000, 7'd3, 0, 7'd3), 1'b0);
+    for (int index = 0; index < 30; index++) begin
+      issue_job(8'(index), random_line(), {$urandom(), $urandom()}, 30'($urandom()), 3'd2);
+    end
+    issue(1'b0, group_address(3100, 0), '0, 2'd0);
+    leaf_fail_write(3002, 7'd5, 1'b0);
+    tree_line = leaf_address(20'd3002);
+    check(data_cycle.exists(tree_line) && tree_fail_cycle.exists(tree_line) && tree_fail_cycle[tree_line] - data_cycle[tree_line] >= 100,
+          $sformatf("tree_fail %0d cycles after the leaf's data, the check did not outlast the scan", tree_fail_cycle[tree_line] - data_cycle[tree_line]));
+    check(jobs_done == 30, $sformatf("%0d of 30 jobs done", jobs_done));
+  endtask
+
+  // Two leaf lines fail their checks, the second under a write whose delta would pass 127, and a read
+  // waits behind the write. The first failure's invalidation must not hold back the second's report.
+  // The smallest delta is 5 (a rebase) and then 0 (a re-sign), and a slice that hangs in the first
+  // variant fails the second too.
+  task automatic test_leaf_fail_pair();
+    for (int variant = 0; variant < 2; variant++) begin
+      place_leaf(3102 + variant, 64'd5060, leaf_line(64'd90000, 7'd3, 0, 7'd3), 1'b1);
+      issue(1'b0, group_address(3102 + variant, 0), '0, 2'd1);
+      leaf_fail_write(3004 + variant, variant == 0 ? 7'd5 : 7'd0, 1'b1);
+      check(tree_fail_count[leaf_address(20'(3102 + variant))] == 1, $sformatf("%0d tree_fail events for leaf %0d, expected 1", tree_fail_count[leaf_address(20'(3102 + variant))], 3102 + variant));
     end
   endtask
 
@@ -1289,6 +1332,8 @@ module slice_tb;
       "reconfigure": test_reconfigure();
       "fill_fail":  test_fill_fail();
       "leaf_fail_overflow": test_leaf_fail_overflow();
+      "leaf_fail_late": test_leaf_fail_late();
+      "leaf_fail_pair": test_leaf_fail_pair();
       "resign_range_end": test_resign_range_end();
       "key_missing": test_key_missing();
       default:      check(1'b0, $sformatf("unknown test %s", test_name));
