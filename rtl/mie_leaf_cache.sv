@@ -500,6 +500,7 @@ module mie_leaf_cache (
   logic [3:0][63:0] t_new_word;
   logic            invalidate_pending;
   logic [6:0]      invalidate_slot;
+  logic            invalidate_waiting;    // invalidation written while a request waits
   logic [1:0]      t_write_way;           // word written this cycle
   logic [6:0]      t_write_way_slot;
   logic            c_take;
@@ -514,6 +515,17 @@ module mie_leaf_cache (
   assign request_protected = key_loaded && in_range(request_addr);
   assign request_take = (tag_state == TAG_IDLE) & !invalidate_pending & request_valid & init_done;
   assign fill_failed_ready = !invalidate_pending;
+
+  // A request that waits here can depend on a fill whose failure is reported only after this
+  // invalidation, so the invalidation is written while the tag port is otherwise idle.
+  always_comb begin
+    case (tag_state)
+      TAG_PORT, TAG_EVICT_READ, TAG_EVICT_ALLOC, TAG_EVICT_COPY, TAG_FILL_FIELDS, TAG_FILL_ALLOC, TAG_HOLD:
+        invalidate_waiting = invalidate_pending && !fill_failed_valid;
+      default:
+        invalidate_waiting = 1'b0;
+    endcase
+  end
 
   // Decision over the four captured ways
   logic [3:0] valid_now;
@@ -585,6 +597,15 @@ module mie_leaf_cache (
       if (fill_failed_valid) begin
         invalidate_pending <= 1'b1;
         invalidate_slot <= fill_failed_slot;
+      end
+
+      // The words still to be written must not make the invalidated line valid again.
+      if (invalidate_waiting) begin
+        invalidate_pending <= 1'b0;
+        if (invalidate_slot[6:2] == t_set && invalidate_slot != t_slot) begin
+          t_new_word[invalidate_slot[1:0]][TAG_VALID] <= 1'b0;
+          t_new_word[invalidate_slot[1:0]][TAG_DIRTY] <= 1'b0;
+        end
       end
 
       if (fill_failed_valid && (tag_state == TAG_WRITE || tag_state == TAG_HOLD) && t_slot == fill_failed_slot)
@@ -755,6 +776,12 @@ module mie_leaf_cache (
       end
       TAG_INVALIDATE: begin
         tag_enable = 1'b1;
+        tag_write = 1'b1;
+        tag_address = invalidate_slot;
+        tag_wdata = {45'd0, 2'd3, 17'd0};
+      end
+      TAG_PORT, TAG_EVICT_READ, TAG_EVICT_ALLOC, TAG_EVICT_COPY, TAG_FILL_FIELDS, TAG_FILL_ALLOC, TAG_HOLD: begin
+        tag_enable = invalidate_waiting;
         tag_write = 1'b1;
         tag_address = invalidate_slot;
         tag_wdata = {45'd0, 2'd3, 17'd0};

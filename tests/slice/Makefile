@@ -23,20 +23,15 @@ RTL := \
   $(REPO)/rtl/mie_slice.sv
 
 TESTS := basic ordering fill_evict rate latency integrity rebase resign jobs restart random reconfigure \
-  fill_fail leaf_fail_overflow resign_range_end key_missing leaf_fail_late
-
-# The RTL does not pass these yet, so they stay out of run and are listed here.
-MISSES := leaf_fail_pair
+  fill_fail leaf_fail_overflow resign_range_end key_missing leaf_fail_late leaf_fail_pair
 
 VERILATOR_FLAGS := --binary --timing -j 4 --top-module slice_tb -Wno-fatal -Wno-LATCH -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -O2 --unroll-count 8
 
-.PHONY: run misses lint selfcheck clean $(TESTS) $(MISSES)
+.PHONY: run lint selfcheck clean $(TESTS)
 
 run: $(TESTS)
 
-misses: $(MISSES)
-
-$(TESTS) $(MISSES): $(BUILD)/Vslice_tb
+$(TESTS): $(BUILD)/Vslice_tb
 	$(BUILD)/Vslice_tb +test=$@
 
 $(BUILD)/Vslice_tb: $(RTL) slice_tb.sv
