@@ -77,7 +77,7 @@ Faults and fixes
      - High
      - A write whose counter comes from an unverified fill holds its downstream request until the fill
        is verified.
-     - ``test=integrity``
+     - ``test=integrity``, ``test=fill_fail``
    * - R9
      - ``rst_core_n`` asserts while beat 1 of a write is in the request FIFO. The controller then takes
        the next read as the write's second beat, and a pointer reset can replay an old entry.

@@ -294,7 +294,8 @@ The testbench's channel model answers a read 60 ns after its request is accepted
 its last beat is accepted. The controller is reset by rst_mc_n together with the engine's channel side, and it takes and offers
 no beat while rst_mc_n is low.
 It keeps every write that it accepted, drops a write of which it took only beat 0, and never answers
-after the reset a read that it accepted before it.
+after the reset a read that it accepted before it. The run that meets a failing leaf fill
+(``test=fill_fail``) also sets the read latency to 45 ns and 75 ns.
 
 Resets
 ------

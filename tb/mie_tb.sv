@@ -215,6 +215,13 @@ module mie_tb;
     return {TREE_BASE, 23'd0} + {8'd0, 20'(leaf), 2'(slice)};
   endfunction
 
+  function automatic int reads_of(input address_t tree_line);
+    if (!model.tree_line_reads.exists(tree_line)) begin
+      return 0;
+    end
+    return model.tree_line_reads[tree_line];
+  endfunction
+
   function automatic int writes_of(input address_t tree_line);
     // An if, not a conditional: Verilator reads both arms, and reading a missing key inserts the
     // array's default, which a randomized start makes random.
@@ -496,13 +503,12 @@ module mie_tb;
   // L1 lines, so every first access to them fetches and checks the upper-tree lines
   task automatic plant_upper_paths(input int paths);
     line_t roots [2];
-    logic [63:0] bases [4];
     run_key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     queue_configuration(run_key);
     roots[0] = '0;
     roots[1] = '0;
     for (int slice = 0; slice < 4; slice++) begin
-      roots[slice / 2][64 * (1 + 4 * (slice % 2)) +: 64] = 64'h0000_0300_0000_0041 + 64'(slice);
+      roots[slice / 2][64 * (1 + 4 * (slice % 2)) +: 64] = planted_root(slice);
     end
     // +unplanted leaves the roots at zero, so no upper-tree line is ever read and the phase must fail
     if (!$test$plusargs("unplanted")) begin
@@ -510,13 +516,23 @@ module mie_tb;
       config_write(REGISTER_ROOTS_HI, roots[1]);
     end
     wait_idle();
-    bases = '{64'h0000_0000_0001_0000, 64'h0000_0000_0020_0000, 64'h0000_0000_0300_0000, 64'h0000_0000_4000_0000};
     for (int slice = 0; slice < 4; slice++) begin
       for (int path = 0; path < paths; path++) begin
-        plant_path(slice, upper_path_index(path), roots[slice / 2][64 * (1 + 4 * (slice % 2)) +: 64], bases, 7'h13);
+        plant_upper_path(slice, upper_path_index(path));
       end
     end
   endtask
+
+  // Root 1 of each slice under the planted paths
+  function automatic logic [63:0] planted_root(input int slice);
+    return 64'h0000_0300_0000_0041 + 64'(slice);
+  endfunction
+
+  function automatic void plant_upper_path(input int slice, input logic [25:0] index);
+    logic [63:0] bases [4];
+    bases = '{64'h0000_0000_0001_0000, 64'h0000_0000_0020_0000, 64'h0000_0000_0300_0000, 64'h0000_0000_4000_0000};
+    plant_path(slice, index, planted_root(slice), bases, 7'h13);
+  endfunction
 
   function automatic address_t upper_path_line(input int slice, input int path, input int slot);
     return line_at(slice, int'(upper_path_index(path)) + slot);
@@ -1720,6 +1736,143 @@ module mie_tb;
     wait_settled();
   endtask
 
+  // LEAF FILL THAT FAILS ITS CHECK
+  // Where the second request of a case met the leaf line
+  localparam int BEFORE_DATA = 0;     // taken before the first fetch's data came back
+  localparam int SAME_FETCH = 1;      // taken after that, and served by the same fetch
+  localparam int FETCHED_AGAIN = 2;   // the first fill had failed and the line was fetched again
+
+  function automatic int events_of(input logic [1:0] kind, input address_t address);
+    if (!model.events_seen.exists({kind, address})) begin
+      return 0;
+    end
+    return model.events_seen[{kind, address}];
+  endfunction
+
+  // Checks that every fetch of the leaf line failed and raised one tree_fail
+  function automatic void check_leaf_failures(input address_t leaf, input int fetches, input int events, input string when);
+    if (fetches == 0) begin
+      fail($sformatf("leaf line %h never fetched %s", leaf, when));
+    end
+    if (events != fetches) begin
+      fail($sformatf("%0d tree_fail events for %0d fetches of leaf line %h %s", events, fetches, leaf, when));
+    end
+  endfunction
+
+  // A read starts the fill of a leaf line whose stored MAC has bit 0 flipped, and a read or write to
+  // another line of its group follows at the given spacing
+  task automatic fill_fail_case(input int number, input int latency, input int spacing, input bit write,
+                                output int moment);
+    int slice;
+    logic [25:0] group;
+    address_t leaf;
+    address_t second;
+    int first_id;
+    int second_id;
+    int reads_before;
+    int events_before;
+    int fetches;
+    realtime start;
+    bit data_back;
+    bit reported;
+    string kind;
+    string when;
+
+    // Fresh tree with the upper path resident and checked, and the leaf line not cached
+    slice = (number / 2) % 4;
+    group = upper_path_index(0) + 26'((1 + number % 50) << 6);
+    leaf = leaf_tree_line(slice, int'(group[25:6]));
+    plant_upper_paths(1);
+    plant_upper_path(slice, group);
+    void'(read_line(upper_path_line(slice, 0, 0)));
+    wait_settled();
+
+    model.dram_mac[leaf] = model.dram_mac[leaf] ^ 28'd1;
+    model.require_event(EVENT_TREE_FAIL, leaf);
+    reads_before = reads_of(leaf);
+    events_before = events_of(EVENT_TREE_FAIL, leaf);
+    second = line_at(slice, int'(group) + 11);
+    start = $realtime;
+    first_id = read_expecting(line_at(slice, int'(group) + 7), STATUS_POISON);
+    wait_accepted(first_id);
+
+    // Queued between two edges, so the home agent shows it on the next edge and a read is taken on the
+    // edge after that
+    wait_until(model.accept_time_by_id[first_id] + (spacing - 2) * core_period + RESET_SKEW);
+    if (write) begin
+      kind = "write";
+      barred[second] = 1;
+      second_id = write_refused(second, random_line());
+    end else begin
+      kind = "read";
+      second_id = read_expecting(second, STATUS_POISON);
+    end
+    wait_accepted(second_id);
+    reported = events_of(EVENT_TREE_FAIL, leaf) > events_before;
+    data_back = 0;
+    if (model.response_end_time.exists(leaf)) begin
+      data_back = model.response_end_time[leaf] > start;
+    end
+    when = "before the leaf data";
+    if (reported) begin
+      when = "after tree_fail";
+    end else if (data_back) begin
+      when = "after the leaf data";
+    end
+    note($sformatf("fill_fail %0d ns: %s %0d cycles after the read, %s", latency, kind,
+                   cycles_between(model.accept_time_by_id[first_id], model.accept_time_by_id[second_id]), when));
+    wait_settled();
+    fetches = reads_of(leaf) - reads_before;
+    check_leaf_failures(leaf, fetches, events_of(EVENT_TREE_FAIL, leaf) - events_before, "by the two requests");
+    if (reported && fetches < 2) begin
+      fail($sformatf("a request taken after the tree_fail of leaf line %h was served without fetching it again", leaf));
+    end
+    moment = BEFORE_DATA;
+    if (fetches >= 2) begin
+      moment = FETCHED_AGAIN;
+    end else if (data_back) begin
+      moment = SAME_FETCH;
+    end
+
+    // The failed line is not installed, so a later read fetches and checks it again
+    reads_before = reads_of(leaf);
+    events_before = events_of(EVENT_TREE_FAIL, leaf);
+    void'(read_expecting(line_at(slice, int'(group) + 13), STATUS_POISON));
+    wait_settled();
+    model.check_events();
+    check_leaf_failures(leaf, reads_of(leaf) - reads_before, events_of(EVENT_TREE_FAIL, leaf) - events_before,
+                        "by the read that followed");
+    barred.delete(second);
+  endtask
+
+  task automatic test_fill_fail();
+    int latencies [3];
+    int number;
+    latencies = '{45, 60, 75};
+    number = 0;
+    foreach (latencies[i]) begin
+      int moments [3];
+      moments = '{0, 0, 0};
+      channel_read_latency = latencies[i] * 1ns;
+      // Every spacing is run, because a request that meets the end of the check can go wrong in
+      // one cycle alone
+      for (int spacing = 40; spacing <= 190 && !failed; spacing++) begin
+        for (int write = 0; write < 2 && !failed; write++) begin
+          int moment;
+          fill_fail_case(number, latencies[i], spacing, write, moment);
+          moments[moment]++;
+          number++;
+        end
+      end
+      note($sformatf("fill_fail %0d ns: %0d second requests before the leaf data, %0d after it on the same fetch, %0d fetched again",
+                     latencies[i], moments[BEFORE_DATA], moments[SAME_FETCH], moments[FETCHED_AGAIN]));
+      if (!failed && moments[SAME_FETCH] == 0) begin
+        fail($sformatf("no second request met the leaf fill at %0d ns after its data came back", latencies[i]));
+      end
+    end
+    channel_read_latency = 60ns;
+  endtask
+
   // MAIN
   initial begin
     bench_init();
@@ -1761,6 +1914,7 @@ module mie_tb;
     end
     case (test)
       "rebase": deadline = 160us;
+      "fill_fail": deadline = 2000us;
       "workload", "rates", "reset_core", "reset_mc", "reset_both": deadline = 80us;
       default: deadline = 30us;
     endcase
@@ -1781,6 +1935,7 @@ module mie_tb;
       "review": test_review();
       "range_end": test_range_end();
       "key_missing": test_key_missing();
+      "fill_fail": test_fill_fail();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

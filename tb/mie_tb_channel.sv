@@ -20,7 +20,6 @@ module mie_tb_channel (
 
   import mie_tb_pkg::*;
 
-  localparam realtime READ_LATENCY = 60ns;
   localparam realtime CORE_RESET_REACH = 10ns;   // a core reset reaches the channel side within 8 clk_mc cycles
   localparam int RESPONSE_STALL_LIMIT = 400;
   localparam int TAG_LIMIT = 128;
@@ -196,7 +195,7 @@ module mie_tb_channel (
     read.address = dn_req_addr;
     read.data = model.dram_line(dn_req_addr);
     read.mac = model.dram_line_mac(dn_req_addr);
-    read.due = $realtime + READ_LATENCY + (is_tree(dn_req_addr) ? channel_tree_delay : 0);
+    read.due = $realtime + channel_read_latency + (is_tree(dn_req_addr) ? channel_tree_delay : 0);
     read.before_core_reset = core_reset_time >= 0 && $realtime > core_reset_time &&
                              presented_time < core_reset_time + CORE_RESET_REACH;
     if (read.before_core_reset) begin

@@ -170,6 +170,7 @@ package mie_tb_pkg;
   int channel_gap_percent;         // dn_rsp_ idle cycles before a beat
   bit channel_reorder;             // answer due reads in random order
   bit channel_hold_tree_writes;    // keep a tree line write waiting at dn_req_
+  realtime channel_read_latency;   // from a read's acceptance to its response
   realtime channel_tree_delay;     // added to the read latency of tree lines
   int channel_beat_gap;            // idle cycles between the two beats of a response
   int channel_write_stall;         // cycles dn_req_ready stays low after beat 0 of a write
@@ -410,6 +411,7 @@ package mie_tb_pkg;
     int resign_count;
     int upper_resign_count;
     int tree_line_writes [address_t];
+    int tree_line_reads [address_t];
 
     function void expect_write(input address_t address, input write_expect_t entry);
       write_queue[address].push_back(entry);
@@ -1151,6 +1153,11 @@ package mie_tb_pkg;
         return;
       end
       tree_reads_seen++;
+      if (tree_line_reads.exists(address)) begin
+        tree_line_reads[address]++;
+      end else begin
+        tree_line_reads[address] = 1;
+      end
       if (current != null && current.in_tree(address)) begin
         level = tree_position(current, address, parent, slot, root);
         if (level < 0) begin
@@ -1250,6 +1257,7 @@ package mie_tb_pkg;
     channel_gap_percent = 0;
     channel_reorder = 0;
     channel_hold_tree_writes = 0;
+    channel_read_latency = 60ns;
     channel_tree_delay = 0;
     channel_beat_gap = 0;
     channel_write_stall = 0;

@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 BUILD=${BUILD:-build/tb/run}
-TESTS="workload latency rates ordering rebase integrity backpressure reset_core reset_mc reset_both power_up review range_end key_missing"
+TESTS="workload latency rates ordering rebase integrity backpressure reset_core reset_mc reset_both power_up review range_end key_missing fill_fail"
 EXTRA=""
 # --unplanted runs the upper-tree phases without their roots, which must fail
 case "${1:-}" in
