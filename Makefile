@@ -101,7 +101,9 @@ $$($(1)_OUT)/keys/abstract.key: $$($(1)_OUT)/keys/9_final.key FORCE
 $$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/keys/1_synth.key
 	$$(call run,$(1),1_synth,$$($(1)_ENV) PERIOD_PS=1000 RTL_FILES="$$(call design_files,$(1))" $(YOSYS) flow/1_synth.tcl)
 
-$$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/keys/2_floorplan.key $$($(1)_OUT)/1_synth.v $$(call block_lefs,$(1))
+# The netlist and the blocks' LEF count by content, through the key: a synthesis run again for a
+# change in a hardened block's RTL writes the same netlist with a new date.
+$$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/keys/2_floorplan.key | $$($(1)_OUT)/1_synth.v $$(call block_lefs,$(1))
 	$$(call run,$(1),2_floorplan,$$($(1)_ENV) $(OPENROAD) flow/2_floorplan.tcl)
 
 $$($(1)_OUT)/3_pdn.odb: $$($(1)_OUT)/keys/3_pdn.key $$($(1)_OUT)/2_floorplan.odb
