@@ -860,15 +860,15 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - ``mie_slice``
      - 9ba978c (the four slice defects mended, shift SDCs holding only the scan flops' SE), built in an
        empty build folder
-     - first ECO round; the second was running when this row was written
-     - 67,712 at placement
+     - GDS, views and a whole sign-off run: SIGNOFF FAIL only on its stale pending row for slack
+     - 67,757 by the size check
      - 117.07 x 231.12
-     - +8.5 after the first ECO round (its extraction)
+     - +19.0 by the sign-off command
      - 0.0
-     - -2.26 at FF on 1 endpoint after the first ECO round
+     - +0.08 by the sign-off command (FF)
      - none
-     - 0 after routing and after the first ECO round
-     - 11,261.0 at placement
-     - 9.2% at placement
-     - 1,916 s; ECO round 5,430 s
+     - 0 after routing and after both ECO rounds; sign-off DRC passes
+     - 12,093.5 by the sign-off command
+     - 9.08% after the trim
+     - 1,916 s; ECO rounds 5,430 s and 5,747 s
      - ``signoff.rst``

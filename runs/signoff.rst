@@ -791,11 +791,35 @@ folder, 4 threads and 8 for routing, beside the CI runs for its first hour:
        modes; 1 shift delay cell, 148 cells changed; after its routing (3,873 s, no violation) setup
        +8.5 ps, hold -2.26 ps at FF on 1 endpoint
    * - 8_eco_2
-     - not finished
-     - repairing the one hold endpoint (2 buffers inserted) and routing again when the session ended
+     - 5,747 s
+     - one shift delay cell, 24 cells changed; after its routing (3,972 s, no violation) setup
+       +19.0 ps, hold -0.07 ps at FF on 1 endpoint (functional), shift hold +0.2 ps at FF
+   * - trim, final, views
+     - 365 s, 175 s, 366 s
+     - no swap (setup +19.0 ps, hold +0.17 ps at FF on the trim's extraction); SL 9.08% of 72,581
+       cells
 
-S22 has no sign-off run yet: the second ECO round, the trim, the views and the whole sign-off run
-are still to come. The shift mending of the flow's first version (9ba978c) also took the shift misses
+The second round and the rest ran in a later session at e9684f4, whose flow files and keys equal
+9ba978c's. The whole sign-off run (``signoff run signoff/mie_slice.toml -D build=build -j 8 --record``,
+3,293 s beside the top's placement and the RTL benches) ends in SIGNOFF FAIL with 26 checks passed,
+and only on the pending row::
+
+    FAIL  slack        36 of 37 items passed, 1359 s
+            fail pending/*: nothing fails under the pending row mie_slice:slack: remove the row
+    PASS  gatesim      24 of 24 items passed, 1795 s
+    PASS  drc          3 of 3 items passed, 1836 s
+    PASS  mutants      2 of 2 items passed, 2009 s
+    PASS  routing      5 of 5 items passed, 3293 s
+    figures: ... setup_slack_ns=0.019004 hold_slack_ns=7.8e-05 timed_endpoints=66513 ...
+
+Every timing item passes in both modes at every corner: setup +19.0 ps and hold +0.08 ps, on 66,513
+timed endpoints against S20's 66,386. The hold margin is far below the 4 to 6 ps by which a block's
+hold reads worse in flat timing than alone, so the top's flat timing is where S22's hold will show.
+The mutant check keeps the six survivors of the CI draw (1, 6, 92, 103, 106, 107). The row was not
+removed and the run not repeated, because the slice's RTL changed again before the run ended (two
+hangs under failing leaf lines, see "Run S23"), so S22 stands for its own RTL only.
+
+The shift mending of the flow's first version (9ba978c) also took the shift misses
 that the functional mode shares, in effect a second functional hold repair. In a trial build of the
 same flow on the earlier RTL all 310 of its cells at global routing sat on flip-flop D pins and the
 SRAMs' write-data pins; S22's 308 were not traced to their pins. A later version that leaves
