@@ -23,7 +23,7 @@ RTL := \
   $(REPO)/rtl/mie_slice.sv
 
 TESTS := basic ordering fill_evict rate latency integrity rebase resign jobs restart random reconfigure \
-  fill_fail leaf_fail_overflow resign_range_end key_missing leaf_fail_late leaf_fail_pair
+  fill_fail leaf_fail_overflow resign_range_end key_missing leaf_fail_late leaf_fail_pair leaf_fail_storm
 
 VERILATOR_FLAGS := --binary --timing -j 4 --top-module slice_tb -Wno-fatal -Wno-LATCH -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -O2 --unroll-count 8
 

@@ -524,7 +524,9 @@ module slice_tb;
   // TRAFFIC WATCH
   bit dn_forbidden [logic [29:0]];    // lines that must not be read or written downstream
   bit dn_write_forbidden [logic [29:0]];
+  bit dn_resign_forbidden [logic [29:0]];   // lines read downstream only for an upstream read
   int tree_traffic = 0;               // node requests and tree lines sent downstream
+  int tree_reads [logic [29:0]];
   int forbidden_sent = 0;
 
   // NODE MODEL
@@ -634,12 +636,16 @@ module slice_tb;
         dn_burst_open = dn_write && !dn_last;
         if (dn_last) begin
           bit barred;
-          barred = dn_forbidden.exists(building.addr) || building.write && dn_write_forbidden.exists(building.addr);
+          barred = dn_forbidden.exists(building.addr) || building.write && dn_write_forbidden.exists(building.addr)
+                   || !building.write && !building.forward && dn_resign_forbidden.exists(building.addr);
           if (barred)
             forbidden_sent++;
           check(!barred, $sformatf("downstream line %08h (write %0d), which must not be sent", building.addr, building.write));
-          if (building.addr[29:23] == tree_base_model)
+          if (building.addr[29:23] == tree_base_model) begin
             tree_traffic++;
+            if (!building.write)
+              tree_reads[building.addr]++;
+          end
           quarters = 0;
           if (last_accept_due < cycle + accept_delay)
             last_accept_due = cycle + accept_delay;
@@ -977,10 +983,12 @@ module slice_tb;
     address = leaf_address(20'(leaf));
     memory_data[address] = line;
     memory_mac[address] = reference_mac(key_model, line, parent, address, 3'd1) ^ 28'(broken);
+    model_base[20'(leaf)] = line[63:0];
     for (int k = 0; k < 64; k++) begin
       data_line = group_address(leaf, k);
       memory_data[data_line] = memory_read(data_line);
       memory_mac[data_line] = reference_mac(key_model, memory_data[data_line], line[63:0] + 64'(line[64 + 7*k +: 7]), data_line, 3'd0);
+      model_delta[{20'(leaf), 6'(k)}] = line[64 + 7*k +: 7];
     end
   endtask
 
@@ -1260,6 +1268,134 @@ module slice_tb;
     end
   endtask
 
+  // Random traffic over leaf groups that share a few sets, with more groups per set than ways, so the
+  // commit buffer stays full while fills and evictions meet in one set. About a third of the leaf lines
+  // fail their check and a tenth sit under a failing parent. The hot delta of every group starts near
+  // 127, and at 127 under a failing leaf, so writes there reach the rebase and re-sign paths. The draw
+  // is set by +seed=N. The default seed brings the tag stage to TAG_DECIDE with every way of its set
+  // pinned while a failed fill's invalidation is pending and a second failed fill heads the commit buffer.
+  task automatic test_leaf_fail_storm();
+    int          seed;
+    int          sets;
+    int          members;
+    int          leaf;
+    int          index;
+    int          draw;
+    int          burst;
+    int          stalled;
+    int          earlier_responses;
+    int          jobs_issued;
+    int          failed_fetches;
+    int          hot_writes;
+    int          leaves [$];
+    int          hot [int];
+    bit          leaf_failing [int];
+    bit          parent_failing [int];
+    bit          write;
+    logic [1:0]  status;
+    logic [6:0]  common;
+    logic [63:0] parent;
+    logic [63:0] base;
+    logic [29:0] tree_line;
+
+    seed = 12;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    dn_ready_random = 1'b1;
+    rsp_ready_random = 1'b1;
+    node_ready_random = 1'b1;
+    accept_delay = $urandom_range(2, 12);
+    node_latency = $urandom_range(4, 24);
+    jobs_issued = 0;
+    failed_fetches = 0;
+    hot_writes = 0;
+
+    // leaf groups
+    sets = $urandom_range(2, 4);
+    members = $urandom_range(5, 8);
+    for (int set = 0; set < sets; set++) begin
+      for (int member = 0; member < members; member++) begin
+        leaf = 8192 + 32 * member + 7 * set;
+        draw = $urandom_range(0, 99);
+        hot[leaf] = $urandom_range(0, 63);
+        common = 7'($urandom_range(0, 3));
+        parent = 64'($urandom_range(1, 99999));
+        base = 64'($urandom()) + 64'd1;
+        if (draw < 35) begin
+          leaf_failing[leaf] = 1'b1;
+          place_leaf(leaf, parent, leaf_line(base, common, hot[leaf], 7'd127), 1'b1);
+        end else if (draw < 85) begin
+          place_leaf(leaf, parent, leaf_line(base, common, hot[leaf], 7'($urandom_range(110, 126))), 1'b0);
+          if (draw < 45) begin
+            parent_failing[leaf] = 1'b1;
+            parent_fails[20'(leaf)] = 1'b1;
+          end
+        end
+        if (leaf_failing.exists(leaf) || parent_failing.exists(leaf)) begin
+          dn_write_forbidden[leaf_address(20'(leaf))] = 1'b1;
+          for (int k = 0; k < 64; k++) begin
+            dn_write_forbidden[group_address(leaf, k)] = 1'b1;
+            dn_resign_forbidden[group_address(leaf, k)] = 1'b1;
+          end
+        end
+        leaves.push_back(leaf);
+      end
+    end
+
+    // bursts with pauses, upper-tree jobs and unprotected lines mixed in
+    for (int round = 0; round < 12; round++) begin
+      burst = $urandom_range(40, 400);
+      for (int number = 0; number < burst; number++) begin
+        leaf = leaves[$urandom_range(0, leaves.size() - 1)];
+        index = $urandom_range(0, 2) == 0 ? hot[leaf] : $urandom_range(0, 7);
+        write = 1'($urandom_range(0, 1));
+        status = 2'd0;
+        if (leaf_failing.exists(leaf) || parent_failing.exists(leaf))
+          status = write ? 2'd2 : 2'd1;
+        if (write && index == hot[leaf] && leaf_failing.exists(leaf))
+          hot_writes++;
+        issue(write, group_address(leaf, index), write ? random_line() : '0, status);
+        if ($urandom_range(0, 11) == 0) begin
+          issue_job(8'(jobs_issued), random_line(), {$urandom(), $urandom()}, 30'($urandom()), 3'($urandom_range(1, 4)));
+          jobs_issued++;
+        end
+        if ($urandom_range(0, 29) == 0)
+          issue(1'($urandom_range(0, 1)), 30'($urandom()) & 30'h0FFF_FFFD | 30'h1000_0001, random_line(), 2'd0);
+      end
+      // a slice that stops answering ends the traffic, and wait_quiet reports it
+      stalled = 0;
+      earlier_responses = responses;
+      while (commands.size() != 0 && stalled < 20000) begin
+        @(posedge clk);
+        stalled = responses == earlier_responses ? stalled + 1 : 0;
+        earlier_responses = responses;
+      end
+      check(stalled < 20000, $sformatf("no response for 20000 cycles with %0d requests outstanding", outstanding));
+      if (stalled == 20000)
+        break;
+      idle_cycles($urandom_range(0, 300));
+    end
+    wait_quiet(100000);
+
+    // one tree_fail per fetch of a failing leaf, and none for the others
+    foreach (leaves[position]) begin
+      leaf = leaves[position];
+      tree_line = leaf_address(20'(leaf));
+      if (leaf_failing.exists(leaf)) begin
+        failed_fetches += tree_reads[tree_line];
+        check(tree_fail_count[tree_line] == tree_reads[tree_line],
+              $sformatf("%0d tree_fail events for leaf %0d fetched %0d times", tree_fail_count[tree_line], leaf, tree_reads[tree_line]));
+      end else begin
+        check(tree_fail_count[tree_line] == 0, $sformatf("%0d tree_fail events for leaf %0d, which passes its check", tree_fail_count[tree_line], leaf));
+      end
+    end
+    check(event_counts[1] == 0, $sformatf("%0d mac_fail events with no data line corrupted", event_counts[1]));
+    check(jobs_done == jobs_issued, $sformatf("%0d of %0d jobs done", jobs_done, jobs_issued));
+    check(failed_fetches > 0 && hot_writes > 0, "no failed fetch, or no write at delta 127 under a failing leaf");
+    $display("leaf_fail_storm: seed %0d, %0d groups in %0d sets, %0d failed fetches, %0d writes at delta 127 under failing leaves, %0d impossible rebases",
+             seed, leaves.size(), sets, failed_fetches, hot_writes, rebase_fail_expected);
+  endtask
+
   // A range whose end leaves 20 lines of group 10 inside and 44 beyond, and a re-sign of that group.
   task automatic test_resign_range_end();
     configure(4'd1, {409'd0, 7'd5, 35'd0, 29'(4 * (64 * 10 + 20)), 30'd0, 2'd2});
@@ -1334,6 +1470,7 @@ module slice_tb;
       "leaf_fail_overflow": test_leaf_fail_overflow();
       "leaf_fail_late": test_leaf_fail_late();
       "leaf_fail_pair": test_leaf_fail_pair();
+      "leaf_fail_storm": test_leaf_fail_storm();
       "resign_range_end": test_resign_range_end();
       "key_missing": test_key_missing();
       default:      check(1'b0, $sformatf("unknown test %s", test_name));
