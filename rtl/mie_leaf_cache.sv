@@ -516,17 +516,6 @@ module mie_leaf_cache (
   assign request_take = (tag_state == TAG_IDLE) & !invalidate_pending & request_valid & init_done;
   assign fill_failed_ready = !invalidate_pending;
 
-  // A request that waits here can depend on a fill whose failure is reported only after this
-  // invalidation, so the invalidation is written while the tag port is otherwise idle.
-  always_comb begin
-    case (tag_state)
-      TAG_PORT, TAG_EVICT_READ, TAG_EVICT_ALLOC, TAG_EVICT_COPY, TAG_FILL_FIELDS, TAG_FILL_ALLOC, TAG_HOLD:
-        invalidate_waiting = invalidate_pending && !fill_failed_valid;
-      default:
-        invalidate_waiting = 1'b0;
-    endcase
-  end
-
   // Decision over the four captured ways
   logic [3:0] valid_now;
   logic [3:0] hit_vector;
@@ -579,6 +568,19 @@ module mie_leaf_cache (
       else
         decide_mask[way] = t_age[way] < decide_age;
     end
+  end
+
+  // A request that waits here can depend on a fill whose failure is reported only after this
+  // invalidation, so the invalidation is written while the tag port is otherwise idle.
+  always_comb begin
+    case (tag_state)
+      TAG_PORT, TAG_EVICT_READ, TAG_EVICT_ALLOC, TAG_EVICT_COPY, TAG_FILL_FIELDS, TAG_FILL_ALLOC, TAG_HOLD:
+        invalidate_waiting = invalidate_pending && !fill_failed_valid;
+      TAG_DECIDE:
+        invalidate_waiting = invalidate_pending && !fill_failed_valid && !decide_hit && !decide_victim;
+      default:
+        invalidate_waiting = 1'b0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -741,6 +743,7 @@ module mie_leaf_cache (
 
   assign t_write_way_slot = {t_set, t_write_way};
 
+  // A decision that waits for a victim must not find the invalidated line valid again.
   always_ff @(posedge clk) begin
     if (t_capture) begin
       t_tag[t_capture_way] <= tag_rdata[14:0];
@@ -748,6 +751,8 @@ module mie_leaf_cache (
       t_dirty[t_capture_way] <= tag_rdata[TAG_DIRTY];
       t_age[t_capture_way] <= tag_rdata[TAG_AGE +: 2];
     end
+    if (invalidate_waiting && tag_state == TAG_DECIDE && invalidate_slot[6:2] == t_set)
+      t_valid[invalidate_slot[1:0]] <= 1'b0;
   end
 
   assign tag_port_request = tag_state == TAG_PORT;
@@ -780,7 +785,8 @@ module mie_leaf_cache (
         tag_address = invalidate_slot;
         tag_wdata = {45'd0, 2'd3, 17'd0};
       end
-      TAG_PORT, TAG_EVICT_READ, TAG_EVICT_ALLOC, TAG_EVICT_COPY, TAG_FILL_FIELDS, TAG_FILL_ALLOC, TAG_HOLD: begin
+      TAG_DECIDE, TAG_PORT, TAG_EVICT_READ, TAG_EVICT_ALLOC, TAG_EVICT_COPY, TAG_FILL_FIELDS, TAG_FILL_ALLOC,
+      TAG_HOLD: begin
         tag_enable = invalidate_waiting;
         tag_write = 1'b1;
         tag_address = invalidate_slot;
