@@ -965,7 +965,12 @@ module mie_commit_buffer #(
   // port of the leaf cache does not wait for the head decode.
   vector_t commit_ready;
 
-  assign commit_ready = live & is_write & protected_line & ~tree_poisoned & data_full & dn_done;
+  // An entry whose compression is still running must not retire, or the result is taken as its
+  // next occupant's. A write poisoned by a failed fill while it is being signed waits for it.
+  logic head_mac_idle;
+
+  assign head_mac_idle = !(|(head_vector & (mac_busy | accept_vector)));
+  assign commit_ready = live & is_write & protected_line & ~tree_poisoned & data_full & dn_done & ~mac_busy;
   assign commit_request = (|(commit_ready & head_vector)) & rsp_space;
 
   always_comb begin
@@ -977,7 +982,7 @@ module mie_commit_buffer #(
     end
   end
 
-  assign retire = head_live & head_ready & (!head_needs_response | rsp_space) & (!head_needs_commit | commit_grant);
+  assign retire = head_live & head_ready & head_mac_idle & (!head_needs_response | rsp_space) & (!head_needs_commit | commit_grant);
 
   always_comb begin
     head_kind_code = is_read[head_index] ? 2'd1 : 2'd2;
