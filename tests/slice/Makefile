@@ -27,9 +27,15 @@ TESTS := basic ordering fill_evict rate latency integrity rebase resign jobs res
 
 VERILATOR_FLAGS := --binary --timing -j 4 --top-module slice_tb -Wno-fatal -Wno-LATCH -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -O2 --unroll-count 8
 
-.PHONY: run lint selfcheck clean $(TESTS)
+.PHONY: run storm_seeds lint selfcheck clean $(TESTS)
 
-run: $(TESTS)
+# Seeds of leaf_fail_storm, besides its default, on which earlier RTL hung or lost a MAC result.
+STORM_SEEDS := 24 66 129 154 206 222 246
+
+run: $(TESTS) storm_seeds
+
+storm_seeds: $(BUILD)/Vslice_tb
+	for seed in $(STORM_SEEDS); do $(BUILD)/Vslice_tb +test=leaf_fail_storm +seed=$$seed || exit 1; done
 
 $(TESTS): $(BUILD)/Vslice_tb
 	$(BUILD)/Vslice_tb +test=$@
