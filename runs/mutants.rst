@@ -284,3 +284,21 @@ check has not yet passed. The sign-off bench never reaches that wait, because th
 fill always ends before the 64-cycle scan does, and the slice bench's ``leaf_fail_overflow`` does not
 either. A test that delays the fill's check past the scan is still to be written, so 106 stands as a
 listed survivor. The others were not traced on this RTL.
+
+Draw after the three fixes under failing leaf lines
+---------------------------------------------------
+
+The CI dry run of 6cc9f57 (``signoff run --only lock,design,bench,mutants``, 365 s for the slice and
+1,034 s for the top) passes both mutant checks. The slice keeps six survivors, 1, 6, 92, 102, 105 and
+106, the same mutants as the draw above with two renumbered (103 is now 102, 106 is now 105 and 107 is
+now 106). The top has seven: 22, 25, 94, 99, 100, 105 and 110.
+
+Survivor 105 of the slice (``slot_fill_unverified`` stuck at 0) now has a test that reaches its wait,
+the slice bench's ``leaf_fail_late``, and still survives it. The mutant starts a rebase on the failing
+leaf line at once instead of waiting for its check. A rebase changes no counter, the write stays linked
+to the failing fill and ends with status error, and nothing goes downstream, so the only difference
+at the ports is that the error response comes 7 cycles later (cycle 539 against 532). The interface
+specification sets no bound on that, so no test of the specification can tell the mutant from the
+design. The sign-off command's mutant check runs the top bench, which does not include the slice
+bench's tests. The other survivors were not traced on this RTL.
+

@@ -872,3 +872,48 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 9.08% after the trim
      - 1,916 s; ECO rounds 5,430 s and 5,747 s
      - ``signoff.rst``
+   * - S23
+     - ``mie_slice``
+     - 24f5577 (the first hang fix, d042825), empty build folder
+     - global routing; stopped in detailed routing when a new test hung its RTL
+     - 68,454 at placement
+     - 117.07 x 231.12
+     - -118.2 after repair at global routing (an input port path)
+     - -2.02 at global routing
+     - -4.5 at FF after repair at global routing
+     - none
+     - not reached
+     - 11,331.3 at placement
+     - 9.8% at placement
+     - 1,208 s
+     - ``signoff.rst``
+   * - T36
+     - ``mie_top``
+     - 7f4ae2c, S22's slice views
+     - global routing; stopped by the trunk check (``clktrunk_0`` 37.0 um on M4)
+     - 88,556 at placement
+     - 592.06 x 333.72
+     - -190.6 after repair at global routing
+     - -9.0 at global routing
+     - -135.0 before repair at global routing
+     - none
+     - not reached
+     - 14,290.8 at placement
+     - 6.6% at placement
+     - 1,974 s
+     - ``top_route.rst``
+   * - S24
+     - ``mie_slice``
+     - 6cc9f57 (all three fixes of "Runs S23 and S24"), empty build folder
+     - synthesis, running when this row was written
+     - not reached
+     - 117.07 x 231.12
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - ``signoff.rst``

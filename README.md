@@ -28,9 +28,16 @@ of that build, T35, was lost in its first ECO round.
 Since then the slice's RTL has four mends (see "RTL freeze"), the shift SDCs hold only the scan
 flops' SE pins at 1, so that every flop behind a clock gate is clocked in shift, the top's
 first-stage exceptions cover only the pairs between the two clocks, and the global-routing and ECO
-stages mend shift-mode hold. Run S22 builds the slice on these and had reached its second ECO round
-(`runs/signoff.rst`, "Run S22"); it has no sign-off run yet. The top has not been laid out on them,
-so every figure of the top below is from T34, on the earlier slice RTL and constraints.
+stages mend shift-mode hold. Run S22 built the slice on these with `make` in a clean clone. Its whole
+sign-off run passes every check but one pending row that it made stale (setup +19.0 ps, hold +0.08
+ps, both modes; `runs/signoff.rst`, "Run S22").
+
+After S22, new slice bench tests with failing leaf lines under load found three more RTL defects:
+two hangs in the leaf cache and a commit-buffer fault, present in S22's RTL, in which a late MAC result
+reached an entry's next occupant. Their fixes are listed under "RTL freeze". Run S24 builds the slice
+on them and had not passed synthesis when this was written. The top on S22's slices, T36, stopped at
+global routing on the trunk check (`runs/top_route.rst`). Every figure of the top below is therefore
+still from T34, on the earlier slice RTL and constraints.
 
 ## Targets
 
@@ -42,10 +49,10 @@ with equal stage inputs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.8 ps at SS; top routed: -88.6 ps, 35 endpoints, -0.90 ns (sign-off's slack check); flat -362.1 ps | S19, T34 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +19.0 ps at SS (S22); top routed: -88.6 ps, 35 endpoints, -0.90 ns (sign-off's slack check); flat -362.1 ps | S19, T34 |
 | clk_mc | 800 MHz | top routed: output setup -41.1 ps on `up_rsp_data`, 21 endpoints (sign-off, T32); in T34 the five worst setup paths that the report lists are all clk_core, and clk_mc's own worst was not read | T32, T34 |
-| Hold | 10 ps uncertainty | slice routed: +2.5 ps (worst corner), -9.6 ps at FF on 10 input endpoints in S20; top routed: -11.7 ps at SS on 3 endpoints, -21.0 ps at FF on 134 (sign-off's slack check) | S19, S20, T34 |
-| Shift-mode setup and hold | every mode, every flop clocked | slice: shift hold -2.3 ps at FF on 1 endpoint (the same endpoint in the functional mode), setup +3,646 ps, after the first ECO round on its own extraction, with the new shift SDC; top: not yet timed with the new shift SDC, which clocks the flops behind gates (T34's flat timing left 80,218 register clock pins without a clk_core edge in shift) | S22, T34 |
+| Hold | 10 ps uncertainty | slice routed: +0.08 ps at FF (S22), +2.5 ps (S19), -9.6 ps at FF on 10 input endpoints in S20; top routed: -11.7 ps at SS on 3 endpoints, -21.0 ps at FF on 134 (sign-off's slack check) | S19, S20, S22, T34 |
+| Shift-mode setup and hold | every mode, every flop clocked | slice: shift hold +0.08 ps at FF, setup +3,644 ps at SS, by the sign-off command with the new shift SDC; top: not yet timed with the new shift SDC, which clocks the flops behind gates (T34's flat timing left 80,218 register clock pins without a clk_core edge in shift) | S22, T34 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 26.7 ps | S19 |
 | SLVT share | at most 25% of instances | slice 9.1%, top 12.8%, block 10.1%, routed (rule report) | S19, T34 |
@@ -91,7 +98,7 @@ Other targets:
 | `make scan-shift-mie_slice`, `make scan-shift-mie_top` | a pattern flushed through every scan chain of the final netlists |
 | `make reset-sim-rtl`, `make reset-sim-netlist` | the four-state reset simulation in Icarus |
 | `make model` | the Murphi models of the protocol and the lookup-commit pipeline (needs `rumur`) |
-| `tests/tb/run.sh` | the fourteen runs of the top-level testbench in Verilator: the sign-off bench's twelve, and `range_end` and `key_missing`, which the sign-off command's limit of twelve bench runs leaves out |
+| `tests/tb/run.sh` | the fifteen runs of the top-level testbench in Verilator: the sign-off bench's twelve, and `range_end`, `key_missing` and `fill_fail` (reads and writes meeting a failing leaf fill at every spacing from 40 to 190 cycles under 45, 60 and 75 ns channel latencies), which the sign-off command's limit of twelve bench runs leaves out |
 
 Each of the project's own checks has a target that plants faults and must see it fail
 (`rule-report-faults`, `flat-timing-faults`, `check-simulation-faults`, `check-floorplan-faults`,
@@ -111,6 +118,16 @@ the change (`fill_fail`, `leaf_fail_overflow`, `resign_range_end`, `key_missing`
 - 4156f04: a leaf re-sign skips the lines of its group beyond the protected range.
 - 0a705ab: a request allocated against a leaf fill that has failed its check, or fails in that cycle,
   is poisoned, and no rebase or re-sign starts on a leaf line whose check has not passed.
+
+Three more followed from slice bench tests that load the slice with failing leaf lines
+(`leaf_fail_pair`, `leaf_fail_storm`), each failing before its change (`runs/signoff.rst`, "Runs S23
+and S24"):
+
+- d042825: the leaf cache writes a failed fill's invalidation in every tag state that waits with the
+  tag port idle, so a request held behind a write no longer hangs the slice.
+- 177e344: it also writes it in `TAG_DECIDE` while no way is free.
+- 65e8add: the commit buffer retires an entry only once its compression has returned, so a late MAC
+  result never reaches the entry's next occupant.
 
 The top's RTL has also changed since the freeze, for its own misses recorded in `runs/top_route.rst`. At 8b9d85f the
 slices' scan chains pass an AND with `scan_en` at the top, and the response merge keeps its entries in
@@ -154,6 +171,11 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
+- The slice's RTL at this commit has no layout. S19 and S22, which pass their sign-off checks, carry
+  the commit-buffer fault fixed in 65e8add. S24 builds the current RTL.
+- The top's trunk-only global route put 37.0 um of `clktrunk_0` on M4 in T36, between tap 0's delay
+  cell and repeater 1, and the stage stopped there. T36's setup after repair at global routing is
+  -190.6 ps, 71 ps worse than T35's, and the cause has not been read.
 - The top, run T34, built by `make` in a clean clone with S19's slices through two ECO rounds and
   the threshold trim, misses setup by 88.6 ps at SS on 35 endpoints and hold by 21.0 ps at FF, by the
   sign-off command with the slice's views. Its routing keeps 7 violations at slice 1's south-east
