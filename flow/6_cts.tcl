@@ -369,6 +369,13 @@ if {[dict size $block_clocks]} {
   # M5 and the pins spread over 34 ps. At the end of the global-routing stage, after its incremental
   # routings, T29's trunk at 20 um still had up to 103.2 um below M5.
   set trunk_y [expr {$trunk_y - round(20 * $dbu)}]
+  # Each tap and its delay cells stand 3 um north of the trunk, towards the block's pin, so that the
+  # trunk reaches them by a vertical branch. Where a tap's first delay cell stood in the trunk's own
+  # routing row, in the middle of a segment, the global router took the rest of that segment on M4
+  # however the layer range was set: T36's clktrunk_0 ran 37.0 um on M4 from tap 0's delay cell to
+  # repeater 1. With that one cell 2.2 um south of the row, the trunk routed alone kept every
+  # east-west run on M6 (longest run below M5 on any trunk net 2.3 um, all pin access).
+  set tap_y [expr {$trunk_y + round(3 * $dbu)}]
 
   set trunk_root [new_buffer BUFx16f_ASAP7_75t_L clktrunk_root [expr {$port_x + round(5 * $dbu)}] $port_y]
   [$trunk_root findITerm A] connect $root
@@ -394,7 +401,7 @@ if {[dict size $block_clocks]} {
       }
     }
     set name [[$pin getInst] getName]
-    set tap [new_buffer BUFx12f_ASAP7_75t_L clktrunk_tap_[llength $taps] $x $trunk_y]
+    set tap [new_buffer BUFx12f_ASAP7_75t_L clktrunk_tap_[llength $taps] $x $tap_y]
     [$tap findITerm A] connect $feed
     set net [clock_net clktrunk_tap_[llength $taps]_net]
     [$tap findITerm Y] connect $net
