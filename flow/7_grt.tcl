@@ -75,12 +75,15 @@ proc route_changes {report} {
 # 131 ps sat on a path with positive slack at global routing that missed setup by 58 ps once routed.
 # The scan enable reaches every flip-flop. The functional mode holds it at 0, and repair_design
 # leaves a net under case analysis unbuffered, so the case is lifted while drivers are repaired.
-# Setup repair effort by level. The top misses setup by up to 350 ps on paths from slice outputs
-# through its own logic into clock-gate enables (run T10); repair cannot close those, so at the top
-# it works on the worst path of each group for a few passes, and the misses go to the sign-off list.
+# Setup repair effort by level. The top once repaired only the worst path of each group for four
+# passes, since its misses of up to 350 ps through slice outputs into clock-gate enables (run T10)
+# looked beyond repair. On T36's global routes that left -190.6 ps (1,141 endpoints, TNS -42.3 ns);
+# repair of every endpoint for up to 30 passes on the same routes took 19 minutes and left -60.8 ps
+# (235 endpoints, TNS -3.5 ns), sizing 1,620 cells up or to a faster threshold, removing 201 buffers
+# and adding 65 (run X39, runs/top_route.rst).
 set setup_repair [dict get {
   mie_slice {-setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 30}
-  mie_top {-skip_last_gasp -repair_tns 0 -max_passes 4}
+  mie_top {-skip_last_gasp -repair_tns 100 -max_passes 30}
 } $design]
 
 # INPUT PINS
