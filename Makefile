@@ -75,10 +75,10 @@ $$($(1)_OUT)/keys/5_place.key: $$($(1)_OUT)/keys/4_scan.key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/5_place.tcl constraints/$(1).func.sdc
 
 $$($(1)_OUT)/keys/6_cts.key: $$($(1)_OUT)/keys/5_place.key $$(call block_libs,$(1)) FORCE
-	@scripts/content_key $$@ "" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/6_cts.tcl flow/scan_order.tcl constraints/$(1).func.sdc $(wildcard flow/cts_$(1).tcl)
+	@scripts/content_key $$@ "" $$(filter-out FORCE,$$^) $(KIT_SCRIPTS) flow/6_cts.tcl flow/partition.tcl flow/scan_order.tcl constraints/$(1).func.sdc $(wildcard flow/cts_$(1).tcl)
 
 $$($(1)_OUT)/keys/7_grt.key: $$($(1)_OUT)/keys/6_cts.key FORCE
-	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/7_grt.tcl flow/repair.tcl flow/wire_rc.tcl constraints/$(1).shift.sdc $(wildcard flow/grt_$(1).tcl)
+	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/7_grt.tcl flow/repair.tcl flow/partition.tcl flow/wire_rc.tcl constraints/$(1).shift.sdc $(wildcard flow/grt_$(1).tcl)
 
 $$($(1)_OUT)/keys/8_route.key: $$($(1)_OUT)/keys/7_grt.key FORCE
 	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_route.tcl flow/routing.tcl

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/repair.tcl
+source flow/partition.tcl
 
 # The top's stage runs in two sessions, the second on the first's routes (see THE BLOCKS' CLOCK TRUNK).
 set resume [expr {$design eq "mie_top" && [info exists ::env(GRT_RESUME)]}]
@@ -134,8 +135,28 @@ proc repair_hold {estimate} {
   lappend shift_mending $line
 }
 
+# SCAN ENABLE TREE
+# The scan enable reaches every flip-flop and clock gate, and the placement stage leaves it unbuffered
+# under its case. Repair then buffered the top's 22,991 loads as a chain: in T36, 22 BUFx24 in series
+# took 3.8 ns from scan_en to the gate in front of scan_out[7], which missed shift setup by 2,367.5 ps
+# at SS on the global routes. At the top the enable now gets a tree of BUFx6f in groups of 16 by
+# location before repair: on T37's tree database that is 1,533 buffers in three levels, repair added 73
+# on long wires, and scan_en to scan_out[7] met shift setup by 634.6 ps at the placement estimate
+# (run X40, runs/top_route.rst). The slice's chain met shift setup by 3.6 ns (run S22) and stays.
+proc scan_enable_tree {} {
+  set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set iterms [$port_net getITerms]
+  if {[llength $iterms] != 1 || ![string match BUF* [[[set buffer [[lindex $iterms 0] getInst]] getMaster] getName]]} {
+    error "scan_en: expected one input buffer on the port's net"
+  }
+  return [build_fanout_tree [[$buffer findITerm Y] getNet] 16 BUFx6f_ASAP7_75t_R]
+}
+
 if {!$resume} {
   set started [clock seconds]
+  if {$design eq "mie_top"} {
+    puts "scan enable tree: [scan_enable_tree] buffers"
+  }
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]

@@ -9,22 +9,7 @@
 # that share a parent net are shared out among those leaves again by location: the set is halved along
 # the longer side of its box, in proportion to the leaves on each side, until each part has one
 # leaf, and each leaf buffer moves to the centre of its part. Leaf count, buffers and levels stay.
-proc partition_points {points count} {
-  # points: {x y item} triples; returns count lists of items
-  if {$count <= 1} {
-    return [list [lmap point $points {lindex $point 2}]]
-  }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set low [expr {$count / 2}]
-  set cut [expr {int(round([llength $sorted] * double($low) / $count))}]
-  return [concat [partition_points [lrange $sorted 0 [expr {$cut - 1}]] $low] \
-                 [partition_points [lrange $sorted $cut end] [expr {$count - $low}]]]
-}
+source flow/partition.tcl
 
 proc sink_span {net} {
   set xs {}
