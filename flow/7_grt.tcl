@@ -81,7 +81,7 @@ proc route_changes {report} {
 # looked beyond repair. On T36's global routes that left -190.6 ps (1,141 endpoints, TNS -42.3 ns);
 # repair of every endpoint for up to 30 passes on the same routes took 19 minutes and left -60.8 ps
 # (235 endpoints, TNS -3.5 ns), sizing 1,620 cells up or to a faster threshold, removing 201 buffers
-# and adding 65 (run X39, runs/top_route.rst).
+# and adding 65 (run X42, runs/top_route.rst).
 set setup_repair [dict get {
   mie_slice {-setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 30}
   mie_top {-skip_last_gasp -repair_tns 100 -max_passes 30}
@@ -142,7 +142,7 @@ proc repair_hold {estimate} {
 # at SS on the global routes. At the top the enable now gets a tree of BUFx6f in groups of 16 by
 # location before repair: on T37's tree database that is 1,533 buffers in three levels, repair added 73
 # on long wires, and scan_en to scan_out[7] met shift setup by 634.6 ps at the placement estimate
-# (run X40, runs/top_route.rst). The slice's chain met shift setup by 3.6 ns (run S22) and stays.
+# (run X43, runs/top_route.rst). The slice's chain met shift setup by 3.6 ns (run S22) and stays.
 proc scan_enable_tree {} {
   set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
   set iterms [$port_net getITerms]
