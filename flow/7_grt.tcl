@@ -156,6 +156,8 @@ if {!$resume} {
   set started [clock seconds]
   if {$design eq "mie_top"} {
     puts "scan enable tree: [scan_enable_tree] buffers"
+    # New nets leave the estimates stale (EST-0104 in repair_design).
+    estimate_parasitics -placement
   }
   unset_case_analysis [get_ports scan_en]
   repair_design
