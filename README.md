@@ -173,9 +173,14 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
 
 - The slice's RTL at this commit has no layout. S19 and S22, which pass their sign-off checks, carry
   the commit-buffer fault fixed in 65e8add. S24 builds the current RTL.
-- The top's trunk-only global route put 37.0 um of `clktrunk_0` on M4 in T36, between tap 0's delay
-  cell and repeater 1, and the stage stopped there. T36's setup after repair at global routing is
-  -190.6 ps, 71 ps worse than T35's, and the cause has not been read.
+- The top's global-routing stage now keeps the trunk on its layers (taps 3 um off the trunk's row),
+  repairs setup on every endpoint, and gives the scan enable a buffer tree. Run T37 took the top
+  through global routing with these on S22's slices: setup -81.5 ps at SS on 14 endpoints, shift setup
+  +526.4 ps, hold -128.6 ps at SS and -102.1 ps at FF on about 1,200 and 1,900 endpoints, most of them
+  slice outputs into top registers (`runs/top_route.rst`, "Run T37"). Timed without derates, T36's global
+  routes after the same setup repair meet setup and hold at SS (run X44): the misses come from the 5% derate on the clock paths
+  that launch and capture do not share, about 1 ns each at SS, since the slices and the top's
+  registers part at the clock port. The top's tree needs a longer common path.
 - The top, run T34, built by `make` in a clean clone with S19's slices through two ECO rounds and
   the threshold trim, misses setup by 88.6 ps at SS on 35 endpoints and hold by 21.0 ps at FF, by the
   sign-off command with the slice's views. Its routing keeps 7 violations at slice 1's south-east
