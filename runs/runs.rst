@@ -905,15 +905,45 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - S24
      - ``mie_slice``
      - 6cc9f57 (all three fixes of "Runs S23 and S24"), empty build folder
-     - synthesis, running when this row was written
-     - not reached
+     - final, views and a whole sign-off run
+     - 72,395 after the trim
      - 117.07 x 231.12
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - +7.7 (sign-off +7.67)
+     - 0.0
+     - +0.006 (sign-off +0.41)
+     - none
+     - 0
+     - 12,060.8 (sign-off)
+     - 9.08%
+     - 1,175 s
      - ``signoff.rst``
+   * - T37
+     - ``mie_top``
+     - c0346a1 top, S22's slice views
+     - global routing (stops there)
+     - not recorded
+     - as T36
+     - -81.5
+     - -0.34
+     - -102.1 (SS -128.6)
+     - none
+     - not reached
+     - not recorded
+     - not recorded
+     - T36's placement
+     - ``top_route.rst``
+   * - T38
+     - ``mie_top``
+     - eb19577 top, S24's slice views
+     - global routing, first session; the second was stopped by the session's end
+     - not recorded
+     - as T36
+     - -267.2 before repair
+     - not recorded
+     - -118.6 before repair
+     - none
+     - not reached
+     - not recorded
+     - not recorded
+     - T36's placement
+     - ``top_route.rst``

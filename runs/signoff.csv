@@ -11,18 +11,18 @@ mie_slice,bench_status_latency_cycles,55
 mie_slice,bench_stream_lines_per_kcycle,260.8
 mie_slice,bench_window_end_ns,18407.5
 mie_slice,bench_window_start_ns,4407.5
-mie_slice,cell_area_um2,12093.5
+mie_slice,cell_area_um2,12060.8
 mie_slice,core_area_um2,26310.3
 mie_slice,die_area_um2,27057.7
 mie_slice,excepted_endpoints,0
 mie_slice,exceptions,2
-mie_slice,hold_slack_ns,7.8e-05
+mie_slice,hold_slack_ns,0.000405
 mie_slice,period_ns,1
-mie_slice,power_mw,37.2414
-mie_slice,setup_slack_ns,0.019004
-mie_slice,synth_cells,67757
-mie_slice,timed_endpoints,66513
-mie_slice,wire_length_um,768358
+mie_slice,power_mw,37.43
+mie_slice,setup_slack_ns,0.00767
+mie_slice,synth_cells,68040
+mie_slice,timed_endpoints,66605
+mie_slice,wire_length_um,808745
 mie_top,bench_cold_data_latency_cycles,7
 mie_top,bench_cold_request_to_status_cycles,495
 mie_top,bench_cold_status_latency_cycles,55

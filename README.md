@@ -34,30 +34,34 @@ ps, both modes; `runs/signoff.rst`, "Run S22").
 
 After S22, new slice bench tests with failing leaf lines under load found three more RTL defects:
 two hangs in the leaf cache and a commit-buffer fault, present in S22's RTL, in which a late MAC result
-reached an entry's next occupant. Their fixes are listed under "RTL freeze". Run S24 builds the slice
-on them and had not passed synthesis when this was written. The top on S22's slices, T36, stopped at
-global routing on the trunk check (`runs/top_route.rst`). Every figure of the top below is therefore
-still from T34, on the earlier slice RTL and constraints.
+reached an entry's next occupant. Their fixes are listed under "RTL freeze". Run S24 built the slice
+on them with `make` in a clean clone. Its whole sign-off run passes slack in both modes (setup +7.67
+ps, hold +0.41 ps) and 24 other checks, and fails two: 28 pins over the slew limit (0.337 ns against
+0.32 at SS) and one register clock pin at 63.5 ps at TT against 60 (`runs/signoff.rst`, "Run S24").
+The top on S22's slices, T37, went through global routing with a trunk that keeps its layers and a
+scan enable tree, and the top on S24's slices, T38, was in its global-routing repair at the end of the
+session (`runs/top_route.rst`). Every routed figure of the top below is therefore still from T34, on
+the earlier slice RTL and constraints.
 
 ## Targets
 
 Figures from the sign-off command are from the whole run of `mie_slice` on run S19, which gives
-SIGNOFF PASS, and from the top's whole run on T34 (`runs/signoff.rst`, both recorded in
+SIGNOFF PASS, or on S24 where a row names it (S24's figures are those in `runs/signoff.csv`), and from the top's whole run on T34 (`runs/signoff.rst`, both recorded in
 `runs/signoff.csv`); flat timing, the top's rule report and its scan shift are from T34 with S19's
 slices. Both were built by `make` in a clean clone, whose stage keys matched those of earlier commits
 with equal stage inputs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +19.0 ps at SS (S22); top routed: -88.6 ps, 35 endpoints, -0.90 ns (sign-off's slack check); flat -362.1 ps | S19, T34 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.67 ps at SS (S24), +19.0 ps (S22); top routed: -88.6 ps, 35 endpoints, -0.90 ns (sign-off's slack check); flat -362.1 ps | S22, S24, T34 |
 | clk_mc | 800 MHz | top routed: output setup -41.1 ps on `up_rsp_data`, 21 endpoints (sign-off, T32); in T34 the five worst setup paths that the report lists are all clk_core, and clk_mc's own worst was not read | T32, T34 |
-| Hold | 10 ps uncertainty | slice routed: +0.08 ps at FF (S22), +2.5 ps (S19), -9.6 ps at FF on 10 input endpoints in S20; top routed: -11.7 ps at SS on 3 endpoints, -21.0 ps at FF on 134 (sign-off's slack check) | S19, S20, S22, T34 |
+| Hold | 10 ps uncertainty | slice routed: +0.41 ps (S24), +0.08 ps at FF (S22), +2.5 ps (S19), -9.6 ps at FF on 10 input endpoints in S20; top routed: -11.7 ps at SS on 3 endpoints, -21.0 ps at FF on 134 (sign-off's slack check) | S19, S20, S22, T34 |
 | Shift-mode setup and hold | every mode, every flop clocked | slice: shift hold +0.08 ps at FF, setup +3,644 ps at SS, by the sign-off command with the new shift SDC; top: not yet timed with the new shift SDC, which clocks the flops behind gates (T34's flat timing left 80,218 register clock pins without a clk_core edge in shift) | S22, T34 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 26.7 ps | S19 |
 | SLVT share | at most 25% of instances | slice 9.1%, top 12.8%, block 10.1%, routed (rule report) | S19, T34 |
 | Skew | 80 ps within a slice, 100 ps over the block | within each slice 76.5 ps at most; over the block 230.0 ps (clk_core) and 174.0 ps (clk_mc) at SS, flat | T34 with S19's slices |
-| Clock-pin slew | 60 ps at TT | slice 53.3 ps at TT (the clocks check passes); top 178.5 ps, 521 of 22,713 pins over | S19, T34 |
+| Clock-pin slew | 60 ps at TT | slice 63.5 ps at TT on 1 of 16,235 pins in S24 (the clocks check fails), 53.3 ps in S19; top 178.5 ps, 521 of 22,713 pins over | S19, S24, T34 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.33% on VDD and 3.30% on VSS, both at a register file | S19, T34 |
 | DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top: DRC passes, LVS and the routing check fail on one short at slice 1's south-east corner (7 router violations there) | S19, T34 |
 | Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 13,362 in S19, top 29,090 in T34 clock shapes below M5), the rest pass | S19, T34 |
@@ -171,8 +175,9 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The slice's RTL at this commit has no layout. S19 and S22, which pass their sign-off checks, carry
-  the commit-buffer fault fixed in 65e8add. S24 builds the current RTL.
+- The slice on the current RTL, S24, fails the electrical check (28 pins over 0.32 ns of slew, worst
+  0.337 ns at SS) and the clocks check (one clock pin at 63.5 ps at TT); an ECO round on it is still to
+  run. S19 and S22, which pass their sign-off checks, carry the commit-buffer fault fixed in 65e8add.
 - The top's global-routing stage now keeps the trunk on its layers (taps 3 um off the trunk's row),
   repairs setup on every endpoint, and gives the scan enable a buffer tree. Run T37 took the top
   through global routing with these on S22's slices: setup -81.5 ps at SS on 14 endpoints, shift setup
