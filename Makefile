@@ -89,7 +89,10 @@ $$($(1)_OUT)/keys/8_eco.key: $$($(1)_OUT)/keys/8_route.key FORCE
 $$($(1)_OUT)/keys/8_reroute.key: $$($(1)_OUT)/keys/8_eco.key FORCE
 	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS) $(REROUTE_ITERATIONS)" $$< $(KIT_SCRIPTS) flow/8_reroute.tcl flow/routing.tcl
 
-$$($(1)_OUT)/keys/8_trim.key: $$($(1)_OUT)/keys/$($(1)_ROUTED).key FORCE
+$$($(1)_OUT)/keys/8_fix.key: $$($(1)_OUT)/keys/$($(1)_ROUTED).key FORCE
+	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_fix.tcl flow/repair.tcl flow/wire_rc.tcl flow/routing.tcl constraints/$(1).func.sdc $(wildcard flow/grt_$(1).tcl)
+
+$$($(1)_OUT)/keys/8_trim.key: $$($(1)_OUT)/keys/8_fix.key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/8_trim.tcl constraints/$(1).func.sdc
 
 $$($(1)_OUT)/keys/9_final.key: $$($(1)_OUT)/keys/8_trim.key $$(call block_gds,$(1)) FORCE
@@ -136,11 +139,15 @@ $$($(1)_OUT)/8_eco.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_eco_1.odb
 $$($(1)_OUT)/8_reroute.odb: $$($(1)_OUT)/keys/8_reroute.key $$($(1)_OUT)/8_eco.odb
 	$$(call run,$(1),8_reroute,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) REROUTE_FROM=8_eco REROUTE_TO=8_reroute REROUTE_ITERATIONS=$(REROUTE_ITERATIONS) $(OPENROAD) flow/8_reroute.tcl)
 
+# The last fixes edit only the cells they name and route only the nets those edits touch.
+$$($(1)_OUT)/8_fix.odb: $$($(1)_OUT)/keys/8_fix.key $$($(1)_OUT)/$($(1)_ROUTED).odb
+	$$(call run,$(1),8_fix,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) FIX_FROM=$($(1)_ROUTED) FIX_TO=8_fix $(OPENROAD) flow/8_fix.tcl)
+
 # The threshold trim chooses its swaps on the routed extraction in one session and applies them in
 # another, since extraction drops the router's patches from the database in memory.
-$$($(1)_OUT)/8_trim.odb: $$($(1)_OUT)/keys/8_trim.key $$($(1)_OUT)/$($(1)_ROUTED).odb
-	$$(call run,$(1),8_trim_choose,$$($(1)_ENV) TRIM=choose TRIM_FROM=$($(1)_ROUTED) TRIM_TO=8_trim $(OPENROAD) flow/8_trim.tcl)
-	$$(call run,$(1),8_trim_apply,$$($(1)_ENV) TRIM=apply TRIM_FROM=$($(1)_ROUTED) TRIM_TO=8_trim $(OPENROAD) flow/8_trim.tcl)
+$$($(1)_OUT)/8_trim.odb: $$($(1)_OUT)/keys/8_trim.key $$($(1)_OUT)/8_fix.odb
+	$$(call run,$(1),8_trim_choose,$$($(1)_ENV) TRIM=choose TRIM_FROM=8_fix TRIM_TO=8_trim $(OPENROAD) flow/8_trim.tcl)
+	$$(call run,$(1),8_trim_apply,$$($(1)_ENV) TRIM=apply TRIM_FROM=8_fix TRIM_TO=8_trim $(OPENROAD) flow/8_trim.tcl)
 
 $$($(1)_OUT)/final.gds: $$($(1)_OUT)/keys/9_final.key $$($(1)_OUT)/8_trim.odb
 	$$(call run,$(1),9_final,$$($(1)_ENV) $(OPENROAD) flow/9_final.tcl)
@@ -157,7 +164,7 @@ $$($(1)_OUT)/abstract/$(1).lef: $$($(1)_OUT)/keys/abstract.key $$($(1)_OUT)/fina
 
 $$(foreach corner,SS TT FF,$$($(1)_OUT)/abstract/$(1)_$$(corner).lib): $$($(1)_OUT)/abstract/$(1).lef
 
-.PHONY: $(addsuffix -$(1),synth floorplan pdn scan place cts grt route eco reroute trim final abstract images)
+.PHONY: $(addsuffix -$(1),synth floorplan pdn scan place cts grt route eco reroute fix trim final abstract images)
 synth-$(1): $$($(1)_OUT)/1_synth.v
 floorplan-$(1): $$($(1)_OUT)/2_floorplan.odb
 pdn-$(1): $$($(1)_OUT)/3_pdn.odb
@@ -168,6 +175,7 @@ grt-$(1): $$($(1)_OUT)/7_grt.odb
 route-$(1): $$($(1)_OUT)/8_route.odb
 eco-$(1): $$($(1)_OUT)/8_eco.odb
 reroute-$(1): $$($(1)_OUT)/8_reroute.odb
+fix-$(1): $$($(1)_OUT)/8_fix.odb
 trim-$(1): $$($(1)_OUT)/8_trim.odb
 final-$(1): $$($(1)_OUT)/final.gds
 abstract-$(1): $$($(1)_OUT)/abstract/$(1).lef

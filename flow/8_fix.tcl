@@ -1,0 +1,261 @@
+source flow/common.tcl
+source flow/repair.tcl
+
+# LAST FIXES ON THE ROUTED DATABASE
+# The ECO rounds route the whole layout again, so each round's routing brings its own few pins over
+# the slew limits, which no round after it sees. Run S24's second round left 28 data pins over the
+# 0.32 ns limit at SS (32 at FF) on two nets, both a large buffer driving 42 and 56 loads over about
+# 25 um, whose new routes reached 7 and 10 kilohms; and one register clock pin at 63.5 ps at TT
+# against 60. The repair tool's design repair finds those nets but adds nothing, since it judges a
+# net on its own Steiner estimate, on which they pass.
+# This stage therefore edits only what it names, on the routed extraction, and routes only the nets
+# that the edits touch, on the layout's other wires as they stand:
+# - the loads over slew_floor ps at any corner go to new buffers near them, in groups of at most
+#   group_size loads split along their longer spread;
+# - the driver of each leaf clock net whose register clock pins reach clock_floor ps at SS takes
+#   the next drive up.
+# Unchanged cells keep their places. A layout with nothing over either floor is written through.
+
+set from $::env(FIX_FROM)
+set to $::env(FIX_TO)
+set slew_floor 295.0
+set clock_floor 62e-12
+set group_size 12
+set fix_buffer BUFx4f_ASAP7_75t_R
+set clock_drives {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+read_db $out/$from.odb
+read_timing_views {SS TT FF}
+set_parasitic_estimates
+source flow/wire_rc.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+pad_crowded_cells
+
+proc extract_corners {name} {
+  global out kit_dir
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner {SS TT FF} {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
+# Pins over the floor at any corner, as name {x y} pairs in microns, from the timer's own violator
+# list with the limit lowered to the floor. Every line of the list must parse, and the list must hold
+# as many pins as the timer counts.
+proc slew_pins_over {floor} {
+  set_max_transition $floor [current_design]
+  set expected [sta::max_slew_violation_count]
+  tee -variable text {report_check_types -max_slew -violators -digits 3}
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match Pin* $line] || [string match ---* $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "8_fix: unparsed line in the slew report: $line"
+    }
+    dict set pins $name 1
+  }
+  if {[dict size $pins] != $expected} {
+    error "8_fix: the slew report lists [dict size $pins] pins, the timer counts $expected"
+  }
+  return [dict keys $pins]
+}
+
+proc pin_location {name} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "8_fix: no instance pin $name"
+  }
+  set box [[$iterm getInst] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Splits {name {x y}} pairs along their longer spread until each group holds at most size pins.
+proc split_groups {pins size} {
+  if {[dict size $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lmap {name at} $pins {lindex $at 0}]
+  set ys [lmap {name at} $pins {lindex $at 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -stride 2 -index [list 1 $axis] $pins]
+  set half [expr {([dict size $pins] + 1) / 2 * 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]]
+}
+
+proc clock_leaves_over {floor} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+    if {max([$vertex slew rise max], [$vertex slew fall max]) <= $floor} continue
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+
+proc state_line {label} {
+  global slew_floor clock_floor
+  set setup [lmap path [find_timing_paths -path_delay max -corner SS -group_path_count 1] {get_property $path slack}]
+  set hold {}
+  foreach corner {FF TT SS} {
+    lappend hold "$corner [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {get_property $path slack}]]"
+  }
+  set over_limit [llength [slew_pins_over 320]]
+  set over_floor [llength [slew_pins_over $slew_floor]]
+  unset_max_transition
+  return [format "%s SS setup wns %s ps; hold wns %s; pins over 320 ps %d, over %.0f ps %d; clock leaves over %.0f ps %d" \
+    $label [tcl::mathfunc::min {*}$setup] [join $hold ", "] $over_limit $slew_floor $over_floor [expr {$clock_floor * 1e12}] [llength [clock_leaves_over $clock_floor]]]
+}
+
+proc unset_max_transition {} {
+  set_max_transition 1e6 [current_design]
+}
+
+set report [open $out/reports/$to.rpt w]
+extract_corners ${to}_before
+read_mode func
+set_propagated_clock [all_clocks]
+puts $report [state_line "routed:"]
+
+set slew_pins [slew_pins_over $slew_floor]
+unset_max_transition
+set slow_leaves [clock_leaves_over $clock_floor]
+if {![llength $slew_pins] && ![llength $slow_leaves]} {
+  puts $report "nothing to fix"
+  close $report
+  write_db $out/$to.odb
+  exit
+}
+
+# Masters and places of every cell before the edits, to find what they changed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
+lassign [dict get {mie_slice {0.2 0.4} mie_top {0.0 0.15}} $design] adjustment pin_adjustment
+set_global_routing_layer_adjustment M2-$top_layer $adjustment
+set_global_routing_layer_adjustment M2 $pin_adjustment
+if {[file exists flow/grt_$design.tcl]} {
+  source flow/grt_$design.tcl
+}
+global_route -start_incremental
+
+# Loads over the floor, by net, to buffers of their own
+set by_net {}
+foreach name $slew_pins {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+    puts $report "left: $name is no load pin"
+    continue
+  }
+  dict lappend by_net [[$iterm getNet] getName] $name [pin_location $name]
+}
+set added 0
+dict for {net pins} $by_net {
+  foreach group [split_groups $pins $group_size] {
+    set xs [lmap {name at} $group {lindex $at 0}]
+    set ys [lmap {name at} $group {lindex $at 1}]
+    set x [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 * 1000}]] / 1000.0}]
+    set y [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 * 1000}]] / 1000.0}]
+    insert_buffer -buffer_cell $fix_buffer -net $net -load_pins [get_pins [dict keys $group]] -location [list $x $y] \
+      -buffer_name slewfix_$added -net_name slewfix_net_$added
+    puts $report [format "net %s: %d loads to slewfix_%d at (%.2f, %.2f)" $net [dict size $group] $added $x $y]
+    incr added
+  }
+}
+
+set upsized 0
+foreach name $slow_leaves {
+  set inst [$block findInst $name]
+  set index [lsearch -exact $clock_drives [[$inst getMaster] getName]]
+  if {$index >= 0 && $index + 1 < [llength $clock_drives]} {
+    replace_cell $name [lindex $clock_drives [expr {$index + 1}]]
+    puts $report "clock leaf driver $name: [lindex $clock_drives [expr {$index + 1}]]"
+    incr upsized
+  } else {
+    puts $report "left: clock leaf driver $name ([[$inst getMaster] getName]) has no larger drive in the list"
+  }
+}
+
+# Only new and resized cells move in legalization; a resized cell that the tree fixed is let go for it
+# and fixed again after it.
+set changed {}
+set locked {}
+set refixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend refixed $inst
+    }
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $refixed {
+  $inst setPlacementStatus FIRM
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getLocation] ne [lindex [dict get $before $name] 1]} {
+    incr moved
+    if {$inst ni $changed} {
+      lappend changed $inst
+    }
+  }
+}
+puts $report [format "%d buffers added, %d clock drivers upsized; %d cells changed, of which %d moved" $added $upsized [llength $changed] $moved]
+
+# The nets on every changed cell lose their wires and take new guides; the detailed router then
+# routes them on the layout's other wires, which stay.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+global_route -end_incremental
+set cleared 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts $report "wires cleared on $cleared of [dict size $touched] touched nets"
+
+source flow/routing.tcl
+fill_rows
+set started [clock seconds]
+set violations [route_detailed $out/reports/${to}_drc.rpt 64]
+puts $report "detailed_route [expr {[clock seconds] - $started}] s, router violations $violations"
+
+# As in the ECO rounds, the database is written before extraction, which drops the router's patches.
+write_db $out/$to.odb
+extract_corners ${to}_after
+puts $report [state_line "after the fixes:"]
+close $report
