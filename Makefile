@@ -139,9 +139,11 @@ $$($(1)_OUT)/8_eco.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_eco_1.odb
 $$($(1)_OUT)/8_reroute.odb: $$($(1)_OUT)/keys/8_reroute.key $$($(1)_OUT)/8_eco.odb
 	$$(call run,$(1),8_reroute,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) REROUTE_FROM=8_eco REROUTE_TO=8_reroute REROUTE_ITERATIONS=$(REROUTE_ITERATIONS) $(OPENROAD) flow/8_reroute.tcl)
 
-# The last fixes edit only the cells they name and route only the nets those edits touch.
+# The last fixes edit only the cells they name and route only the nets those edits touch. They are
+# chosen on the routed extraction in one session and made in another, as the trim's swaps are.
 $$($(1)_OUT)/8_fix.odb: $$($(1)_OUT)/keys/8_fix.key $$($(1)_OUT)/$($(1)_ROUTED).odb
-	$$(call run,$(1),8_fix,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) FIX_FROM=$($(1)_ROUTED) FIX_TO=8_fix $(OPENROAD) flow/8_fix.tcl)
+	$$(call run,$(1),8_fix_choose,$$($(1)_ENV) FIX=choose FIX_FROM=$($(1)_ROUTED) FIX_TO=8_fix $(OPENROAD) flow/8_fix.tcl)
+	$$(call run,$(1),8_fix_apply,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) FIX=apply FIX_FROM=$($(1)_ROUTED) FIX_TO=8_fix $(OPENROAD) flow/8_fix.tcl)
 
 # The threshold trim chooses its swaps on the routed extraction in one session and applies them in
 # another, since extraction drops the router's patches from the database in memory.

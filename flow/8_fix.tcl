@@ -15,6 +15,12 @@ source flow/repair.tcl
 # - the driver of each leaf clock net whose register clock pins reach clock_floor ps at SS takes
 #   the next drive up.
 # Unchanged cells keep their places. A layout with nothing over either floor is written through.
+#
+# The stage runs in two sessions, since extraction drops the router's patches from the database in
+# memory: routed after an extraction in the same session, S24's layout showed 1.6 million violations
+# in the router's first pass. FIX=choose reads the database, extracts it, chooses the edits and writes
+# them to reports/8_fix.edits; FIX=apply reads the database again, makes the edits, routes, writes the
+# stage's database and then extracts it for the report.
 
 set from $::env(FIX_FROM)
 set to $::env(FIX_TO)
@@ -120,16 +126,59 @@ proc unset_max_transition {} {
   set_max_transition 1e6 [current_design]
 }
 
-set report [open $out/reports/$to.rpt w]
-extract_corners ${to}_before
-read_mode func
-set_propagated_clock [all_clocks]
-puts $report [state_line "routed:"]
+set edits_file $out/reports/$to.edits
 
-set slew_pins [slew_pins_over $slew_floor]
-unset_max_transition
-set slow_leaves [clock_leaves_over $clock_floor]
-if {![llength $slew_pins] && ![llength $slow_leaves]} {
+if {$::env(FIX) eq "choose"} {
+  set report [open $out/reports/$to.rpt w]
+  extract_corners ${to}_before
+  read_mode func
+  set_propagated_clock [all_clocks]
+  puts $report [state_line "routed:"]
+  set edits [open $edits_file w]
+  # Loads over the floor, by net, to buffers of their own
+  set by_net {}
+  foreach name [slew_pins_over $slew_floor] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+      puts $report "left: $name is no load pin"
+      continue
+    }
+    # The clock tree keeps its own buffers: a clock net's pins are reported, not buffered.
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      puts $report "left: $name is on the clock net [[$iterm getNet] getName]"
+      continue
+    }
+    dict lappend by_net [[$iterm getNet] getName] $name [pin_location $name]
+  }
+  unset_max_transition
+  dict for {net pins} $by_net {
+    foreach group [split_groups $pins $group_size] {
+      set xs [lmap {name at} $group {lindex $at 0}]
+      set ys [lmap {name at} $group {lindex $at 1}]
+      set x [format %.3f [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]]
+      set y [format %.3f [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+      puts $edits [list buffer $net $x $y [dict keys $group]]
+    }
+  }
+  foreach name [clock_leaves_over $clock_floor] {
+    set master [[[$block findInst $name] getMaster] getName]
+    set index [lsearch -exact $clock_drives $master]
+    if {$index >= 0 && $index + 1 < [llength $clock_drives]} {
+      puts $edits [list upsize $name [lindex $clock_drives [expr {$index + 1}]]]
+    } else {
+      puts $report "left: clock leaf driver $name ($master) has no larger drive in the list"
+    }
+  }
+  close $edits
+  close $report
+  exit
+}
+
+set report [open $out/reports/$to.rpt a]
+set source [open $edits_file]
+set edits [lsearch -all -inline -not -exact [split [read $source] \n] ""]
+close $source
+if {![llength $edits]} {
   puts $report "nothing to fix"
   close $report
   write_db $out/$to.odb
@@ -152,40 +201,26 @@ if {[file exists flow/grt_$design.tcl]} {
 }
 global_route -start_incremental
 
-# Loads over the floor, by net, to buffers of their own
-set by_net {}
-foreach name $slew_pins {
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
-    puts $report "left: $name is no load pin"
-    continue
-  }
-  dict lappend by_net [[$iterm getNet] getName] $name [pin_location $name]
-}
 set added 0
-dict for {net pins} $by_net {
-  foreach group [split_groups $pins $group_size] {
-    set xs [lmap {name at} $group {lindex $at 0}]
-    set ys [lmap {name at} $group {lindex $at 1}]
-    set x [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 * 1000}]] / 1000.0}]
-    set y [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 * 1000}]] / 1000.0}]
-    insert_buffer -buffer_cell $fix_buffer -net $net -load_pins [get_pins [dict keys $group]] -location [list $x $y] \
-      -buffer_name slewfix_$added -net_name slewfix_net_$added
-    puts $report [format "net %s: %d loads to slewfix_%d at (%.2f, %.2f)" $net [dict size $group] $added $x $y]
-    incr added
-  }
-}
-
 set upsized 0
-foreach name $slow_leaves {
-  set inst [$block findInst $name]
-  set index [lsearch -exact $clock_drives [[$inst getMaster] getName]]
-  if {$index >= 0 && $index + 1 < [llength $clock_drives]} {
-    replace_cell $name [lindex $clock_drives [expr {$index + 1}]]
-    puts $report "clock leaf driver $name: [lindex $clock_drives [expr {$index + 1}]]"
-    incr upsized
-  } else {
-    puts $report "left: clock leaf driver $name ([[$inst getMaster] getName]) has no larger drive in the list"
+foreach edit $edits {
+  switch -- [lindex $edit 0] {
+    buffer {
+      lassign $edit kind net x y pins
+      insert_buffer -buffer_cell $fix_buffer -net $net -load_pins [get_pins $pins] -location [list $x $y] \
+        -buffer_name slewfix_$added -net_name slewfix_net_$added
+      puts $report [format "net %s: %d loads to slewfix_%d at (%s, %s)" $net [llength $pins] $added $x $y]
+      incr added
+    }
+    upsize {
+      lassign $edit kind name master
+      replace_cell $name $master
+      puts $report "clock leaf driver $name: $master"
+      incr upsized
+    }
+    default {
+      error "8_fix: unknown edit: $edit"
+    }
   }
 }
 
@@ -257,5 +292,7 @@ puts $report "detailed_route [expr {[clock seconds] - $started}] s, router viola
 # As in the ECO rounds, the database is written before extraction, which drops the router's patches.
 write_db $out/$to.odb
 extract_corners ${to}_after
+read_mode func
+set_propagated_clock [all_clocks]
 puts $report [state_line "after the fixes:"]
 close $report
