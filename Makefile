@@ -129,12 +129,14 @@ $$($(1)_OUT)/8_route.odb: $$($(1)_OUT)/keys/8_route.key $$($(1)_OUT)/7_grt.odb
 	$$(call run,$(1),8_route,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) $(OPENROAD) flow/8_route.tcl)
 
 # Two ECO rounds, each a target of its own, so that a build stopped in the second round resumes
-# there: a top's round takes over two hours.
+# there. Each round extracts in one session and repairs and routes in another.
 $$($(1)_OUT)/8_eco_1.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_route.odb
-	$$(call run,$(1),8_eco_1,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) ECO_FROM=8_route ECO_TO=8_eco_1 $(OPENROAD) flow/8_eco.tcl)
+	$$(call run,$(1),8_eco_1_extract,$$($(1)_ENV) ECO=extract ECO_FROM=8_route ECO_TO=8_eco_1 $(OPENROAD) flow/8_eco.tcl)
+	$$(call run,$(1),8_eco_1,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) ECO=repair ECO_FROM=8_route ECO_TO=8_eco_1 $(OPENROAD) flow/8_eco.tcl)
 
 $$($(1)_OUT)/8_eco.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_eco_1.odb
-	$$(call run,$(1),8_eco_2,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
+	$$(call run,$(1),8_eco_2_extract,$$($(1)_ENV) ECO=extract ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
+	$$(call run,$(1),8_eco_2,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) ECO=repair ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
 
 $$($(1)_OUT)/8_reroute.odb: $$($(1)_OUT)/keys/8_reroute.key $$($(1)_OUT)/8_eco.odb
 	$$(call run,$(1),8_reroute,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) REROUTE_FROM=8_eco REROUTE_TO=8_reroute REROUTE_ITERATIONS=$(REROUTE_ITERATIONS) $(OPENROAD) flow/8_reroute.tcl)

@@ -8,10 +8,23 @@ source flow/repair.tcl
 # to repair writes the routed database through unchanged. The stage runs the round twice, the
 # second time on the first round's database (ECO_FROM and ECO_TO name them): after S14's one round,
 # one endpoint still missed setup by 5.5 ps and one hold by 5.9 ps.
+#
+# A round runs in two sessions, since extraction drops the router's patches from the database in
+# memory. ECO=extract reads the routed database, extracts it and writes the extraction; ECO=repair
+# reads the database again with its patches, times it on that extraction, repairs, and routes only the
+# nets on the cells that repair added, resized or moved, on the other nets' wires as they stand. The
+# router's first pass then starts from the routed layout: on S24's routes, a fix of 16 cells routed
+# that way had 240 violations in its first pass and none at the end, where routing after an
+# extraction in the same session had 1.6 million in its first pass (see the fix stage).
 
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 read_db $out/$from.odb
+if {$::env(ECO) eq "extract"} {
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $out/${to}_before.spef
+  exit
+}
 read_timing_views {SS FF}
 set_parasitic_estimates
 source flow/wire_rc.tcl
@@ -87,7 +100,7 @@ proc misses {} {
 # it took another reference, and S20's round saw +1.1 ps of hold at FF where sign-off found -9.6 ps
 # on the slice's inputs.
 set report [open $out/reports/$to.rpt w]
-extract_both_corners ${to}_before
+read_extraction ${to}_before
 read_mode func
 set_propagated_clock [all_clocks]
 puts $report [slack_line "routed:"]
@@ -115,10 +128,6 @@ if {$found == 0} {
 }
 
 # THE TOP'S ROUND
-# The top's round clears every wire, as the slice's does. On T30 a round that cleared only the wires
-# of the nets on changed cells (299 buffers and 157 resized cells from slew repair, 1,355 threshold
-# swaps and the hold cells) left 7.4 million violations in the detailed router's first pass and
-# 21,540 nets whose guides missed a pin, and the router stopped on a broken net (dn_req_data[225]).
 # The blocks' clock trunk stays as built: repair leaves its cells and nets alone.
 if {$design eq "mie_top"} {
   hold_block_clock
@@ -261,10 +270,13 @@ foreach inst [$block getInsts] {
 
 # ROUTING AGAIN
 # The incremental session ends, which gives the changed nets new guides and keeps every other net's
-# guides. Every signal and clock net then loses its wires and the detailed router routes the whole
-# layout again on those guides. Routing only the changed nets on the routed layout left four million
-# violations in the router's first pass and stopped on a broken net (S11's first ECO attempt), and a
-# fresh global route brought a third of the repaired misses back (S11).
+# guides. The nets on every changed cell lose their wires, and the detailed router routes them on the
+# other nets' wires, which stay. The rounds used to clear every wire and route the whole layout again,
+# since routing only the changed nets had left four million violations in the router's first pass
+# (S11) and 7.4 million at the top (T30); both had extracted in the same session before routing, which
+# drops the router's patches from the database in memory. Each full routing moved every wire and
+# brought misses of its own: S24's second round took setup from -4.2 to -27.1 ps and left 28 pins
+# over the slew limit, and a top round took about two and a half hours.
 # The router writes its congestion report only where edges overflow; the count goes into the round's
 # report, since the detailed router's last violations at the top sat where the guides were crowded.
 file delete $out/reports/${to}_congestion.rpt
@@ -277,16 +289,24 @@ if {[file exists $out/reports/${to}_congestion.rpt]} {
 }
 puts $report "global routing after repair: $overflow overflowed edges"
 puts $report [format "repair changed %d cells" [llength $changed]]
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr cleared
   }
 }
-puts $report "wires cleared on $cleared nets, guides kept"
+puts $report "wires cleared on $cleared of [dict size $touched] nets on changed cells, other wires kept"
 
 # FILL AND ROUTE
 source flow/routing.tcl
