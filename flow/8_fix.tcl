@@ -12,8 +12,12 @@ source flow/repair.tcl
 # that the edits touch, on the layout's other wires as they stand:
 # - the loads over slew_floor ps at any corner go to new buffers near them, in groups of at most
 #   group_size loads split along their longer spread;
-# - the driver of each leaf clock net whose register clock pins reach clock_floor ps at SS takes
-#   the next drive up.
+# - each leaf clock net whose register clock pins reach clock_floor ps at SS is split in two: a copy
+#   of its driver on the same parent net takes the half of its flip-flops on one side of their longer
+#   spread. In S25's first fix, seven such leaves took the next drive up instead, and five of them
+#   still read 61.8 to 71.3 ps at SS on sign-off's extraction, since their 18 to 25 fF of wire, not
+#   the driver, set the slew; sign-off read 66.9 ps at TT on one of them. A leaf of fewer than four
+#   flip-flops takes the next drive up.
 # Unchanged cells keep their places. A layout with nothing over either floor is written through.
 #
 # The stage runs in two sessions, since extraction drops the router's patches from the database in
@@ -25,7 +29,7 @@ source flow/repair.tcl
 set from $::env(FIX_FROM)
 set to $::env(FIX_TO)
 set slew_floor 295.0
-set clock_floor 62e-12
+set clock_floor 56e-12
 set group_size 12
 set fix_buffer BUFx4f_ASAP7_75t_R
 set clock_drives {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -161,9 +165,24 @@ if {$::env(FIX) eq "choose"} {
     }
   }
   foreach name [clock_leaves_over $clock_floor] {
-    set master [[[$block findInst $name] getMaster] getName]
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
     set index [lsearch -exact $clock_drives $master]
-    if {$index >= 0 && $index + 1 < [llength $clock_drives]} {
+    set flops {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set flop [[$iterm getInst] getName]
+        dict set flops $flop [pin_location $flop/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[dict size $flops] >= 4} {
+      set half [lindex [split_groups $flops [expr {([dict size $flops] + 1) / 2}]] end]
+      set xs [lmap {flop at} $half {lindex $at 0}]
+      set ys [lmap {flop at} $half {lindex $at 1}]
+      set x [format %.3f [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]]
+      set y [format %.3f [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+      puts $edits [list split $name $x $y [dict keys $half]]
+    } elseif {$index >= 0 && $index + 1 < [llength $clock_drives]} {
       puts $edits [list upsize $name [lindex $clock_drives [expr {$index + 1}]]]
     } else {
       puts $report "left: clock leaf driver $name ($master) has no larger drive in the list"
@@ -203,6 +222,8 @@ global_route -start_incremental
 
 set added 0
 set upsized 0
+set split 0
+set split_nets {}
 foreach edit $edits {
   switch -- [lindex $edit 0] {
     buffer {
@@ -211,6 +232,29 @@ foreach edit $edits {
         -buffer_name slewfix_$added -net_name slewfix_net_$added
       puts $report [format "net %s: %d loads to slewfix_%d at (%s, %s)" $net [llength $pins] $added $x $y]
       incr added
+    }
+    split {
+      lassign $edit kind name x y flops
+      set leaf [$block findInst $name]
+      set old_net [[$leaf findITerm Y] getNet]
+      set copy [odb::dbInst_create $block [$leaf getMaster] clkfix_$split]
+      set net [odb::dbNet_create $block clkfix_net_$split]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+      [$copy findITerm Y] connect $net
+      foreach flop $flops {
+        set iterm [[$block findInst $flop] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set box [$copy getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      $copy setLocation [expr {round($x * $dbu - ([$box xMax] - [$box xMin]) / 2)}] [expr {round($y * $dbu - ([$box yMax] - [$box yMin]) / 2)}]
+      $copy setPlacementStatus PLACED
+      # The leaf's own net keeps a wire to the flip-flops that left it, so it is routed again too.
+      lappend split_nets $old_net
+      puts $report [format "clock leaf %s: %d of its flip-flops to clkfix_%d at (%s, %s)" $name [llength $flops] $split $x $y]
+      incr split
     }
     upsize {
       lassign $edit kind name master
@@ -259,11 +303,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts $report [format "%d buffers added, %d clock drivers upsized; %d cells changed, of which %d moved" $added $upsized [llength $changed] $moved]
+puts $report [format "%d buffers added, %d clock leaves split, %d clock drivers upsized; %d cells changed, of which %d moved" $added $split $upsized [llength $changed] $moved]
 
 # The nets on every changed cell lose their wires and take new guides; the detailed router then
 # routes them on the layout's other wires, which stay.
 set touched {}
+foreach net $split_nets {
+  dict set touched [$net getName] $net
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
