@@ -934,16 +934,31 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - ``top_route.rst``
    * - T38
      - ``mie_top``
-     - eb19577 top, S24's slice views
-     - global routing, first session; the second was stopped by the session's end
+     - eb19577 top to global routing, f5c4aeb routing, S24's slice views
+     - detailed routing; the first ECO round stopped on DRT-1231
      - not recorded
      - as T36
-     - -267.2 before repair
-     - not recorded
-     - -118.6 before repair
+     - -165.2 routed (-89.2 after repair at global routing)
+     - -9.8 routed
+     - -60.0 routed (SS -62.5; -85.3 and SS -118.6 at global routing)
      - none
-     - not reached
+     - 0
      - not recorded
      - not recorded
      - T36's placement
      - ``top_route.rst``
+   * - S25
+     - ``mie_slice``
+     - S24's databases to its second ECO round, then the fix stage (bda2534, and b14d4fb's leaf split), trim, final and views
+     - final, views and a whole sign-off run
+     - 72,421 after the trim
+     - 117.07 x 231.12
+     - +7.9 first fix (sign-off +7.74), +8.0 second fix
+     - 0.0
+     - -0.003 first fix (sign-off +0.47), -0.18 second fix (sign-off -0.22)
+     - none
+     - 0
+     - 12,062 (sign-off, first fix)
+     - 9.07%
+     - S24's
+     - ``signoff.rst``

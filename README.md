@@ -6,7 +6,7 @@ MAC (keyed BLAKE3 compression) and a counter tree, signs every line written ther
 upstream before the check ends, with the verdict as a separate status response. It is built for ASAP7
 at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, and a top (`mie_top`).
 
-![mie_slice after routing, run S19](runs/images/mie_slice_route.png)
+![mie_slice after routing, run S25 with the clock-leaf split of its second fix](runs/images/mie_slice_route.png)
 
 ![mie_top after two ECO rounds and the trim, run T34, with the four slices as abstracts](runs/images/mie_top_route.png)
 
@@ -38,10 +38,14 @@ reached an entry's next occupant. Their fixes are listed under "RTL freeze". Run
 on them with `make` in a clean clone. Its whole sign-off run passes slack in both modes (setup +7.67
 ps, hold +0.41 ps) and 24 other checks, and fails two: 28 pins over the slew limit (0.337 ns against
 0.32 at SS) and one register clock pin at 63.5 ps at TT against 60 (`runs/signoff.rst`, "Run S24").
-The top on S22's slices, T37, went through global routing with a trunk that keeps its layers and a
-scan enable tree, and the top on S24's slices, T38, was in its global-routing repair at the end of the
-session (`runs/top_route.rst`). Every routed figure of the top below is therefore still from T34, on
-the earlier slice RTL and constraints.
+Run S25 took S24's routed slice through a new fix stage (`flow/8_fix.tcl`: buffers for the loads over
+295 ps of slew and one drive up for slow clock leaves, routing only the touched nets). Its whole
+sign-off run passes 26 checks, slack (setup +7.74 ps, hold +0.47 ps) and electrical included, and
+fails only clocks, on 2 clock pins at up to 66.9 ps at TT against 60 (`runs/signoff.rst`, "Run S25").
+The top on S24's slices, T38, was routed with no router violation; on its own extraction it reads
+setup -165.2 ps at SS and hold -60.0 ps at FF, and its first ECO round stopped in detailed routing on
+a pin without access (`runs/top_route.rst`, "Run T38"). Every routed figure of the top below from the
+sign-off command is therefore still from T34, on the earlier slice RTL and constraints.
 
 ## Targets
 
@@ -53,15 +57,15 @@ with equal stage inputs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.67 ps at SS (S24), +19.0 ps (S22); top routed: -88.6 ps, 35 endpoints, -0.90 ns (sign-off's slack check); flat -362.1 ps | S22, S24, T34 |
+| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | slice routed: setup +7.74 ps at SS (S25), +7.67 ps (S24), +19.0 ps (S22); top routed on the current RTL: -165.2 ps on T38's own extraction before ECO; top routed: -88.6 ps, 35 endpoints, -0.90 ns (sign-off's slack check); flat -362.1 ps | S22, S24, S25, T34, T38 |
 | clk_mc | 800 MHz | top routed: output setup -41.1 ps on `up_rsp_data`, 21 endpoints (sign-off, T32); in T34 the five worst setup paths that the report lists are all clk_core, and clk_mc's own worst was not read | T32, T34 |
-| Hold | 10 ps uncertainty | slice routed: +0.41 ps (S24), +0.08 ps at FF (S22), +2.5 ps (S19), -9.6 ps at FF on 10 input endpoints in S20; top routed: -11.7 ps at SS on 3 endpoints, -21.0 ps at FF on 134 (sign-off's slack check) | S19, S20, S22, T34 |
+| Hold | 10 ps uncertainty | slice routed: +0.47 ps (S25), +0.41 ps (S24), +0.08 ps at FF (S22), +2.5 ps (S19), -9.6 ps at FF on 10 input endpoints in S20; top routed: -11.7 ps at SS on 3 endpoints, -21.0 ps at FF on 134 (sign-off's slack check) | S19, S20, S22, T34 |
 | Shift-mode setup and hold | every mode, every flop clocked | slice: shift hold +0.08 ps at FF, setup +3,644 ps at SS, by the sign-off command with the new shift SDC; top: not yet timed with the new shift SDC, which clocks the flops behind gates (T34's flat timing left 80,218 register clock pins without a clk_core edge in shift) | S22, T34 |
 | Setup and hold uncertainty | 30 / 40 ps setup, 10 ps hold | in the SDC; the `sdc` check passes | S15 |
 | Port budgets | 500 ps up, 450 ps down, 400 ps side band | in the SDC; slice port skew 26.7 ps | S19 |
 | SLVT share | at most 25% of instances | slice 9.1%, top 12.8%, block 10.1%, routed (rule report) | S19, T34 |
 | Skew | 80 ps within a slice, 100 ps over the block | within each slice 76.5 ps at most; over the block 230.0 ps (clk_core) and 174.0 ps (clk_mc) at SS, flat | T34 with S19's slices |
-| Clock-pin slew | 60 ps at TT | slice 63.5 ps at TT on 1 of 16,235 pins in S24 (the clocks check fails), 53.3 ps in S19; top 178.5 ps, 521 of 22,713 pins over | S19, S24, T34 |
+| Clock-pin slew | 60 ps at TT | slice 66.9 ps at TT on 2 of 16,235 pins in S25 and 63.5 ps on 1 in S24 (the clocks check fails), 53.3 ps in S19; top 178.5 ps, 521 of 22,713 pins over | S19, S24, S25, T34 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 3.33% on VDD and 3.30% on VSS, both at a register file | S19, T34 |
 | DRC, LVS | no error beyond a stock block's | slice: DRC, LVS and the routing check pass; top: DRC passes, LVS and the routing check fail on one short at slice 1's south-east corner (7 router violations there) | S19, T34 |
 | Rule report | zero rule 1, 2 and 3 findings, pin order as written | rule 1 fails on both levels (slice 13,362 in S19, top 29,090 in T34 clock shapes below M5), the rest pass | S19, T34 |
@@ -94,7 +98,8 @@ Other targets:
 |---|---|
 | `make signoff` | both levels to GDS, the sign-off command on the slice (beside the top's build) and then on the top, and the project's own checks below; hours, outside CI |
 | `make place-mie_slice`, `make final-mie_slice`, `make abstract-mie_slice` | one level through placement, to GDS, and the slice's LEF and Liberty views (one corner a session) |
-| `make eco-mie_slice` | two ECO rounds on the routed slice: repair on the routed extraction, hold mending, routing again on the kept global routes |
+| `make eco-mie_slice` | two ECO rounds on the routed slice: each extracts in one session, then repairs on that extraction, mends hold and routes the nets on changed cells |
+| `make fix-mie_slice` | the fix stage after the ECO rounds: buffers for loads over 295 ps of slew and one drive up for slow clock leaves, chosen on the extraction and routed net by net in a second session |
 | `make reroute-mie_top` | the top's routing repair after its last ECO round: the detailed router again on the routed database, wires and guides kept |
 | `make BLOCK_BUILD=DIR ...` | take the top's hardened blocks as they stand in another build folder |
 | `make rule-report` | rules 1 to 3, the south pin order, SLVT share and utilization on both routed levels |
@@ -175,9 +180,13 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The slice on the current RTL, S24, fails the electrical check (28 pins over 0.32 ns of slew, worst
-  0.337 ns at SS) and the clocks check (one clock pin at 63.5 ps at TT); an ECO round on it is still to
-  run. S19 and S22, which pass their sign-off checks, carry the commit-buffer fault fixed in 65e8add.
+- The slice on the current RTL, S25 (S24 with the fix stage), fails only the clocks check: 2 clock
+  pins at up to 66.9 ps at TT against 60. The fix stage's upsizing of slow leaves does not reach
+  leaves whose wire sets the slew, and splitting them (b14d4fb, reverted) did worse. S19 and S22, which
+  pass their sign-off checks, carry the commit-buffer fault fixed in 65e8add.
+- The ECO rounds now extract in a session of their own and route only the nets on changed cells (on
+  the slice's fix stage this routed clean); the top's first such round, on T38, stopped on DRT-1231 (a
+  pin without access point) and needs the nets around such pins cleared and routed again.
 - The top's global-routing stage now keeps the trunk on its layers (taps 3 um off the trunk's row),
   repairs setup on every endpoint, and gives the scan enable a buffer tree. Run T37 took the top
   through global routing with these on S22's slices: setup -81.5 ps at SS on 14 endpoints, shift setup
