@@ -289,27 +289,12 @@ if {[file exists $out/reports/${to}_congestion.rpt]} {
 }
 puts $report "global routing after repair: $overflow overflowed edges"
 puts $report [format "repair changed %d cells" [llength $changed]]
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set cleared 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
-puts $report "wires cleared on $cleared of [dict size $touched] nets on changed cells, other wires kept"
+source flow/routing.tcl
+set touched [cell_nets $changed]
+set cleared [clear_wires $touched]
+puts $report "wires cleared on $cleared of [llength $touched] nets on changed cells, other wires kept"
 
 # FILL AND ROUTE
-source flow/routing.tcl
 fill_rows
 set started [clock seconds]
 # The top's round ends its routing after 24 iterations: T32's round fell to 11 violations by the 16th

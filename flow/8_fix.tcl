@@ -13,11 +13,13 @@ source flow/repair.tcl
 # - the loads over slew_floor ps at any corner go to new buffers near them, in groups of at most
 #   group_size loads split along their longer spread;
 # - each leaf clock net whose register clock pins reach clock_floor ps at SS is split in two: a copy
-#   of its driver on the same parent net takes the half of its flip-flops on one side of their longer
-#   spread. In S25's first fix, seven such leaves took the next drive up instead, and five of them
-#   still read 61.8 to 71.3 ps at SS on sign-off's extraction, since their 18 to 25 fF of wire, not
-#   the driver, set the slew; sign-off read 66.9 ps at TT on one of them. A leaf of fewer than four
-#   flip-flops takes the next drive up.
+#   of its driver on the same parent net, placed among them, takes the half of its flip-flops on the
+#   side of their longer spread farther from the driver, and the driver keeps the half beside it. In
+#   S25's first fix, seven such leaves took the next drive up instead, and five of them still read
+#   61.8 to 71.3 ps at SS on sign-off's extraction, since their 18 to 25 fF of wire, not the driver,
+#   set the slew; sign-off read 66.9 ps at TT on one of them. In its second fix the copy took the
+#   upper half wherever the driver stood, and sign-off read 70.3 ps at TT on a split leaf. A leaf of
+#   fewer than four flip-flops takes the next drive up.
 # Unchanged cells keep their places. A layout with nothing over either floor is written through.
 #
 # The stage runs in two sessions, since extraction drops the router's patches from the database in
@@ -168,6 +170,10 @@ if {$::env(FIX) eq "choose"} {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     set index [lsearch -exact $clock_drives $master]
+    if {![string match BUF* $master]} {
+      puts $report "left: clock leaf driver $name ($master) is no buffer"
+      continue
+    }
     set flops {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {![$iterm isOutputSignal]} {
@@ -176,12 +182,21 @@ if {$::env(FIX) eq "choose"} {
       }
     }
     if {[dict size $flops] >= 4} {
-      set half [lindex [split_groups $flops [expr {([dict size $flops] + 1) / 2}]] end]
-      set xs [lmap {flop at} $half {lindex $at 0}]
-      set ys [lmap {flop at} $half {lindex $at 1}]
-      set x [format %.3f [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]]
-      set y [format %.3f [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
-      puts $edits [list split $name $x $y [dict keys $half]]
+      # The copy takes the half farther from the driver, which keeps the half beside it.
+      lassign [pin_location $name/Y] driver_x driver_y
+      set far_distance -1
+      foreach half [split_groups $flops [expr {([dict size $flops] + 1) / 2}]] {
+        set xs [lmap {flop at} $half {lindex $at 0}]
+        set ys [lmap {flop at} $half {lindex $at 1}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $far_distance} {
+          set far_distance $distance
+          set far [list split $name [format %.3f $x] [format %.3f $y] [dict keys $half]]
+        }
+      }
+      puts $edits $far
     } elseif {$index >= 0 && $index + 1 < [llength $clock_drives]} {
       puts $edits [list upsize $name [lindex $clock_drives [expr {$index + 1}]]]
     } else {
@@ -307,30 +322,15 @@ puts $report [format "%d buffers added, %d clock leaves split, %d clock drivers 
 
 # The nets on every changed cell lose their wires and take new guides; the detailed router then
 # routes them on the layout's other wires, which stay.
+source flow/routing.tcl
 set touched {}
-foreach net $split_nets {
+foreach net [concat $split_nets [cell_nets $changed]] {
   dict set touched [$net getName] $net
 }
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 global_route -end_incremental
-set cleared 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
+set cleared [clear_wires [dict values $touched]]
 puts $report "wires cleared on $cleared of [dict size $touched] touched nets"
 
-source flow/routing.tcl
 fill_rows
 set started [clock seconds]
 set violations [route_detailed $out/reports/${to}_drc.rpt 64]

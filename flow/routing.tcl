@@ -20,14 +20,29 @@ proc fill_rows {} {
 # Routes with the level's layers and writes the router's own markers to drc_report. Returns the
 # number of violations that the router left; they do not stop the flow, since the routing check of
 # sign-off lists them. End_iteration bounds the router's iterations.
+# On a layout whose other wires stay, the router can stop in its first pass on a pin without an
+# access point (DRT-1231), on a net that the stage did not touch: T38's first ECO round stopped that
+# way at 30% of its first pass, on the D pin of a node-cache register. The nets on that pin's cell
+# then lose their wires too, and the router runs again, up to five times. The router's log is kept
+# beside drc_report, and every DRT-1231 line in it must name a cell of the layout.
 proc route_detailed {drc_report {end_iteration 64}} {
   global design
   set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
   set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
-  file delete $drc_report
-  # The router writes its markers every fourth iteration as well, so that a run that stalls shows
-  # where its last violations stand.
-  detailed_route -droute_end_iter $end_iteration -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
+  set capture [file rootname $drc_report].log
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $drc_report
+    # The router writes its markers every fourth iteration as well, so that a run that stalls shows
+    # where its last violations stand.
+    if {![catch {tee -file $capture detailed_route -droute_end_iter $end_iteration -output_drc $drc_report \
+        -drc_report_iter_step 4 -verbose 1} message]} break
+    if {$message ne "DRT-1231" || $attempt == 5} {
+      error "route_detailed: the router stopped with $message (attempt $attempt)"
+    }
+    set cells [cells_without_access $capture]
+    set cleared [clear_wires [cell_nets $cells]]
+    puts "route_detailed: attempt $attempt stopped on pins without access on [join [lmap cell $cells {$cell getName}] {, }]; wires cleared on $cleared nets"
+  }
   set violations 0
   if {[file exists $drc_report]} {
     set source [open $drc_report]
@@ -35,4 +50,64 @@ proc route_detailed {drc_report {end_iteration 64}} {
     close $source
   }
   return $violations
+}
+
+# The cells that the router's DRT-1231 lines in a log name, by their pins (cell/pin, with or without
+# the backslashes before brackets).
+proc cells_without_access {log} {
+  set source [open $log]
+  set lines [regexp -all -inline -line {^.*DRT-1231.*$} [read $source]]
+  close $source
+  set block [ord::get_db_block]
+  set cells {}
+  foreach line $lines {
+    set found 0
+    foreach token [regexp -all -inline {[^\s]+/[^\s/]+} $line] {
+      set token [string trimright $token ".,;:"]
+      set name [string range $token 0 [expr {[string last / $token] - 1}]]
+      set bare [string map {\\ ""} $name]
+      foreach candidate [list $name $bare [string map {[ \\[ ] \\]} $bare]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+          dict set cells [$inst getName] $inst
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      error "route_detailed: no cell of the layout in the router's line: $line"
+    }
+  }
+  if {![dict size $cells]} {
+    error "route_detailed: the router stopped on DRT-1231 but $log has no such line"
+  }
+  return [dict values $cells]
+}
+
+# The signal nets on the given cells
+proc cell_nets {cells} {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Destroys the wires of the given nets and returns how many had one.
+proc clear_wires {nets} {
+  set cleared 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
 }
