@@ -34,8 +34,8 @@ proc route_detailed {drc_report {end_iteration 64}} {
     file delete $drc_report
     # The router writes its markers every fourth iteration as well, so that a run that stalls shows
     # where its last violations stand.
-    if {![catch {tee -file $capture detailed_route -droute_end_iter $end_iteration -output_drc $drc_report \
-        -drc_report_iter_step 4 -verbose 1} message]} break
+    if {![catch {tee -file $capture [list detailed_route -droute_end_iter $end_iteration -output_drc $drc_report \
+        -drc_report_iter_step 4 -verbose 1]} message]} break
     if {$message ne "DRT-1231" || $attempt == 5} {
       error "route_detailed: the router stopped with $message (attempt $attempt)"
     }
