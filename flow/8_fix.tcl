@@ -76,8 +76,23 @@ proc slew_pins_over {floor} {
   return [dict keys $pins]
 }
 
+# The database's pin for a timer's pin name: the timer drops the backslashes that the database keeps
+# before the brackets of an instance name (u_line.line\[45\]$_DFF_P_), so the instance part gets
+# them back where the name as given finds nothing. Without this, the stage on S26's routes (run X47)
+# took such load pins for drivers and left them unbuffered.
+proc db_iterm {name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    set cut [string last / $name]
+    set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]
+    set iterm [$block findITerm $inst[string range $name $cut end]]
+  }
+  return $iterm
+}
+
 proc pin_location {name} {
-  set iterm [[ord::get_db_block] findITerm $name]
+  set iterm [db_iterm $name]
   if {$iterm eq "NULL"} {
     error "8_fix: no instance pin $name"
   }
@@ -144,8 +159,11 @@ if {$::env(FIX) eq "choose"} {
   # Loads over the floor, by net, to buffers of their own
   set by_net {}
   foreach name [slew_pins_over $slew_floor] {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+    set iterm [db_iterm $name]
+    if {$iterm eq "NULL"} {
+      error "8_fix: no instance pin $name"
+    }
+    if {[$iterm isOutputSignal]} {
       puts $report "left: $name is no load pin"
       continue
     }
