@@ -84,13 +84,13 @@ $$($(1)_OUT)/keys/8_route.key: $$($(1)_OUT)/keys/7_grt.key FORCE
 	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_route.tcl flow/routing.tcl
 
 $$($(1)_OUT)/keys/8_eco.key: $$($(1)_OUT)/keys/8_route.key FORCE
-	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_eco.tcl flow/repair.tcl flow/wire_rc.tcl flow/routing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(wildcard flow/grt_$(1).tcl)
+	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_eco.tcl flow/repair.tcl flow/wire_rc.tcl flow/routing.tcl scripts/route_attempts constraints/$(1).func.sdc constraints/$(1).shift.sdc $(wildcard flow/grt_$(1).tcl)
 
 $$($(1)_OUT)/keys/8_reroute.key: $$($(1)_OUT)/keys/8_eco.key FORCE
 	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS) $(REROUTE_ITERATIONS)" $$< $(KIT_SCRIPTS) flow/8_reroute.tcl flow/routing.tcl
 
 $$($(1)_OUT)/keys/8_fix.key: $$($(1)_OUT)/keys/$($(1)_ROUTED).key FORCE
-	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_fix.tcl flow/repair.tcl flow/wire_rc.tcl flow/routing.tcl constraints/$(1).func.sdc $(wildcard flow/grt_$(1).tcl)
+	@scripts/content_key $$@ "$($(1)_ROUTE_THREADS)" $$< $(KIT_SCRIPTS) flow/8_fix.tcl flow/repair.tcl flow/wire_rc.tcl flow/routing.tcl scripts/route_attempts constraints/$(1).func.sdc $(wildcard flow/grt_$(1).tcl)
 
 $$($(1)_OUT)/keys/8_trim.key: $$($(1)_OUT)/keys/8_fix.key FORCE
 	@scripts/content_key $$@ "" $$< $(KIT_SCRIPTS) flow/8_trim.tcl constraints/$(1).func.sdc
@@ -129,14 +129,15 @@ $$($(1)_OUT)/8_route.odb: $$($(1)_OUT)/keys/8_route.key $$($(1)_OUT)/7_grt.odb
 	$$(call run,$(1),8_route,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) $(OPENROAD) flow/8_route.tcl)
 
 # Two ECO rounds, each a target of its own, so that a build stopped in the second round resumes
-# there. Each round extracts in one session and repairs and routes in another.
+# there. Each round extracts in one session and repairs and routes in another, which runs again
+# while the router stops on a pin without access (scripts/route_attempts).
 $$($(1)_OUT)/8_eco_1.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_route.odb
 	$$(call run,$(1),8_eco_1_extract,$$($(1)_ENV) ECO=extract ECO_FROM=8_route ECO_TO=8_eco_1 $(OPENROAD) flow/8_eco.tcl)
-	$$(call run,$(1),8_eco_1,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) ECO=repair ECO_FROM=8_route ECO_TO=8_eco_1 $(OPENROAD) flow/8_eco.tcl)
+	$$(call run,$(1),8_eco_1,scripts/route_attempts $$($(1)_OUT)/reports/8_eco_1_drc.no_access env $$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) ECO=repair ECO_FROM=8_route ECO_TO=8_eco_1 $(OPENROAD) flow/8_eco.tcl)
 
 $$($(1)_OUT)/8_eco.odb: $$($(1)_OUT)/keys/8_eco.key $$($(1)_OUT)/8_eco_1.odb
 	$$(call run,$(1),8_eco_2_extract,$$($(1)_ENV) ECO=extract ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
-	$$(call run,$(1),8_eco_2,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) ECO=repair ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
+	$$(call run,$(1),8_eco_2,scripts/route_attempts $$($(1)_OUT)/reports/8_eco_drc.no_access env $$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) ECO=repair ECO_FROM=8_eco_1 ECO_TO=8_eco $(OPENROAD) flow/8_eco.tcl)
 
 $$($(1)_OUT)/8_reroute.odb: $$($(1)_OUT)/keys/8_reroute.key $$($(1)_OUT)/8_eco.odb
 	$$(call run,$(1),8_reroute,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) REROUTE_FROM=8_eco REROUTE_TO=8_reroute REROUTE_ITERATIONS=$(REROUTE_ITERATIONS) $(OPENROAD) flow/8_reroute.tcl)
@@ -145,7 +146,7 @@ $$($(1)_OUT)/8_reroute.odb: $$($(1)_OUT)/keys/8_reroute.key $$($(1)_OUT)/8_eco.o
 # chosen on the routed extraction in one session and made in another, as the trim's swaps are.
 $$($(1)_OUT)/8_fix.odb: $$($(1)_OUT)/keys/8_fix.key $$($(1)_OUT)/$($(1)_ROUTED).odb
 	$$(call run,$(1),8_fix_choose,$$($(1)_ENV) FIX=choose FIX_FROM=$($(1)_ROUTED) FIX_TO=8_fix $(OPENROAD) flow/8_fix.tcl)
-	$$(call run,$(1),8_fix_apply,$$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) FIX=apply FIX_FROM=$($(1)_ROUTED) FIX_TO=8_fix $(OPENROAD) flow/8_fix.tcl)
+	$$(call run,$(1),8_fix_apply,scripts/route_attempts $$($(1)_OUT)/reports/8_fix_drc.no_access env $$($(1)_ENV) NUM_THREADS=$($(1)_ROUTE_THREADS) FIX=apply FIX_FROM=$($(1)_ROUTED) FIX_TO=8_fix $(OPENROAD) flow/8_fix.tcl)
 
 # The threshold trim chooses its swaps on the routed extraction in one session and applies them in
 # another, since extraction drops the router's patches from the database in memory.

@@ -290,9 +290,12 @@ if {[file exists $out/reports/${to}_congestion.rpt]} {
 puts $report "global routing after repair: $overflow overflowed edges"
 puts $report [format "repair changed %d cells" [llength $changed]]
 source flow/routing.tcl
-set touched [cell_nets $changed]
-set cleared [clear_wires $touched]
-puts $report "wires cleared on $cleared of [llength $touched] nets on changed cells, other wires kept"
+set touched {}
+foreach net [concat [cell_nets $changed] [no_access_nets $out/reports/${to}_drc.rpt]] {
+  dict set touched [$net getName] $net
+}
+set cleared [clear_wires [dict values $touched]]
+puts $report "wires cleared on $cleared of [dict size $touched] nets on changed cells and cells without pin access, other wires kept"
 
 # FILL AND ROUTE
 fill_rows

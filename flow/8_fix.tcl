@@ -342,7 +342,7 @@ puts $report [format "%d buffers added, %d clock leaves split, %d clock drivers 
 # routes them on the layout's other wires, which stay.
 source flow/routing.tcl
 set touched {}
-foreach net [concat $split_nets [cell_nets $changed]] {
+foreach net [concat $split_nets [cell_nets $changed] [no_access_nets $out/reports/${to}_drc.rpt]] {
   dict set touched [$net getName] $net
 }
 global_route -end_incremental

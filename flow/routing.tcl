@@ -22,26 +22,34 @@ proc fill_rows {} {
 # sign-off lists them. End_iteration bounds the router's iterations.
 # On a layout whose other wires stay, the router can stop in its first pass on a pin without an
 # access point (DRT-1231), on a net that the stage did not touch: T38's first ECO round stopped that
-# way at 30% of its first pass, on the D pin of a node-cache register. The nets on that pin's cell
-# then lose their wires too, and the router runs again, up to five times. The router's log is kept
-# beside drc_report, and every DRT-1231 line in it must name a cell of the layout.
+# way at 30% of its first pass, and S26's first round and the fix stage on S26's routes (run X47) on
+# the SE pin of a commit-buffer register. The router's log is kept beside drc_report. On DRT-1231 the
+# cells that its lines name are added to the drc_report's .no_access file, and the session exits
+# with status 3; scripts/route_attempts runs the stage again, and the stage clears the wires of the
+# nets on those cells with those of its own changed cells (no_access_nets). A second routing in the
+# same session, after the nets' wires were cleared, read 10,124 violations in its first pass and kept
+# 3,709 to its 64th, spread over the whole slice (S26's first round).
 proc route_detailed {drc_report {end_iteration 64}} {
   global design
   set top_layer [expr {$design eq "mie_slice" ? "M6" : "M7"}]
   set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
   set capture [file rootname $drc_report].log
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $drc_report
-    # The router writes its markers every fourth iteration as well, so that a run that stalls shows
-    # where its last violations stand.
-    if {![catch {tee -file $capture [list detailed_route -droute_end_iter $end_iteration -output_drc $drc_report \
-        -drc_report_iter_step 4 -verbose 1]} message]} break
-    if {$message ne "DRT-1231" || $attempt == 5} {
-      error "route_detailed: the router stopped with $message (attempt $attempt)"
+  file delete $drc_report
+  # The router writes its markers every fourth iteration as well, so that a run that stalls shows
+  # where its last violations stand.
+  if {[catch {tee -file $capture [list detailed_route -droute_end_iter $end_iteration -output_drc $drc_report \
+      -drc_report_iter_step 4 -verbose 1]} message]} {
+    if {$message ne "DRT-1231"} {
+      error "route_detailed: the router stopped with $message"
     }
-    set cells [cells_without_access $capture]
-    set cleared [clear_wires [cell_nets $cells]]
-    puts "route_detailed: attempt $attempt stopped on pins without access on [join [lmap cell $cells {$cell getName}] {, }]; wires cleared on $cleared nets"
+    set names [lmap cell [cells_without_access $capture] {$cell getName}]
+    set list [open [file rootname $drc_report].no_access a]
+    foreach name $names {
+      puts $list $name
+    }
+    close $list
+    puts "route_detailed: pins without access on [join $names {, }]; the stage runs again"
+    exit 3
   }
   set violations 0
   if {[file exists $drc_report]} {
@@ -50,6 +58,26 @@ proc route_detailed {drc_report {end_iteration 64}} {
     close $source
   }
   return $violations
+}
+
+# The signal nets on the cells that earlier attempts of the stage found pins without access on
+proc no_access_nets {drc_report} {
+  set file [file rootname $drc_report].no_access
+  if {![file exists $file]} {
+    return {}
+  }
+  set source [open $file]
+  set names [lsearch -all -inline -not -exact [split [read $source] \n] ""]
+  close $source
+  set cells {}
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "route_detailed: $file names $name, which is no cell of the layout"
+    }
+    lappend cells $inst
+  }
+  return [cell_nets $cells]
 }
 
 # The cells that the router's DRT-1231 lines in a log name, by their pins (cell/pin, with or without
