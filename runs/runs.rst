@@ -962,3 +962,33 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
      - 9.07%
      - S24's
      - ``signoff.rst``
+   * - S26
+     - ``mie_slice``
+     - e68f551 to 7eb8865 (current RTL), empty build folder, ``make`` one stage at a time
+     - first ECO round (second running when recorded)
+     - 68,083 at placement
+     - 117.07 x 231.12
+     - -12.2 after the first ECO round (own extraction)
+     - -0.028
+     - -0.22 after the first ECO round
+     - none
+     - 0
+     - 11,281.3 at placement
+     - not recorded
+     - 1,084 s
+     - ``signoff.rst``
+   * - T39
+     - ``mie_top``
+     - e68f551 to aed7513, S26's early slice views (``BLOCK_BUILD``), empty build folder
+     - global routing (detailed routing running when recorded)
+     - 88,691 at placement
+     - as T36
+     - -16.0 after repair at global routing
+     - -0.017 at global routing
+     - -128.2 at global routing (SS -120.7)
+     - none
+     - not reached
+     - 14,297.0 at placement
+     - not recorded
+     - 1,379 s
+     - ``top_route.rst``

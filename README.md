@@ -10,42 +10,32 @@ at 1.0 GHz and hardened as a slice partition (`mie_slice`), placed four times, a
 
 ![mie_top after two ECO rounds and the trim, run T34, with the four slices as abstracts](runs/images/mie_top_route.png)
 
-The design is not signed off. The slice, `mie_slice`, gives SIGNOFF PASS on run S19, which `make`
-built in a clean clone (`runs/signoff.rst`). The top, run T34, was built by `make` in a clean clone
-with S19's slices, through two ECO rounds and the threshold trim to GDS, and had a whole sign-off run
-(SIGNOFF FAIL): it passes the functional, equivalence, crossing, DRC, grid and level checks, misses
-setup by 88.6 ps on 35 endpoints and hold by 21.0 ps, fails routing and LVS on one short at a slice
-corner, and misses the clock, slew, IR drop and size limits. The state of every target is in the
-table below and every open item is listed in `signoff/pending`.
+The design is not signed off.
 
-`make signoff` has since run from an empty build folder at 16585a9, which adds the slice's input
-hold, the top's register-file straps and leaf partition, and a routing-repair stage for the top. Its
-slice, run S20, fails only hold in its whole sign-off run (-9.6 ps at FF on 10 input-bus endpoints),
-because the ECO rounds and the trim took the port budgets' reference register before the routed
-extraction. They read it after the extraction from e8c13e5 (`runs/signoff.rst`, "Run S20"). The top
-of that build, T35, was lost in its first ECO round.
+The last finished layout of the whole block is run T34: the top built by `make` at 2f463c2 in a clean
+clone with run S19's slices (built at adcfb1b), through two ECO rounds and the threshold trim to GDS.
+Its slices predate the seven slice mends listed under "RTL freeze", two of which close integrity
+holes (a read or write meeting a failing leaf fill, and a re-sign from an unchecked leaf line). T34's
+whole sign-off run (SIGNOFF FAIL) passes the functional, equivalence, crossing, DRC, grid and level
+checks, misses setup by 88.6 ps on 35 endpoints and hold by 21.0 ps, fails routing and LVS on one
+short at a slice corner, and misses the clock, slew, IR drop and size limits. It was timed in shift
+under the earlier shift constraints only. Every figure of the top below from the sign-off command
+is T34's.
 
-Since then the slice's RTL has four mends (see "RTL freeze"), the shift SDCs hold only the scan
-flops' SE pins at 1, so that every flop behind a clock gate is clocked in shift, the top's
-first-stage exceptions cover only the pairs between the two clocks, and the global-routing and ECO
-stages mend shift-mode hold. Run S22 built the slice on these with `make` in a clean clone. Its whole
-sign-off run passes every check but one pending row that it made stale (setup +19.0 ps, hold +0.08
-ps, both modes; `runs/signoff.rst`, "Run S22").
+On the current RTL, the slice's last finished layout is run S25 (S24's routes through the fix stage,
+run by hand with the Makefile's command lines): its whole sign-off run passes 26 checks, slack and
+electrical included (setup +7.74 ps, hold +0.47 ps), and fails only clocks, on 2 of 16,235 register
+clock pins at up to 66.9 ps at TT against 60 (`runs/signoff.rst`, "Run S25"). S25's fix stage gave
+those leaves' drivers one drive up (bda2534); the stage on main instead splits each slow leaf, a copy
+of its driver taking the half of its flip-flops farther from the driver, which no sign-off run has
+yet read.
 
-After S22, new slice bench tests with failing leaf lines under load found three more RTL defects:
-two hangs in the leaf cache and a commit-buffer fault, present in S22's RTL, in which a late MAC result
-reached an entry's next occupant. Their fixes are listed under "RTL freeze". Run S24 built the slice
-on them with `make` in a clean clone. Its whole sign-off run passes slack in both modes (setup +7.67
-ps, hold +0.41 ps) and 24 other checks, and fails two: 28 pins over the slew limit (0.337 ns against
-0.32 at SS) and one register clock pin at 63.5 ps at TT against 60 (`runs/signoff.rst`, "Run S24").
-Run S25 took S24's routed slice through a new fix stage (`flow/8_fix.tcl`: buffers for the loads over
-295 ps of slew and one drive up for slow clock leaves, routing only the touched nets). Its whole
-sign-off run passes 26 checks, slack (setup +7.74 ps, hold +0.47 ps) and electrical included, and
-fails only clocks, on 2 clock pins at up to 66.9 ps at TT against 60 (`runs/signoff.rst`, "Run S25").
-The top on S24's slices, T38, was routed with no router violation; on its own extraction it reads
-setup -165.2 ps at SS and hold -60.0 ps at FF, and its first ECO round stopped in detailed routing on
-a pin without access (`runs/top_route.rst`, "Run T38"). Every routed figure of the top below from the
-sign-off command is therefore still from T34, on the earlier slice RTL and constraints.
+No top layout on the current slice RTL has finished. Run S26, the slice built by `make` from an
+empty build folder on main's scripts, was in its second ECO round when these records were written;
+its first round routed to no violation and reads setup -12.2 ps at SS and hold -0.22 ps at FF on its
+own extraction (`runs/signoff.rst`, "Run S26"). Run T39, the top on S26's early views, was being
+routed; after repair at global routing it read setup -16.0 ps and hold -120.7 ps at SS
+(`runs/top_route.rst`, "Run T39").
 
 ## Targets
 
@@ -98,8 +88,8 @@ Other targets:
 |---|---|
 | `make signoff` | both levels to GDS, the sign-off command on the slice (beside the top's build) and then on the top, and the project's own checks below; hours, outside CI |
 | `make place-mie_slice`, `make final-mie_slice`, `make abstract-mie_slice` | one level through placement, to GDS, and the slice's LEF and Liberty views (one corner a session) |
-| `make eco-mie_slice` | two ECO rounds on the routed slice: each extracts in one session, then repairs on that extraction, mends hold and routes the nets on changed cells |
-| `make fix-mie_slice` | the fix stage after the ECO rounds: buffers for loads over 295 ps of slew and one drive up for slow clock leaves, chosen on the extraction and routed net by net in a second session |
+| `make eco-mie_slice` | two ECO rounds on the routed slice: each extracts in one session, then repairs on that extraction, mends hold and routes the nets on changed cells; a routing that stops on a pin without access runs again with that pin's nets cleared too (`scripts/route_attempts`) |
+| `make fix-mie_slice` | the fix stage after the ECO rounds: buffers for loads over 295 ps of slew, and slow clock leaves split in two (one drive up for leaves of under four flip-flops), chosen on the extraction and routed net by net in a second session |
 | `make reroute-mie_top` | the top's routing repair after its last ECO round: the detailed router again on the routed database, wires and guides kept |
 | `make BLOCK_BUILD=DIR ...` | take the top's hardened blocks as they stand in another build folder |
 | `make rule-report` | rules 1 to 3, the south pin order, SLVT share and utilization on both routed levels |
@@ -180,13 +170,17 @@ installed (`$FLOW_HOME`). The machine's `signoff` command is the project's sign-
 
 The design is not signed off. Every miss stands in `signoff/pending` with its figure. The main ones:
 
+- No top layout on the current slice RTL has finished, so the layout that would be handed over is
+  T34's, whose slices predate the slice mends. S26 and T39 are the builds on the current RTL.
 - The slice on the current RTL, S25 (S24 with the fix stage), fails only the clocks check: 2 clock
-  pins at up to 66.9 ps at TT against 60. The fix stage's upsizing of slow leaves does not reach
-  leaves whose wire sets the slew, and splitting them (b14d4fb, reverted) did worse. S19 and S22, which
-  pass their sign-off checks, carry the commit-buffer fault fixed in 65e8add.
-- The ECO rounds now extract in a session of their own and route only the nets on changed cells (on
-  the slice's fix stage this routed clean); the top's first such round, on T38, stopped on DRT-1231 (a
-  pin without access point) and needs the nets around such pins cleared and routed again.
+  pins at up to 66.9 ps at TT against 60. Upsizing the slow leaves' drivers does not reach leaves whose
+  wire sets the slew, and splitting them with the copy on the upper half (S25's second fix) read 70.3
+  ps; the fix stage on main now gives the copy the half farther from the driver, which no sign-off
+  run has yet read.
+- The ECO rounds and the fix stage extract in a session of their own and route only the nets on
+  changed cells. When the router stops on a pin without access (DRT-1231), the session ends and runs
+  again with that pin's nets cleared too; S26's first round routed that way to no violation. The top's
+  rounds have not yet run in this form.
 - The top's global-routing stage now keeps the trunk on its layers (taps 3 um off the trunk's row),
   repairs setup on every endpoint, and gives the scan enable a buffer tree. Run T37 took the top
   through global routing with these on S22's slices: setup -81.5 ps at SS on 14 endpoints, shift setup
@@ -205,12 +199,10 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   (178.5 ps at TT), since the tree builder's clustering lets leaves stretch along long, narrow gated
   nets. Port registers spread 120.5 ps (clk_mc) and 84.9 ps (clk_core), slew misses on 68 pins, and
   both supply nets drop 3.3% at the register files (`runs/signoff.rst`).
-- The fixes for the slice inputs, the clock leaves and the register files' supply are on main
-  (runs X35, X38 and X39 in `runs/top_route.rst`). The slice built with them, S20, misses hold on its
-  input bus at sign-off, and the flow fix for that (e8c13e5) has not yet been through a slice's sign-off.
-  The top's routing-repair stage (`flow/8_reroute.tcl`) has not yet run on a top.
-- `make signoff` has not yet run to its end in one go. At 16585a9 it built the slice and ran its
-  sign-off (S20), and the top T35 was still being built when these records were written.
+- The register files' own M5 straps (`flow/pdn_mie_top.tcl`) and the top's routing-repair stage
+  (`flow/8_reroute.tcl`) are on main; T39 carries the straps, and neither has been through a finished
+  top.
+- `make signoff` has not yet run to its end in one go.
 - Rule 1 fails on both levels: 13,362 clock-tree shapes below M5 in the slice (run S19), mostly jogs
   next to the pins of clock buffers and delay chains of abutting buffers, and 29,090 at the top (run
   T34), the longest 108.0 um on an SRAM clock wire; S20's slice has 15,133. The slices' clock trunk
