@@ -980,14 +980,14 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - T39
      - ``mie_top``
      - e68f551 to aed7513, S26's early slice views (``BLOCK_BUILD``), empty build folder
-     - global routing (detailed routing running when recorded)
+     - detailed routing (first ECO round running when recorded)
      - 88,691 at placement
      - as T36
      - -16.0 after repair at global routing
      - -0.017 at global routing
      - -128.2 at global routing (SS -120.7)
      - none
-     - not reached
+     - 0
      - 14,297.0 at placement
      - not recorded
      - 1,379 s

@@ -33,9 +33,9 @@ yet read.
 No top layout on the current slice RTL has finished. Run S26, the slice built by `make` from an
 empty build folder on main's scripts, was in its second ECO round when these records were written;
 its first round routed to no violation and reads setup -12.2 ps at SS and hold -0.22 ps at FF on its
-own extraction (`runs/signoff.rst`, "Run S26"). Run T39, the top on S26's early views, was being
-routed; after repair at global routing it read setup -16.0 ps and hold -120.7 ps at SS
-(`runs/top_route.rst`, "Run T39").
+own extraction (`runs/signoff.rst`, "Run S26"). Run T39, the top on S26's early views, was routed
+with no router violation and was in its first ECO round; after repair at global routing it read setup
+-16.0 ps and hold -120.7 ps at SS (`runs/top_route.rst`, "Run T39").
 
 ## Targets
 
