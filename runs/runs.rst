@@ -965,12 +965,12 @@ no record gives is marked "not recorded", and a figure of a stage that the run n
    * - S26
      - ``mie_slice``
      - e68f551 to 7eb8865 (current RTL), empty build folder, ``make`` one stage at a time
-     - first ECO round (second running when recorded)
+     - second ECO round (fix stage running when recorded)
      - 68,083 at placement
      - 117.07 x 231.12
-     - -12.2 after the first ECO round (own extraction)
-     - -0.028
-     - -0.22 after the first ECO round
+     - -34.9 after the second ECO round (own extraction)
+     - -0.154
+     - -1.18 after the second ECO round
      - none
      - 0
      - 11,281.3 at placement

@@ -31,9 +31,10 @@ of its driver taking the half of its flip-flops farther from the driver, which n
 yet read.
 
 No top layout on the current slice RTL has finished. Run S26, the slice built by `make` from an
-empty build folder on main's scripts, was in its second ECO round when these records were written;
-its first round routed to no violation and reads setup -12.2 ps at SS and hold -0.22 ps at FF on its
-own extraction (`runs/signoff.rst`, "Run S26"). Run T39, the top on S26's early views, was routed
+empty build folder on main's scripts, was at its fix stage when these records were written; its two
+ECO rounds routed to no violation, and after the second it reads setup -34.9 ps at SS (11 endpoints)
+and hold -1.18 ps at FF (1 endpoint) on its own extraction, before the fix stage and the threshold trim
+(`runs/signoff.rst`, "Run S26"). Run T39, the top on S26's early views, was routed
 with no router violation and was in its first ECO round; after repair at global routing it read setup
 -16.0 ps and hold -120.7 ps at SS (`runs/top_route.rst`, "Run T39").
 
@@ -181,6 +182,9 @@ The design is not signed off. Every miss stands in `signoff/pending` with its fi
   changed cells. When the router stops on a pin without access (DRT-1231), the session ends and runs
   again with that pin's nets cleared too; S26's first round routed that way to no violation. The top's
   rounds have not yet run in this form.
+- The second ECO round leaves setup worse than it finds it (S24: -4.2 to -27.1 ps; S26: -12.2 to
+  -34.9 ps), and in S26 a hold miss of 1.18 ps at FF that neither the fix stage nor the threshold trim
+  mends.
 - The top's global-routing stage now keeps the trunk on its layers (taps 3 um off the trunk's row),
   repairs setup on every endpoint, and gives the scan enable a buffer tree. Run T37 took the top
   through global routing with these on S22's slices: setup -81.5 ps at SS on 14 endpoints, shift setup
